@@ -1,0 +1,619 @@
+=====================================
+Appenzell-BTB design specification
+=====================================
+
+Appenzell-BTB predicts the target of the next taken branch for the big
+application core's fetch unit. Each cycle it takes a 48-bit fetch address and
+returns, two cycles later, a hit flag, a 48-bit target and a queue tag. Targets
+are stored compressed: a table entry holds the low 16 bits of the target's word
+address (address bits 17:2) and a 7-bit pointer into a table of region bases
+(address bits 47:18). The block is one flat ASAP7 design, ``btb``, clocked at
+937.5 MHz (1,067 ps).
+
+This document is the plan of record. Ports, registers and the outcome of
+colliding requests are in the interface specification (``doc/interface.rst``).
+
+Design parameters
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``REGION_ENTRIES``
+     - 128
+     - 64 to 128 allowed; the pointer stays 7 bits wide
+   * - Tables
+     - 5 (T0 base, T1 to T4 tagged)
+     - two ways each, 256 entries a way
+   * - Table macros
+     - 10 x ``fakeram7_256x34``
+     - one per way
+   * - Metadata queue
+     - 32 entries x 92 bits
+     - 2 x ``fakeregfile_32x46``
+   * - Outstanding predictions
+     - 31 at most
+     - one slot kept spare
+   * - Write queue
+     - 16 entries
+     - forced drain at 10 (see below)
+   * - Path history
+     - 30 bits
+     - lengths 4, 8, 16 and 30 for T1 to T4
+
+Pipeline
+========
+
+The ten table macros do exactly one thing in each core cycle. We call that
+cycle a table slot, and it is one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Macro pins
+   * - Lookup (port, restart or target)
+     - all ten read, each at its table's index
+   * - Write
+     - the macro of the oldest write-queue entry writes it, the others idle
+   * - Array read
+     - the selected macro reads (no macro for a region entry)
+   * - Sweep
+     - all ten write zero at the sweep index
+   * - Idle
+     - all ten idle (``ce_in`` low)
+
+A lookup passes three stages.
+
+S1, the slot cycle
+  The fetch address bits 17:2 (``pc``) and the path history are hashed into
+  five indices and four tags, and the slot arbiter drives the macros. The
+  address comes from ``lkp_addr`` for a port or restart lookup, and from the
+  offset of the prediction in S3 for a target lookup.
+
+S2
+  Each way compares its tag, the provider and alternate are chosen, the
+  provider's offset is selected, and the provider's pointer is selected in
+  one-hot form. Every way decodes its own pointer to one-hot in parallel with
+  the tag compare, so the one-hot select is a plain AND-OR. On a hit the path
+  history is pushed.
+
+S3
+  The registered one-hot pointer reads the region table and the target leaves
+  on ``pred_target``. The lookup is written into the metadata queue at the
+  tail. On a hit, the target's own lookup starts in this cycle.
+
+So a lookup accepted in cycle A is delivered in cycle A+2, and on a hit the
+target lookup runs S1 in cycle A+2. The taken loop is the macro read, the
+compare, the provider choice, the offset select, the S2/S3 register, the hash
+and the macro address. The region read is not in the loop, because the next
+lookup hashes only the offset bits.
+
+Cancellation
+------------
+
+A lookup in S2 is cancelled in a cycle in which the lookup in S3 is a hit,
+because it was fetched on the fall-through path, or in which a restart is
+accepted. A cancelled lookup does not push the history, is not delivered and
+takes no queue entry. A target lookup is never cancelled by the hit that
+started it, because that hit's fall-through lookup is the one in S2 at the
+time.
+
+Slot plan
+---------
+
+The kind of the next slot is decided at the end of each cycle and registered,
+so ``lkp_ready`` comes straight from a flip-flop. The plan is the first of
+these that applies.
+
+#. Sweep, while the initialization sweep runs.
+#. Target, when a target lookup is due: the lookup in S2 hits and is not
+   cancelled, or a held target lookup did not start in this cycle. A restart
+   accepted in this cycle clears any due or held target.
+#. Forced write, when the write queue, after this cycle's drain, holds at least
+   one entry and its occupancy plus the entries reserved by updates is 10 or
+   more. Both counts are taken at the start of the cycle, less this cycle's
+   drain.
+#. Forced array read, when an array read has waited 16 cycles.
+#. Port.
+
+``lkp_ready`` is high in a cycle only when its plan is Port and the credit
+check (below) passed. In a cycle planned as Port, a lookup starts if
+``lkp_valid`` is high. Otherwise the slot goes to a pending array read, else
+to the oldest write, else it idles. In a cycle planned as Target, the target
+lookup starts if ``lkp_valid`` is high and the credit check passed. Otherwise
+the target is held with its offset and the history, and the slot goes to an
+array read, a write or idle as above. A forced write or a forced array read
+takes its slot whatever ``lkp_valid`` is.
+
+Because targets come before forced writes, a taken chain that hits every time
+alternates target slots and Port slots, and forced writes take the Port slots.
+So no target lookup waits for a write.
+
+Credits
+-------
+
+Every start of S1 takes a queue credit. At the end of cycle t the block counts
+the queue entries at the start of cycle t+1, plus one if a lookup started in
+cycle t, plus one if the lookup in S2 in cycle t was not cancelled. The credit
+check for cycle t+1 passes when that count is 30 or less. So at most 31
+predictions are outstanding, and a queue tag is never reused while its entry
+is outstanding. Updates that free entries in cycle t+1 are not counted.
+
+Tables
+======
+
+Each table has two ways of 256 entries, and both ways share the index. The
+34-bit entry is the same in every table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33
+     - valid
+   * - 32:26
+     - tag
+   * - 25:24
+     - confidence
+   * - 23
+     - useful
+   * - 22:7
+     - target offset (target address bits 17:2)
+   * - 6:0
+     - region pointer
+
+Hash
+----
+
+Let ``pc`` be address bits 17:2 (16 bits) and ``h`` the 30-bit history, with
+bit 0 the newest. T1 to T4 use the newest ``L`` = 4, 8, 16 and 30 bits of it.
+``fold8(h, L)`` is the XOR of the 8-bit slices of ``h[L-1:0]``, with the last
+slice zero-extended, and ``fold7(h, L)`` the same with 7-bit slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Index (8 bits)
+     - Tag (7 bits)
+   * - T0
+     - ``pc[7:0]``
+     - ``pc[14:8]``
+   * - T1 to T4
+     - ``pc[7:0] ^ pc[15:8] ^ fold8(h, L)``
+     - ``pc[14:8] ^ fold7(h, L)``
+
+Path history
+------------
+
+The history register is pushed in S2 by every hit that is not cancelled. A push
+shifts the register left by two and brings in two bits of the delivered
+target's offset: ``h' = {h[27:0], off[3]^off[1], off[2]^off[0]}``. Every lookup
+is hashed with the register as it stands in its S1 cycle, and that value is its
+checkpoint.
+
+Provider and alternate
+----------------------
+
+A way hits when its entry is valid and its tag equals the lookup's tag for that
+table. The provider is the hit in the highest-numbered table, with way 0 taken
+on a double hit. The alternate is the next hit below the provider, chosen the
+same way. The prediction hits when a provider exists and prediction is enabled
+(``CTRL.PREDICT_EN``). With prediction disabled, lookups still run and are
+queued, so training goes on, but every prediction misses.
+
+The delivered target is
+``{region_base[pointer], offset, 2'b00}`` of the provider. ``pred_target`` is
+zero when ``pred_hit`` is low.
+
+ECO provisions
+--------------
+
+The RTL keeps two selects apart. The provider select gives the provider's
+table, way, confidence and useful bit, which go to the metadata. The delivered
+select is a one-hot over the ten ways that picks the offset, the pointer, the
+history push and the target lookup. In this revision both come from the same
+priority chain. The two reserved metadata bits are written as zero.
+
+Region table
+============
+
+``REGION_ENTRIES`` entries, each a 30-bit base (address bits 47:18), a valid
+bit and a referenced bit, in flip-flops. The base and valid bit of an entry sit
+behind that entry's clock gate, which is enabled by a write to the entry and
+during reset. The referenced bits are on the free-running clock.
+
+Read port
+  S3 reads by the registered one-hot pointer (an AND-OR over the entries).
+  The base is returned whether the entry is valid or not.
+
+Search port
+  The update engine compares a target's bits 47:18 with every valid entry. The
+  match vector is registered in the engine.
+
+Write port
+  One allocation a cycle, at the hand: base written, valid and referenced set,
+  hand advanced.
+
+Replacement is second chance. In every cycle without an allocation, if the
+entry under the hand is valid and referenced, its referenced bit is cleared and
+the hand moves on by one (wrapping at ``REGION_ENTRIES``). The hand entry is
+free when it is invalid or unreferenced. An allocation needs a free hand entry,
+and otherwise the update engine's decision stalls for that cycle while the
+hand moves on. When an update sets the referenced bit of the entry that the
+hand is clearing in the same cycle, the bit ends set and the hand still moves.
+
+Replacing a region leaves the tables' pointers to it in place. Their targets
+are rebuilt with the new base until an update corrects them.
+
+Metadata queue
+==============
+
+The queue has 32 entries in two ``fakeregfile_32x46`` macros read and written
+on the core clock. S3 writes every delivered lookup at the tail, and the tail
+index is the queue tag. The head is the oldest entry waiting for its update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``pc`` of the lookup (address bits 17:2)
+   * - 45:16
+     - history checkpoint
+   * - 48:46
+     - provider table (0 to 4, 7 for none)
+   * - 49
+     - provider way
+   * - 51:50
+     - provider confidence
+   * - 52
+     - provider useful bit
+   * - 68:53
+     - delivered target offset
+   * - 75:69
+     - delivered region pointer
+   * - 78:76
+     - alternate table (0 to 4, 7 for none)
+   * - 79
+     - alternate way
+   * - 87:80
+     - useful bits of T1 to T4, bit ``80 + 2*(t-1) + w``
+   * - 89:88
+     - useful bits of T0 ways 0 and 1
+   * - 91:90
+     - reserved, written as zero
+
+Bits 45:0 are held in ``u_ram_lo`` and bits 91:46 in ``u_ram_hi``. The useful
+bits are taken from every way as read, valid or not. When the provider is none,
+its confidence, useful bit, offset and pointer are written as zero.
+
+The read port serves a restart first and the update engine second.
+
+Restart
+-------
+
+A restart is a port lookup with ``lkp_restart`` high, accepted in cycle R. It
+names a queue entry N by ``lkp_restart_qtag``.
+
+- The restart lookup runs S1 in cycle R like any port lookup, hashed with the
+  history register as it stands.
+- In cycle R, entry N's checkpoint is read, the lookup in S2 is cancelled, a
+  due or held target is cleared, and the lookup in S3 is delivered on the port
+  but not written into the queue.
+- At the end of R, the tail becomes N+1 when N is live, that is, when N is one
+  of the outstanding entries or the entry just before the head. Otherwise the
+  tail becomes the head, every outstanding entry is dropped, and ``ERR.RESTART``
+  is set.
+- At the end of R+1, the history register is loaded with the repaired history
+  ``taken ? {c[27:0], a[5]^a[3], a[4]^a[2]} : c``, where ``c`` is the
+  checkpoint and ``a`` is ``lkp_addr`` of the restart, and the push of the
+  lookup in S2 in R+1 (the restart lookup, unless a second restart cancelled
+  it) is applied on top.
+
+So a restart costs no table slot. A lookup accepted in R+1 is hashed with the
+history from before the repair, and its checkpoint is that history.
+
+Update engine
+=============
+
+The engine is a pipeline of an input buffer and three stages. An update moves
+on at the end of a cycle, when the stage ahead is empty or moves on itself.
+
+Input buffer
+  Two entries. The ``upd_*`` inputs are registered into it. ``upd_ready`` is
+  registered high when at most one entry is held at the start of the next
+  cycle. Each accepted update reserves two write-queue entries.
+
+U1, issue
+  The oldest buffered update reads its metadata entry, unless a restart takes
+  the read port in this cycle or U2 is full and does not move. The update acts
+  only when the queue is not empty and ``upd_qtag`` equals the head. Then the
+  head advances by one at the end of the cycle. Otherwise the update is
+  dropped, its reservation is released and ``ERR.UPDATE_TAG`` is set.
+
+U2, read and search
+  The metadata word arrives from the macros (and is held in U2 if U2 cannot
+  move). The target's bits 47:18 are compared with every region entry. The
+  match vector is registered when the update moves to U3, together with the
+  decision made in U3 in that same cycle, which the search did not see.
+
+U3, decision
+  The five indices and the four tags are recomputed from ``pc`` and the
+  checkpoint by a second copy of the hash. The decision of the update ahead is
+  bypassed into the match vector: if it allocated a region at index k, bit k of
+  the match becomes whether the new base equals this target's base. The match
+  is priority-encoded (lowest index), and more than one match sets
+  ``ERR.REGION_MULTI``.
+
+The decision stalls when the write-queue occupancy at the start of the cycle
+plus the writes it makes would exceed 16, or when it needs a region allocation
+and the hand entry is not free.
+
+Decision rules
+--------------
+
+``found`` and ``m`` are the match and its index. The delivered target was right
+when ``found``, ``m`` equals the stored pointer and the stored offset equals
+target bits 17:2. The provider's word is rebuilt from the metadata and the
+recomputed tag, since the tables are never read by the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Provider write
+     - Allocation
+   * - provider, taken, right
+     - confidence up (saturating), useful set; written only if either changes
+     - none
+   * - provider, taken, wrong, confidence above 0
+     - confidence down
+     - yes
+   * - provider, taken, wrong, confidence 0
+     - offset and pointer replaced by the new target's, confidence 0
+     - yes
+   * - provider, not taken, confidence above 0
+     - confidence down
+     - none
+   * - provider, not taken, confidence 0
+     - entry invalidated (valid, confidence and useful cleared)
+     - none
+   * - no provider, taken
+     - none
+     - yes
+   * - no provider, not taken
+     - none
+     - none
+
+Allocation starts at T0 when there is no provider, and at the table above the
+provider otherwise (none above T4). The first table from there up with a way
+whose useful bit is clear takes the entry, way 0 first. When every candidate
+way is useful, a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1,
+shifted once for each such decision) is drawn. If its low three bits are zero,
+way ``lfsr[3]`` of the first candidate table is overwritten, so the useful bits
+age. The new entry is valid, carries the recomputed tag, confidence 0, useful
+clear, and the new target's offset and pointer.
+
+The new target's pointer is ``m`` when ``found``, else a region is allocated at
+the hand. Every taken update that finds its region sets that entry's
+referenced bit. With ``CTRL.ALLOC_EN`` clear, no table entry or region is
+allocated, and a target replacement that would need a new region leaves the
+entry unchanged.
+
+The provider write goes into the write queue before the allocation.
+
+Write queue
+===========
+
+Sixteen entries in age order, each a table, way, index and 34-bit word. A
+write to the same table, way and index as an entry that remains after this
+cycle's drain replaces that entry's word in place (the newest wins). Any other
+write is appended. Writes drain oldest first, one a write slot.
+
+A lookup reads the macros, so a write that is still queued is not seen by it.
+Because the write queue merges, a tight loop with many predictions of one entry
+in flight writes that entry once.
+
+Depth and threshold
+-------------------
+
+The engine holds at most four updates past the port (two buffered, U2 and U3),
+so at most 8 entries are reserved. The forced-drain threshold of 10 starts
+draining while the queue is still well below 16, and the stall rule keeps the
+queue from overflowing when updates need two writes each.
+
+Registers and APB
+=================
+
+The APB3 slave runs on ``pclk``. The control and status registers live in the
+APB domain. Counters, error flags, queue levels and array reads live in the
+core domain and are reached by a four-phase request and acknowledge with held
+data. The register map is in the interface specification.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - ``core_clk``
+     - ``clk``
+     - 1.067 ns
+     - 10 ns
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+
+The clocks are asynchronous in both modes. ``rst_n`` resets the core domain and
+``presetn`` the APB domain. Each is asserted asynchronously and released by a
+two-flop synchronizer on its own clock. Every other flip-flop has a synchronous
+reset, because the library has no scan flip-flop with an asynchronous reset.
+While a synchronizer's output is asserted it also forces ``lkp_ready``,
+``upd_ready`` and ``pred_valid`` (core) or ``apb_pready`` (APB) low at once,
+so no transfer completes at the edge where the logic resets. Every clock-gate
+enable is forced on while its domain is in reset.
+
+After the core reset is released, the sweep writes zero into index 0 to 255 of
+all ten macros, one index a cycle, and initialization is done at the end of the
+256th sweep cycle. Both core valid/ready ports stay not ready until then.
+
+The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high). Scan
+is full, with 8 chains: chains 0 to 6 on ``core_clk`` and chain 7 on
+``apb_clk``. Clock gates are ICG cells with their test enable on ``scan_en``.
+SRAMs, clock gates and synchronizers sit behind wrappers.
+
+Timing budget
+=============
+
+Slow corner (SS, 0.63 V, 100 C), 1,067 ps, 32 ps setup uncertainty and 5% OCV.
+The SRAM has only a typical view, so its 218 ps clock-to-output is derated by
+10% to 240 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget (ps)
+     - Plan (ps)
+   * - S1: ``lkp_*`` pins, hash, arbiter, macro address
+     - 1067 - 375 - 32 - 55 - OCV = 580
+     - 350 + 90 hold buffers
+   * - S2: macro read to the S2/S3 and pointer registers
+     - 1067 - 32 - 20 - OCV = 965
+     - 750, with 150 kept for ECO 1
+   * - S3a: pointer register, region AND-OR, wire, ``pred_target``
+     - 1067 - 425 - 32 - OCV = 580
+     - 460
+   * - S3b: offset register, hash, arbiter, macro address
+     - 1067 - 32 - 55 - OCV = 930
+     - 380 + 90 hold buffers
+   * - Update search: 128 x 30-bit compare to the match register
+     - about 965
+     - 400
+
+Hold at the fast corner needs the SRAM's 50 ps plus 8 ps uncertainty, port
+skew and derates, 60 to 110 ps on each of the 648 macro inputs. That is 3 to 5
+buffers an input (2,000 to 3,200 cells), and about 30 ps at the slow corner on
+S1 and S3b.
+
+Internal partition
+==================
+
+Each module is one file in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Contents
+   * - ``btb``
+     -
+     - top level, wiring, port gating by reset
+   * - ``btb_lookup_ctrl``
+     - ``u_lookup_ctrl``
+     - slot plan, ``lkp_ready``, credits, cancellation, held target, queue head
+       and tail, restarts, sweep, array-read slots, macro pin muxes
+   * - ``btb_hash``
+     - ``u_hash``, ``u_update/u_hash``
+     - index and tag hash
+   * - ``btb_history``
+     - ``u_history``
+     - path history, push and restart repair
+   * - ``btb_select``
+     - ``u_select``
+     - S2 compare and choice, one-hot pointer, S2/S3 registers, metadata word
+   * - ``btb_region_table``
+     - ``u_region``
+     - region entries, read, search, allocation, hand
+   * - ``btb_table_ram``
+     - ``u_table_t<T>_w<W>``
+     - wrapper of one ``fakeram7_256x34`` (``u_ram``)
+   * - ``btb_meta_ram``
+     - ``u_meta``
+     - wrapper of two ``fakeregfile_32x46`` (``u_ram_lo``, ``u_ram_hi``)
+   * - ``btb_update_engine``
+     - ``u_update``
+     - input buffer, U1 to U3, decision, LFSR
+   * - ``btb_write_queue``
+     - ``u_write_queue``
+     - merging write queue and forced-drain request
+   * - ``btb_apb``
+     - ``u_apb``
+     - APB slave, control and status, APB side of the crossing
+   * - ``btb_core_regs``
+     - ``u_core_regs``
+     - core side of the crossing, counters, error flags, array reads
+   * - ``btb_sync``
+     - ``u_sync_*``
+     - two-flop synchronizer
+   * - ``btb_reset_sync``
+     - ``u_core_reset``, ``u_apb_reset``
+     - reset synchronizer
+   * - ``btb_clock_gate``
+     - ``u_gate*``
+     - ICG wrapper (``ICGx1_ASAP7_75t_L``)
+
+Signals between the lookup side and the update side, all on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``meta_read_request``, ``meta_read_qtag[4:0]``
+     - engine, lookup control
+     - U1 wants to issue this cycle
+   * - ``meta_read_grant``
+     - lookup control, engine
+     - issued (no restart this cycle)
+   * - ``meta_read_tag_ok``
+     - lookup control, engine
+     - queue not empty and the tag equals the head; the head advances
+   * - ``meta_read_data[91:0]``
+     - metadata macros, engine
+     - the cycle after the grant
+   * - ``region_search_base[29:0]``, ``region_match[N-1:0]``
+     - engine, region table and back
+     - search port
+   * - ``region_hand[6:0]``, ``region_hand_free``
+     - region table, engine
+     - allocation place
+   * - ``region_alloc``, ``region_alloc_base[29:0]``
+     - engine, region table
+     - allocate at the hand
+   * - ``region_ref_set``, ``region_ref_index[6:0]``
+     - engine, region table
+     - set a referenced bit
+   * - ``write_push[1:0]`` with table, way, index and word each
+     - engine, write queue
+     - up to two writes a decision, entry 0 first
+   * - ``write_occupancy[4:0]``, ``write_reserved[4:0]``
+     - write queue and engine
+     - levels for the stall and the forced drain
+   * - ``write_force_next``
+     - write queue, lookup control
+     - plan a forced write
+   * - ``write_head_*``, ``write_pop``
+     - write queue and lookup control
+     - oldest entry and its drain
+   * - ``array_read_request``, ``array_read_select[15:0]``, ``array_read_done``,
+       ``array_read_data[33:0]``
+     - core registers and lookup control
+     - array reads
+   * - ``event_*``, ``error_*``
+     - to the core registers
+     - counter events and error flags

@@ -465,9 +465,11 @@ While a synchronizer's output is asserted it also forces ``lkp_ready``,
 so no transfer completes at the edge where the logic resets. Every clock-gate
 enable is forced on while its domain is in reset.
 
-After the core reset is released, the sweep writes zero into index 0 to 255 of
-all ten macros, one index a cycle, and initialization is done at the end of the
-256th sweep cycle. Both core valid/ready ports stay not ready until then.
+Cycle 0 of the core domain is the cycle that begins at the second rising edge
+of ``clk`` after ``rst_n`` rises. The sweep writes zero into index 0 to 255 of
+all ten macros in cycles 0 to 255, one index a cycle, and initialization is done
+at the end of cycle 255. Both core valid/ready ports are not ready until then,
+and can be ready from cycle 256.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high). Scan
 is full, with 8 chains: chains 0 to 6 on ``core_clk`` and chain 7 on

@@ -1,0 +1,24 @@
+// Reset synchronizer with asynchronous assertion and two-flop release.
+module btb_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // These two are the only flops with an asynchronous reset.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign rst_n_out = stage2_q;
+
+endmodule

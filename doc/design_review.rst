@@ -1,0 +1,177 @@
+=====================
+Design review record
+=====================
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it. Each finding below was worked as a concrete failing case. The fix
+is already part of the design specification. The last column names the
+testbench run (``+test=NAME``) or the flow run that covers the row, and when it
+is due: milestone 1 is the placed trial netlist, milestone 2 the first pass to
+GDS and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An update waits in a one-entry input register because a restart holds
+       the metadata read port. ``upd_ready``, registered a cycle earlier, is
+       still high, a second update overwrites the first, and its queue entry
+       is never freed.
+     - serious
+     - Two-entry input buffer, ``upd_ready`` registered from "at most one
+       held".
+     - ``restarts``: a restart in the cycle after an update, with updates
+       back to back (1)
+   * - 2
+     - With lookups offered every cycle, writes drain only by force. Updates
+       on consecutive cycles make two writes each, and an 8-entry write queue
+       reaches 9 or 10.
+     - serious
+     - 16-entry write queue, two entries reserved per accepted update, forced
+       drain at occupancy plus reservations of 10, decision stall.
+     - ``write_pressure``, with the occupancy checked against the model every
+       cycle (1)
+   * - 3
+     - With 31 entries outstanding, target lookups start without a credit,
+       overwrite the head entry and reuse its tag. Lookups in S1 and S2 are
+       not counted, and target lookups run on after fetch stops offering.
+     - serious
+     - One credit check for every S1 start, counting S1 and S2. At most 31
+       outstanding. A target lookup starts only with ``lkp_valid`` and a
+       credit. A pending restart is presented alone.
+     - ``queue_full``: a taken loop with a stalled branch unit, a full queue
+       followed by a restart, no tag reused while outstanding (1)
+   * - 4
+     - The throughput figure subtracted restart and array-read cycles,
+       counted a write in a restart cycle twice and read over 100%.
+     - serious
+     - A restart costs no table slot. Each slot counts once. The figure is
+       lookups over window cycles less write slots, with no array reads in
+       the window, and the write count is bounded by the model's.
+     - ``workload``: ``lookup_rate_pct`` with restarts in the traffic (1)
+   * - 5
+     - Two updates one cycle apart into one new region allocate the base
+       twice. An update that matched an entry replaced in the cycle before
+       writes a stale pointer.
+     - serious
+     - The decision ahead is bypassed into the registered search, matches
+       are priority-encoded, a double match sets an error flag.
+     - ``regions``: two updates into one new region, an update into a region
+       replaced the cycle before (1)
+   * - 6
+     - The table macro has no write mask and the engine never reads the
+       tables, so a non-provider way's useful bit is never cleared and the
+       longer tables freeze after a phase change. ECO 1's mux, driven through
+       the same one-hot, forms a loop.
+     - serious
+     - Useful bits age by a 1-in-8 overwrite. Provider and delivered selects
+       are kept apart. The metadata stores the delivered target, two reserved
+       bits for ECO 1 and the T0 useful bits.
+     - ``phase_change``: allocation into T1 to T4 resumes (1). The ECO 1
+       testbench on the patched RTL follows with the ECO.
+   * - 7
+     - ECO 1's mux after provider choice adds about 300 ps to S2, and B0
+       would miss setup with macros, pins and tree frozen.
+     - serious
+     - The weak-provider test is a second priority chain beside provider
+       choice, S2 keeps 150 ps of slack, and ECO 1 is tried on the placed
+       A0 database before RTL freeze.
+     - ECO 1 trial on the placed A0 database, with its S2 slack (2)
+   * - 8
+     - S3a with a binary pointer needs about 660 ps against 580.
+     - serious
+     - Each way's pointer is decoded to one-hot in S2, and the provider's
+       one-hot pointer is registered beside the region entries.
+     - Placed timing of S3a at the slow corner (1)
+   * - 9
+     - An L with equal 81 um arms holds at most 11 upright macros, the region
+       table needs 2,200 um2 of cells, and rows under 14 um beside a macro
+       get no taps.
+     - serious
+     - Floorplan drawn with coordinates before the outline is fixed, facing
+       pairs across pin channels of 14 um or more, taps by script, region
+       zone sized from its cell area.
+     - Floorplan check and the early tap rule in CI (1)
+   * - 10
+     - Gate enables are held low by reset, so flops behind per-entry clock
+       gates never see the synchronous reset and the first search returns X.
+     - serious
+     - Every clock-gate enable is forced on in reset.
+     - Four-state reset simulation, ``core_reset`` (1)
+   * - 11
+     - ``rst_n`` falls mid-cycle with ``lkp_valid`` high. The registered
+       ``lkp_ready`` stays high to the edge and the transfer is lost. The same
+       holds for ``upd_ready`` and ``apb_pready``.
+     - serious
+     - The synchronizer's asserted state forces the ready outputs and
+       ``pred_valid`` low at once. The shortest reset is specified.
+     - ``core_reset`` and ``apb_reset``: each reset alone in mid-traffic and
+       an access in the first cycle after it (1)
+   * - 12
+     - After a core reset an update with a pre-reset tag reads an unwritten
+       metadata word and moves the head past the tail.
+     - serious
+     - An update acts only with the queue not empty and its tag at the head.
+       Otherwise it sets an error flag.
+     - ``stale_tag``, also after a core reset (1)
+   * - 13
+     - Hold at the fast corner needs 60 to 110 ps on each of 648 macro
+       inputs, 2,000 to 3,200 buffers.
+     - minor
+     - Budgeted, with SRAM clock pins on the register tree.
+     - Fast-corner hold after the clock tree (2)
+   * - 14
+     - The S1 budget left out the SRAM's address setup and the hold buffers.
+     - minor
+     - Recomputed to 580 ps.
+     - Placed timing of S1 (1)
+   * - 15
+     - A prediction delivered in the cycle of a restart had no defined fate.
+     - minor
+     - It is dropped and gets no update.
+     - ``restarts``: restart in a delivery cycle (1)
+   * - 16
+     - ECO 2 as a gate on region allocation alone writes table entries that
+       point at an unrelated region.
+     - minor
+     - The bit also cancels the table allocation or target replacement that
+       needed the region, and holds the hand and referenced bits.
+     - ECO 2 testbench with the bit set, with the ECO
+   * - 17
+     - Many predictions of one entry in flight each write confidence c+1, and
+       a provider rewrite can overwrite a newer allocation.
+     - minor
+     - Writes to one table, way and index merge, the newest winning.
+     - ``taken_chains``: a tight loop with many predictions in flight (1)
+   * - 18
+     - The initialization bit could never be read as 0, because core-side
+       reads fail during initialization.
+     - minor
+     - Initialization and core-reset bits come from the APB side's
+       synchronized copies.
+     - ``apb_regs``: status read during the sweep (1)
+   * - 19
+     - Under the usual valid/ready rule, a lookup offered in the target
+       lookup's cycle is accepted a cycle later on the wrong path.
+     - minor
+     - The fetch side may change or withdraw an unaccepted lookup.
+     - Testbench protocol checker, every run (1)
+   * - 20
+     - Latency was not defined from a point on the port.
+     - minor
+     - From the cycle of acceptance to the cycle of delivery, 2 for every
+       lookup.
+     - ``workload``: ``latency_cycles`` (1)
+
+Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
+cells) to repair the history before the restart lookup. The restart lookup and
+the one after it are hashed with the unrepaired history, which costs a little
+accuracy on those two lookups and no table slot. A restart that bypasses the
+credit check was not taken either, because presenting a pending restart alone
+already keeps the queue free of deadlock.

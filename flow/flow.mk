@@ -1,0 +1,75 @@
+BTB_ROOT := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST))))))
+
+# SETTINGS
+NUM_CORES ?= 8
+SYNTH_DIR ?= build/synth
+FLOW_WORK ?= build/flow
+RTL_LIST = $(sort $(wildcard rtl/*.sv))
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(filter %_pkg.sv,$(RTL_LIST)) \
+  $(filter-out %_pkg.sv,$(RTL_LIST)))
+SDC ?= flow/btb.sdc
+
+# Cells that neither synthesis nor repair may take: the platform's own list,
+# and DFFHQx4, which has no scan twin.
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SYNTH_NETLIST = $(SYNTH_DIR)/btb.v
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/btb/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/btb/base
+FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+PLACED_PICTURE = $(FLOW_WORK)/btb_placed.png
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+include $(BTB_ROOT)/tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BTB_ROOT)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk geometry.tcl outline.tcl pins.tcl scan_swap.tcl \
+  macros.tcl tapcell.tcl pdn.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl zone.tcl placed.tcl)
+
+.PHONY: synth floorplan place picture check-floorplan check-vt check-scripts
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+# FLOORPLAN
+# The netlist and constraints go in as the stock flow's synthesis results,
+# and its own steps run from there.
+floorplan: $(FLOORPLAN_ODB)
+
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# PLACEMENT
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOORPLAN_ODB) $(PLACE_SCRIPTS)
+	$(ORFS) do-place
+
+picture: $(PLACED_PICTURE)
+
+$(PLACED_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# CHECKS
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-vt: $(PLACED_DEF)
+	python3 scripts/check_vt.py $(PLACED_DEF)
+
+# Each check must fail on its bad case under tests/cases.
+check-scripts:
+	! DEF=tests/cases/floorplan_bad.def FLOW_CONFIG=tests/cases/floorplan_bad.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	! python3 scripts/check_vt.py tests/cases/vt_heavy.def

@@ -1,0 +1,81 @@
+# Corners of the L in microns, read back from the die polygon. die_* are the
+# die's corners and the others the core's, inset by L_MARGIN. (xi, yi) is
+# the inside corner, where the notch begins.
+proc l_outline {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lappend xs [expr {[lindex $point 0] / double($dbu)}]
+    lappend ys [expr {[lindex $point 1] / double($dbu)}]
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  if {[llength $xs] != 3 || [llength $ys] != 3} {
+    error "the die is not an L: x at $xs, y at $ys"
+  }
+  set margin $::env(L_MARGIN)
+  dict set outline die_x1 [lindex $xs 2]
+  dict set outline die_y1 [lindex $ys 2]
+  dict set outline die_xi [lindex $xs 1]
+  dict set outline die_yi [lindex $ys 1]
+  dict set outline x0 [expr {[lindex $xs 0] + $margin}]
+  dict set outline y0 [expr {[lindex $ys 0] + $margin}]
+  dict set outline x1 [expr {[lindex $xs 2] - $margin}]
+  dict set outline y1 [expr {[lindex $ys 2] - $margin}]
+  dict set outline xi [expr {[lindex $xs 1] - $margin}]
+  dict set outline yi [expr {[lindex $ys 1] - $margin}]
+  return $outline
+}
+
+proc microns {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Where each macro goes: {instance x y orientation}, x and y of the lower left
+# corner in microns. A table's two ways face each other across PIN_CHANNEL,
+# way 0 mirrored (pins on its right) and way 1 upright (pins on its left), so
+# neighbouring pairs stand back to back. As many pairs as fit stand along the
+# top of the left arm, leaving S1_SPACE free next to the lookup pins, and the
+# rest along the bottom of the lower arm, the last against the right edge.
+# Both rows open their channels towards the inside corner.
+proc macro_plan {} {
+  set outline [l_outline]
+  dict with outline {}
+  lassign [master_size fakeram7_256x34] table_width table_height
+  lassign [master_size fakeregfile_32x46] meta_width meta_height
+  set pair [expr {2 * $table_width + $::env(PIN_CHANNEL)}]
+  set upper [expr {min(5, int(($xi - $x0 - $::env(S1_SPACE)) / $pair))}]
+  set plan {}
+  for {set table 0} {$table < 5} {incr table} {
+    if {$table < $upper} {
+      set x [expr {$x0 + $table * $pair}]
+      set y [expr {$y1 - $table_height}]
+    } else {
+      set x [expr {$x1 - (5 - $table) * $pair}]
+      set y $y0
+    }
+    lappend plan [list u_table_t${table}_w0.u_ram $x $y MY]
+    lappend plan [list u_table_t${table}_w1.u_ram [expr {$x + $table_width + $::env(PIN_CHANNEL)}] $y R0]
+  }
+
+  # The metadata pair stands back to back in the lower arm, midway between
+  # the left edge and the lower table row, above a band of full rows.
+  set lower_left [expr {$x1 - (5 - $upper) * $pair}]
+  if {$lower_left - $x0 < 2 * $meta_width + 2 * $::env(PIN_CHANNEL)} {
+    error "the L is too small for the table rows: $upper pairs fit the upper arm"
+  }
+  set x [expr {($x0 + $lower_left) / 2.0 - $meta_width}]
+  set x [expr {0.432 * round($x / 0.432)}]
+  set y [expr {$y0 + $::env(META_LIFT)}]
+  lappend plan [list u_meta.u_ram_lo $x $y R0]
+  lappend plan [list u_meta.u_ram_hi [expr {$x + $meta_width}] $y MY]
+  return $plan
+}

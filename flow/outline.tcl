@@ -1,0 +1,60 @@
+# CELL AREA
+# The L is sized from the netlist as it will stand after the scan swap, so the
+# area of every flop's scan twin is counted in place of its own.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(S?L)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+# The core is an L: its bounding box less a notch at the top right, with the
+# notch's share of each side and the box's aspect taken from the settings.
+set utilization [expr {$::env(L_UTILIZATION) / 100.0}]
+set notch_x $::env(NOTCH_WIDTH_SHARE)
+set notch_y $::env(NOTCH_HEIGHT_SHARE)
+set aspect $::env(BOX_ASPECT)
+set margin $::env(L_MARGIN)
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set box_width [expr {sqrt($l_area / ($aspect * (1.0 - $notch_x * $notch_y)))}]
+
+# Corners lie on 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows
+# and M4 tracks), so macros placed against the core edges stay on both.
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+set width [snap $box_width 0.432]
+set height [snap [expr {$aspect * $box_width}] 2.16]
+set arm_width [snap [expr {(1.0 - $notch_x) * $width}] 0.432]
+set arm_height [snap [expr {(1.0 - $notch_y) * $height}] 2.16]
+
+set x0 $margin
+set y0 $margin
+set x1 [expr {$margin + $width}]
+set y1 [expr {$margin + $height}]
+set xi [expr {$margin + $arm_width}]
+set yi [expr {$margin + $arm_height}]
+set ::env(CORE_AREA) [list $x0 $y0 $x1 $y0 $x1 $yi $xi $yi $xi $y1 $x0 $y1]
+set x1 [expr {$x1 + $margin}]
+set y1 [expr {$y1 + $margin}]
+set xi [expr {$xi + $margin}]
+set yi [expr {$yi + $margin}]
+set ::env(DIE_AREA) [list 0 0 $x1 0 $x1 $yi $xi $yi $xi $y1 0 $y1]
+
+set core_area [expr {$width * $height - ($width - $arm_width) * ($height - $arm_height)}]
+utl::report [format "L outline: core box %.3f x %.3f um, arms %.3f and %.3f um, core %.1f um2" \
+  $width $height $arm_width $arm_height $core_area]
+utl::report [format "L outline: cells with scan %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

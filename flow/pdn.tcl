@@ -1,0 +1,32 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 under every row, and a mesh of M8 and M9 straps over the
+# whole L. The rails reach M9 by via stacks wherever an M9 strap crosses
+# them. An M8 strap runs between two rails, clear of both rails' stacks, since
+# one over a rail would cut off the other net's rails below it. The M9 straps
+# are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 4.51 -pitch 10.8 -offset 0.365 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# Every SRAM's M4 supply stripes are tapped by M5 straps and gathered by M6
+# straps over the macro, which drop from each M9 strap that crosses it. The
+# M9 pitch of 7.2 um makes sure that straps of both nets cross every macro.
+define_pdn_grid -name macros -macro -cells {fakeram7_256x34 fakeregfile_32x46} \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.078

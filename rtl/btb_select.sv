@@ -1,0 +1,227 @@
+// Tag compare, provider choice and delivered-target select of the lookup pipeline.
+module btb_select #(
+  parameter int REGION_ENTRIES = 128
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      predict_enable,
+
+  // S1
+  input  logic                      s1_start,
+  input  logic [15:0]               s1_pc,
+  input  logic [29:0]               s1_history,
+  input  logic [34:0]               s1_tag,
+
+  // S2
+  input  logic [339:0]              table_rdata,       // way 2t+w in bits 34(2t+w)+33 to 34(2t+w)
+  input  logic                      restart,           // accepted in this cycle
+  output logic                      s2_live,           // valid and not cancelled
+  output logic                      s2_hit,            // live, hits and prediction enabled
+  output logic [3:0]                s2_push_offset,
+
+  // S3
+  output logic                      s3_valid,
+  output logic                      s3_hit,
+  output logic [REGION_ENTRIES-1:0] s3_pointer_select,
+  output logic [15:0]               s3_offset,
+  output logic [15:0]               pred_offset,
+  output logic [91:0]               s3_meta
+);
+
+  // S1/S2 REGISTERS
+  logic        s2_valid_q;
+  logic [15:0] s2_pc_q;
+  logic [29:0] s2_history_q;
+  logic [34:0] s2_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid_q   <= 1'b0;
+      s2_pc_q      <= '0;
+      s2_history_q <= '0;
+      s2_tag_q     <= '0;
+    end else begin
+      s2_valid_q <= s1_start;
+      if (s1_start) begin
+        s2_pc_q      <= s1_pc;
+        s2_history_q <= s1_history;
+        s2_tag_q     <= s1_tag;
+      end
+    end
+  end
+
+  // WAY FIELDS
+  logic [9:0][33:0] word;
+  logic [9:0]       way_hit;
+  logic [9:0]       way_useful;
+
+  assign word = table_rdata;
+
+  always_comb begin
+    for (int m = 0; m < 10; m++) begin
+      way_hit[m]    = word[m][33] & (word[m][32:26] == s2_tag_q[7*(m/2) +: 7]);
+      way_useful[m] = word[m][23];
+    end
+  end
+
+  // POINTER DECODE
+  // Every way decodes its own pointer beside the compare, so the select below is a plain AND-OR.
+  logic [9:0][REGION_ENTRIES-1:0] way_pointer;
+
+  always_comb begin
+    for (int m = 0; m < 10; m++) begin
+      for (int i = 0; i < REGION_ENTRIES; i++) begin
+        way_pointer[m][i] = word[m][6:0] == 7'(i);
+      end
+    end
+  end
+
+  // PROVIDER CHAIN
+  logic [4:0] table_hit;
+  logic [4:0] hit_above;
+  logic [4:0] provider_table;
+  logic [9:0] provider_select;
+  logic       provider_found;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      table_hit[t] = way_hit[2*t] | way_hit[2*t+1];
+    end
+    for (int t = 0; t < 5; t++) begin
+      hit_above[t] = 1'b0;
+      for (int u = t + 1; u < 5; u++) begin
+        hit_above[t] = hit_above[t] | table_hit[u];
+      end
+    end
+    for (int t = 0; t < 5; t++) begin
+      provider_table[t]      = table_hit[t] & ~hit_above[t];
+      provider_select[2*t]   = way_hit[2*t] & ~hit_above[t];
+      provider_select[2*t+1] = way_hit[2*t+1] & ~way_hit[2*t] & ~hit_above[t];
+    end
+  end
+
+  assign provider_found = |table_hit;
+
+  // ALTERNATE CHAIN
+  logic [4:0] lower_hit;
+  logic [4:0] lower_above;
+  logic [4:0] alternate_table;
+  logic       alternate_found;
+  logic       alternate_way;
+
+  assign lower_hit = table_hit & ~provider_table;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      lower_above[t] = 1'b0;
+      for (int u = t + 1; u < 5; u++) begin
+        lower_above[t] = lower_above[t] | lower_hit[u];
+      end
+      alternate_table[t] = lower_hit[t] & ~lower_above[t];
+    end
+    alternate_way = 1'b0;
+    for (int t = 0; t < 5; t++) begin
+      alternate_way = alternate_way | (alternate_table[t] & ~way_hit[2*t]);
+    end
+  end
+
+  assign alternate_found = |lower_hit;
+
+  // PROVIDER SELECT
+  // Provider identity, confidence and useful bit for the metadata.
+  logic [2:0] provider_number;
+  logic       provider_way;
+  logic [1:0] provider_confidence;
+  logic       provider_useful;
+  logic [2:0] alternate_number;
+
+  always_comb begin
+    provider_way        = 1'b0;
+    provider_confidence = '0;
+    provider_useful     = 1'b0;
+    for (int m = 0; m < 10; m++) begin
+      provider_way        = provider_way | (provider_select[m] & m[0]);
+      provider_confidence = provider_confidence | (word[m][25:24] & {2{provider_select[m]}});
+      provider_useful     = provider_useful | (word[m][23] & provider_select[m]);
+    end
+  end
+
+  assign provider_number  = provider_found ? {provider_table[4], provider_table[3] | provider_table[2], provider_table[3] | provider_table[1]} : 3'd7;
+  assign alternate_number = alternate_found ? {alternate_table[4], alternate_table[3] | alternate_table[2], alternate_table[3] | alternate_table[1]} : 3'd7;
+
+  // DELIVERED SELECT
+  // Driven by the provider chain in this revision. It stays a separate one-hot so that
+  // a second chain can be muxed in front of it without touching the provider select.
+  logic [9:0]                deliver_select;
+  logic [15:0]               deliver_offset;
+  logic [6:0]                deliver_pointer;
+  logic [REGION_ENTRIES-1:0] deliver_pointer_select;
+
+  assign deliver_select = provider_select;
+
+  always_comb begin
+    deliver_offset         = '0;
+    deliver_pointer        = '0;
+    deliver_pointer_select = '0;
+    for (int m = 0; m < 10; m++) begin
+      deliver_offset         = deliver_offset | (word[m][22:7] & {16{deliver_select[m]}});
+      deliver_pointer        = deliver_pointer | (word[m][6:0] & {7{deliver_select[m]}});
+      deliver_pointer_select = deliver_pointer_select | (way_pointer[m] & {REGION_ENTRIES{deliver_select[m]}});
+    end
+  end
+
+  // CANCELLATION AND HIT
+  logic s3_hit_q;
+
+  assign s2_live        = s2_valid_q & ~s3_hit_q & ~restart;
+  assign s2_hit         = s2_live & provider_found & predict_enable;
+  assign s2_push_offset = deliver_offset[3:0];
+
+  // METADATA WORD
+  logic [89:0] meta_next;
+
+  assign meta_next[15:0]  = s2_pc_q;
+  assign meta_next[45:16] = s2_history_q;
+  assign meta_next[48:46] = provider_number;
+  assign meta_next[49]    = provider_way;
+  assign meta_next[51:50] = provider_confidence;
+  assign meta_next[52]    = provider_useful;
+  assign meta_next[68:53] = deliver_offset;
+  assign meta_next[75:69] = deliver_pointer;
+  assign meta_next[78:76] = alternate_number;
+  assign meta_next[79]    = alternate_way;
+  assign meta_next[87:80] = way_useful[9:2];
+  assign meta_next[89:88] = way_useful[1:0];
+
+  // S2/S3 REGISTERS
+  // The data registers load only with a live lookup, so the offset of a hit stays
+  // in place as the pc of a held target lookup.
+  logic                      s3_valid_q;
+  logic [REGION_ENTRIES-1:0] s3_pointer_select_q;
+  logic [89:0]               s3_meta_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid_q          <= 1'b0;
+      s3_hit_q            <= 1'b0;
+      s3_pointer_select_q <= '0;
+      s3_meta_q           <= '0;
+    end else begin
+      s3_valid_q          <= s2_live;
+      s3_hit_q            <= s2_hit;
+      s3_pointer_select_q <= deliver_pointer_select & {REGION_ENTRIES{s2_live & predict_enable}};
+      if (s2_live) begin
+        s3_meta_q <= meta_next;
+      end
+    end
+  end
+
+  // S3 OUTPUTS
+  assign s3_valid          = s3_valid_q;
+  assign s3_hit            = s3_hit_q;
+  assign s3_pointer_select = s3_pointer_select_q;
+  assign s3_offset         = s3_meta_q[68:53];
+  assign pred_offset       = s3_meta_q[68:53] & {16{s3_hit_q}};
+  assign s3_meta           = {2'b00, s3_meta_q};
+
+endmodule

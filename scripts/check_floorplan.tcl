@@ -1,0 +1,408 @@
+set faults {}
+proc fault {text} {
+  lappend ::faults $text
+  puts "FAIL $text"
+}
+
+# SETTINGS
+set settings {}
+set file [open $::env(FLOW_CONFIG)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $file
+proc setting {name} {
+  if {![dict exists $::settings $name]} {
+    fault "the flow settings lack $name"
+    return ""
+  }
+  dict get $::settings $name
+}
+proc level {layer} {
+  if {![regexp {^M(\d+)$} $layer -> number]} {
+    return 99
+  }
+  return $number
+}
+
+if {[setting L_UTILIZATION] != 46} {
+  fault "starting utilization is set to [setting L_UTILIZATION]%, not 46%"
+}
+if {[level [setting MAX_ROUTING_LAYER]] > 7} {
+  fault "signals may route up to [setting MAX_ROUTING_LAYER], above M7"
+}
+if {[setting PIN_CHANNEL] < 14} {
+  fault "the pin channel of [setting PIN_CHANNEL] um is under 14 um"
+}
+set margin [setting L_MARGIN]
+
+# DESIGN
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x34.lef
+read_lef $platform/lef/fakeregfile_32x46.lef
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc um {value} {
+  expr {$value / $::dbu}
+}
+
+# OUTLINE
+# The die is its bounding box less a notch of about a quarter at the top right.
+set points [[$block getDieAreaPolygon] getPoints]
+if {[llength $points] == 1} {
+  set vector $points
+  set points {}
+  for {set index 0} {$index < [$vector size]} {incr index} {
+    set point [$vector get $index]
+    lappend points [list [$point getX] [$point getY]]
+  }
+}
+if {[lindex $points 0] eq [lindex $points end]} {
+  set points [lrange $points 0 end-1]
+}
+set xs {}
+set ys {}
+foreach point $points {
+  lappend xs [um [lindex $point 0]]
+  lappend ys [um [lindex $point 1]]
+}
+set xs [lsort -real -unique $xs]
+set ys [lsort -real -unique $ys]
+if {[llength $points] != 6 || [llength $xs] != 3 || [llength $ys] != 3} {
+  fault "the die is not an L ([llength $points] corners)"
+  set xs [list [lindex $xs 0] [lindex $xs end] [lindex $xs end]]
+  set ys [list [lindex $ys 0] [lindex $ys end] [lindex $ys end]]
+}
+lassign $xs die_x0 die_xi die_x1
+lassign $ys die_y0 die_yi die_y1
+set box_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+set notch_area [expr {($die_x1 - $die_xi) * ($die_y1 - $die_yi)}]
+set notch_share [expr {$notch_area / $box_area}]
+if {$notch_share < 0.2 || $notch_share > 0.3} {
+  fault [format "the notch is %.0f%% of the bounding box, not about a quarter" [expr {100 * $notch_share}]]
+}
+set xi [expr {$die_xi - $margin}]
+set yi [expr {$die_yi - $margin}]
+set core_area [expr {($die_x1 - $die_x0 - 2 * $margin) * ($die_y1 - $die_y0 - 2 * $margin) \
+  - ($die_x1 - $die_xi) * ($die_y1 - $die_yi)}]
+proc in_notch {left bottom right top} {
+  expr {$right > $::die_xi + 0.001 && $top > $::die_yi + 0.001}
+}
+
+# NOTCH
+# No row, cell, pin or supply shape reaches into the notch.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[in_notch [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+    fault "row [$row getName] reaches into the notch"
+  }
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[in_notch [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
+    fault "cell [$inst getName] lies in the notch"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[in_notch [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]} {
+        fault "a shape of [$net getName] lies in the notch"
+        break
+      }
+    }
+  }
+}
+
+# UTILIZATION
+# Cells and macros over the L's core: 46% at the start, and the repair and
+# taps of placement add a few points.
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "utilization of the L: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization $cell_area $macro_area $core_area]
+if {$utilization < 45 || $utilization > 56} {
+  fault [format "utilization of the L is %.1f%%" $utilization]
+}
+
+# PINS
+# Lookup on the notch's vertical edge, prediction on its horizontal edge,
+# update, clk and rst_n on the bottom, APB, pclk, presetn and scan on the left.
+proc pin_side {left bottom right top} {
+  set eps 0.001
+  if {abs($right - $::die_xi) < $eps && $bottom >= $::die_yi && $top <= $::die_y1} { return notch_vertical }
+  if {abs($top - $::die_yi) < $eps && $left >= $::die_xi && $right <= $::die_x1} { return notch_horizontal }
+  if {abs($bottom - $::die_y0) < $eps} { return bottom }
+  if {abs($left - $::die_x0) < $eps} { return left }
+  if {abs($top - $::die_y1) < $eps} { return top }
+  if {abs($right - $::die_x1) < $eps} { return right }
+  return inside
+}
+set sides {
+  lkp_* notch_vertical
+  pred_* notch_horizontal
+  upd_* bottom clk bottom rst_n bottom
+  apb_* left pclk left presetn left scan_* left
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set placed 1
+      set side [pin_side [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      set layer [[$box getTechLayer] getName]
+      if {$side ne $expected} {
+        fault "pin $name lies on the $side edge, not on the $expected edge"
+      }
+      if {[level $layer] > 7} {
+        fault "pin $name is on $layer, above M7"
+      }
+    }
+  }
+  if {!$placed} {
+    fault "pin $name is not placed"
+  }
+}
+
+# MACROS
+# Each table's way 0 is mirrored and way 1 upright, level with each other and
+# facing across a pin channel of 14 um or more. A macro's back is against the
+# core edge or another macro's back, or faces 14 um or more of rows, so that
+# no narrow channel opens behind it. The metadata pair stands back to back.
+proc macro_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    fault "macro $name is missing"
+    return {}
+  }
+  set box [$inst getBBox]
+  list [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+set macros {}
+foreach {name pins_face} {
+  u_table_t0_w0.u_ram right u_table_t0_w1.u_ram left u_table_t1_w0.u_ram right u_table_t1_w1.u_ram left
+  u_table_t2_w0.u_ram right u_table_t2_w1.u_ram left u_table_t3_w0.u_ram right u_table_t3_w1.u_ram left
+  u_table_t4_w0.u_ram right u_table_t4_w1.u_ram left u_meta.u_ram_lo left u_meta.u_ram_hi right
+} {
+  set macro [macro_box $name]
+  if {$macro eq ""} continue
+  lassign $macro orient left bottom right top
+  set expected [expr {$pins_face eq "right" ? "MY" : "R0"}]
+  if {$orient ne $expected} {
+    fault "macro $name stands $orient, not $expected"
+  }
+  if {$left < $die_x0 + $margin - 0.001 || $right > $die_x1 - $margin + 0.001 \
+      || $bottom < $die_y0 + $margin - 0.001 || $top > $die_y1 - $margin + 0.001 \
+      || ($right > $xi + 0.001 && $top > $yi + 0.001)} {
+    fault "macro $name leaves the core"
+  }
+  dict set macros $name [list $pins_face $left $bottom $right $top]
+}
+foreach table {0 1 2 3 4} {
+  if {![dict exists $macros u_table_t${table}_w0.u_ram] || ![dict exists $macros u_table_t${table}_w1.u_ram]} continue
+  lassign [dict get $macros u_table_t${table}_w0.u_ram] face left0 bottom0 right0
+  lassign [dict get $macros u_table_t${table}_w1.u_ram] face left1 bottom1
+  set channel [expr {$left1 - $right0}]
+  if {abs($bottom0 - $bottom1) > 0.001 || $channel < 14} {
+    fault [format "table %d's ways do not face each other across 14 um (%.2f um)" $table $channel]
+  }
+}
+dict for {name macro} $macros {
+  lassign $macro pins_face left bottom right top
+  if {$pins_face eq "right"} {
+    set gap [expr {$left - $die_x0 - $margin}]
+  } elseif {$top > $yi + 0.001} {
+    set gap [expr {$xi - $right}]
+  } else {
+    set gap [expr {$die_x1 - $margin - $right}]
+  }
+  dict for {other box} $macros {
+    lassign $box other_face other_left other_bottom other_right other_top
+    if {$other eq $name || $other_bottom >= $top || $bottom >= $other_top} continue
+    if {$pins_face eq "right" && $other_right <= $left + 0.001} {
+      set gap [expr {min($gap, $left - $other_right)}]
+    }
+    if {$pins_face eq "left" && $other_left >= $right - 0.001} {
+      set gap [expr {min($gap, $other_left - $right)}]
+    }
+  }
+  if {$gap > 0.001 && $gap < 14} {
+    fault [format "macro %s leaves a channel of %.2f um behind its back" $name $gap]
+  }
+}
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7. Supply straps are M1 and M2 rails, the M8 and M9
+# mesh, and M5 and M6 over the macros; shapes under 1 um are the landing pads
+# of via stacks.
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {!$supply} {
+        fault "signal net [$net getName] has a special wire on $layer"
+        break
+      }
+      if {$layer ni {M1 M2 M5 M6 M8 M9} && max([um [$shape getDX]], [um [$shape getDY]]) >= 1.0} {
+        fault "supply net [$net getName] has a strap on $layer"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {!$supply && $wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [level [[$shape getTechLayer] getName]] > 7} {
+        fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# SCAN CHAINS
+# Chains 0 to 6 run on clk and chain 7 on pclk, from scan_in to scan_out
+# through SI and QN, past any buffers that repair put in between, and every
+# scan flop is on exactly one chain. No chain ends on a synchronizer's first
+# stage.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+# The scan flops and output ports that a net reaches through buffers
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  list $flops $ports
+}
+set not_last [setting SCAN_NOT_LAST]
+set on_chain {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set expected [expr {$chain < 7 ? "clk" : "pclk"}]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fault "scan_in\[$chain\] drives nothing"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    lassign [scan_loads $net] flops ports
+    set ports [lsearch -all -inline $ports scan_out*]
+    if {"scan_out\[$chain\]" in $ports && [llength $flops] == 0} break
+    if {[llength $flops] != 1 || [llength $ports]} {
+      fault "chain $chain forks or breaks after $length flops, at [$net getName] ([llength $flops] flops, ports $ports)"
+      break
+    }
+    set flop [lindex $flops 0]
+    if {[dict exists $on_chain [$flop getName]]} {
+      fault "chain $chain runs into [$flop getName] again"
+      break
+    }
+    dict set on_chain [$flop getName] $chain
+    set clock [clock_source [[$flop findITerm CLK] getNet]]
+    if {$clock ne $expected} {
+      fault "chain $chain holds [$flop getName], clocked from '$clock'"
+    }
+    set last [$flop getName]
+    set net [[$flop findITerm QN] getNet]
+    incr length
+    if {$net eq "NULL"} {
+      fault "chain $chain ends at $last without reaching scan_out\[$chain\]"
+      break
+    }
+  }
+  foreach pattern $not_last {
+    if {$last ne "" && [string match $pattern $last]} {
+      fault "chain $chain ends on synchronizer stage $last"
+    }
+  }
+  puts "scan chain $chain: $length flops on $expected"
+}
+set loose 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    incr loose
+  }
+}
+if {$loose} {
+  fault "$loose scan flops are on no chain"
+}
+
+if {[llength $faults]} {
+  puts "check_floorplan: [llength $faults] faults"
+  exit 1
+}
+puts "check_floorplan: pass"

@@ -33,7 +33,7 @@ export MACRO_PLACEMENT_TCL = $(BTB_FLOW)/macros.tcl
 export PIN_CHANNEL = 17.28
 export S1_SPACE = 15
 export META_LIFT = 17.28
-export REGION_ZONE_CELLS = u_region.*
+export REGION_ZONE_CELLS = u_region.* u_select.s3_pointer_select_q*
 export REGION_DENSITY = 0.60
 export ZONE_GAP = 5.4
 

@@ -30,6 +30,7 @@ flow_source $platform/setRC.tcl
 
 # DESIGN
 read_rtl -top $top -ignore_assertions {*}$::env(RTL_FILES)
+set_reset_inputs {rst_n presetn}
 
 # Registers keep their names and polarity for the equivalence and sign-off
 # checks, and every constant output gets its own tie cell, so that the scan

@@ -17,6 +17,7 @@ DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_NETLIST = $(SYNTH_DIR)/btb.v
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/btb/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/btb/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/btb/base
 FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_PICTURE = $(FLOW_WORK)/btb_placed.png
@@ -39,14 +40,17 @@ synth: $(SYNTH_NETLIST)
 
 # FLOORPLAN
 # The netlist and constraints go in as the stock flow's synthesis results,
-# and its own steps run from there.
+# and its own steps run from there. The constraints are read as written only
+# in the first step, whose log must show no constraint that matches nothing.
 floorplan: $(FLOORPLAN_ODB)
 
 $(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth do-floorplan
+	$(ORFS) do-1_synth
+	$(call unmatched_in_router,$(FLOW_LOGS)/1_synth.log)
+	$(ORFS) do-floorplan
 
 # PLACEMENT
 place: $(PLACED_DEF)

@@ -6,7 +6,7 @@ proc l_outline {} {
   set dbu [$block getDbUnitsPerMicron]
   set xs {}
   set ys {}
-  foreach point [[$block getDieAreaPolygon] getPoints] {
+  foreach point [polygon_points [$block getDieAreaPolygon]] {
     lappend xs [expr {[lindex $point 0] / double($dbu)}]
     lappend ys [expr {[lindex $point 1] / double($dbu)}]
   }
@@ -27,6 +27,21 @@ proc l_outline {} {
   dict set outline xi [expr {[lindex $xs 1] - $margin}]
   dict set outline yi [expr {[lindex $ys 1] - $margin}]
   return $outline
+}
+
+# The corners of an odb polygon as x y pairs. Some builds hand them over as a
+# vector of points rather than a list.
+proc polygon_points {polygon} {
+  set points [$polygon getPoints]
+  if {[llength $points] != 1} {
+    return $points
+  }
+  set pairs {}
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lappend pairs [list [$point getX] [$point getY]]
+  }
+  return $pairs
 }
 
 proc microns {value} {

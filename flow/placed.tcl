@@ -70,6 +70,39 @@ foreach net {VDD VSS} {
   }
 }
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate, so repair must have built
+# a buffer tree for it, with no net of the tree driving more than 64 pins.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set levels 0
+set sinks 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$fanout > 64} {
+      lappend faults "scan_en net [$net getName] drives $fanout pins"
+    }
+  }
+  set nets $next
+  incr levels
+}
+utl::report "scan_en tree: $sinks sinks under $levels levels"
+
 # TIMING
 # The placed paths at the slow corner, with the derates and uncertainty of
 # the constraints and wires estimated from the placement.

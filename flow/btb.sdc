@@ -12,13 +12,15 @@ if {$mode ni {flow func shift}} {
   error "btb.sdc: unknown mode $mode"
 }
 
-# Every query must find something, so that a renamed port or clock stops the run.
-proc ports {patterns} {
-  set found [get_ports $patterns]
-  if {[llength $found] == 0} {
-    error "btb.sdc: no port matches $patterns"
+# QUERIES
+# A query that finds nothing stops the run, so that a renamed port, clock or
+# cell is caught here and not taken as a constraint on nothing.
+proc found {kind patterns} {
+  set objects [get_$kind $patterns]
+  if {[llength $objects] == 0} {
+    error "btb.sdc: no $kind matches $patterns"
   }
-  return $found
+  return $objects
 }
 
 # CLOCKS
@@ -28,8 +30,8 @@ if {$mode eq "shift"} {
 }
 set apb_period 10000
 
-create_clock -name core_clk -period $core_period [ports clk]
-create_clock -name apb_clk -period $apb_period [ports pclk]
+create_clock -name core_clk -period $core_period [found ports clk]
+create_clock -name apb_clk -period $apb_period [found ports pclk]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -38,14 +40,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM views are typical only, so their own arcs get 10% each way.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -early 0.90 [found lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
+set_timing_derate -cell_delay -late 1.10 [found lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
 
 # TEST MODES
 # In functional sign-off scan_en is held low. In shift it stays free, so that
 # both the shift paths and the step into and out of capture are timed.
 if {$mode eq "func"} {
-  set_case_analysis 0 [ports scan_en]
+  set_case_analysis 0 [found ports scan_en]
 }
 
 # PORT ELECTRICAL
@@ -54,24 +56,24 @@ set_load 5 [all_outputs]
 
 # LOOKUP AND PREDICTION
 set core [at_mean_arrival core_clk]
-set lookup_inputs [ports {lkp_valid lkp_addr* lkp_restart lkp_restart_qtag* lkp_restart_taken}]
+set lookup_inputs [found ports {lkp_valid lkp_addr* lkp_restart lkp_restart_qtag* lkp_restart_taken}]
 set_input_delay {*}$core -max 375 $lookup_inputs
 set_input_delay {*}$core -min 0 $lookup_inputs
-set_output_delay {*}$core -max 425 [ports lkp_ready]
-set_output_delay {*}$core -min 0 [ports lkp_ready]
-set_output_delay {*}$core -max 425 [ports pred_*]
-set_output_delay {*}$core -min 0 [ports pred_*]
+set_output_delay {*}$core -max 425 [found ports lkp_ready]
+set_output_delay {*}$core -min 0 [found ports lkp_ready]
+set_output_delay {*}$core -max 425 [found ports pred_*]
+set_output_delay {*}$core -min 0 [found ports pred_*]
 
 # UPDATE
-set_input_delay {*}$core -max 535 [ports {upd_valid upd_qtag* upd_taken upd_target*}]
-set_input_delay {*}$core -min 0 [ports {upd_valid upd_qtag* upd_taken upd_target*}]
-set_output_delay {*}$core -max 535 [ports upd_ready]
-set_output_delay {*}$core -min 0 [ports upd_ready]
+set_input_delay {*}$core -max 535 [found ports {upd_valid upd_qtag* upd_taken upd_target*}]
+set_input_delay {*}$core -min 0 [found ports {upd_valid upd_qtag* upd_taken upd_target*}]
+set_output_delay {*}$core -max 535 [found ports upd_ready]
+set_output_delay {*}$core -min 0 [found ports upd_ready]
 
 # APB
 set apb [at_mean_arrival apb_clk]
-set apb_inputs [ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_inputs [found ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [found ports {apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$apb -max 4500 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
@@ -80,35 +82,35 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # SCAN
 # Chains 0 to 6 shift on core_clk and chain 7 on apb_clk. scan_en is timed
 # from core_clk, and reaches the apb_clk registers as a bounded crossing.
-set scan_core_in [ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_out [ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_core_in [found ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [found ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max 300 $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max 300 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$apb -max 300 [ports {scan_in[7]}]
-set_input_delay {*}$apb -min 0 [ports {scan_in[7]}]
-set_output_delay {*}$apb -max 300 [ports {scan_out[7]}]
-set_output_delay {*}$apb -min 0 [ports {scan_out[7]}]
+set_input_delay {*}$apb -max 300 [found ports {scan_in[7]}]
+set_input_delay {*}$apb -min 0 [found ports {scan_in[7]}]
+set_output_delay {*}$apb -max 300 [found ports {scan_out[7]}]
+set_output_delay {*}$apb -min 0 [found ports {scan_out[7]}]
 if {$mode ne "func"} {
-  set_input_delay {*}$core -max 300 [ports scan_en]
-  set_input_delay {*}$core -min 0 [ports scan_en]
+  set_input_delay {*}$core -max 300 [found ports scan_en]
+  set_input_delay {*}$core -min 0 [found ports scan_en]
 }
 
 # RESETS
 # rst_n and presetn assert asynchronously and are released through the reset
 # synchronizers, so they are bounded by one core period and have no hold
 # check. Their zero input delays only name the clock of each.
-set_input_delay {*}$core 0 [ports rst_n]
-set_input_delay {*}$apb 0 [ports presetn]
-set_max_delay $core_period -ignore_clock_latency -from [ports {rst_n presetn}]
-set_false_path -hold -from [ports {rst_n presetn}]
+set_input_delay {*}$core 0 [found ports rst_n]
+set_input_delay {*}$apb 0 [found ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [found ports {rst_n presetn}]
+set_false_path -hold -from [found ports {rst_n presetn}]
 
 # CROSSINGS
 # core_clk and apb_clk are asynchronous. Requests and acknowledges cross
 # through two-flop synchronizers and the data beside them is held, so every
 # crossing is bounded by one core period and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [found clocks core_clk] -to [found clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [found clocks apb_clk] -to [found clocks core_clk]
+set_false_path -hold -from [found clocks core_clk] -to [found clocks apb_clk]
+set_false_path -hold -from [found clocks apb_clk] -to [found clocks core_clk]

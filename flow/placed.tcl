@@ -111,7 +111,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew ca
   -digits 1 > $reports/3_placed_setup_slow.rpt
 report_checks -path_delay max -corner slow -group_path_count 200 -format end \
   > $reports/3_placed_setup_slow_ends.rpt
-report_wns -digits 1 > $reports/3_placed_summary.rpt
+report_worst_slack -max -digits 1 > $reports/3_placed_summary.rpt
+report_wns -digits 1 >> $reports/3_placed_summary.rpt
 report_tns -digits 1 >> $reports/3_placed_summary.rpt
 report_design_area >> $reports/3_placed_summary.rpt
 

@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 4.51 -pitch 10.8 -offset 0.365 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -max_rows 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -29,4 +29,4 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -off
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.114

@@ -152,8 +152,14 @@ foreach chain $chains {
   }
   set chain [end_off_first_stage $chain]
   set previous [inner_net "scan_in\[$index\]"]
+  set length 0
+  set here {}
   foreach flop $chain {
-    set inst [lindex $flop 0]
+    lassign $flop inst x y
+    if {[llength $here]} {
+      set length [expr {$length + abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+    }
+    set here [list $x $y]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -162,6 +168,6 @@ foreach chain $chains {
     }
   }
   connect_scan_output "scan_out\[$index\]" $previous
-  utl::report "Scan chain $index: [llength $chain] flops"
+  utl::report [format "Scan chain %d: %d flops, %.0f um between them" $index [llength $chain] [expr {$length / double($dbu)}]]
   incr index
 }

@@ -217,13 +217,20 @@ module btb_lookup_ctrl (
   assign queue_tail = tail_q;
 
   // CREDITS
+  // The count is formed for both outcomes of a restart, so the lookup pins only
+  // steer the last select. A live restart keeps the entries up to N and adds its
+  // own lookup.
   logic [4:0] occupancy_next;
   logic [5:0] credit_count;
+  logic       credit_ok_port;
+  logic       credit_ok_restart;
   logic       credit_ok_next;
 
-  assign occupancy_next = tail_next - head_next;
-  assign credit_count   = 6'(occupancy_next) + 6'(lookup_start) + 6'(s2_live);
-  assign credit_ok_next = credit_count <= 6'd30;
+  assign occupancy_next    = tail_q + 5'(s3_valid) - head_q - 5'(meta_read_request & meta_read_tag_ok);
+  assign credit_count      = 6'(occupancy_next) + 6'(lookup_start) + 6'(s2_live);
+  assign credit_ok_port    = credit_count <= 6'd30;
+  assign credit_ok_restart = (restart_distance >= queue_occupancy) | (restart_distance <= 5'd28);
+  assign credit_ok_next    = restart_accept ? credit_ok_restart : credit_ok_port;
 
   // ARRAY READS
   logic [4:0] array_wait_next;
@@ -254,9 +261,7 @@ module btb_lookup_ctrl (
       array_done_q   <= array_slot;
       array_way_q    <= array_way & {10{array_slot}};
       array_region_q <= array_slot & array_read_select[12];
-      if (array_slot) begin
-        region_entry_q <= region_array_entry;
-      end
+      region_entry_q <= region_array_entry;   // the entry at the start of the slot
     end
   end
 

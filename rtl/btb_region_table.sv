@@ -34,8 +34,9 @@ module btb_region_table #(
   logic [REGION_ENTRIES-1:0]       hand_select;
   logic [REGION_ENTRIES-1:0]       ref_select;
   logic [REGION_ENTRIES-1:0]       entry_write;
+  logic [REGION_ENTRIES-1:0]       hand_used;
+  logic [REGION_ENTRIES-1:0]       hand_clear;
   logic [6:0]                      hand_q;
-  logic                            hand_clear;
   logic                            hand_step;
 
   // HAND AND INDEX DECODE
@@ -77,12 +78,15 @@ module btb_region_table #(
   end
 
   // SECOND CHANCE
-  assign hand_free  = ~|(hand_select & valid & referenced_q);
-  assign hand_clear = ~alloc & ~hand_free;
+  // The clear is decoded per entry, so the wide OR of hand_free stays off the
+  // referenced bits.
+  assign hand_used  = hand_select & valid & referenced_q;
+  assign hand_free  = ~|hand_used;
+  assign hand_clear = hand_used & {REGION_ENTRIES{~alloc}};
   assign hand_step  = alloc | ~hand_free;
 
   // A set from an update wins over the hand clearing the same entry.
-  assign referenced_next = (referenced_q & ~({REGION_ENTRIES{hand_clear}} & hand_select))
+  assign referenced_next = (referenced_q & ~hand_clear)
                          | entry_write
                          | ({REGION_ENTRIES{ref_set}} & ref_select);
 

@@ -1,0 +1,58 @@
+{
+  "top": "btb",
+  "files": [
+    "rtl/btb_sync.sv",
+    "rtl/btb_reset_sync.sv",
+    "rtl/btb_clock_gate.sv",
+    "rtl/btb_table_ram.sv",
+    "rtl/btb_meta_ram.sv",
+    "rtl/btb_hash.sv",
+    "rtl/btb_history.sv",
+    "rtl/btb_select.sv",
+    "rtl/btb_region_table.sv",
+    "rtl/btb_write_queue.sv",
+    "rtl/btb_update_engine.sv",
+    "rtl/btb_lookup_ctrl.sv",
+    "rtl/btb_core_regs.sv",
+    "rtl/btb_apb.sv",
+    "rtl/btb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.067, "target_ns": 1.067},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "btb_tb",
+    "files": ["tb/btb_model.sv", "tb/btb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=taken_chains",
+      "+test=restarts",
+      "+test=queue_full",
+      "+test=write_pressure",
+      "+test=regions",
+      "+test=phase_change",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=stale_tag",
+      "+test=apb_regs",
+      "+test=random +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/btb_model.sv",
+  "macros": ["fakeram7_256x34", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/btb.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -39,71 +39,95 @@ module btb_write_queue (
 
   logic [11:0] key0;
   logic [11:0] key1;
-  logic [DEPTH-1:0] remain;
-  logic [DEPTH-1:0] hit0;
-  logic [DEPTH-1:0] hit1;
-  logic        append0;
-  logic        append1;
-  logic [3:0]  slot0;
-  logic [3:0]  slot1;
-  logic [4:0]  count_after_pop;
-  logic        force_kept;
-  logic        force_popped;
+  logic [DEPTH-1:0] head_select;
+  logic [DEPTH-1:0] match0;
+  logic [DEPTH-1:0] match1;
 
   assign key0 = {write_table0, write_way0, write_index0};
   assign key1 = {write_table1, write_way1, write_index1};
 
-  // MERGE
-  // Both pushes of one cycle never share a key, because the allocation is
-  // always in a table above the provider, so hit0 and hit1 never overlap.
+  // MATCH
+  // Keys in the queue are unique, so a write matches one entry at most.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      remain[i] = valid_q[i] && !(write_pop && head_q == 4'(i));
-      hit0[i]   = remain[i] && key_q[i] == key0;
-      hit1[i]   = remain[i] && key_q[i] == key1;
+      head_select[i] = head_q == 4'(i);
+      match0[i]      = valid_q[i] && key_q[i] == key0;
+      match1[i]      = valid_q[i] && key_q[i] == key1;
     end
   end
 
-  assign append0 = write_push[0] && hit0 == '0;
-  assign append1 = write_push[1] && hit1 == '0;
-  assign slot0   = tail_q;
-  assign slot1   = tail_q + 4'(append0);
+  // PLANS
+  // The pushes come from the update decision and the pop from the slot
+  // choice, and both arrive late. The target entries of both writes are
+  // therefore formed for a kept head (plan 0) and a popped head (plan 1),
+  // and for write 1 also with and without an append of write 0 ahead of it.
+  // The late signals only pick one. A write that matches a popped head is
+  // appended, because the head leaves in this cycle. Both pushes of one
+  // cycle never share a key, because the allocation is always in a table
+  // above the provider.
+  logic [DEPTH-1:0] at_tail;
+  logic [DEPTH-1:0] after_tail;
+  logic [DEPTH-1:0] remain [2];
+  logic [DEPTH-1:0] merge0 [2];
+  logic [DEPTH-1:0] merge1 [2];
+  logic [1:0]       append0;
+  logic [1:0]       append1;
+  logic [DEPTH-1:0] target0 [2];
+  logic [DEPTH-1:0] target1_alone [2];
+  logic [DEPTH-1:0] target1_behind [2];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      at_tail[i]    = tail_q == 4'(i);
+      after_tail[i] = tail_q + 4'd1 == 4'(i);
+    end
+    for (int plan = 0; plan < 2; plan++) begin
+      remain[plan]         = plan == 1 ? ~head_select : '1;
+      merge0[plan]         = match0 & remain[plan];
+      merge1[plan]         = match1 & remain[plan];
+      append0[plan]        = merge0[plan] == '0;
+      append1[plan]        = merge1[plan] == '0;
+      target0[plan]        = merge0[plan] | (append0[plan] ? at_tail : '0);
+      target1_alone[plan]  = merge1[plan] | (append1[plan] ? at_tail : '0);
+      target1_behind[plan] = merge1[plan] | (append1[plan] ? (append0[plan] ? after_tail : at_tail) : '0);
+    end
+  end
+
+  logic [DEPTH-1:0] take0;
+  logic [DEPTH-1:0] take1;
+  logic [DEPTH-1:0] leave;
+  logic             plan;
+  logic [1:0]       appended;
+
+  assign plan     = write_pop;
+  assign take0    = write_push[0] ? target0[plan] : '0;
+  assign take1    = !write_push[1] ? '0 : write_push[0] ? target1_behind[plan] : target1_alone[plan];
+  assign leave    = write_pop ? head_select : '0;
+  assign appended = 2'(write_push[0] && append0[plan]) + 2'(write_push[1] && append1[plan]);
 
   // ENTRIES
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!rst_n) begin
-        key_q[i]  <= '0;
-        word_q[i] <= '0;
-      end else if (append0 && slot0 == 4'(i)) begin
-        key_q[i]  <= key0;
-        word_q[i] <= write_word0;
-      end else if (append1 && slot1 == 4'(i)) begin
-        key_q[i]  <= key1;
-        word_q[i] <= write_word1;
-      end else if (write_push[0] && hit0[i]) begin
-        word_q[i] <= write_word0;
-      end else if (write_push[1] && hit1[i]) begin
-        word_q[i] <= write_word1;
-      end
-    end
-  end
-
+  // A merge rewrites the key with its own value, so key and word share
+  // their selects.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (!rst_n) begin
         valid_q[i] <= 1'b0;
-      end else if ((append0 && slot0 == 4'(i)) || (append1 && slot1 == 4'(i))) begin
-        valid_q[i] <= 1'b1;
-      end else if (write_pop && head_q == 4'(i)) begin
-        valid_q[i] <= 1'b0;
+        key_q[i]   <= '0;
+        word_q[i]  <= '0;
+      end else begin
+        valid_q[i] <= take0[i] || take1[i] || (valid_q[i] && !leave[i]);
+        if (take0[i]) begin
+          key_q[i]  <= key0;
+          word_q[i] <= write_word0;
+        end else if (take1[i]) begin
+          key_q[i]  <= key1;
+          word_q[i] <= write_word1;
+        end
       end
     end
   end
 
   // POINTERS
-  assign count_after_pop = count_q - 5'(write_pop);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q  <= '0;
@@ -111,8 +135,8 @@ module btb_write_queue (
       count_q <= '0;
     end else begin
       head_q  <= head_q + 4'(write_pop);
-      tail_q  <= tail_q + 4'(append0) + 4'(append1);
-      count_q <= count_after_pop + 5'(append0) + 5'(append1);
+      tail_q  <= tail_q + 4'(appended);
+      count_q <= count_q - 5'(write_pop) + 5'(appended);
     end
   end
 
@@ -124,8 +148,10 @@ module btb_write_queue (
   assign write_head_word  = word_q[head_q];
 
   // FORCED DRAIN
-  // Both counts are taken at the start of the cycle. The pop arrives late,
-  // so both outcomes are formed first and the pop only selects.
+  // Both counts are taken at the start of the cycle, less this cycle's pop.
+  logic force_kept;
+  logic force_popped;
+
   assign force_kept       = count_q >= 5'd1 && 6'(count_q) + 6'(write_reserved) >= 6'd10;
   assign force_popped     = count_q >= 5'd2 && 6'(count_q) + 6'(write_reserved) >= 6'd11;
   assign write_occupancy  = count_q;

@@ -63,6 +63,58 @@ module btb_update_engine #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  function automatic logic [7:0] table_index(input logic [39:0] index, input logic [2:0] table_number);
+    case (table_number)
+      3'd1:    table_index = index[15:8];
+      3'd2:    table_index = index[23:16];
+      3'd3:    table_index = index[31:24];
+      3'd4:    table_index = index[39:32];
+      default: table_index = index[7:0];
+    endcase
+  endfunction
+
+  function automatic logic [6:0] table_tag(input logic [34:0] tag, input logic [2:0] table_number);
+    case (table_number)
+      3'd1:    table_tag = tag[13:7];
+      3'd2:    table_tag = tag[20:14];
+      3'd3:    table_tag = tag[27:21];
+      3'd4:    table_tag = tag[34:28];
+      default: table_tag = tag[6:0];
+    endcase
+  endfunction
+
+  // PIPELINE STATE
+  logic        u2_valid_q;
+  logic        u2_fresh_q;          // metadata is on the macro outputs this cycle
+  logic        u2_taken_q;
+  logic [47:2] u2_target_q;
+  logic [META_BITS-1:0] u2_meta_q;
+  logic [META_BITS-1:0] u2_meta;
+  logic        u2_move;
+
+  logic        u3_valid_q;
+  logic        u3_taken_q;
+  logic [47:2] u3_target_q;
+  logic [29:0] u3_provider_q;       // metadata bits 75:46
+  logic        u3_has_provider_q;
+  logic [7:0]  u3_provider_index_q;
+  logic [6:0]  u3_provider_tag_q;
+  logic        u3_found_q;
+  logic [6:0]  u3_match_index_q;
+  logic        u3_multi_q;
+  logic        u3_right_q;
+  logic        u3_has_candidate_q;
+  logic        u3_free_found_q;
+  logic [2:0]  u3_free_table_q;
+  logic        u3_free_way_q;
+  logic [7:0]  u3_free_index_q;
+  logic [6:0]  u3_free_tag_q;
+  logic [2:0]  u3_first_table_q;
+  logic [7:0]  u3_first_index_q;
+  logic [6:0]  u3_first_tag_q;
+
+  logic [15:0] lfsr_q;
+
   // INPUT BUFFER
   logic [1:0]  buffer_valid_q;      // entry 1 is held only behind entry 0
   logic [4:0]  buffer_qtag_q [2];
@@ -74,29 +126,7 @@ module btb_update_engine #(
   logic        to_u2;
   logic        load_entry0;
   logic        load_entry1;
-
-  // U2
-  logic        u2_valid_q;
-  logic        u2_fresh_q;          // metadata is on the macro outputs this cycle
-  logic        u2_taken_q;
-  logic [47:2] u2_target_q;
-  logic [META_BITS-1:0] u2_meta_q;
-  logic [META_BITS-1:0] u2_meta;
-  logic        u2_move;
-
-  // U3
-  logic        u3_valid_q;
-  logic        u3_taken_q;
-  logic [47:2] u3_target_q;
-  logic [META_BITS-1:0] u3_meta_q;
-  logic        u3_found_q;
-  logic [6:0]  u3_match_index_q;
-  logic        u3_multi_q;
-  logic        u3_right_q;
   logic        u3_free;
-
-  // DECISION
-  logic [15:0] lfsr_q;
 
   assign upd_ready = !buffer_valid_q[1] && init_done;
   assign accept    = upd_valid && upd_ready;
@@ -152,7 +182,7 @@ module btb_update_engine #(
   assign meta_read_request = buffer_valid_q[0] && (!u2_valid_q || u3_free);
   assign meta_read_qtag    = buffer_qtag_q[0];
 
-  // U2 READ AND SEARCH
+  // U2 READ
   assign u2_move = u2_valid_q && u3_free;
   assign u2_meta = u2_fresh_q ? meta_fields(meta_read_data) : u2_meta_q;
 
@@ -180,9 +210,7 @@ module btb_update_engine #(
     end
   end
 
-  assign region_search_base = u2_target_q[47:18];
-
-  // SEARCH ENCODING
+  // REGION SEARCH
   // The hand entry is taken out of the match vector and encoded on its own,
   // because the allocation that U3 makes in this cycle replaces its bit. The
   // late bypass then only selects between two encodings.
@@ -195,6 +223,7 @@ module btb_update_engine #(
   logic         rest_multi;
   logic         rest_below_hand;
   logic         hand_match;
+  logic         needs_region;
   logic         bypass_alloc;
   logic         bypass_equal;
   logic         hand_bit;
@@ -204,9 +233,9 @@ module btb_update_engine #(
   logic         search_multi;
   logic         region_right;
   logic         offset_right;
-  logic         needs_region;
 
-  assign match_all = 128'(region_match);
+  assign region_search_base = u2_target_q[47:18];
+  assign match_all          = 128'(region_match);
 
   always_comb begin
     for (int i = 0; i < 128; i++) begin
@@ -260,64 +289,120 @@ module btb_update_engine #(
   assign region_right = use_hand ? region_hand == u2_meta[75:69] : rest_found && rest_index == u2_meta[75:69];
   assign offset_right = u2_meta[68:53] == u2_target_q[17:2];
 
+  // HASH
+  // The indices and tags are recomputed in U2 and only the three that a
+  // decision can write are registered, so the write keys leave U3 straight
+  // from flip-flops.
+  logic [39:0] hash_index;
+  logic [34:0] hash_tag;
+
+  btb_hash u_hash (
+    .pc      (u2_meta[15:0]),
+    .history (u2_meta[45:16]),
+    .index   (hash_index),
+    .tag     (hash_tag)
+  );
+
+  // ALLOCATION CHOICE
+  // The candidate tables depend on the metadata alone, so they are chosen
+  // here and the decision in U3 only picks between the results.
+  logic [2:0] u2_provider_table;
+  logic       u2_provider;
+  logic [9:0] u2_useful;
+  logic [4:0] candidate;
+  logic [4:0] candidate_free;
+  logic [2:0] first_candidate;
+  logic [2:0] first_free;
+
+  assign u2_provider_table = u2_meta[48:46];
+  assign u2_provider       = u2_provider_table <= 3'd4;
+  assign u2_useful         = u2_meta[85:76];
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      candidate[t]      = !u2_provider || 3'(t) > u2_provider_table;
+      candidate_free[t] = candidate[t] && !(u2_useful[2*t] && u2_useful[2*t+1]);
+    end
+  end
+
+  always_comb begin
+    first_candidate = 3'd0;
+    first_free      = 3'd0;
+    for (int t = 4; t >= 0; t--) begin
+      if (candidate[t]) begin
+        first_candidate = 3'(t);
+      end
+      if (candidate_free[t]) begin
+        first_free = 3'(t);
+      end
+    end
+  end
+
   // U3 REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      u3_valid_q       <= 1'b0;
-      u3_taken_q       <= 1'b0;
-      u3_target_q      <= '0;
-      u3_meta_q        <= '0;
-      u3_found_q       <= 1'b0;
-      u3_match_index_q <= '0;
-      u3_multi_q       <= 1'b0;
-      u3_right_q       <= 1'b0;
+      u3_valid_q          <= 1'b0;
+      u3_taken_q          <= 1'b0;
+      u3_target_q         <= '0;
+      u3_provider_q       <= '0;
+      u3_has_provider_q   <= 1'b0;
+      u3_provider_index_q <= '0;
+      u3_provider_tag_q   <= '0;
+      u3_found_q          <= 1'b0;
+      u3_match_index_q    <= '0;
+      u3_multi_q          <= 1'b0;
+      u3_right_q          <= 1'b0;
+      u3_has_candidate_q  <= 1'b0;
+      u3_free_found_q     <= 1'b0;
+      u3_free_table_q     <= '0;
+      u3_free_way_q       <= 1'b0;
+      u3_free_index_q     <= '0;
+      u3_free_tag_q       <= '0;
+      u3_first_table_q    <= '0;
+      u3_first_index_q    <= '0;
+      u3_first_tag_q      <= '0;
     end else if (u3_free) begin
       u3_valid_q <= u2_valid_q;
       if (u2_valid_q) begin
-        u3_taken_q       <= u2_taken_q;
-        u3_target_q      <= u2_target_q;
-        u3_meta_q        <= u2_meta;
-        u3_found_q       <= search_found;
-        u3_match_index_q <= search_index;
-        u3_multi_q       <= search_multi;
-        u3_right_q       <= region_right && offset_right;
+        u3_taken_q          <= u2_taken_q;
+        u3_target_q         <= u2_target_q;
+        u3_provider_q       <= u2_meta[75:46];
+        u3_has_provider_q   <= u2_provider;
+        u3_provider_index_q <= table_index(hash_index, u2_provider_table);
+        u3_provider_tag_q   <= table_tag(hash_tag, u2_provider_table);
+        u3_found_q          <= search_found;
+        u3_match_index_q    <= search_index;
+        u3_multi_q          <= search_multi;
+        u3_right_q          <= region_right && offset_right;
+        u3_has_candidate_q  <= candidate != '0;
+        u3_free_found_q     <= candidate_free != '0;
+        u3_free_table_q     <= first_free;
+        u3_free_way_q       <= u2_useful[2*first_free];
+        u3_free_index_q     <= table_index(hash_index, first_free);
+        u3_free_tag_q       <= table_tag(hash_tag, first_free);
+        u3_first_table_q    <= first_candidate;
+        u3_first_index_q    <= table_index(hash_index, first_candidate);
+        u3_first_tag_q      <= table_tag(hash_tag, first_candidate);
       end
     end
   end
 
   // U3 FIELDS
-  logic [15:0] pc;
-  logic [29:0] history;
   logic [2:0]  provider_table;
   logic        provider_way;
   logic [1:0]  provider_confidence;
   logic        provider_useful;
   logic [15:0] provider_offset;
   logic [6:0]  provider_pointer;
-  logic [9:0]  useful;
 
-  assign pc                  = u3_meta_q[15:0];
-  assign history             = u3_meta_q[45:16];
-  assign provider_table      = u3_meta_q[48:46];
-  assign provider_way        = u3_meta_q[49];
-  assign provider_confidence = u3_meta_q[51:50];
-  assign provider_useful     = u3_meta_q[52];
-  assign provider_offset     = u3_meta_q[68:53];
-  assign provider_pointer    = u3_meta_q[75:69];
-  assign useful              = u3_meta_q[85:76];
+  assign provider_table      = u3_provider_q[2:0];
+  assign provider_way        = u3_provider_q[3];
+  assign provider_confidence = u3_provider_q[5:4];
+  assign provider_useful     = u3_provider_q[6];
+  assign provider_offset     = u3_provider_q[22:7];
+  assign provider_pointer    = u3_provider_q[29:23];
 
-  // HASH
-  logic [39:0] hash_index;
-  logic [34:0] hash_tag;
-
-  btb_hash u_hash (
-    .pc      (pc),
-    .history (history),
-    .index   (hash_index),
-    .tag     (hash_tag)
-  );
-
-  // CASE
+  // DECISION
   logic       provider;
   logic       taken;
   logic       right;
@@ -327,7 +412,7 @@ module btb_update_engine #(
   logic       provider_write;
   logic [6:0] new_pointer;
 
-  assign provider        = provider_table <= 3'd4;
+  assign provider        = u3_has_provider_q;
   assign taken           = u3_taken_q;
   assign right           = u3_right_q;
   assign confidence_zero = provider_confidence == 2'd0;
@@ -351,43 +436,13 @@ module btb_update_engine #(
   end
 
   // ALLOCATION
-  logic [4:0] candidate;
-  logic [4:0] candidate_free;
   logic       allocate_wanted;
-  logic       free_found;
   logic       age_draw;
   logic       table_alloc;
-  logic [2:0] alloc_table;
-  logic       alloc_way;
-  logic [2:0] first_candidate;
-  logic [2:0] first_free;
 
-  always_comb begin
-    for (int t = 0; t < 5; t++) begin
-      candidate[t]      = !provider || 3'(t) > provider_table;
-      candidate_free[t] = candidate[t] && !(useful[2*t] && useful[2*t+1]);
-    end
-  end
-
-  always_comb begin
-    first_candidate = 3'd0;
-    first_free      = 3'd0;
-    for (int t = 4; t >= 0; t--) begin
-      if (candidate[t]) begin
-        first_candidate = 3'(t);
-      end
-      if (candidate_free[t]) begin
-        first_free = 3'(t);
-      end
-    end
-  end
-
-  assign allocate_wanted = taken && !(provider && right) && allocate_enable && candidate != '0;
-  assign free_found      = candidate_free != '0;
-  assign age_draw        = allocate_wanted && !free_found;
-  assign table_alloc     = allocate_wanted && (free_found || lfsr_q[2:0] == 3'd0);
-  assign alloc_table     = free_found ? first_free : first_candidate;
-  assign alloc_way       = free_found ? useful[2*first_free] : lfsr_q[3];
+  assign allocate_wanted = taken && !(provider && right) && allocate_enable && u3_has_candidate_q;
+  assign age_draw        = allocate_wanted && !u3_free_found_q;
+  assign table_alloc     = allocate_wanted && (u3_free_found_q || lfsr_q[2:0] == 3'd0);
   assign needs_region    = allocate_enable && !u3_found_q && (table_alloc || replace);
 
   // STALL
@@ -413,26 +468,6 @@ module btb_update_engine #(
   end
 
   // WRITES
-  function automatic logic [7:0] table_index(input logic [39:0] index, input logic [2:0] table_number);
-    case (table_number)
-      3'd1:    table_index = index[15:8];
-      3'd2:    table_index = index[23:16];
-      3'd3:    table_index = index[31:24];
-      3'd4:    table_index = index[39:32];
-      default: table_index = index[7:0];
-    endcase
-  endfunction
-
-  function automatic logic [6:0] table_tag(input logic [34:0] tag, input logic [2:0] table_number);
-    case (table_number)
-      3'd1:    table_tag = tag[13:7];
-      3'd2:    table_tag = tag[20:14];
-      3'd3:    table_tag = tag[27:21];
-      3'd4:    table_tag = tag[34:28];
-      default: table_tag = tag[6:0];
-    endcase
-  endfunction
-
   logic [1:0] provider_confidence_next;
 
   always_comb begin
@@ -450,18 +485,23 @@ module btb_update_engine #(
 
   assign write_table0 = provider_table;
   assign write_way0   = provider_way;
-  assign write_index0 = table_index(hash_index, provider_table);
+  assign write_index0 = u3_provider_index_q;
   assign write_word0  = {!invalidate,
-                         table_tag(hash_tag, provider_table),
+                         u3_provider_tag_q,
                          provider_confidence_next,
                          (provider_useful || (taken && right)) && !invalidate,
                          replace ? u3_target_q[17:2] : provider_offset,
                          replace ? new_pointer : provider_pointer};
 
-  assign write_table1 = alloc_table;
-  assign write_way1   = alloc_way;
-  assign write_index1 = table_index(hash_index, alloc_table);
-  assign write_word1  = {1'b1, table_tag(hash_tag, alloc_table), 2'd0, 1'b0, u3_target_q[17:2], new_pointer};
+  assign write_table1 = u3_free_found_q ? u3_free_table_q : u3_first_table_q;
+  assign write_way1   = u3_free_found_q ? u3_free_way_q : lfsr_q[3];
+  assign write_index1 = u3_free_found_q ? u3_free_index_q : u3_first_index_q;
+  assign write_word1  = {1'b1,
+                         u3_free_found_q ? u3_free_tag_q : u3_first_tag_q,
+                         2'd0,
+                         1'b0,
+                         u3_target_q[17:2],
+                         new_pointer};
 
   // REGIONS
   assign region_alloc      = decide && needs_region;

@@ -119,12 +119,21 @@ module btb_core_regs (
   assign write_array_sel = execute_ok && write_q && addr_q == ADDR_ARRAY_SEL;
 
   // COUNTERS
+  // Events arrive late in the cycle (the update event comes straight from
+  // upd_valid), so they are registered first and counted one cycle later.
+  // A snapshot therefore copies each count together with its pending event.
+  logic [4:0]  event_q;              // lookup, hit, write, restart, update
   logic [31:0] cycles_q;
   logic [31:0] lookups_q;
   logic [31:0] hits_q;
   logic [31:0] writes_q;
   logic [31:0] restarts_q;
   logic [31:0] updates_q;
+  logic [31:0] lookups_next;
+  logic [31:0] hits_next;
+  logic [31:0] writes_next;
+  logic [31:0] restarts_next;
+  logic [31:0] updates_next;
   logic [31:0] cycles_snap_q;
   logic [31:0] lookups_snap_q;
   logic [31:0] hits_snap_q;
@@ -132,8 +141,15 @@ module btb_core_regs (
   logic [31:0] restarts_snap_q;
   logic [31:0] updates_snap_q;
 
+  assign lookups_next  = lookups_q + 32'(event_q[0]);
+  assign hits_next     = hits_q + 32'(event_q[1]);
+  assign writes_next   = writes_q + 32'(event_q[2]);
+  assign restarts_next = restarts_q + 32'(event_q[3]);
+  assign updates_next  = updates_q + 32'(event_q[4]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      event_q    <= '0;
       cycles_q   <= '0;
       lookups_q  <= '0;
       hits_q     <= '0;
@@ -141,16 +157,17 @@ module btb_core_regs (
       restarts_q <= '0;
       updates_q  <= '0;
     end else begin
+      event_q    <= {event_update, event_restart, event_write, event_hit, event_lookup};
       cycles_q   <= cycles_q + 32'd1;
-      lookups_q  <= lookups_q + 32'(event_lookup);
-      hits_q     <= hits_q + 32'(event_hit);
-      writes_q   <= writes_q + 32'(event_write);
-      restarts_q <= restarts_q + 32'(event_restart);
-      updates_q  <= updates_q + 32'(event_update);
+      lookups_q  <= lookups_next;
+      hits_q     <= hits_next;
+      writes_q   <= writes_next;
+      restarts_q <= restarts_next;
+      updates_q  <= updates_next;
     end
   end
 
-  // The snapshot takes the counts before its own cycle.
+  // The snapshot takes the counts of the cycles before its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycles_snap_q   <= '0;
@@ -161,11 +178,11 @@ module btb_core_regs (
       updates_snap_q  <= '0;
     end else if (write_snapshot) begin
       cycles_snap_q   <= cycles_q;
-      lookups_snap_q  <= lookups_q;
-      hits_snap_q     <= hits_q;
-      writes_snap_q   <= writes_q;
-      restarts_snap_q <= restarts_q;
-      updates_snap_q  <= updates_q;
+      lookups_snap_q  <= lookups_next;
+      hits_snap_q     <= hits_next;
+      writes_snap_q   <= writes_next;
+      restarts_snap_q <= restarts_next;
+      updates_snap_q  <= updates_next;
     end
   end
 

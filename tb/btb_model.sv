@@ -25,6 +25,7 @@ module btb_model #(
   localparam int PLAN_TARGET = 1;
   localparam int PLAN_WRITE  = 2;
   localparam int PLAN_PORT   = 3;
+  localparam int PLAN_ARRAY  = 4;
 
   localparam int SWEEP_CYCLES      = 256;
   localparam int WRITE_QUEUE_DEPTH = 16;
@@ -128,6 +129,7 @@ module btb_model #(
   int          cover_bypass_same;
   int          cover_bypass_masked;
   int          cover_forced_writes;
+  int          cover_forced_array_reads;
   int          cover_merges;
   int          cover_two_write_decisions;
   int          cover_stall_queue;
@@ -242,6 +244,14 @@ module btb_model #(
     err &= ~mask;
   endtask
 
+  // The crossing hides the cycle in which an array read reaches the core. The
+  // testbench sees a forced read as lkp_ready low in a cycle planned as Port
+  // and passes it on here.
+  task automatic force_array_read();
+    plan = PLAN_ARRAY;
+    cover_forced_array_reads++;
+  endtask
+
   // RESET
   task automatic reset_state();
     cycle          = 0;
@@ -349,7 +359,7 @@ module btb_model #(
       if (plan == PLAN_WRITE) begin
         if (pending_writes == 0) model_error("forced write slot with an empty write queue");
         drain = 1'b1;
-      end else if (pending_writes > 0) begin
+      end else if (plan != PLAN_ARRAY && pending_writes > 0) begin
         drain = 1'b1;
       end
     end

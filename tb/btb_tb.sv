@@ -228,6 +228,13 @@ module btb_tb;
   logic [4:0]  expected_tag;
   bit          expected_tag_known;
 
+  // ARRAY READS DURING TRAFFIC
+  bit          array_watch;
+  bit          array_seen;
+  logic [12:0] array_select;
+  logic [33:0] array_expected;
+  int          array_cycle;
+
   // PORT RECORD
   bit          started [RECORD];
   int          update_accept_cycle [RECORD];
@@ -435,7 +442,17 @@ module btb_tb;
   always @(core_strobe) begin
     total_cycles++;
     if (checking) begin
-      compare_outputs();
+      bit array_read = 1'b0;
+      if (array_watch && !array_seen && lkp_ready === 1'b0 && expect_lkp_ready === 1'b1) begin
+        array_read = 1'b1;
+        array_seen = 1'b1;
+        array_cycle = model.cycle;
+        if (array_select[12]) array_expected = {2'b00, model.region_word(int'(array_select[6:0]))};
+        else if (array_select[11:9] < 5) array_expected = model.table_word[array_select[11:9]][array_select[8]][array_select[7:0]];
+        else array_expected = '0;
+        model.force_array_read();
+      end
+      compare_outputs(array_read);
       if (!model.in_reset) monitor();
     end
     if (total_cycles > cycle_budget) begin
@@ -444,8 +461,8 @@ module btb_tb;
     end
   end
 
-  task automatic compare_outputs();
-    if (lkp_ready !== expect_lkp_ready) mismatch("lkp_ready", expect_lkp_ready, lkp_ready);
+  task automatic compare_outputs(bit array_read);
+    if (!array_read && lkp_ready !== expect_lkp_ready) mismatch("lkp_ready", expect_lkp_ready, lkp_ready);
     if (upd_ready !== expect_upd_ready) mismatch("upd_ready", expect_upd_ready, upd_ready);
     if (pred_valid !== expect_pred_valid) mismatch("pred_valid", expect_pred_valid, pred_valid);
     if (expect_pred_valid) begin
@@ -771,6 +788,7 @@ module btb_tb;
   localparam int CHECK_REGION   = 8;
   localparam int CORE_READ      = 9;
   localparam int CORE_WRITE     = 10;
+  localparam int CHECK_FORCED   = 11;
 
   bit          check_request;
   bit          check_done;
@@ -831,6 +849,10 @@ module btb_tb;
     post_check(CHECK_REGION, index, 0, 0, 32'd0);
   endtask
 
+  task automatic check_forced_read(logic [12:0] select);
+    post_check(CHECK_FORCED, int'(select), 0, 0, 32'd0);
+  endtask
+
   task automatic core_read(logic [11:0] addr, output apb_result_t result);
     post_check(CORE_READ, int'(addr), 0, 0, 32'd0);
     result = check_result;
@@ -876,6 +898,7 @@ module btb_tb;
       TAKE_SNAPSHOT: read_counters();
       CHECK_TABLE: read_table_entry(check_a, check_b, check_c);
       CHECK_REGION: read_region_entry(check_a);
+      CHECK_FORCED: read_forced(13'(check_a));
       CORE_READ: core_access(1'b0, addr, 32'd0, check_result);
       CORE_WRITE: core_access(1'b1, addr, check_data, check_result);
       default: fail("unknown register check");
@@ -954,6 +977,31 @@ module btb_tb;
                      result.rdata, {30'd0, expected[33:32]}));
     core_access(1'b0, REG_ARRAY_SEL, 32'd0, result);
     if (result.rdata !== {19'd0, select}) fail($sformatf("ARRAY_SEL reads %08h, %08h written", result.rdata, select));
+  endtask
+
+  // With a lookup started in every slot, an array read can only take a slot
+  // by force, which lkp_ready shows, so its cycle and data are known.
+  task automatic read_forced(logic [12:0] select);
+    apb_result_t result;
+    array_select = select;
+    array_seen = 1'b0;
+    array_watch = 1'b1;
+    core_access(1'b1, REG_ARRAY_SEL, {19'd0, select}, result);
+    array_watch = 1'b0;
+    if (!array_seen) begin
+      fail($sformatf("array read %04h took no forced slot", select));
+      return;
+    end
+    core_access(1'b0, REG_ARRAY_DATA0, 32'd0, result);
+    if (result.rdata !== array_expected[31:0])
+      fail($sformatf("array read %04h in cycle %0d: ARRAY_DATA0 %08h, %08h expected", select, array_cycle,
+                     result.rdata, array_expected[31:0]));
+    if (!select[12]) begin
+      core_access(1'b0, REG_ARRAY_DATA1, 32'd0, result);
+      if (result.rdata !== {30'd0, array_expected[33:32]})
+        fail($sformatf("array read %04h in cycle %0d: ARRAY_DATA1 %08h, %08h expected", select, array_cycle,
+                       result.rdata, {30'd0, array_expected[33:32]}));
+    end
   endtask
 
   task automatic read_region_entry(int index);
@@ -1834,6 +1882,23 @@ module btb_tb;
     run_cycles(3000);
     check_counters();
     check_counters();
+
+    // array reads under a lookup in every slot
+    quiet();
+    gen_taken = 0;
+    gen_loop = 10;
+    gen_coin = 5;
+    gen_switch = 25;
+    gen_scatter = 5;
+    redirect(pool[3]);
+    resume();
+    run_cycles(3000);
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 2) check_forced_read({1'b1, 5'd0, 7'(random_range(0, 127))});
+      else check_forced_read({1'b0, 3'(random_range(0, 5)), 1'(random_range(0, 1)), 8'(random_range(0, 255))});
+      run_cycles(random_range(10, 200));
+    end
+    require("forced array reads", model.cover_forced_array_reads, 12);
     finish_run();
   endtask
 

@@ -47,7 +47,9 @@ module btb_write_queue (
   assign key1 = {write_table1, write_way1, write_index1};
 
   // MATCH
-  // Keys in the queue are unique, so a write matches one entry at most.
+  // Keys in the queue are unique, so a write matches one entry at most. The
+  // two writes of one cycle never share a key, because the allocation is
+  // always in a table above the provider.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       head_select[i] = head_q == 4'(i);
@@ -57,14 +59,10 @@ module btb_write_queue (
   end
 
   // PLANS
-  // The pushes come from the update decision and the pop from the slot
-  // choice, and both arrive late. The target entries of both writes are
-  // therefore formed for a kept head (plan 0) and a popped head (plan 1),
-  // and for write 1 also with and without an append of write 0 ahead of it.
-  // The late signals only pick one. A write that matches a popped head is
-  // appended, because the head leaves in this cycle. Both pushes of one
-  // cycle never share a key, because the allocation is always in a table
-  // above the provider.
+  // The pop and the pushes arrive late, so the targets of both writes are
+  // formed for a kept head (plan 0) and a popped head (plan 1) first, and
+  // those signals only pick one. A write that matches the popped head is
+  // appended, because the head leaves in this cycle.
   logic [DEPTH-1:0] at_tail;
   logic [DEPTH-1:0] after_tail;
   logic [DEPTH-1:0] remain [2];
@@ -96,14 +94,12 @@ module btb_write_queue (
   logic [DEPTH-1:0] take0;
   logic [DEPTH-1:0] take1;
   logic [DEPTH-1:0] leave;
-  logic             plan;
   logic [1:0]       appended;
 
-  assign plan     = write_pop;
-  assign take0    = write_push[0] ? target0[plan] : '0;
-  assign take1    = !write_push[1] ? '0 : write_push[0] ? target1_behind[plan] : target1_alone[plan];
+  assign take0    = write_push[0] ? target0[write_pop] : '0;
+  assign take1    = !write_push[1] ? '0 : write_push[0] ? target1_behind[write_pop] : target1_alone[write_pop];
   assign leave    = write_pop ? head_select : '0;
-  assign appended = 2'(write_push[0] && append0[plan]) + 2'(write_push[1] && append1[plan]);
+  assign appended = 2'(write_push[0] && append0[write_pop]) + 2'(write_push[1] && append1[write_pop]);
 
   // ENTRIES
   // A merge rewrites the key with its own value, so key and word share

@@ -187,11 +187,11 @@ module btb_tb;
   block_t      directed [$];
   logic [47:0] pool [$];
   logic [29:0] pool_bases [$];
-  int          gen_taken  = 30;
-  int          gen_loop   = 4;
-  int          gen_coin   = 4;
-  int          gen_switch = 0;
-  int          gen_scatter = 0;
+  int          taken_percent   = 30;
+  int          loop_percent    = 4;
+  int          coin_percent    = 4;
+  int          switch_percent  = 0;
+  int          scatter_percent = 0;
 
   // FETCH UNIT
   bit          fetch_enable;
@@ -237,7 +237,7 @@ module btb_tb;
 
   // PORT RECORD
   bit          started [RECORD];
-  int          update_accept_cycle [RECORD];
+  bit          update_accepted [RECORD];
   int          restart_accept_cycle;
   int          max_latency;
 
@@ -259,7 +259,9 @@ module btb_tb;
   int          cover_first_ready_lookup;
   int          cover_first_ready_update;
 
-  // CLOCK GENERATION, WITH A STROBE 20 PS BEFORE EACH RISING EDGE
+  // CLOCKS
+  // Outputs are sampled by a strobe 20 ps before each rising edge, so that no
+  // check races the design's own update at the edge.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     core_high_ns = $ceil(period_ns * 500.0) / 1000.0;
@@ -342,11 +344,11 @@ module btb_tb;
     block.target = pool_target();
     block.other = pool_target();
     if (block.other == block.target) block.other = block.target + 48'h40;
-    if (roll < gen_taken) block.kind = KIND_TAKEN;
-    else if (roll < gen_taken + gen_loop) block.kind = KIND_LOOP;
-    else if (roll < gen_taken + gen_loop + gen_coin) block.kind = KIND_COIN;
-    else if (roll < gen_taken + gen_loop + gen_coin + gen_switch) block.kind = KIND_SWITCH;
-    else if (roll < gen_taken + gen_loop + gen_coin + gen_switch + gen_scatter) block.kind = KIND_SCATTER;
+    if (roll < taken_percent) block.kind = KIND_TAKEN;
+    else if (roll < taken_percent + loop_percent) block.kind = KIND_LOOP;
+    else if (roll < taken_percent + loop_percent + coin_percent) block.kind = KIND_COIN;
+    else if (roll < taken_percent + loop_percent + coin_percent + switch_percent) block.kind = KIND_SWITCH;
+    else if (roll < taken_percent + loop_percent + coin_percent + switch_percent + scatter_percent) block.kind = KIND_SCATTER;
     else block.kind = KIND_NONE;
     block.trip = random_range(2, 6);
     return block;
@@ -488,7 +490,7 @@ module btb_tb;
     logic [47:0] address;
 
     started[now % RECORD] = 1'b0;
-    update_accept_cycle[now % RECORD] = 0;
+    update_accepted[now % RECORD] = 1'b0;
 
     if (now == SWEEP_CYCLES) begin
       if (accept) cover_first_ready_lookup++;
@@ -548,6 +550,8 @@ module btb_tb;
         cover_cancelled++;
       end
     end
+    // A target lookup still expected at a restart started in the cycle
+    // before, and the restart cancels it in S2.
     if (restart_accept && target_expected) begin
       started[(now - 1) % RECORD] = 1'b1;
       target_expected = 1'b0;
@@ -571,7 +575,7 @@ module btb_tb;
     if (update_accept) begin
       update_t update;
       last_progress = now;
-      update_accept_cycle[now % RECORD] = 1;
+      update_accepted[now % RECORD] = 1'b1;
       if (update_queue.size() == 0) begin
         fail("an update was accepted that the branch unit did not offer");
       end else begin
@@ -603,7 +607,7 @@ module btb_tb;
     if (now == restart_accept_cycle + 1) cover_restart_back_to_back++;
     restart_accept_cycle = now;
     if (now - restart.present_at > 2) cover_restart_waited++;
-    if (update_accept_cycle[(now - 1) % RECORD] != 0 && upd_valid && upd_ready) cover_restart_after_update_pair++;
+    if (update_accepted[(now - 1) % RECORD] && upd_valid && upd_ready) cover_restart_after_update_pair++;
 
     live = outstanding[restart.tag] || (last_update_known && restart.tag == last_update_tag);
     if (outstanding[restart.tag]) cover_update_after_restart++;
@@ -1173,11 +1177,11 @@ module btb_tb;
 
   // TRAFFIC SETTINGS
   task automatic default_traffic();
-    gen_taken = 30;
-    gen_loop = 4;
-    gen_coin = 4;
-    gen_switch = 0;
-    gen_scatter = 0;
+    taken_percent = 30;
+    loop_percent = 4;
+    coin_percent = 4;
+    switch_percent = 0;
+    scatter_percent = 0;
     junk_percent = 0;
     withdraw_percent = 0;
     resolve_min = 2;
@@ -1217,11 +1221,11 @@ module btb_tb;
     // Every taken branch here varies. A program that settles into a short
     // loop of fixed branches can keep fewer than ten writes queued, and with
     // a lookup in every slot those writes never drain.
-    gen_taken = 0;
-    gen_loop = 10;
-    gen_coin = 5;
-    gen_switch = 25;
-    gen_scatter = 5;
+    taken_percent = 0;
+    loop_percent = 10;
+    coin_percent = 5;
+    switch_percent = 25;
+    scatter_percent = 5;
     resolve_max = 12;
     fetch_next = pool[0];
     resume();
@@ -1296,7 +1300,7 @@ module btb_tb;
 
     // a mixed program with chains inside
     quiet();
-    gen_taken = 60;
+    taken_percent = 60;
     redirect(chain[4]);
     resume();
     run_cycles(3000);
@@ -1315,9 +1319,9 @@ module btb_tb;
     cycle_budget = 40000;
     default_traffic();
     new_program(24, 64);
-    gen_taken = 30;
-    gen_coin = 20;
-    gen_loop = 10;
+    taken_percent = 30;
+    coin_percent = 20;
+    loop_percent = 10;
     spurious_percent = 30;
     resolve_min = 1;
     resolve_max = 12;
@@ -1424,7 +1428,7 @@ module btb_tb;
     send_max = 3;
 
     // normal traffic after the queue was full
-    gen_taken = 40;
+    taken_percent = 40;
     redirect(ring[0]);
     resume();
     run_cycles(2000);
@@ -1440,11 +1444,11 @@ module btb_tb;
     cycle_budget = 50000;
     default_traffic();
     new_program(16, 24);
-    gen_taken = 0;
-    gen_switch = 40;
-    gen_scatter = 30;
-    gen_loop = 5;
-    gen_coin = 5;
+    taken_percent = 0;
+    switch_percent = 40;
+    scatter_percent = 30;
+    loop_percent = 5;
+    coin_percent = 5;
     fetch_next = pool[0];
 
     // train with idle slots, then keep lookups coming every cycle
@@ -1479,8 +1483,8 @@ module btb_tb;
     cycle_budget = 50000;
     default_traffic();
     new_program(300, 300);
-    gen_taken = 0;
-    gen_scatter = 60;
+    taken_percent = 0;
+    scatter_percent = 60;
     fetch_next = pool[0];
     resume();
     run_cycles(12000);
@@ -1885,11 +1889,11 @@ module btb_tb;
 
     // array reads under a lookup in every slot
     quiet();
-    gen_taken = 0;
-    gen_loop = 10;
-    gen_coin = 5;
-    gen_switch = 25;
-    gen_scatter = 5;
+    taken_percent = 0;
+    loop_percent = 10;
+    coin_percent = 5;
+    switch_percent = 25;
+    scatter_percent = 5;
     redirect(pool[3]);
     resume();
     run_cycles(3000);
@@ -1906,10 +1910,10 @@ module btb_tb;
     cycle_budget = 60000;
     default_traffic();
     new_program(random_range(8, 200), random_range(16, 400));
-    gen_taken = random_range(10, 60);
-    gen_loop = random_range(0, 10);
-    gen_coin = random_range(0, 15);
-    gen_switch = random_range(0, 20);
+    taken_percent = random_range(10, 60);
+    loop_percent = random_range(0, 10);
+    coin_percent = random_range(0, 15);
+    switch_percent = random_range(0, 20);
     fetch_next = pool[0];
     resume();
     for (int phase = 0; phase < 12; phase++) begin

@@ -31,7 +31,7 @@ module btb_region_table #(
   logic [REGION_ENTRIES-1:0]       valid;
   logic [REGION_ENTRIES-1:0]       referenced_q;
   logic [REGION_ENTRIES-1:0]       referenced_next;
-  logic [REGION_ENTRIES-1:0]       hand_select;
+  logic [REGION_ENTRIES-1:0]       hand_select_q;   // one-hot copy of hand_q
   logic [REGION_ENTRIES-1:0]       ref_select;
   logic [REGION_ENTRIES-1:0]       entry_write;
   logic [REGION_ENTRIES-1:0]       hand_used;
@@ -39,15 +39,14 @@ module btb_region_table #(
   logic [6:0]                      hand_q;
   logic                            hand_step;
 
-  // HAND AND INDEX DECODE
+  // INDEX DECODE
   always_comb begin
     for (int i = 0; i < REGION_ENTRIES; i++) begin
-      hand_select[i] = hand_q == 7'(i);
-      ref_select[i]  = ref_index == 7'(i);
+      ref_select[i] = ref_index == 7'(i);
     end
   end
 
-  assign entry_write = {REGION_ENTRIES{alloc}} & hand_select;
+  assign entry_write = {REGION_ENTRIES{alloc}} & hand_select_q;
 
   // ENTRIES
   // The enable is forced on in reset so that the gated flops see the reset.
@@ -80,7 +79,7 @@ module btb_region_table #(
   // SECOND CHANCE
   // The clear is decoded per entry, so the wide OR of hand_free stays off the
   // referenced bits.
-  assign hand_used  = hand_select & valid & referenced_q;
+  assign hand_used  = hand_select_q & valid & referenced_q;
   assign hand_free  = ~|hand_used;
   assign hand_clear = hand_used & {REGION_ENTRIES{~alloc}};
   assign hand_step  = alloc | ~hand_free;
@@ -90,14 +89,18 @@ module btb_region_table #(
                          | entry_write
                          | ({REGION_ENTRIES{ref_set}} & ref_select);
 
+  // The hand is kept twice, binary for the update engine and one-hot here, so
+  // hand_free needs no decode on its way into the engine's decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      referenced_q <= '0;
-      hand_q       <= '0;
+      referenced_q  <= '0;
+      hand_q        <= '0;
+      hand_select_q <= REGION_ENTRIES'(1);
     end else begin
       referenced_q <= referenced_next;
       if (hand_step) begin
-        hand_q <= (hand_q == 7'(REGION_ENTRIES - 1)) ? 7'd0 : hand_q + 7'd1;
+        hand_q        <= (hand_q == 7'(REGION_ENTRIES - 1)) ? 7'd0 : hand_q + 7'd1;
+        hand_select_q <= {hand_select_q[REGION_ENTRIES-2:0], hand_select_q[REGION_ENTRIES-1]};
       end
     end
   end

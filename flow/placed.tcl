@@ -117,6 +117,7 @@ report_tns -digits 1 >> $reports/3_placed_summary.rpt
 report_design_area >> $reports/3_placed_summary.rpt
 
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(RESULTS_DIR)/3_place.v
 
 if {[llength $faults]} {
   foreach fault $faults {

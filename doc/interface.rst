@@ -228,7 +228,10 @@ Registers
 =========
 
 Registers are 32 bits wide at word addresses. Unlisted bits read as zero and
-ignore writes. An access to an address that is not listed completes at once
+ignore writes. A write to a read-only register completes with no effect and no
+error, and ``SNAPSHOT`` reads as zero. An access starts in its first cycle with
+``apb_psel`` high. An error flag raised in the same cycle as a write that clears
+it stays set. An access to an address that is not listed completes at once
 with ``apb_pslverr`` high. APB-domain registers complete in the first access
 cycle. Core-domain registers complete once the core has acknowledged, several
 ``pclk`` cycles later.
@@ -413,8 +416,11 @@ Resets
        running, and a core-domain access in progress is finished by the core
        and its result discarded.
    * - ``presetn`` released
-     - The first access is served normally. A core-domain access waits until
-       the core has dropped its acknowledge of any earlier request.
+     - The first access is served normally. A core-domain access waits two
+       ``pclk`` cycles for the synchronized core state, and until the core has
+       dropped its acknowledge of any earlier request. A ``STATUS`` read in
+       those two cycles returns 0x1. An array read abandoned by the reset is
+       finished by the core without an acknowledge.
 
 The shortest reset is one rising edge of its clock with the reset low and the
 clock running. The synchronizer then keeps its domain in reset for two more

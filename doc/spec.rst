@@ -350,7 +350,7 @@ U3, decision
   bypassed into the match vector: if it allocated a region at index k, bit k of
   the match becomes whether the new base equals this target's base. The match
   is priority-encoded (lowest index), and more than one match sets
-  ``ERR.REGION_MULTI``.
+  ``ERR.REGION_MULTI``, for taken and not-taken updates alike.
 
 The decision stalls when the write-queue occupancy at the start of the cycle
 plus the writes it makes would exceed 16, or when it needs a region allocation
@@ -395,14 +395,19 @@ recomputed tag, since the tables are never read by the engine.
 Allocation starts at T0 when there is no provider, and at the table above the
 provider otherwise (none above T4). The first table from there up with a way
 whose useful bit is clear takes the entry, way 0 first. When every candidate
-way is useful, a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1,
-shifted once for each such decision) is drawn. If its low three bits are zero,
-way ``lfsr[3]`` of the first candidate table is overwritten, so the useful bits
-age. The new entry is valid, carries the recomputed tag, confidence 0, useful
+way is useful, a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1) is
+drawn. If its low three bits are zero, way ``lfsr[3]`` of the first candidate
+table is overwritten, so the useful bits age. The LFSR shifts right once after
+each draw, with ``l[0]^l[2]^l[3]^l[5]`` entering bit 15. A draw happens only
+when an allocation is called for, ``CTRL.ALLOC_EN`` is set, at least one
+candidate table exists and every candidate way is useful. The new entry is valid, carries the recomputed tag, confidence 0, useful
 clear, and the new target's offset and pointer.
 
 The new target's pointer is ``m`` when ``found``, else a region is allocated at
-the hand. Every taken update that finds its region sets that entry's
+the hand. A region is allocated only when a write that goes ahead uses the new
+pointer (a table allocation or a target replacement). A target replacement
+keeps the entry's useful bit, and an invalidation keeps its tag, offset and
+pointer. A provider table number of 5 or 6 counts as no provider. Every taken update that finds its region sets that entry's
 referenced bit. With ``CTRL.ALLOC_EN`` clear, no table entry or region is
 allocated, and a target replacement that would need a new region leaves the
 entry unchanged.
@@ -612,7 +617,7 @@ Signals between the lookup side and the update side, all on ``core_clk``:
    * - ``write_head_*``, ``write_pop``
      - write queue and lookup control
      - oldest entry and its drain
-   * - ``array_read_request``, ``array_read_select[15:0]``, ``array_read_done``,
+   * - ``array_read_request``, ``array_read_select[12:0]``, ``array_read_done``,
        ``array_read_data[33:0]``
      - core registers and lookup control
      - array reads

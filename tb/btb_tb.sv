@@ -1443,7 +1443,7 @@ module btb_tb;
   task automatic test_write_pressure();
     cycle_budget = 50000;
     default_traffic();
-    new_program(16, 24);
+    new_program(48, 64);
     taken_percent = 0;
     switch_percent = 40;
     scatter_percent = 30;
@@ -1738,6 +1738,24 @@ module btb_tb;
     if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h3)
       fail($sformatf("first access after presetn: ready %b error %b data %08h", apb_pready, apb_pslverr, apb_prdata));
     @(posedge pclk);
+    #1 apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    // apb_pready stays low until the second edge after presetn rises, even
+    // with an access phase held on the bus
+    @(posedge pclk);
+    #1 apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_CTRL;
+    apb_penable = 1'b1;
+    #1.0 presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #2.0 presetn = 1'b1;
+    for (int edges = 0; edges < 2; edges++) begin
+      @(apb_strobe);
+      if (apb_pready !== 1'b0) fail($sformatf("apb_pready high %0d edges after presetn rose", edges));
+      @(posedge pclk);
+    end
     #1 apb_psel = 1'b0;
     apb_penable = 1'b0;
     check_levels();

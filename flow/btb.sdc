@@ -13,8 +13,7 @@ if {$mode ni {flow func shift}} {
 }
 
 # QUERIES
-# A query that finds nothing stops the run, so that a renamed port, clock or
-# cell is caught here and not taken as a constraint on nothing.
+# A query that finds nothing stops the run.
 proc found {kind patterns} {
   set objects [get_$kind $patterns]
   if {[llength $objects] == 0} {
@@ -39,7 +38,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM views are typical only, so their own arcs get 10% each way.
+# SRAM views are typical only
 set_timing_derate -cell_delay -early 0.90 [found lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -late 1.10 [found lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
 

@@ -10,11 +10,9 @@ foreach macro [macro_plan] {
 }
 
 # REGION TABLE ZONE
-# The region table is fenced in around the inside corner, where the table
-# rows' channels, the lookup pins and the prediction pins meet. The fence is
-# an L of its own: a band below the notch's edge, reaching both ways from the
-# corner, and a block above it on the left, each kept ZONE_GAP clear of the
-# table rows. It holds the region table's cells at REGION_DENSITY.
+# An L-shaped fence around the inside corner: a band below the notch's edge
+# and a block above it on the left, ZONE_GAP clear of the table rows, sized
+# for the region table's cells at REGION_DENSITY.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [l_outline]

@@ -5,11 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2 under every row, and a mesh of M8 and M9 straps over the
-# whole L. The rails reach M9 by via stacks wherever an M9 strap crosses
-# them. An M8 strap runs between two rails, clear of both rails' stacks, since
-# one over a rail would cut off the other net's rails below it. The M9 straps
-# are the block's supply pins.
+# The rails reach M9 by via stacks wherever an M9 strap crosses them. Each M8
+# strap runs between two rails, clear of their stacks: one over a rail would
+# cut off the other net's rails below it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -20,9 +18,9 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -max_
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# Every SRAM's M4 supply stripes are tapped by M5 straps and gathered by M6
-# straps over the macro, which drop from each M9 strap that crosses it. The
-# M9 pitch of 7.2 um makes sure that straps of both nets cross every macro.
+# M5 and M6 straps over each SRAM tap its M4 supply stripes and drop from
+# the M9 straps above. The M9 pitch of 7.2 um puts straps of both nets over
+# every 256x34 macro.
 define_pdn_grid -name macros -macro -cells {fakeram7_256x34 fakeregfile_32x46} \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6

@@ -15,8 +15,6 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
 }
 
 # MACROS
-# Each macro is fixed, upright or mirrored, inside the core and clear of the
-# notch and of every other macro.
 set outline [l_outline]
 dict with outline {}
 set macros {}
@@ -71,8 +69,6 @@ foreach net {VDD VSS} {
 }
 
 # SCAN ENABLE TREE
-# scan_en reaches every scan flop and clock gate, so repair must have built
-# a buffer tree for it, with no net of the tree driving more than 64 pins.
 set nets [list [[$block findBTerm scan_en] getNet]]
 set levels 0
 set sinks 0
@@ -103,9 +99,7 @@ while {[llength $nets]} {
 }
 utl::report "scan_en tree: $sinks sinks under $levels levels"
 
-# TIMING
-# The placed paths at the slow corner, with the derates and uncertainty of
-# the constraints and wires estimated from the placement.
+# SLOW-CORNER TIMING
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} \
   -digits 1 > $reports/3_placed_setup_slow.rpt

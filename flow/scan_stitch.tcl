@@ -1,13 +1,11 @@
 # SCAN STITCH
-# After global placement the scan flops are linked into eight chains by place.
-# Chains 0 to 6 hold the core_clk flops, cut into seven bands of equal count
-# from the bottom of the die up; chain 7 holds the apb_clk flops. Each band
-# is walked in strips of SCAN_STRIP um, left to right and back. The SDFH has
-# only QN, so every link inverts.
+# Chains 0 to 6 take the core_clk flops in seven bands of equal count from
+# the bottom up, chain 7 the apb_clk flops. Each band is walked in strips of
+# SCAN_STRIP um, left to right and back. SDFH has only QN, so links invert.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The clock port behind a clock pin, through clock gates and buffers
+# Clock port behind a clock pin
 proc clock_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -99,7 +97,7 @@ proc end_off_first_stage {chain} {
   linsert [lreplace $chain $index $index] end $flop
 }
 
-# The net that a scan port reaches inside the block, past its port buffer
+# Net behind a scan input's port buffer
 proc inner_net {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -117,8 +115,7 @@ proc inner_net {port} {
   return $net
 }
 
-# The last flop takes over the scan output from its tie cell, at the port's
-# buffer or at the port itself
+# Scan output taken from its tie cell
 proc connect_scan_output {port last_net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]

@@ -1,8 +1,7 @@
 # SCAN SWAP
-# Every DFFHQN is replaced by the SDFH of the same drive and threshold, under
-# the same name and on the same D, CLK and QN nets. SE goes to scan_en now,
-# SI once the chains are stitched after global placement. The reset
-# synchronizer's DFFASRHQN flops have no scan twin and stay as they are.
+# Each DFFHQN becomes the SDFH of the same drive and threshold, under its own
+# name. SE joins scan_en now and SI waits for the stitch. The reset
+# synchronizers' DFFASRHQN flops have no scan twin and stay.
 set db [ord::get_db]
 set block [ord::get_db_block]
 

@@ -1,6 +1,4 @@
 # TAPS
-# Rows are cut MACRO_ROWS_HALO_X and _Y away from the macros, and a tap and
-# an end cap go into every row piece.
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
@@ -9,8 +7,8 @@ tapcell \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
 # NARROW ROWS
-# A row piece under 14 um between macros gets no tap of its own and would
-# break the tap rule, so it is removed with its end caps.
+# A row piece under 14 um beside a macro gets no tap, so it is removed with
+# its end caps rather than left to break the tap rule.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set removed 0

@@ -53,7 +53,6 @@ proc um {value} {
 }
 
 # OUTLINE
-# The die is its bounding box less a notch of about a quarter at the top right.
 set points [[$block getDieAreaPolygon] getPoints]
 if {[llength $points] == 1} {
   set vector $points
@@ -96,7 +95,6 @@ proc in_notch {left bottom right top} {
 }
 
 # NOTCH
-# No row, cell, pin or supply shape reaches into the notch.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[in_notch [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]} {
@@ -129,8 +127,7 @@ foreach net [$block getNets] {
 }
 
 # UTILIZATION
-# Cells and macros over the L's core: 46% at the start, and the repair and
-# taps of placement add a few points.
+# 46% at the start, and the taps and repair of placement add a few points.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization of the L: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
@@ -139,8 +136,6 @@ if {$utilization < 45 || $utilization > 56} {
 }
 
 # PINS
-# Lookup on the notch's vertical edge, prediction on its horizontal edge,
-# update, clk and rst_n on the bottom, APB, pclk, presetn and scan on the left.
 proc pin_side {left bottom right top} {
   set eps 0.001
   if {abs($right - $::die_xi) < $eps && $bottom >= $::die_yi && $top <= $::die_y1} { return notch_vertical }
@@ -187,10 +182,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # MACROS
-# Each table's way 0 is mirrored and way 1 upright, level with each other and
-# facing across a pin channel of 14 um or more. A macro's back is against the
-# core edge or another macro's back, or faces 14 um or more of rows, so that
-# no narrow channel opens behind it. The metadata pair stands back to back.
+# A back that is not against the core edge or another back must face 14 um
+# or more of rows, so that no narrow channel opens behind a macro.
 proc macro_box {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -254,9 +247,7 @@ dict for {name macro} $macros {
 }
 
 # ROUTING LAYERS
-# Signals stay on M1 to M7. Supply straps are M1 and M2 rails, the M8 and M9
-# mesh, and M5 and M6 over the macros; shapes under 1 um are the landing pads
-# of via stacks.
+# Supply shapes under 1 um are the landing pads of via stacks.
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   foreach swire [$net getSWires] {
@@ -285,10 +276,7 @@ foreach net [$block getNets] {
 }
 
 # SCAN CHAINS
-# Chains 0 to 6 run on clk and chain 7 on pclk, from scan_in to scan_out
-# through SI and QN, past any buffers that repair put in between, and every
-# scan flop is on exactly one chain. No chain ends on a synchronizer's first
-# stage.
+# Links are followed through the buffers that repair puts on them.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -317,7 +305,7 @@ proc clock_source {net} {
   }
   return ""
 }
-# The scan flops and output ports that a net reaches through buffers
+# Scan flops and output ports behind a net
 proc scan_loads {net} {
   set flops {}
   set ports {}

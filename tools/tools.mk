@@ -30,7 +30,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 # EQUIVALENCE
 # eqcheck proves the placed netlist equal to the RTL in functional mode:
 # scan_en is held at 0, and scan_out, which the RTL ties low and the flow
-# rewires, is taken off both. Both resets are named, and the RTL leaves some
+# rewires, is taken off both (a wire in the netlist's copy). Both resets are named, and the RTL leaves some
 # values as x, so those are don't-care. eqcheck refuses a path through a link, so it runs in the real
 # folder, with its inputs one folder below.
 EQUIV_DIR ?= build/equiv
@@ -44,7 +44,7 @@ equivalence: $(PLACED_DEF)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top btb $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e '/^ *assign scan_out\[/d' -e '/^ *output \[7:0\] scan_out;/d' -e '/^ *scan_out,$$/d' \
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 	  $(FLOW_RESULTS)/3_place.v > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \

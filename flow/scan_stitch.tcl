@@ -97,13 +97,28 @@ proc end_off_first_stage {chain} {
   linsert [lreplace $chain $index $index] end $flop
 }
 
-# Net behind a scan input's port buffer
-proc inner_net {port} {
+# PORT BUFFERS
+# Every scan port gets a buffer of its own next to it, as the other ports do.
+# The flow buffers the ports before the chains exist, when scan_in drives
+# nothing and scan_out is tied, so those ports may still have none.
+proc port_buffer {bterm name from to} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $to
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+proc scan_input_net {index} {
+  set block [ord::get_db_block]
+  set port "scan_in\[$index\]"
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $port]
+    set net [odb::dbNet_create $block scan_in_$index]
     $bterm connect $net
   }
   foreach iterm [$net getITerms] {
@@ -112,24 +127,25 @@ proc inner_net {port} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set inner [odb::dbNet_create $block scan_in_${index}_buffered]
+  port_buffer $bterm scan_in_${index}_buffer $net $inner
+  return $inner
 }
 
-# Scan output taken from its tie cell
-proc connect_scan_output {port last_net} {
+# The last flop replaces the scan output's tie cell.
+proc connect_scan_output {index last_net} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
+  set bterm [$block findBTerm "scan_out\[$index\]"]
   set net [$bterm getNet]
+  set buffered 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm A] getNet]
       [$inst findITerm A] connect $last_net
+      set buffered 1
       break
     }
-  }
-  if {$net eq [$bterm getNet]} {
-    $bterm connect $last_net
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -137,7 +153,9 @@ proc connect_scan_output {port last_net} {
       odb::dbInst_destroy $inst
     }
   }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+  if {!$buffered} {
+    port_buffer $bterm scan_out_${index}_buffer $last_net $net
+  } elseif {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
 }
@@ -148,7 +166,7 @@ foreach chain $chains {
     error "scan chain $index is empty"
   }
   set chain [end_off_first_stage $chain]
-  set previous [inner_net "scan_in\[$index\]"]
+  set previous [scan_input_net $index]
   set length 0
   set here {}
   foreach flop $chain {
@@ -164,7 +182,10 @@ foreach chain $chains {
       [$inst findITerm QN] connect $previous
     }
   }
-  connect_scan_output "scan_out\[$index\]" $previous
+  connect_scan_output $index $previous
   utl::report [format "Scan chain %d: %d flops, %.0f um between them" $index [llength $chain] [expr {$length / double($dbu)}]]
   incr index
 }
+
+# SUPPLIES OF THE NEW PORT BUFFERS
+global_connect

@@ -509,7 +509,7 @@ module btb #(
   );
 
   // PORTS
-  // The synchronized resets gate the handshakes, so they fall as soon as a reset is asserted.
+  // The synchronized resets gate the handshakes to drop them as soon as a reset is asserted.
   assign lkp_ready   = lkp_ready_q & core_rst_n;
   assign upd_ready   = upd_ready_q & core_rst_n;
   assign pred_valid  = s3_valid & core_rst_n;

@@ -127,7 +127,7 @@ module btb_lookup_ctrl (
     end
   end
 
-  // The non-lookup address is settled from registers, so only the last mux waits for lkp_valid.
+  // The non-lookup address comes from registers alone. Only the last mux waits for lkp_valid.
   always_comb begin
     if (sweep_slot) begin
       other_addr = sweep_index_q;
@@ -171,8 +171,8 @@ module btb_lookup_ctrl (
   assign init_done = init_done_q;
 
   // METADATA QUEUE
-  // The sweep also clears the metadata entries, so a restart that names an entry
-  // never written since reset repairs the history with zeros.
+  // The sweep also clears the metadata entries. A restart that names an entry never
+  // written since reset then repairs the history with zeros.
   logic [4:0] restart_distance;
   logic       restart_live;
   logic       s3_write;
@@ -217,7 +217,7 @@ module btb_lookup_ctrl (
   assign queue_tail = tail_q;
 
   // CREDITS
-  // The count is formed for both outcomes of a restart, so the lookup pins only
+  // The count is formed for both outcomes of a restart, and the lookup pins only
   // steer the last select. A live restart keeps the entries up to N and adds its
   // own lookup.
   logic [4:0] occupancy_next;

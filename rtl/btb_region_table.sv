@@ -77,7 +77,7 @@ module btb_region_table #(
   end
 
   // SECOND CHANCE
-  // The clear is decoded per entry, so the wide OR of hand_free stays off the
+  // The clear is decoded per entry to keep the wide OR of hand_free off the
   // referenced bits.
   assign hand_used  = hand_select_q & valid & referenced_q;
   assign hand_free  = ~|hand_used;
@@ -89,8 +89,8 @@ module btb_region_table #(
                          | entry_write
                          | ({REGION_ENTRIES{ref_set}} & ref_select);
 
-  // The hand is kept twice, binary for the update engine and one-hot here, so
-  // hand_free needs no decode on its way into the engine's decision.
+  // The hand is kept twice, binary for the update engine and one-hot here.
+  // hand_free then needs no decode on its way into the engine's decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       referenced_q  <= '0;

@@ -65,7 +65,7 @@ module btb_select #(
   end
 
   // POINTER DECODE
-  // Every way decodes its own pointer beside the compare, so the select below is a plain AND-OR.
+  // Every way decodes its own pointer beside the compare. The select below is then a plain AND-OR.
   logic [9:0][REGION_ENTRIES-1:0] way_pointer;
 
   always_comb begin
@@ -194,7 +194,7 @@ module btb_select #(
   assign meta_next[89:88] = way_useful[1:0];
 
   // S2/S3 REGISTERS
-  // The data registers load only with a live lookup, so the offset of a hit stays
+  // The data registers load only with a live lookup. The offset of a hit then stays
   // in place as the pc of a held target lookup.
   logic                      s3_valid_q;
   logic [REGION_ENTRIES-1:0] s3_pointer_select_q;

@@ -1554,7 +1554,18 @@ module btb_tb;
 
     cycle_budget = 50000;
     default_traffic();
-    new_program(4, 4);
+
+    // fill region pointers 0 to 19 first, so that the targets below get pointers from 20 up
+    new_program(40, 20);
+    taken_percent = 0;
+    scatter_percent = 60;
+    fetch_next = pool[0];
+    resume();
+    run_cycles(1500);
+    quiet();
+    blocks.delete();
+    scatter_percent = 0;
+
     base = pool_bases[0];
     withdraw_percent = 10;
     for (int i = 0; i < 8; i++) begin
@@ -1563,8 +1574,8 @@ module btb_tb;
     end
     for (int i = 0; i < 8; i++) begin
       block_t block = '0;
-      side[i][0] = {pool_bases[1 + i % 3], random32()[15:4], 4'h0, 2'b00};
-      side[i][1] = {pool_bases[1 + (i + 1) % 3], random32()[15:4], 4'h0, 2'b00};
+      side[i][0] = {pool_bases[20 + i % 6], random32()[15:4], 4'h0, 2'b00};
+      side[i][1] = {pool_bases[26 + i % 6], random32()[15:4], 4'h0, 2'b00};
       block.kind = KIND_SWITCH;
       block.target = side[i][0];
       block.other = side[i][1];
@@ -1572,7 +1583,7 @@ module btb_tb;
       blocks[side[i][0]] = taken_block(branch[(i + 1) % 8]);
       blocks[side[i][1]] = taken_block(branch[(i + 1) % 8]);
     end
-    fetch_next = branch[0];
+    redirect(branch[0]);
     resume();
     run_cycles(10000);
     quiet();
@@ -1586,8 +1597,8 @@ module btb_tb;
                 + model.cover_table_alloc[4];
     for (int i = 0; i < 8; i++) begin
       block_t block = blocks[branch[i]];
-      block.target = {pool_bases[1 + i % 3], random32()[15:4], 4'h0, 2'b00};
-      block.other = {pool_bases[1 + (i + 2) % 3], random32()[15:4], 4'h0, 2'b00};
+      block.target = {pool_bases[20 + (i + 3) % 6], random32()[15:4], 4'h0, 2'b00};
+      block.other = {pool_bases[26 + (i + 2) % 6], random32()[15:4], 4'h0, 2'b00};
       blocks[branch[i]] = block;
       blocks[block.target] = taken_block(branch[(i + 1) % 8]);
       blocks[block.other] = taken_block(branch[(i + 1) % 8]);

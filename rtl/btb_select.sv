@@ -172,8 +172,10 @@ module btb_select #(
 
   // CANCELLATION AND HIT
   logic s3_hit_q;
+  logic s2_open;
 
-  assign s2_live        = s2_valid_q & ~s3_hit_q & ~restart;
+  assign s2_open        = s2_valid_q & ~s3_hit_q;
+  assign s2_live        = s2_open & ~restart;
   assign s2_hit         = s2_live & provider_found & predict_enable;
   assign s2_push_offset = deliver_offset[3:0];
 
@@ -194,8 +196,9 @@ module btb_select #(
   assign meta_next[89:88] = way_useful[1:0];
 
   // S2/S3 REGISTERS
-  // The data registers load only with a live lookup. The offset of a hit then stays
-  // in place as the pc of a held target lookup.
+  // The data registers load with every lookup that no hit cancels, and the offset of
+  // a hit stays in place as the pc of a held target lookup. A restart clears every
+  // target and is kept off their enables.
   logic                      s3_valid_q;
   logic [REGION_ENTRIES-1:0] s3_pointer_select_q;
   logic [89:0]               s3_meta_q;
@@ -210,7 +213,7 @@ module btb_select #(
       s3_valid_q          <= s2_live;
       s3_hit_q            <= s2_hit;
       s3_pointer_select_q <= deliver_pointer_select & {REGION_ENTRIES{s2_live & predict_enable}};
-      if (s2_live) begin
+      if (s2_open) begin
         s3_meta_q <= meta_next;
       end
     end

@@ -117,12 +117,15 @@ these that applies.
    one entry and its occupancy plus the entries reserved by updates is 10 or
    more. Both counts are taken at the start of the cycle, less this cycle's
    drain.
-#. Forced array read, when an array read has waited 16 cycles.
+#. Forced array read, when an array read has waited 16 cycles. Every cycle
+   in which a request is pending and not served counts, so the forced read
+   takes the 17th cycle. A region read takes a slot too, with the macros
+   idle.
 #. Port.
 
 ``lkp_ready`` is high in a cycle only when its plan is Port and the credit
 check (below) passed. In a cycle planned as Port, a lookup starts if
-``lkp_valid`` is high. Otherwise the slot goes to a pending array read, else
+``lkp_valid`` and ``lkp_ready`` are high. Otherwise the slot goes to a pending array read, else
 to the oldest write, else it idles. In a cycle planned as Target, the target
 lookup starts if ``lkp_valid`` is high and the credit check passed. Otherwise
 the target is held with its offset and the history, and the slot goes to an
@@ -202,10 +205,13 @@ Provider and alternate
 
 A way hits when its entry is valid and its tag equals the lookup's tag for that
 table. The provider is the hit in the highest-numbered table, with way 0 taken
-on a double hit. The alternate is the next hit below the provider, chosen the
-same way. The prediction hits when a provider exists and prediction is enabled
+on a double hit. The alternate is the hit in the highest table strictly below
+the provider's, chosen the same way, so the provider's other way is never the
+alternate. The prediction hits when a provider exists and prediction is enabled
 (``CTRL.PREDICT_EN``). With prediction disabled, lookups still run and are
-queued, so training goes on, but every prediction misses.
+queued with the provider's fields, so training goes on, but every prediction
+misses. ``pred_hit`` is low and ``pred_target`` is zero in every cycle without
+a delivered hit, and ``pred_qtag`` shows the tail in every cycle.
 
 The delivered target is
 ``{region_base[pointer], offset, 2'b00}`` of the provider. ``pred_target`` is
@@ -311,6 +317,9 @@ names a queue entry N by ``lkp_restart_qtag``.
   of the outstanding entries or the entry just before the head. Otherwise the
   tail becomes the head, every outstanding entry is dropped, and ``ERR.RESTART``
   is set.
+- Entry N counts as the entry just before the head also when no update has
+  been accepted since reset. The history repair below is made for every
+  restart, live or not.
 - At the end of R+1, the history register is loaded with the repaired history
   ``taken ? {c[27:0], a[5]^a[3], a[4]^a[2]} : c``, where ``c`` is the
   checkpoint and ``a`` is ``lkp_addr`` of the restart, and the push of the
@@ -472,7 +481,8 @@ enable is forced on while its domain is in reset.
 
 Cycle 0 of the core domain is the cycle that begins at the second rising edge
 of ``clk`` after ``rst_n`` rises. The sweep writes zero into index 0 to 255 of
-all ten macros in cycles 0 to 255, one index a cycle, and initialization is done
+all ten macros, and into the 32 metadata entries, in cycles 0 to 255, one index
+a cycle, and initialization is done
 at the end of cycle 255. Both core valid/ready ports are not ready until then,
 and can be ready from cycle 256.
 

@@ -52,7 +52,8 @@ Ports
      - in
      - 48
      - 375
-     - fetch address; bits 1:0 are not used
+     - fetch address; only bits 17:2 are used, because the tables are
+       indexed and tagged by them and the region comes from the table
    * - ``lkp_restart``
      - in
      - 1

@@ -1772,6 +1772,26 @@ module btb_tb;
     check_levels();
     run_cycles(500);
 
+    // STATUS reads 0x1 in the first two cycles out of reset
+    #1.3 presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #2.0 presetn = 1'b1;
+    @(posedge pclk);
+    @(posedge pclk);
+    #1 apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_STATUS;
+    @(posedge pclk);
+    #1 apb_penable = 1'b1;
+    @(apb_strobe);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h1)
+      fail($sformatf("STATUS after presetn: ready %b error %b data %08h", apb_pready, apb_pslverr, apb_prdata));
+    @(posedge pclk);
+    #1 apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    expect_apb_register(REG_STATUS, 32'h2);
+    run_cycles(200);
+
     // presetn while a core access is in flight, then a core access first
     fork
       apb_read(REG_LEVELS, result);
@@ -1865,6 +1885,9 @@ module btb_tb;
   task automatic test_apb_regs();
     apb_result_t result;
     logic [11:0] unlisted [6] = '{12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only [9] = '{REG_LEVELS, REG_CYCLES, REG_LOOKUPS, REG_HITS, REG_WRITES, REG_RESTARTS,
+                                   REG_UPDATES, REG_ARRAY_DATA0, REG_ARRAY_DATA1};
+    logic [11:0] counter_addr [5] = '{REG_LOOKUPS, REG_HITS, REG_WRITES, REG_RESTARTS, REG_UPDATES};
 
     cycle_budget = 30000;
     default_traffic();
@@ -1911,6 +1934,23 @@ module btb_tb;
     if (result.rdata !== 32'h0000_1FFF) fail($sformatf("ARRAY_SEL reads %08h after all ones", result.rdata));
     core_read(REG_ARRAY_DATA0, result);
     if (result.rdata !== model.region_word(127)) fail("region read through an all-ones select");
+
+    // writes to read-only registers change nothing, and SNAPSHOT reads as zero
+    foreach (read_only[i]) core_write(read_only[i], 32'hFFFF_FFFF, result);
+    core_read(REG_ARRAY_DATA0, result);
+    if (result.rdata !== model.region_word(127)) fail("ARRAY_DATA0 changed by a write");
+    core_read(REG_CYCLES, result);
+    if (result.rdata !== 32'(snapshot_cycle)) fail("CYCLES changed by a write");
+    foreach (counter_addr[k]) begin
+      core_read(counter_addr[k], result);
+      if (result.rdata !== model.count_at(snapshot_cycle, k))
+        fail($sformatf("counter at %03h changed by a write", counter_addr[k]));
+    end
+    core_read(REG_SNAPSHOT, result);
+    if (result.rdata !== 32'd0) fail($sformatf("SNAPSHOT reads %08h", result.rdata));
+    expect_apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_apb_register(REG_STATUS, 32'h2);
+    check_levels();
     resume();
     run_cycles(3000);
     check_counters();

@@ -355,6 +355,10 @@ module btb_model #(
       for (int t = 0; t < 5; t++)
         for (int w = 0; w < 2; w++)
           table_word[t][w][now] = '0;
+      if (now < 32) begin
+        meta_word[now] = '0;
+        meta_known[now] = 1'b1;
+      end
     end else if (!s1_start) begin
       if (plan == PLAN_WRITE) begin
         if (pending_writes == 0) model_error("forced write slot with an empty write queue");

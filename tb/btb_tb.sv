@@ -467,7 +467,7 @@ module btb_tb;
     if (!array_read && lkp_ready !== expect_lkp_ready) mismatch("lkp_ready", expect_lkp_ready, lkp_ready);
     if (upd_ready !== expect_upd_ready) mismatch("upd_ready", expect_upd_ready, upd_ready);
     if (pred_valid !== expect_pred_valid) mismatch("pred_valid", expect_pred_valid, pred_valid);
-    if (expect_pred_valid) begin
+    if (!model.in_reset) begin
       if (pred_hit !== expect_pred_hit) mismatch("pred_hit", expect_pred_hit, pred_hit);
       if (pred_target !== expect_pred_target) mismatch("pred_target", expect_pred_target, pred_target);
       if (pred_qtag !== expect_pred_qtag) mismatch("pred_qtag", expect_pred_qtag, pred_qtag);

@@ -239,6 +239,10 @@ module btb_tb;
   bit          started [RECORD];
   bit          update_accepted [RECORD];
   int          restart_accept_cycle;
+  bit          dropped_known;
+  logic [4:0]  dropped_tag;
+  logic [4:0]  dropped_named;
+  logic [29:0] dropped_checkpoint;
   int          max_latency;
 
   // COVERAGE
@@ -527,6 +531,10 @@ module btb_tb;
       end
       if (restart_accept) begin
         cover_restart_in_delivery++;
+        dropped_known = 1'b1;
+        dropped_tag = pred_qtag;
+        dropped_named = lkp_restart_qtag;
+        dropped_checkpoint = model.s3_meta[45:16];
       end else begin
         prediction_t prediction;
         if (outstanding[pred_qtag]) fail($sformatf("queue tag %0d reused while outstanding", pred_qtag));
@@ -1316,7 +1324,7 @@ module btb_tb;
   task automatic test_restarts();
     int dead_tag;
 
-    cycle_budget = 40000;
+    cycle_budget = 60000;
     default_traffic();
     new_program(24, 64);
     taken_percent = 30;
@@ -1346,7 +1354,55 @@ module btb_tb;
     present_max = 1;
     run_cycles(4000);
 
-    // a restart that names no live entry
+    // A dead restart that names the entry a dropped delivery would have
+    // taken repairs the history from what that entry held before, so the
+    // dropped prediction must not have been written there.
+    quiet();
+    taken_percent = 0;
+    coin_percent = 10;
+    switch_percent = 40;
+    scatter_percent = 20;
+    spurious_percent = 0;
+    redirect(pool[9]);
+    resume();
+    run_cycles(3000);
+    for (int round = 0; round < 6; round++) begin
+      int written;
+      int waited = 0;
+      dropped_known = 1'b0;
+      while ((!dropped_known || dropped_tag == dropped_named + 5'd1
+              || dropped_checkpoint == model.meta_word[dropped_tag][45:16]) && waited < 2000) begin
+        dropped_known = 1'b0;
+        waited++;
+        @(posedge clk);
+      end
+      if (waited == 2000) continue;
+      quiet();
+      written = int'((model.tail - dropped_named - 5'd1) & 5'h1f);
+      if (int'((dropped_tag - dropped_named - 5'd1) & 5'h1f) < written || model.restart_live(dropped_tag)) begin
+        resume();
+        continue;
+      end
+      dead_tag = int'(dropped_tag);
+      begin
+        restart_t restart = '0;
+        restart.tag = dropped_tag;
+        restart.taken = 1'b0;
+        restart.addr = pool[5];
+        restart.present_at = model.cycle;
+        restart_queue.push_back(restart);
+        waiting_restart = 1'b1;
+      end
+      while (restart_queue.size() > 0) @(posedge clk);
+      quiet();
+      check_err();
+      if (!model.err[1]) fail($sformatf("ERR.RESTART not set by a restart of dead entry %0d", dead_tag));
+      clear_err(3'b111);
+      resume();
+      run_cycles(1500);
+    end
+
+    // a restart that names an entry outside the queue
     quiet();
     dead_tag = int'(model.tail) + 7;
     begin
@@ -1364,7 +1420,7 @@ module btb_tb;
     if (!model.err[1]) fail("ERR.RESTART not set by a restart of a dead entry");
     clear_err(3'b111);
     resume();
-    run_cycles(1000);
+    run_cycles(500);
 
     require("restarts", cover_restarts, 300);
     require("restarts in a delivery cycle", cover_restart_in_delivery, 20);

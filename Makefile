@@ -1,0 +1,28 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/btb.toml
+SIGNOFF_OUT = build/signoff
+
+include flow/flow.mk
+include tools/sim.mk
+
+.PHONY: bench function early ci clean
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# CONTINUOUS INTEGRATION
+CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad
+
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+clean:
+	rm -rf build/synth build/flow build/signoff build/sim

@@ -1603,7 +1603,7 @@ module btb_tb;
     logic [29:0] base;
     logic [47:0] branch [8];
     logic [47:0] side [8][2];
-    logic [7:0]  shared_set = 8'h60;
+    logic [7:0]  common_set = 8'h60;
     int          draws;
     int          upper;
     int          allocations;
@@ -1626,7 +1626,7 @@ module btb_tb;
     withdraw_percent = 10;
     for (int i = 0; i < 8; i++) begin
       logic [7:0] high = 8'(i << 4);
-      branch[i] = {base, high, shared_set ^ high, 2'b00};
+      branch[i] = {base, high, common_set ^ high, 2'b00};
     end
     for (int i = 0; i < 8; i++) begin
       block_t block = '0;
@@ -1644,7 +1644,7 @@ module btb_tb;
     run_cycles(10000);
     quiet();
     for (int t = 1; t < 5; t++)
-      for (int w = 0; w < 2; w++) check_table_entry(t, w, int'(shared_set));
+      for (int w = 0; w < 2; w++) check_table_entry(t, w, int'(common_set));
 
     // new targets for every switching branch
     draws = model.cover_aging_draws;
@@ -1664,7 +1664,7 @@ module btb_tb;
     run_cycles(10000);
     quiet();
     for (int t = 1; t < 5; t++)
-      for (int w = 0; w < 2; w++) check_table_entry(t, w, int'(shared_set));
+      for (int w = 0; w < 2; w++) check_table_entry(t, w, int'(common_set));
     allocations = model.cover_table_alloc[1] + model.cover_table_alloc[2] + model.cover_table_alloc[3]
                 + model.cover_table_alloc[4] - allocations;
     $display("phase change: ageing draws %0d, overwrites into T1 to T4 %0d, allocations into T1 to T4 %0d",

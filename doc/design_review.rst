@@ -169,9 +169,35 @@ GDS and sign-off.
        lookup.
      - ``workload``: ``latency_cycles`` (1)
 
+   * - 21
+     - The queue holds 31 predictions, all younger than a mispredicted one
+       whose update has already come, and a target lookup is held for a credit.
+       Any freed credit goes to the target, ``lkp_ready`` stays low, the
+       restart is never accepted and no update can come.
+     - serious
+     - A target lookup does not start, and a held one is dropped, while a
+       restart is offered. Port and target lookups stop at 30 outstanding,
+       and the 31st credit is kept for a restart that was offered and not
+       accepted.
+     - ``queue_full``: a restart after its entry's update, with the queue full
+       of wrong-path predictions and a target held (1)
+   * - 22
+     - With a lookup offered in every cycle, writes drain only at 10 pending.
+       A program whose mispredictions leave fewer than 10 writes queued never
+       drains them and never learns.
+     - serious
+     - A forced write also comes after 32 cycles without a drain.
+     - ``taken_chains``: continuous fetch with a single mispredicted branch,
+       which must start to hit (1)
+
+Rows 21 and 22 came up while the reference model was written, after the plan
+was reviewed. Their fixes change the architecture and were worked through the
+same way, with the failing case first.
+
 Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
 cells) to repair the history before the restart lookup. The restart lookup and
 the one after it are hashed with the unrepaired history, which costs a little
 accuracy on those two lookups and no table slot. A restart that bypasses the
-credit check was not taken either, because presenting a pending restart alone
-already keeps the queue free of deadlock.
+credit check entirely was not taken either. Row 21 shows that presenting a
+pending restart alone does not keep the queue free of deadlock by itself, and
+the kept 31st credit mends that without letting the queue overflow.

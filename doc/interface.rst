@@ -176,7 +176,8 @@ A+2. When that prediction hits:
 - ``lkp_ready`` is low in A+2, because the block starts the lookup of
   ``pred_target`` itself in A+2, if ``lkp_valid`` is high and a credit is free.
   Otherwise that target lookup is held, and ``lkp_ready`` stays low, until
-  both hold.
+  both hold. A target lookup never starts, and a held one is dropped, in a
+  cycle in which ``lkp_valid`` and ``lkp_restart`` are both high.
 - The port lookup accepted in A+1, if any, was on the fall-through path. It is
   cancelled and never delivered.
 - The prediction after a hit is therefore always the prediction of its target,
@@ -184,7 +185,9 @@ A+2. When that prediction hits:
 
 Predictions are delivered in the order in which their lookups started, with
 queue tags that count up by one (modulo 32) from one delivered prediction to
-the next, restarts aside. At most 31 predictions are outstanding. A prediction
+the next, restarts aside. Port and target lookups start only while at most 30
+predictions would be outstanding, and the last credit is kept for a restart,
+so at most 31 are outstanding. A prediction
 is outstanding from its delivery until its update is accepted by the engine,
 and a restart drops outstanding predictions younger than the one it names.
 
@@ -192,7 +195,9 @@ Latency, from the cycle in which a lookup is accepted to the cycle in which its
 prediction is delivered, is 2 cycles for every lookup.
 
 ``lkp_ready`` is also low while the sweep runs, in a cycle given to a forced
-table write or a forced array read, and when the credit check fails.
+table write or a forced array read, and when the credit check fails. A forced
+write comes when enough writes are pending, or when writes have waited 32
+cycles without a drain.
 
 Restart
 =======

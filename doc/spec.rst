@@ -111,12 +111,14 @@ these that applies.
 
 #. Sweep, while the initialization sweep runs.
 #. Target, when a target lookup is due: the lookup in S2 hits and is not
-   cancelled, or a held target lookup did not start in this cycle. A restart
-   accepted in this cycle clears any due or held target.
+   cancelled, or a held target lookup did not start in this cycle and was not
+   dropped. A restart accepted in this cycle clears any due or held target.
 #. Forced write, when the write queue, after this cycle's drain, holds at least
-   one entry and its occupancy plus the entries reserved by updates is 10 or
-   more. Both counts are taken at the start of the cycle, less this cycle's
-   drain.
+   one entry, and either its occupancy plus the entries reserved by updates is
+   10 or more, or the queue has gone 32 cycles without a drain. Occupancy and
+   reservations are taken at the start of the cycle, less this cycle's drain.
+   The drain count is cleared at the end of a cycle with a drain or with an
+   empty queue at its start, and otherwise counts up to 32.
 #. Forced array read, when an array read has waited 16 cycles. Every cycle
    in which a request is pending and not served counts, so the forced read
    takes the 17th cycle. A region read takes a slot too, with the macros
@@ -127,9 +129,12 @@ these that applies.
 check (below) passed. In a cycle planned as Port, a lookup starts if
 ``lkp_valid`` and ``lkp_ready`` are high. Otherwise the slot goes to a pending array read, else
 to the oldest write, else it idles. In a cycle planned as Target, the target
-lookup starts if ``lkp_valid`` is high and the credit check passed. Otherwise
-the target is held with its offset and the history, and the slot goes to an
-array read, a write or idle as above. A forced write or a forced array read
+lookup starts if ``lkp_valid`` is high, ``lkp_restart`` is low and the credit
+check passed. With ``lkp_valid`` and ``lkp_restart`` both high the target is
+dropped, because the restart that the fetch side is waiting to present will
+cancel it anyway. Otherwise the target is held with its offset and the
+history. A slot with no lookup goes to an array read, a write or idle as
+above. A forced write or a forced array read
 takes its slot whatever ``lkp_valid`` is.
 
 Because targets come before forced writes, a taken chain that hits every time
@@ -142,9 +147,15 @@ Credits
 Every start of S1 takes a queue credit. At the end of cycle t the block counts
 the queue entries at the start of cycle t+1, plus one if a lookup started in
 cycle t, plus one if the lookup in S2 in cycle t was not cancelled. The credit
-check for cycle t+1 passes when that count is 30 or less. So at most 31
-predictions are outstanding, and a queue tag is never reused while its entry
-is outstanding. Updates that free entries in cycle t+1 are not counted.
+check for cycle t+1 passes when that count is 29 or less, or when it is 30 and
+a restart was offered in cycle t (``lkp_valid`` and ``lkp_restart`` high) and
+not accepted. Updates that free entries in cycle t+1 are not counted.
+
+So port and target lookups leave at most 30 predictions outstanding, and the
+31st credit is kept for a restart. A restart that finds the count at 31 waits
+only for updates of predictions older than the one it names, which the branch
+unit never holds back. At most 31 predictions are outstanding, and a queue tag
+is never reused while its entry is outstanding.
 
 Tables
 ======
@@ -441,7 +452,10 @@ Depth and threshold
 The engine holds at most four updates past the port (two buffered, U2 and U3),
 so at most 8 entries are reserved. The forced-drain threshold of 10 starts
 draining while the queue is still well below 16, and the stall rule keeps the
-queue from overflowing when updates need two writes each.
+queue from overflowing when updates need two writes each. The 32-cycle drain
+timeout bounds how long a write waits when the fetch side offers a lookup in
+every cycle and fewer than 10 writes are pending. Without it the tables would
+never learn under continuous fetch.
 
 Registers and APB
 =================

@@ -539,6 +539,73 @@ skew and derates, 60 to 110 ps on each of the 648 macro inputs. That is 3 to 5
 buffers an input (2,000 to 3,200 cells), and about 30 ps at the slow corner on
 S1 and S3b.
 
+Size
+====
+
+The plan assumed about 50,000 cells. At full size, with ``REGION_ENTRIES`` at
+its largest value of 128, the design synthesizes to 26,659 cells and 6,375
+flip-flops (trial synthesis at commit abe3c04, ``make synth``), and the placed
+netlist holds about 28,900 cells besides taps, with scan and repair buffers.
+The region table is 15,100 of the synthesized cells. We keep 128 entries,
+which is the upper end of the range the requirements accept, and correct the
+planned size to about 30,000 cells before the clock tree and hold buffers.
+The locked sign-off setting of 100,000 planned cells is a bound, not a target,
+and nothing was added to reach a size.
+
+Floorplan
+=========
+
+The outline is an L: a bounding box with its top-right corner cut away for the
+fetch address unit. The core area is sized so that the standard cells of the
+trial synthesis, scan included (4,695 um2), and the twelve macros (3,955 um2)
+fill 46% of it, which gives 18,800 um2 of L core inside a 2.16 um margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Bounding box
+     - 162.43 x 162.00
+   * - Notch (no rows, cells, routing or grid)
+     - x 91.15 to 162.43, y 75.60 to 162.00 (23% of the box)
+   * - Left arm width, bottom arm height
+     - 91.15, 75.60
+   * - Core area of the L
+     - 18,773 um2
+   * - Pin channel between the two ways of a table
+     - 17.28
+   * - Table pair width (2 x 8.93 + 17.28)
+     - 35.14
+
+The ways of a table face each other across a pin channel, way 0 mirrored with
+its pins on the right and way 1 upright with its pins on the left, so that
+neighbouring pairs stand back to back. T0 and T1 stand along the top of the
+left arm, leaving 15 um free beside the lookup pins for the S1 hash. T2 to T4
+stand along the bottom of the lower arm, the last against the right edge. Both
+rows open their channels towards the inside corner of the L, where the region
+table sits in a fence at 60% density together with the one-hot pointer
+register. The two metadata macros stand in the lower left, near the update
+pins and the update engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``lkp_*``
+     - the notch's vertical edge (x = 91.15)
+   * - ``pred_*``
+     - the notch's horizontal edge (y = 75.60)
+   * - ``upd_*``, ``clk``, ``rst_n``
+     - bottom
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
+     - left
+
+Signals route on M1 to M7. The grid is M1 and M2 rails under an M8 and M9 mesh,
+with short M5 and M6 straps over each macro to tap its M4 supply pins. Rows
+narrower than 14 um beside a macro get taps by script.
+
 Internal partition
 ==================
 

@@ -92,28 +92,35 @@ module btb_lookup_ctrl (
 
   // SLOT OF THIS CYCLE
   logic lookup_start;
+  logic restart_offered;
   logic restart_accept;
   logic sweep_slot;
+  logic target_slot;
   logic open_slot;
   logic array_pending;
   logic array_choice;
   logic array_slot;
   logic write_slot;
 
-  assign lookup_start   = lookup_allowed_q & lkp_valid;
-  assign restart_accept = lkp_ready_q & lkp_valid & lkp_restart;
-  assign sweep_slot     = plan_q == PLAN_SWEEP;
-  assign array_pending  = array_read_request & ~array_done_q;
+  assign sweep_slot      = plan_q == PLAN_SWEEP;
+  assign target_slot     = plan_q == PLAN_TARGET;
+  assign restart_offered = lkp_valid & lkp_restart;
+  assign restart_accept  = lkp_ready_q & restart_offered;
+  assign array_pending   = array_read_request & ~array_done_q;
+
+  // A restart is taken only in a port slot, and a target lookup gives way to an
+  // offered one. The pins pick between two flops to keep the macro select short.
+  assign lookup_start = lkp_valid & (lkp_restart ? lkp_ready_q : lookup_allowed_q);
 
   // A port or target cycle that starts no lookup goes to an array read, else a write.
-  assign open_slot    = (plan_q == PLAN_PORT || plan_q == PLAN_TARGET) & ~lookup_start;
-  assign array_choice = (plan_q == PLAN_ARRAY) | ((plan_q == PLAN_PORT || plan_q == PLAN_TARGET) & array_pending);
+  assign open_slot    = (plan_q == PLAN_PORT || target_slot) & ~lookup_start;
+  assign array_choice = (plan_q == PLAN_ARRAY) | ((plan_q == PLAN_PORT || target_slot) & array_pending);
   assign array_slot   = array_pending & ((plan_q == PLAN_ARRAY) | open_slot);
   assign write_slot   = write_head_valid & ((plan_q == PLAN_WRITE) | (open_slot & ~array_pending));
 
   assign s1_start   = lookup_start;
   assign s1_restart = restart_accept;
-  assign s1_pc      = (plan_q == PLAN_TARGET) ? s3_offset : lkp_pc;
+  assign s1_pc      = target_slot ? s3_offset : lkp_pc;
 
   // TABLE MACRO PINS
   logic [9:0] write_way;
@@ -217,20 +224,33 @@ module btb_lookup_ctrl (
   assign queue_tail = tail_q;
 
   // CREDITS
-  // The count is formed for both outcomes of a restart, and the lookup pins only
+  // The count is formed for every outcome of a restart, and the lookup pins only
   // steer the last select. A live restart keeps the entries up to N and adds its
-  // own lookup.
+  // own lookup. Port and target lookups stop at 30, and the 31st credit is kept
+  // for a restart that was offered and not accepted. Without it a held target
+  // can take every freed credit while the restart waits.
   logic [4:0] occupancy_next;
   logic [5:0] credit_count;
   logic       credit_ok_port;
+  logic       credit_ok_offered;
   logic       credit_ok_restart;
   logic       credit_ok_next;
 
   assign occupancy_next    = tail_q + 5'(s3_valid) - head_q - 5'(meta_read_request & meta_read_tag_ok);
   assign credit_count      = 6'(occupancy_next) + 6'(lookup_start) + 6'(s2_live);
-  assign credit_ok_port    = credit_count <= 6'd30;
-  assign credit_ok_restart = (restart_distance >= queue_occupancy) | (restart_distance <= 5'd28);
-  assign credit_ok_next    = restart_accept ? credit_ok_restart : credit_ok_port;
+  assign credit_ok_port    = credit_count <= 6'd29;
+  assign credit_ok_offered = credit_count <= 6'd30;
+  assign credit_ok_restart = (restart_distance >= queue_occupancy) | (restart_distance <= 5'd27);
+
+  always_comb begin
+    if (restart_accept) begin
+      credit_ok_next = credit_ok_restart;
+    end else if (restart_offered) begin
+      credit_ok_next = credit_ok_offered;
+    end else begin
+      credit_ok_next = credit_ok_port;
+    end
+  end
 
   // ARRAY READS
   logic [4:0] array_wait_next;
@@ -283,7 +303,7 @@ module btb_lookup_ctrl (
   logic target_next;
   logic lookup_plan_next;
 
-  assign target_next = s2_hit | ((plan_q == PLAN_TARGET) & ~lookup_start);
+  assign target_next = s2_hit | (target_slot & ~lookup_start & ~restart_offered);
 
   always_comb begin
     if (sweep_next) begin

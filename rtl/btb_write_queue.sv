@@ -143,12 +143,37 @@ module btb_write_queue (
   assign write_head_index = key_q[head_q][7:0];
   assign write_head_word  = word_q[head_q];
 
+  // DRAIN TIMEOUT
+  // A lookup offered in every cycle leaves no open slot, and writes below the
+  // threshold would never drain. They are forced out after 32 cycles.
+  logic [5:0] drain_wait_q;
+  logic [5:0] drain_wait_next;
+
+  always_comb begin
+    if (write_pop || count_q == '0) begin
+      drain_wait_next = '0;
+    end else if (drain_wait_q == 6'd32) begin
+      drain_wait_next = drain_wait_q;
+    end else begin
+      drain_wait_next = drain_wait_q + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_wait_q <= '0;
+    end else begin
+      drain_wait_q <= drain_wait_next;
+    end
+  end
+
   // FORCED DRAIN
-  // Both counts are taken at the start of the cycle, less this cycle's pop.
+  // Both counts are taken at the start of the cycle, less this cycle's pop. The
+  // timeout applies to the kept head alone, because a pop clears it.
   logic force_kept;
   logic force_popped;
 
-  assign force_kept       = count_q >= 5'd1 && 6'(count_q) + 6'(write_reserved) >= 6'd10;
+  assign force_kept       = count_q >= 5'd1 && (6'(count_q) + 6'(write_reserved) >= 6'd10 || drain_wait_next == 6'd32);
   assign force_popped     = count_q >= 5'd2 && 6'(count_q) + 6'(write_reserved) >= 6'd11;
   assign write_occupancy  = count_q;
   assign write_force_next = write_pop ? force_popped : force_kept;

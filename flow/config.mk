@@ -51,6 +51,17 @@ export SCAN_NOT_LAST = *stage1_q*
 export PRE_DETAIL_PLACE_TCL = $(BTB_FLOW)/zone.tcl
 export POST_DETAIL_PLACE_TCL = $(BTB_FLOW)/placed.tcl
 
+# CLOCK TREE
+# Timing is repaired in the hook after the tree, once the constraints have
+# been read again against the tree's mean arrival.
+export PRE_CTS_TCL = $(BTB_FLOW)/cts_prepare.tcl
+export CLOCK_GATE_SINKS = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BTB_FLOW)/cts_repair.tcl
+export BTB_SDC = $(BTB_FLOW)/btb.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

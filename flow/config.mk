@@ -66,3 +66,9 @@ export HOLD_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(BTB_FLOW)/global_route.tcl
+
+# FINISH
+# The metadata macros have no layout, like the table macros.
+export PRE_FINAL_REPORT_TCL = $(BTB_FLOW)/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*

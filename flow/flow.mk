@@ -21,6 +21,12 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/btb/base
 FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_PICTURE = $(FLOW_WORK)/btb_placed.png
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+ROUTED_PICTURE = runs/btb_routed.png
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 include $(BTB_ROOT)/tools/tools.mk
@@ -32,8 +38,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk geometry.tcl outline.tcl pins.tcl scan_swap.tcl \
   macros.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,scan_stitch.tcl zone.tcl placed.tcl)
+CTS_SCRIPTS = $(addprefix flow/,cts_prepare.tcl scan_order.tcl cts_repair.tcl)
 
-.PHONY: synth floorplan place picture check-floorplan check-vt check-scripts
+.PHONY: synth floorplan place picture cts grt route final routed-picture check-floorplan check-vt check-scripts
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -58,11 +65,44 @@ place: $(PLACED_DEF)
 $(PLACED_DEF): $(FLOORPLAN_ODB) $(PLACE_SCRIPTS)
 	$(ORFS) do-place
 
+# CLOCK TREES AND REPAIR
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACED_DEF) $(CTS_SCRIPTS)
+	$(ORFS) do-cts
+
+# ROUTING
+# Global routing must end with no overflow before detailed routing starts.
+grt: $(GRT_ODB)
+
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
+	$(ORFS) do-grt
+	grep -E 'GRT-9010|GRT-9011' $(FLOW_LOGS)/5_1_grt.log | tail -2
+
+route: $(ROUTED_ODB)
+
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FILL, FINAL REPORT AND GDS
+final: $(FINAL_GDS)
+
+$(FINAL_DEF): $(ROUTED_ODB) flow/final_report.tcl
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+
+# PICTURES
 picture: $(PLACED_PICTURE)
 
 $(PLACED_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+routed-picture: $(FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$(ROUTED_PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RESOLUTION=0.27 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # CHECKS
 check-floorplan: $(PLACED_DEF)

@@ -22,3 +22,41 @@ sim-xcheck-bad:
 	! $(POPPY) sim $(XCHECK_FILES) $(XCHECK_DIR)/btb_xcheck_tb.sv --top btb_xcheck_tb --seed 1 \
 	  > $(XCHECK_DIR)/xcheck_bad.log 2>&1
 	grep -m 1 'unknown after reset' $(XCHECK_DIR)/xcheck_bad.log
+
+# SCAN SHIFT SIMULATION
+# The routed netlist shifts a random pattern through all eight chains in
+# poppy, with the kit's cell models and no delays. Those models name the RVT
+# cells only and repeat their primitives in every file, so one file with the
+# primitives once and the cells under their LVT and SLVT names is made at run
+# time. Chain lengths come from the flow's scan report. sim-scan-bad ties one
+# scan input low in a copy of the netlist and must fail.
+SCAN_DIR ?= build/sim/scan
+SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
+SCAN_CHAINS = $(FLOW_REPORTS)/4_scan_chains.rpt
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+SCAN_FILES = $(SCAN_DIR)/cells.v macros/fakeram7_256x34.v macros/fakeregfile_32x46.v
+scan_lengths = $(shell awk '{ printf "+length%d=%d ", $$1, $$2 }' $(SCAN_CHAINS))
+
+.PHONY: sim-scan sim-scan-bad
+
+$(SCAN_DIR)/cells.v:
+	mkdir -p $(SCAN_DIR)
+	awk '/^primitive/,/^endprimitive/' $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $@.tmp
+	for vt in L SL; do \
+	  for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	    awk '/^primitive/,/^endprimitive/ { next } 1' $$model | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; \
+	  done; \
+	done >> $@.tmp
+	mv $@.tmp $@
+
+sim-scan: $(SCAN_DIR)/cells.v $(FINAL_DEF) tb/btb_scan_tb.sv
+	$(POPPY) sim -nospecify $(SCAN_FILES) $(SCAN_NETLIST) tb/btb_scan_tb.sv --top btb_scan_tb --seed 1 \
+	  $(scan_lengths) > $(SCAN_DIR)/scan.log 2>&1 || { grep -v 'declared twice' $(SCAN_DIR)/scan.log | tail -20; exit 1; }
+	grep 'SCAN PASS' $(SCAN_DIR)/scan.log
+
+sim-scan-bad: $(SCAN_DIR)/cells.v $(FINAL_DEF) tb/btb_scan_tb.sv
+	perl -pe 's/\.SI\([^()]*\)/.SI(1\x27b0)/ if /\.SI\(/ && ++$$count == 100' $(SCAN_NETLIST) > $(SCAN_DIR)/cut.v
+	grep -q "SI(1'b0)" $(SCAN_DIR)/cut.v
+	! $(POPPY) sim -nospecify $(SCAN_FILES) $(SCAN_DIR)/cut.v tb/btb_scan_tb.sv --top btb_scan_tb --seed 1 \
+	  $(scan_lengths) > $(SCAN_DIR)/scan_bad.log 2>&1
+	grep -m 1 'SCAN FAIL' $(SCAN_DIR)/scan_bad.log

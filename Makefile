@@ -4,6 +4,7 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include tools/sim.mk
+include signoff/signoff.mk
 
 .PHONY: bench function early ci clean
 

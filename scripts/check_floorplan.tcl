@@ -106,6 +106,9 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    set area 0.0
+  }
   if {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -128,6 +131,7 @@ foreach net [$block getNets] {
 
 # UTILIZATION
 # 46% at the start, and the taps and repair of placement add a few points.
+# Fill and decap cells of a routed layout are not counted.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization of the L: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]

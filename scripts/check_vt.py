@@ -13,7 +13,8 @@ def main(path):
         print(f"check_vt: {path} has no COMPONENTS section")
         return 1
     masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", text[start:end], re.M)
-    cells = [master for master in masters if "_ASAP7_75t_" in master]
+    cells = [master for master in masters
+             if "_ASAP7_75t_" in master and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
     slvt = [master for master in cells if master.endswith("_ASAP7_75t_SL")]
     if not cells:
         print(f"check_vt: {path} has no standard cells")

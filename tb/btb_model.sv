@@ -30,7 +30,8 @@ module btb_model #(
   localparam int SWEEP_CYCLES      = 256;
   localparam int WRITE_QUEUE_DEPTH = 16;
   localparam int DRAIN_THRESHOLD   = 10;
-  localparam int CREDIT_LIMIT      = 30;
+  localparam int DRAIN_TIMEOUT     = 32;
+  localparam int CREDIT_LIMIT      = 29;   // one more for a restart that was turned away
   localparam int HISTORY_CYCLES    = 65536;
   localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
@@ -59,6 +60,7 @@ module btb_model #(
   int          cycle;
   int          plan;
   bit          credit_ok;
+  bit          credit_kept;
   bit          target_pending;
   logic [15:0] target_offset;
   logic [29:0] history;
@@ -101,6 +103,7 @@ module btb_model #(
 
   // WRITE QUEUE
   int          pending_writes;
+  int          drain_wait;
   int          pending_table [WRITE_QUEUE_DEPTH + 2];
   int          pending_way   [WRITE_QUEUE_DEPTH + 2];
   int          pending_index [WRITE_QUEUE_DEPTH + 2];
@@ -129,13 +132,16 @@ module btb_model #(
   int          cover_bypass_same;
   int          cover_bypass_masked;
   int          cover_forced_writes;
+  int          cover_timeout_writes;
   int          cover_forced_array_reads;
   int          cover_merges;
   int          cover_two_write_decisions;
   int          cover_stall_queue;
   int          cover_stall_hand;
   int          cover_held_cycles;
+  int          cover_target_drops;
   int          cover_credit_fails;
+  int          cover_kept_credit_restarts;
   int          cover_restart_dead;
   int          cover_restart_spare;
   int          cover_restart_blocks_issue;
@@ -257,6 +263,7 @@ module btb_model #(
     cycle          = 0;
     plan           = PLAN_SWEEP;
     credit_ok      = 1'b1;
+    credit_kept    = 1'b0;
     target_pending = 1'b0;
     target_offset  = '0;
     history        = '0;
@@ -271,7 +278,8 @@ module btb_model #(
     u2_valid       = 1'b0;
     u3_valid       = 1'b0;
     lfsr           = LFSR_SEED;
-    pending_writes       = 0;
+    pending_writes = 0;
+    drain_wait     = 0;
     hand           = 0;
     for (int r = 0; r < REGION_ENTRIES; r++) begin
       region_base[r]  = '0;
@@ -291,7 +299,9 @@ module btb_model #(
     int          now = cycle;
     bit          port_accept;
     bit          restart;
+    bit          restart_offered;
     bit          target_start;
+    bit          target_drop;
     bit          s1_start;
     bit          drain;
     int          occupancy;
@@ -341,15 +351,17 @@ module btb_model #(
     if (occupancy > cover_max_queue) cover_max_queue = occupancy;
 
     // SLOT
-    port_accept  = plan == PLAN_PORT && credit_ok && lkp_valid;
-    restart      = port_accept && lkp_restart;
-    target_start = plan == PLAN_TARGET && credit_ok && lkp_valid;
-    s1_start     = port_accept || target_start;
-    drain        = 1'b0;
-    pending_start     = pending_writes;
-    reserved     = 2 * (buffer_count + int'(u2_valid) + int'(u3_valid));
-    next_head    = head;
-    next_tail    = tail;
+    restart_offered = lkp_valid && lkp_restart;
+    port_accept     = plan == PLAN_PORT && credit_ok && lkp_valid;
+    restart         = port_accept && lkp_restart;
+    target_start    = plan == PLAN_TARGET && credit_ok && lkp_valid && !lkp_restart;
+    target_drop     = plan == PLAN_TARGET && restart_offered;
+    s1_start        = port_accept || target_start;
+    drain           = 1'b0;
+    pending_start   = pending_writes;
+    reserved        = 2 * (buffer_count + int'(u2_valid) + int'(u3_valid));
+    next_head       = head;
+    next_tail       = tail;
 
     if (plan == PLAN_SWEEP) begin
       for (int t = 0; t < 5; t++)
@@ -368,7 +380,9 @@ module btb_model #(
       end
     end
     if (plan == PLAN_PORT && !credit_ok) cover_credit_fails++;
-    if (plan == PLAN_TARGET && !target_start) cover_held_cycles++;
+    if (plan == PLAN_TARGET && !target_start && !target_drop) cover_held_cycles++;
+    if (target_drop) cover_target_drops++;
+    if (restart && credit_kept) cover_kept_credit_restarts++;
     if (plan == PLAN_WRITE) cover_forced_writes++;
 
     // S1
@@ -495,7 +509,7 @@ module btb_model #(
       target_pending = 1'b1;
       target_offset = due_offset;
     end else begin
-      target_pending = plan == PLAN_TARGET && !target_start;
+      target_pending = plan == PLAN_TARGET && !target_start && !target_drop;
     end
 
     // U3 DECISION
@@ -750,16 +764,29 @@ module btb_model #(
     // COUNTERS
     if (s1_start) lookups++;
 
+    // DRAIN TIMEOUT
+    if (drain || pending_start == 0) drain_wait = 0;
+    else if (drain_wait < DRAIN_TIMEOUT) drain_wait++;
+
     // PLAN AND CREDIT FOR THE NEXT CYCLE
-    if (now + 1 < SWEEP_CYCLES)
+    if (now + 1 < SWEEP_CYCLES) begin
       plan = PLAN_SWEEP;
-    else if (target_pending)
+    end else if (target_pending) begin
       plan = PLAN_TARGET;
-    else if (pending_start - int'(drain) >= 1 && pending_start - int'(drain) + reserved >= DRAIN_THRESHOLD)
+    end else if (pending_start - int'(drain) >= 1 && pending_start - int'(drain) + reserved >= DRAIN_THRESHOLD) begin
       plan = PLAN_WRITE;
-    else
+    end else if (pending_start - int'(drain) >= 1 && drain_wait == DRAIN_TIMEOUT) begin
+      plan = PLAN_WRITE;
+      cover_timeout_writes++;
+    end else begin
       plan = PLAN_PORT;
-    credit_ok = queue_count() + int'(s1_start) + int'(next_s3_valid) <= CREDIT_LIMIT;
+    end
+    begin
+      int credits_used = queue_count() + int'(s1_start) + int'(next_s3_valid);
+      credit_ok = credits_used <= CREDIT_LIMIT;
+      credit_kept = !credit_ok && credits_used == CREDIT_LIMIT + 1 && restart_offered && !restart;
+      credit_ok |= credit_kept;
+    end
 
     cycle = now + 1;
   endtask

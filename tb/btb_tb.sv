@@ -65,6 +65,7 @@ module btb_tb;
   typedef struct packed {
     int          cycle;
     logic [47:0] addr;
+    logic        restart;
   } lookup_t;
 
   typedef struct packed {
@@ -244,6 +245,13 @@ module btb_tb;
   logic [4:0]  dropped_named;
   logic [29:0] dropped_checkpoint;
   int          max_latency;
+  int          last_update_cycle;
+  int          last_restart_wait;
+  bit          restart_offered_before;
+  logic [47:0] watch_addr = '1;
+  logic [47:0] watch_target;
+  int          watch_hits;
+  int          watch_misses;
 
   // COVERAGE
   int          cover_deliveries;
@@ -400,10 +408,15 @@ module btb_tb;
   // DRIVERS, AT THE FALLING EDGE
   always @(negedge clk) drive();
 
+  // While an array read waits for a forced slot, a restart is first offered
+  // only in a cycle that will accept it. Offered in a target cycle, it would
+  // drop the target and leave the slot to the array read unseen.
   task automatic drive();
     int now = model.cycle;
+    bit offer_restart = restart_queue.size() > 0 && now >= restart_queue[0].present_at
+                        && (!array_watch || restart_offered_before || (model.plan == model.PLAN_PORT && model.credit_ok));
 
-    if (restart_queue.size() > 0 && now >= restart_queue[0].present_at) begin
+    if (offer_restart) begin
       lkp_valid         = 1'b1;
       lkp_restart       = 1'b1;
       lkp_restart_qtag  = restart_queue[0].tag;
@@ -503,6 +516,7 @@ module btb_tb;
 
     // delivery
     if (pred_valid) begin
+      bit restart_lookup = 1'b0;
       cover_deliveries++;
       last_progress = now;
       if (target_expected) begin
@@ -518,6 +532,11 @@ module btb_tb;
         if (latency > max_latency) max_latency = latency;
         if (latency != 2) fail($sformatf("latency %0d for the lookup accepted in cycle %0d", latency, lookup.cycle));
         address = lookup.addr;
+        restart_lookup = lookup.restart;
+      end
+      if (address == watch_addr) begin
+        if (pred_hit && pred_target == watch_target) watch_hits++;
+        else watch_misses++;
       end
       if (expected_tag_known && pred_qtag != expected_tag)
         fail($sformatf("queue tag %0d out of order, %0d expected", pred_qtag, expected_tag));
@@ -541,6 +560,9 @@ module btb_tb;
         outstanding[pred_qtag] = 1'b1;
         outstanding_count++;
         if (outstanding_count > 31) fail("more than 31 predictions outstanding");
+        // The last credit is kept for a restart.
+        if (outstanding_count > 30 && !restart_lookup)
+          fail($sformatf("a port or target lookup left %0d predictions outstanding", outstanding_count));
         if (outstanding_count > cover_max_outstanding) cover_max_outstanding = outstanding_count;
         prediction.tag = pred_qtag;
         prediction.addr = address;
@@ -559,17 +581,20 @@ module btb_tb;
       end
     end
     // A target lookup still expected at a restart started in the cycle
-    // before, and the restart cancels it in S2.
+    // before, and the restart cancels it in S2, unless the restart was
+    // already offered then, which dropped the target instead.
     if (restart_accept && target_expected) begin
-      started[(now - 1) % RECORD] = 1'b1;
+      if (!restart_offered_before) started[(now - 1) % RECORD] = 1'b1;
       target_expected = 1'b0;
     end
+    restart_offered_before = lkp_valid && lkp_restart;
 
     // acceptance
     if (accept) begin
       lookup_t lookup;
       lookup.cycle = now;
       lookup.addr = lkp_addr;
+      lookup.restart = lkp_restart;
       port_lookups.push_back(lookup);
       started[now % RECORD] = 1'b1;
       fetch_next = lkp_addr + BLOCK_BYTES;
@@ -583,6 +608,7 @@ module btb_tb;
     if (update_accept) begin
       update_t update;
       last_progress = now;
+      last_update_cycle = now;
       update_accepted[now % RECORD] = 1'b1;
       if (update_queue.size() == 0) begin
         fail("an update was accepted that the branch unit did not offer");
@@ -614,7 +640,8 @@ module btb_tb;
     cover_restarts++;
     if (now == restart_accept_cycle + 1) cover_restart_back_to_back++;
     restart_accept_cycle = now;
-    if (now - restart.present_at > 2) cover_restart_waited++;
+    last_restart_wait = now - restart.present_at;
+    if (last_restart_wait > 2) cover_restart_waited++;
     if (update_accepted[(now - 1) % RECORD] && upd_valid && upd_ready) cover_restart_after_update_pair++;
 
     live = outstanding[restart.tag] || (last_update_known && restart.tag == last_update_tag);
@@ -1163,13 +1190,16 @@ module btb_tb;
     $display("model: region allocations %0d replacements %0d bypass same %0d masked %0d ref races %0d",
              model.cover_region_allocs, model.cover_region_replacements, model.cover_bypass_same,
              model.cover_bypass_masked, model.cover_ref_races);
-    $display("model: forced writes %0d merges %0d two-write decisions %0d stalls queue %0d hand %0d max write queue %0d",
-             model.cover_forced_writes, model.cover_merges, model.cover_two_write_decisions,
-             model.cover_stall_queue, model.cover_stall_hand, model.cover_max_pending);
-    $display("model: held cycles %0d credit fails %0d dead restarts %0d spare restarts %0d blocked issues %0d tag drops %0d max queue %0d",
-             model.cover_held_cycles, model.cover_credit_fails, model.cover_restart_dead,
-             model.cover_restart_spare, model.cover_restart_blocks_issue, model.cover_tag_drops,
-             model.cover_max_queue);
+    $display("model: forced writes %0d by timeout %0d merges %0d two-write decisions %0d stalls queue %0d hand %0d max write queue %0d",
+             model.cover_forced_writes, model.cover_timeout_writes, model.cover_merges,
+             model.cover_two_write_decisions, model.cover_stall_queue, model.cover_stall_hand,
+             model.cover_max_pending);
+    $display("model: held cycles %0d dropped targets %0d credit fails %0d restarts on the kept credit %0d",
+             model.cover_held_cycles, model.cover_target_drops, model.cover_credit_fails,
+             model.cover_kept_credit_restarts);
+    $display("model: dead restarts %0d spare restarts %0d blocked issues %0d tag drops %0d max queue %0d",
+             model.cover_restart_dead, model.cover_restart_spare, model.cover_restart_blocks_issue,
+             model.cover_tag_drops, model.cover_max_queue);
   endtask
 
   task automatic finish_run();
@@ -1226,9 +1256,8 @@ module btb_tb;
     cycle_budget = 60000;
     default_traffic();
     new_program(48, 160);
-    // Every taken branch here varies. A program that settles into a short
-    // loop of fixed branches can keep fewer than ten writes queued, and with
-    // a lookup in every slot those writes never drain.
+    // Every taken branch here varies, so that mispredictions and restarts go
+    // on through the measured window.
     taken_percent = 0;
     loop_percent = 10;
     coin_percent = 5;
@@ -1271,6 +1300,7 @@ module btb_tb;
   task automatic test_taken_chains();
     logic [47:0] chain [8];
     logic [47:0] loop_block;
+    logic [47:0] detour;
 
     cycle_budget = 40000;
     default_traffic();
@@ -1284,6 +1314,29 @@ module btb_tb;
     fetch_next = chain[0];
     resume();
     run_cycles(3000);
+
+    // One ring branch turns to a detour while a lookup is offered in every
+    // cycle. Its few writes stay below the drain threshold, so only the drain
+    // timeout lets it learn the new target.
+    quiet();
+    junk_percent = 0;
+    withdraw_percent = 0;
+    redirect(chain[0]);
+    resume();
+    run_cycles(1000);
+    detour = {pool_bases[5], 16'h1360, 2'b00};
+    blocks[detour] = taken_block(chain[6]);
+    blocks[chain[5]] = taken_block(detour);
+    watch_addr = chain[5];
+    watch_target = detour;
+    watch_hits = 0;
+    run_cycles(600);
+    $display("detour: %0d hits and %0d other predictions of the changed branch", watch_hits, watch_misses);
+    if (watch_hits == 0) fail("a branch never predicted its new target under continuous fetch");
+    watch_addr = '1;
+    blocks[chain[5]] = taken_block(chain[6]);
+    junk_percent = 40;
+    withdraw_percent = 5;
 
     // a one-block loop with many predictions in flight
     quiet();
@@ -1318,6 +1371,7 @@ module btb_tb;
     require("write merges", model.cover_merges, 10);
     require("junk offers", cover_junk, 100);
     require("held target cycles", model.cover_held_cycles, 50);
+    require("writes forced by the drain timeout", model.cover_timeout_writes, 3);
     finish_run();
   endtask
 
@@ -1437,6 +1491,8 @@ module btb_tb;
   task automatic test_queue_full();
     logic [47:0] ring [3];
     logic [47:0] stream;
+    int          restarts_before;
+    int          drops_before;
 
     cycle_budget = 40000;
     default_traffic();
@@ -1454,7 +1510,7 @@ module btb_tb;
       resolve_stall = 1'b1;
       withdraw_percent = round * 10;
       run_cycles(300);
-      if (outstanding_count != 31) fail($sformatf("queue holds %0d predictions, 31 expected", outstanding_count));
+      if (outstanding_count != 30) fail($sformatf("queue holds %0d predictions, 30 expected", outstanding_count));
       resolve_stall = 1'b0;
       withdraw_percent = 0;
       run_cycles(400);
@@ -1483,6 +1539,78 @@ module btb_tb;
     send_min = 0;
     send_max = 3;
 
+    // A ring branch turns to a detour. Its update goes at once and its restart
+    // comes 150 cycles later, by which time wrong-path hits have filled the
+    // queue and a target lookup is held for a credit.
+    for (int round = 0; round < 3; round++) begin
+      logic [47:0] detour = {pool_bases[round % 3], 16'(16'h6000 + round * 64), 2'b00};
+      int present;
+      quiet();
+      redirect(ring[0]);
+      resume();
+      run_cycles(200);
+      blocks[detour] = taken_block(ring[2]);
+      blocks[ring[1]] = taken_block(detour);
+      send_min = 0;
+      send_max = 0;
+      present_min = 150;
+      present_max = 150;
+      while (restart_queue.size() == 0) @(posedge clk);
+      blocks[ring[1]] = taken_block(ring[2]);
+      send_max = 3;
+      present_min = 0;
+      present_max = 3;
+      present = restart_queue[0].present_at;
+      drops_before = model.cover_target_drops;
+      restarts_before = cover_restarts;
+      wait_until_cycle(present - 4);
+      if (outstanding_count != 30) fail($sformatf("%0d predictions outstanding before the restart, 30 expected",
+                                                  outstanding_count));
+      if (!model.target_pending) fail("no target lookup held before the restart");
+      wait_until_cycle(present + 12);
+      if (cover_restarts == restarts_before) begin
+        fail("a restart behind a held target and a full queue was not accepted");
+        $finish;
+      end
+      if (model.cover_target_drops == drops_before) fail("the held target was not dropped for the restart");
+      run_cycles(300);
+    end
+
+    // A restart of the youngest of 30 outstanding takes the last credit. The
+    // restart lookup is then mispredicted too, and its restart must wait for
+    // the updates of older predictions.
+    quiet();
+    stream = {pool_bases[3], 16'hA000, 2'b00};
+    redirect(stream);
+    resolve_stall = 1'b1;
+    resume();
+    run_cycles(150);
+    if (outstanding_count != 30) fail($sformatf("stream left %0d predictions outstanding, 30 expected", outstanding_count));
+    directed.delete();
+    for (int i = 0; i < 29; i++) directed.push_back(fall_block());
+    directed.push_back(taken_block({pool_bases[0], 16'hB000, 2'b00}));
+    directed.push_back(taken_block({pool_bases[1], 16'hB040, 2'b00}));
+    resolve_min = 2;
+    resolve_max = 2;
+    send_min = 40;
+    send_max = 40;
+    present_max = 0;
+    restarts_before = cover_restarts;
+    resolve_stall = 1'b0;
+    while (cover_restarts == restarts_before) @(posedge clk);
+    if (last_restart_wait > 2) fail($sformatf("restart at 30 outstanding waited %0d cycles", last_restart_wait));
+    run_cycles(4);
+    if (outstanding_count != 31)
+      fail($sformatf("%0d predictions outstanding after the restart lookup, 31 expected", outstanding_count));
+    while (cover_restarts == restarts_before + 1) @(posedge clk);
+    if (last_restart_wait <= 2 || last_update_cycle < restart_accept_cycle - last_restart_wait)
+      fail($sformatf("restart at 31 outstanding accepted after %0d cycles, before any update", last_restart_wait));
+    resolve_max = 10;
+    send_min = 0;
+    send_max = 3;
+    present_max = 3;
+    run_cycles(200);
+
     // normal traffic after the queue was full
     taken_percent = 40;
     redirect(ring[0]);
@@ -1491,8 +1619,10 @@ module btb_tb;
 
     require("maximum outstanding", cover_max_outstanding, 31);
     require("held target cycles", model.cover_held_cycles, 100);
+    require("held targets dropped for a restart", model.cover_target_drops, 3);
     require("credit failures", model.cover_credit_fails, 100);
-    require("restarts that waited for a credit", cover_restart_waited, 4);
+    require("restarts on the kept credit", model.cover_kept_credit_restarts, 8);
+    require("restarts that waited for a credit", cover_restart_waited, 1);
     finish_run();
   endtask
 
@@ -1518,7 +1648,7 @@ module btb_tb;
       resolve_min = 4;
       resolve_max = 8;
       update_burst = 1'b1;
-      burst_size = 6;
+      burst_size = 8;
       for (int i = 0; i < 10; i++) begin
         run_cycles(200);
         check_levels();

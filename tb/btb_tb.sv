@@ -1958,6 +1958,36 @@ module btb_tb;
     check_levels();
     run_cycles(500);
 
+    // A CTRL read set up in the last cycle held in reset. The edge that ends
+    // that cycle still resets the slave, so the access is first seen in the
+    // cycle after and completes one cycle later than a normal read.
+    #1.3 presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #2.0 presetn = 1'b1;
+    @(posedge pclk);
+    #1 apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_CTRL;
+    @(posedge pclk);
+    #1 apb_penable = 1'b1;
+    begin
+      int waits = 0;
+      forever begin
+        @(apb_strobe);
+        if (apb_pready === 1'b1 || waits == 4) break;
+        waits++;
+        @(posedge pclk);
+      end
+      if (waits != 1 || apb_pready !== 1'b1 || apb_prdata !== 32'h3 || apb_pslverr !== 1'b0)
+        fail($sformatf("CTRL read set up in reset: %0d wait cycles, ready %b data %08h error %b, 1 wait and 3 expected",
+                       waits, apb_pready, apb_prdata, apb_pslverr));
+    end
+    @(posedge pclk);
+    #1 apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    expect_apb_register(REG_CTRL, 32'h3);
+    run_cycles(200);
+
     // STATUS reads 0x1 in the first two cycles out of reset
     #1.3 presetn = 1'b0;
     repeat (2) @(posedge pclk);

@@ -226,6 +226,17 @@ module btb_model #(
     return int'((named - head) & 5'h1f) < queue_count() || named == head - 5'd1;
   endfunction
 
+  // Provider of a lookup against the tables as they stand: {hit, table, way, offset, pointer}
+  function automatic logic [27:0] provider_now(logic [15:0] pc, logic [29:0] path);
+    logic [33:0] word;
+    for (int t = 4; t >= 0; t--)
+      for (int w = 0; w < 2; w++) begin
+        word = table_word[t][w][hash_index(t, pc, path)];
+        if (word[33] && word[32:26] == hash_tag(t, pc, path)) return {1'b1, 3'(t), 1'(w), word[22:7], word[6:0]};
+      end
+    return '0;
+  endfunction
+
   function automatic logic [31:0] region_word(int index);
     return {region_valid[index], region_ref[index], region_base[index]};
   endfunction

@@ -1375,8 +1375,44 @@ module btb_tb;
     finish_run();
   endtask
 
+  function automatic logic [48:0] predicted(logic [15:0] pc, logic [29:0] path);
+    logic [27:0] provider = model.provider_now(pc, path);
+    if (!provider[27]) return '0;
+    return {1'b1, model.region_base[provider[6:0]], provider[22:7], 2'b00};
+  endfunction
+
+  // Solve the hash for a valid entry of T1 to T4 under one history, and keep
+  // the address if the other history predicts it differently. The two
+  // addresses before it must miss under the current history, so that they
+  // can lead up to it after a restart.
+  function automatic bit telling_pc(logic [29:0] wanted, logic [29:0] other, output logic [15:0] pc);
+    logic [33:0] word;
+    logic [15:0] candidate;
+    int          length;
+    for (int t = 1; t < 5; t++)
+      for (int w = 0; w < 2; w++)
+        for (int index = 0; index < 256; index++) begin
+          word = model.table_word[t][w][index];
+          length = model.history_length(t);
+          if (!word[33]) continue;
+          for (int top = 0; top < 2; top++) begin
+            candidate[15] = 1'(top);
+            candidate[14:8] = word[32:26] ^ model.fold7(wanted, length);
+            candidate[7:0] = 8'(index) ^ candidate[15:8] ^ model.fold8(wanted, length);
+            if (predicted(candidate, wanted) != predicted(candidate, other)
+                && !model.provider_now(candidate - 16'd16, model.history)[27]
+                && !model.provider_now(candidate - 16'd8, model.history)[27]) begin
+              pc = candidate;
+              return 1'b1;
+            end
+          end
+        end
+    return 1'b0;
+  endfunction
+
   task automatic test_restarts();
     int dead_tag;
+    int told_apart = 0;
 
     cycle_budget = 60000;
     default_traffic();
@@ -1410,8 +1446,11 @@ module btb_tb;
 
     // A dead restart that names the entry a dropped delivery would have
     // taken repairs the history from what that entry held before, so the
-    // dropped prediction must not have been written there.
+    // dropped prediction must not have been written there. The restart
+    // address is chosen so that the lookup two cycles after the restart hits
+    // differently under the two histories.
     quiet();
+    new_program(24, 64);
     taken_percent = 0;
     coin_percent = 10;
     switch_percent = 40;
@@ -1420,12 +1459,14 @@ module btb_tb;
     redirect(pool[9]);
     resume();
     run_cycles(3000);
-    for (int round = 0; round < 6; round++) begin
+    for (int attempt = 0; attempt < 20 && told_apart < 3; attempt++) begin
       int written;
       int waited = 0;
+      logic [29:0] kept;
+      logic [15:0] pc;
+      logic [47:0] start;
       dropped_known = 1'b0;
-      while ((!dropped_known || dropped_tag == dropped_named + 5'd1
-              || dropped_checkpoint == model.meta_word[dropped_tag][45:16]) && waited < 2000) begin
+      while ((!dropped_known || dropped_tag == dropped_named + 5'd1) && waited < 2000) begin
         dropped_known = 1'b0;
         waited++;
         @(posedge clk);
@@ -1433,27 +1474,37 @@ module btb_tb;
       if (waited == 2000) continue;
       quiet();
       written = int'((model.tail - dropped_named - 5'd1) & 5'h1f);
-      if (int'((dropped_tag - dropped_named - 5'd1) & 5'h1f) < written || model.restart_live(dropped_tag)) begin
+      kept = model.meta_word[dropped_tag][45:16];
+      if (int'((dropped_tag - dropped_named - 5'd1) & 5'h1f) < written || model.restart_live(dropped_tag)
+          || kept == dropped_checkpoint
+          || !(telling_pc(kept, dropped_checkpoint, pc) || telling_pc(dropped_checkpoint, kept, pc))) begin
         resume();
+        run_cycles(200);
         continue;
       end
       dead_tag = int'(dropped_tag);
+      start = {pool_bases[attempt % pool_bases.size()], pc - 16'd16, 2'b00};
+      blocks[start] = fall_block();
+      blocks[start + 48'd32] = fall_block();
       begin
         restart_t restart = '0;
         restart.tag = dropped_tag;
         restart.taken = 1'b0;
-        restart.addr = pool[5];
+        restart.addr = start;
         restart.present_at = model.cycle;
         restart_queue.push_back(restart);
         waiting_restart = 1'b1;
       end
+      resume();
       while (restart_queue.size() > 0) @(posedge clk);
+      run_cycles(6);
       quiet();
       check_err();
       if (!model.err[1]) fail($sformatf("ERR.RESTART not set by a restart of dead entry %0d", dead_tag));
       clear_err(3'b111);
+      told_apart++;
       resume();
-      run_cycles(1500);
+      run_cycles(1000);
     end
 
     // a restart that names an entry outside the queue
@@ -1485,6 +1536,7 @@ module btb_tb;
     require("restarts into the spare entry", model.cover_restart_spare, 5);
     require("issues blocked by a restart", model.cover_restart_blocks_issue, 5);
     require("dead restarts", model.cover_restart_dead, 1);
+    require("dead restarts followed by a lookup that tells the histories apart", told_apart, 3);
     finish_run();
   endtask
 

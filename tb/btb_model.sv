@@ -149,6 +149,7 @@ module btb_model #(
   int          cover_ref_races;
   int          cover_max_pending;
   int          cover_max_queue;
+  bit          cover_pointer [10][REGION_ENTRIES];
 
   int          model_errors;
 
@@ -235,6 +236,12 @@ module btb_model #(
         if (word[33] && word[32:26] == hash_tag(t, pc, path)) return {1'b1, 3'(t), 1'(w), word[22:7], word[6:0]};
       end
     return '0;
+  endfunction
+
+  function automatic int pointers_seen(int way);
+    int count = 0;
+    for (int r = 0; r < REGION_ENTRIES; r++) count += int'(cover_pointer[way][r]);
+    return count;
   endfunction
 
   function automatic logic [31:0] region_word(int index);
@@ -475,7 +482,10 @@ module btb_model #(
 
     // S3
     if (s3_valid) begin
-      if (s3_hit) hits++;
+      if (s3_hit) begin
+        hits++;
+        cover_pointer[2 * int'(s3_meta[48:46]) + int'(s3_meta[49])][s3_pointer] = 1'b1;
+      end
       if (!restart) begin
         meta_word[tail] = s3_meta;
         meta_known[tail] = 1'b1;

@@ -30,6 +30,7 @@ module btb_tb;
   localparam int KIND_COIN    = 3;
   localparam int KIND_SWITCH  = 4;
   localparam int KIND_SCATTER = 5;
+  localparam int KIND_WALK    = 6;
 
   typedef struct packed {
     int          kind;
@@ -193,6 +194,7 @@ module btb_tb;
   int          coin_percent    = 4;
   int          switch_percent  = 0;
   int          scatter_percent = 0;
+  logic [29:0] walk_bases [128];
 
   // FETCH UNIT
   bit          fetch_enable;
@@ -399,6 +401,12 @@ module btb_tb;
       KIND_SCATTER: begin
         taken = 1'b1;
         target = pool_target();
+      end
+      // one region after another, holding at region "trip"
+      KIND_WALK: begin
+        taken = 1'b1;
+        target = {walk_bases[(block.count < block.trip ? block.count : block.trip) % 128], block.target[17:0]};
+        block.count++;
       end
       default: taken = 1'b0;
     endcase
@@ -1717,9 +1725,97 @@ module btb_tb;
     finish_run();
   endtask
 
-  task automatic test_regions();
-    cycle_budget = 50000;
+  function automatic block_t walk_block(logic [15:0] offset, int hold);
+    block_t block = '0;
+    block.kind = KIND_WALK;
+    block.target = {30'd0, offset, 2'b00};
+    block.trip = hold;
+    return block;
+  endfunction
+
+  // Run a walking branch until it has been resolved "count" times. Its
+  // targets all share one offset, so one T0 entry sends each of them back.
+  task automatic walk(logic [47:0] branch, logic [15:0] offset, int count);
+    int limit = model.cycle + 200 * count + 2000;
+    for (int r = 0; r < 128; r++) blocks[{walk_bases[r], offset, 2'b00}] = taken_block(branch);
+    redirect(branch);
+    resume();
+    while (blocks[branch].count < count && model.cycle < limit) @(posedge clk);
+    if (blocks[branch].count < count)
+      fail($sformatf("branch %0h resolved %0d times, %0d wanted", branch, blocks[branch].count, count));
+    quiet();
+  endtask
+
+  // Every way delivers every region pointer. One branch per way climbs into
+  // it through mispredictions, then walks its target through all regions
+  // with allocation off, so that each update only repoints that way's entry.
+  // Targets and branches have address bits 5:2 in {0, 5, A, F}, so every
+  // history push is zero and the indices of T1 to T4 are fixed. Restarts
+  // come late, so that the branch is looked up again only after the writes
+  // of its last update have drained.
+  task automatic pointer_walk();
+    logic [29:0] fresh [128];
+    logic [15:0] branch_pc;
+    logic [15:0] offset;
+    logic [47:0] branch;
+    int          missing = 0;
+
+    taken_percent = 0;
+    loop_percent = 0;
+    coin_percent = 0;
+    withdraw_percent = 30;
+    resolve_min = 2;
+    resolve_max = 6;
+    send_max = 0;
+    present_min = 24;
+    present_max = 28;
+
+    // fill the region table in order with 128 new bases
+    for (int r = 0; r < 128; r++) fresh[r] = {random32()[29:8], 8'(r)};
+    walk_bases = fresh;
+    branch = {fresh[0], 16'h1000, 2'b00};
+    blocks[branch] = walk_block(16'h1105, 1 << 30);
+    walk(branch, 16'h1105, 130);
+    for (int r = 0; r < 128; r++) begin
+      if (!model.region_valid[r]) fail($sformatf("region %0d not allocated by the fill", r));
+      walk_bases[r] = model.region_base[r];
+    end
+
+    // climb to table t, then walk; way 1 finds way 0 useful by then
+    for (int t = 0; t < 5; t++)
+      for (int w = 0; w < 2; w++) begin
+        logic [27:0] provider;
+        logic [7:0]  low = {4'(2 + 2 * t + (t == 0 ? 0 : w)), 4'h0};
+        logic [7:0]  high = t == 0 ? 8'(8'h31 + w) : 8'(8'h40 + t) ^ (w == 1 ? 8'h10 : 8'h00);
+        branch_pc = {high, low};
+        offset = {8'h70, 4'(2 + 2 * t + w), 4'h5};
+        branch = {walk_bases[17 * (2 * t + w) % 128], branch_pc, 2'b00};
+        set_ctrl(2'b11);
+        blocks[branch] = walk_block(offset, t);
+        walk(branch, offset, t + 4);
+        provider = model.provider_now(branch_pc, model.history);
+        if (provider[27:24] != {1'b1, 3'(t)} || provider[23] != 1'(w))
+          fail($sformatf("branch %0h provided by table %0d way %0d, table %0d way %0d wanted", branch,
+                         provider[26:24], provider[23], t, w));
+        set_ctrl(2'b01);
+        blocks[branch].trip = 1 << 30;
+        walk(branch, offset, t + 4 + 136);
+      end
+    set_ctrl(2'b11);
+
+    for (int way = 0; way < 10; way++) begin
+      $display("pointer walk: table %0d way %0d delivered %0d of 128 pointers", way / 2, way % 2,
+               model.pointers_seen(way));
+      missing += 128 - model.pointers_seen(way);
+    end
+    if (missing != 0) fail($sformatf("%0d pairs of way and pointer never delivered", missing));
     default_traffic();
+  endtask
+
+  task automatic test_regions();
+    cycle_budget = 150000;
+    default_traffic();
+    pointer_walk();
     new_program(300, 300);
     taken_percent = 0;
     scatter_percent = 60;

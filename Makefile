@@ -5,6 +5,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include tools/sim.mk
 include signoff/signoff.mk
+include eco/eco.mk
 
 .PHONY: bench function early ci clean
 

@@ -252,7 +252,7 @@ def escape(name):
 # STIMULUS
 # Values are drawn by the name of each register, macro pin and port, so that both
 # netlists see the same patterns. The table words are biased towards tag hits,
-# newly allocated entries and shared targets, and most lookups are live.
+# newly allocated entries and equal targets, and most lookups are live.
 class Stimulus:
     def __init__(self, width, seed):
         self.width = width

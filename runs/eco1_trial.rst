@@ -1,0 +1,269 @@
+=========================================
+ECO 1 trial on the placed A0 database
+=========================================
+
+ECO 1 delivers the alternate hit's target instead of the provider's when the
+provider entry is newly allocated (useful bit clear, confidence 0) and bit 3
+of a 4-bit use-alternate counter in the update engine is set. We wrote it as
+an RTL patch, ran the testbench on it, and brought it into a copy of the
+placed A0 database (``3_place.odb`` of the flow run on the RTL of f567335,
+which is unchanged since) to see whether the frozen design leaves room for
+it. Timing is at the slow corner with the flow's constraints, 5% OCV, 10% on
+the SRAM views, ideal clocks and placement wire estimates, as in the placed
+run.
+
+The patch
+=========
+
+``eco/eco1.patch`` changes three files of the RTL. ``make eco1-rtl`` applies
+it to a copy in ``build/eco1/rtl``, and the copy lints clean with
+``verilator -Wall`` (``make eco1-lint``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``btb_select``
+     - Newly-allocated chain over the tables beside provider choice, the
+       alternate one-hot select, a 2:1 mux in front of the delivered select,
+       and metadata bits 90 (alternate used) and 91 (provider and alternate
+       targets equal), with two more S2/S3 registers
+   * - ``btb_update_engine``
+     - Use-alternate counter (reset 8, saturating), trained on taken updates
+       whose provider was newly allocated and had an alternate with another
+       target: up when the delivered alternate was right, down when the
+       delivered provider was right. Bits 91:90 and the alternate's presence
+       are kept in U2 (three registers) and the decision in U3 (two)
+   * - ``btb``
+     - Counter bit 3 to the select
+
+The patch adds 11 registers. A full synthesis of the patched RTL gives 26,789
+cells against 26,528 for A0 (+31.8 um2), and its layout estimate still meets
+the clock (3 ps to spare, against 1 ps for A0).
+
+Bench
+=====
+
+``make eco1-bench`` ran the 12 tests of the testbench (commit 5a9590d) once on
+the patched RTL. The same bench passes all 12 on A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Passing tests
+     - First mismatch
+   * - A0
+     - 12 of 12
+     -
+   * - ECO 1
+     - 5 of 12
+     - ``workload``, cycle 1907, ``pred_target``
+   * - ECO 1, counter held at 7 (build-folder variant)
+     - 12 of 12
+     -
+
+The seven failing tests all stop first on ``pred_target``. Since the counter
+resets to 8, the alternate is used from the first lookup that finds a newly
+allocated provider with an alternate hit of another target. In ``workload``
+that is a provider in T1 with its alternate in T0, delivered at cycle 1907,
+and the reference model, which knows nothing of ECO 1, expects the provider's
+target. For the variant we set the counter's reset value to 7 and removed the
+up step in a copy of the patched RTL (``build/eco1/held``). ``core_reset``,
+``apb_reset``, ``stale_tag`` and ``apb_regs`` pass with the full patch.
+
+Method
+======
+
+``make eco1-trial`` runs the steps below in ``build/eco1`` with 4 threads.
+
+#. The patched RTL is synthesized with the project's script
+   (``make eco1-synth``).
+#. ``scripts/eco_patch.py`` patches the placed A0 netlist towards that
+   netlist. Both are simulated on 16,384 patterns, drawn by register, macro
+   pin and port name and biased towards tag hits, newly allocated entries and
+   equal targets. The nets of A0 that carry a provider select (13 of them,
+   with buffered copies) are found by their values. Every gate that they reach
+   gets a delivered version where a delivered-side endpoint needs one: it is
+   rewired in place when only that side reads it, and duplicated when both
+   sides do. The new logic is copied from the new netlist, and each copy stops
+   at a net that A0 already carries. The result matches the new netlist at
+   every register, macro pin and output on two further pattern sets.
+#. A copy of ``3_place.odb`` takes the patched netlist through the router's
+   netlist update, and the changed cells are legalized with every unchanged
+   A0 cell locked. Macros, pins and the grid stay as they are.
+#. The S2 paths are timed, then repaired once with every unchanged A0 cell
+   held and locked, and timed again.
+
+``make eco1-equivalence`` then proved the repaired netlist equal to the
+patched RTL (verdict EQUIVALENT, scan enable at 0).
+
+Results
+=======
+
+S2 is taken from the ten table macros to the D pins of ``u_select.s3_*`` and
+``u_history.history_q``. A0 cells count as moved when their place changed.
+The limits for the real ECO are 150 cells added and 400 moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - S2 slack (ps)
+     - Worst slack (ps)
+     - Cells added
+     - Cells removed
+     - A0 cells moved
+     - Cell area (um2)
+   * - A0 placed
+     - +81.6
+     - +40.5
+     -
+     -
+     -
+     - 4,876.8
+   * - ECO 1 legalized
+     - -557.8
+     - -557.8
+     - 366
+     - 2
+     - 43
+     - 4,923.3
+   * - ECO 1 repaired, A0 held
+     - +2.1
+     - +2.1
+     - 855
+     - 2
+     - 40
+     - 4,973.8
+   * - Without bit 91, legalized
+     - -590.6
+     - -590.6
+     - 134
+     - 16
+     - 0
+     - 4,891.1
+   * - Without bit 91, repaired
+     - -12.1
+     - -12.1
+     - 378
+     - 16
+     - 0
+     - 4,917.8
+
+The last two rows are a build-folder variant with ``target_equal`` tied low,
+to separate the cost of bit 91. The 43 moved cells are A0 cells that the
+netlist update rebuilt under their old names beside their new loads. The
+repair also resized 3 held cells in place. After the repair the pointer
+registers are the worst S2 group (+2.1 ps), bit 91 has +39.2 ps and the
+history push +47.5 ps.
+
+The 363 cells of the gate-level patch split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+   * - Bit 91: provider and alternate target selects (2 x 23 bits) and compare
+     - 233
+   * - Delivered select muxes, alternate select, newly-allocated chain, bit 90
+     - 37
+   * - Delivered offset bits 3:1 and the history push
+     - 23
+   * - Update engine logic
+     - 35
+   * - New registers
+     - 11
+   * - A0 cells duplicated for both sides
+     - 16
+   * - Inverters on matched nets
+     - 8
+
+Worst path of the changed logic
+-------------------------------
+
+Before repair, the worst path runs from the T0 macro through the way-hit
+logic of A0 into the copied alternate and newly-allocated chains, the mux and
+the A0 pointer AND-OR::
+
+     2   14.5   13.2  239.8  239.8 v u_table_t0_w0.u_ram/rd_out[32] (fakeram7_256x34)
+     6   20.3  260.0  141.0  479.1 ^ _15444_/Y (AND5x1_ASAP7_75t_L)
+     4   18.6  232.9  167.1  646.2 v _15461_/Y (INVx1_ASAP7_75t_L)
+     1    5.9   67.0  137.7  783.8 v eco1_n_16320_/Y (OR4x1_ASAP7_75t_L)
+    11   16.0   78.8   68.8 1001.1 v eco1_n_16328_/Y (OR3x2_ASAP7_75t_SL)
+    10   19.6  244.8  131.7 1132.8 ^ eco2635/Y (INVx1_ASAP7_75t_L)
+     6    7.8   40.6   54.6 1305.9 v _19392_/Y (AND2x2_ASAP7_75t_SL)
+    62   39.2   58.2   48.3 1354.2 v rebuffer1195/Y (BUFx6f_ASAP7_75t_SL)
+     1    2.9   37.5   60.1 1568.4 v _19706_/Y (AO331x1_ASAP7_75t_L)
+                            1569.3   data arrival time
+                            -557.8   slack (VIOLATED)
+
+Two things cost the time. The way-hit gates of A0 were sized for their own
+few loads and now also drive the copied chains across the S2 logic, which
+gives slews of 230 to 260 ps. The copied chains then add eight levels between
+the way-hit logic and the delivered select. After the held repair the worst
+S2 path is::
+
+     1   10.0   11.2  239.8  239.8 v u_table_t4_w0.u_ram/rd_out[32] (fakeram7_256x34)
+     2    3.6   32.9   33.9  412.6 v _15428_/Y (AND5x1_ASAP7_75t_SL)
+     1    8.4   40.6   33.0  567.9 ^ rebuffer1181/Y (BUFx3_ASAP7_75t_L)
+     6   10.5   25.1   39.1  677.7 v remap3130/Y (OR2x6_ASAP7_75t_SL)
+     2    7.2   23.1   27.9  756.7 v _19402_/Y (AND2x4_ASAP7_75t_SL)
+    23   13.4   16.7   27.2  783.9 v rebuffer2751/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.5   33.4   60.9 1008.4 v _20418_/Y (AO331x1_ASAP7_75t_L)
+                            1009.1   data arrival time
+                               2.1   slack (MET)
+
+with about 190 ps from the provider select (``rebuffer1181``) to the gated
+delivered select (``_19402_``), and a serial chain of four AO cells (225 ps)
+in the A0 pointer AND-OR behind it.
+
+What this means for RTL freeze
+==============================
+
+The 150 ps that the plan keeps in S2 for ECO 1 is not there. A0 has +81.6 ps
+from the macros at placement, and +71.1 ps on the pointer registers from
+``lkp_restart`` through ``s2_live``. ECO 1 as planned needs 366 cells before
+any repair, and after a repair that adds 489 buffers it still ends at +2.1 ps,
+with routing and the clock tree still to come. The moved cells (43) are well
+inside their limit, but the added cells and the S2 reserve are not. We
+propose these RTL changes in A0 before freeze. None of them was tried here.
+
+* Build bit 91 in A0. A second one-hot, the other hit's select, is kept apart
+  like the delivered select and driven by the alternate chain, and A0 writes
+  bit 91 as "delivered target equals the other hit's target", which in A0 is
+  the same as the planned field. ECO 1 then muxes a second one-hot instead of
+  building two 23-bit target selects and a compare (233 of the 363 cells),
+  and the compare is timed and closed with A0.
+* Build the alternate one-hot and the newly-allocated chain in A0, and write
+  bit 90 as "provider newly allocated with an alternate hit". ECO 1 then only
+  ands bit 90 with the counter bit and drives the two muxes from it, which
+  leaves the counter, the training registers and about 25 gates, roughly 70
+  cells in all, and one mux level in S2. The A0 update engine ignores both
+  bits.
+* Recover S2 in A0. The pointer AND-OR over the ten ways is a serial chain of
+  four AO cells behind a 62-load buffer. A balanced tree, and the
+  ``s2_live`` and ``predict_enable`` gating moved off the select, should give
+  back most of the reserve.
+
+The first two change what A0 writes into the reserved metadata bits, so the
+specification's metadata table changes with them.
+
+Not checked
+===========
+
+* The clock tree, propagated clocks, hold, the fast corner, routing and DRC.
+  The real ECO runs on the routed database, where the new cells also need
+  routes through the crowded S2 area.
+* Scan. The 11 new registers are stitched behind ``u_select.s3_meta_q[89]``
+  and ``u_update.u3_first_tag_q[6]``, but no shift was simulated.
+* The sign-off run, and the limits of a sign-off configuration for the ECO.
+* Two points of the function that we leave to the architects. The counter
+  moves only on a right delivery, so when the alternate is used and misses
+  it is never trained down, and with the provider in T4 or allocation off it
+  can stay at 8 or above while the alternate keeps missing. And the provider
+  write is rebuilt from the stored target, so a right delivery of the
+  alternate writes the alternate's target into the provider entry, with its
+  confidence raised and its useful bit set.

@@ -190,9 +190,25 @@ GDS and sign-off.
      - ``taken_chains``: continuous fetch with a single mispredicted branch,
        which must start to hit (1)
 
-Rows 21 and 22 came up while the reference model was written, after the plan
-was reviewed. Their fixes change the architecture and were worked through the
-same way, with the failing case first.
+   * - 23
+     - ECO 1 as planned (second chain, alternate select and target compare all
+       added by the ECO) on the placed A0 database: 366 cells added against
+       the limit of 150, and S2 falls from +81.6 to -557.8 ps before repair.
+       A held repair brings S2 to +2.1 ps with 855 cells added. A0's S2
+       slack is 81.6 ps, not the 150 ps the plan keeps.
+     - serious
+     - Open, and RTL freeze waits for it. The proposed fix builds the
+       alternate one-hot select and the newly-allocated chain in A0, with
+       metadata bits 90 and 91 written from them, so that ECO 1 is the
+       counter and one mux level, and wins back S2 slack in A0 by balancing
+       the pointer select and taking the lookup-valid gating off it.
+     - ECO 1 trial, ``runs/eco1_trial.rst`` (2), to be run again on the
+       changed A0
+
+Rows 21 and 22 came up while the reference model was written, and row 23 in
+the ECO 1 trial, after the plan was reviewed. Their fixes change the
+architecture and are worked through the same way, with the failing case
+first.
 
 Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
 cells) to repair the history before the restart lookup. The restart lookup and

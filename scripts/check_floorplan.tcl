@@ -270,9 +270,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {!$supply && $wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [level [[$shape getTechLayer] getName]] > 7} {
-        fault "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [level [$layer getName]] > 7} {
+        fault "net [$net getName] is routed on [$layer getName]"
         break
       }
     }

@@ -102,7 +102,7 @@ $(PLACED_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 
 routed-picture: $(FINAL_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$(ROUTED_PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RESOLUTION=0.27 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	  RESOLUTION=0.29 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # CHECKS
 check-floorplan: $(PLACED_DEF)

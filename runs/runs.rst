@@ -1,0 +1,110 @@
+====
+Runs
+====
+
+Every run is at 8 threads. WNS, TNS and hold are the flow's own figures at
+the stage reached (slow corner for setup, worst corner for hold), except in
+the sign-off rows, which give sign-off's (SS and FF, extracted). Overflow is
+in tracks over the router's reserve, and DRC counts the router's markers,
+then the deck's where one ran. Area is the placed cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Placement
+     - abe3c04
+     - placed
+     - +37.0
+     - 0
+     -
+     -
+     -
+     - 8,944
+     - ``place_abe3c04.rst``
+   * - First tree, 15 ps hold margin
+     - db5216a
+     - tree
+     - +42.1
+     - 0
+     - +15.0
+     -
+     -
+     - 9,607
+     - ``tree_hold.rst``
+   * - First route
+     - db5216a
+     - detailed route
+     - +25.3
+     - 0
+     -
+     - 334
+     - 642 (418 grid, 224 notch)
+     - 9,538
+     - ``route_grid.rst``
+   * - Chains by leaf, M8 offset
+     - db5216a
+     - GDS
+     - +65.1
+     - 0
+     - +8.1
+     - 150
+     - 224 (notch)
+     - 9,376
+     - ``tree_hold.rst``, ``route_grid.rst``
+   * - Clock gate copies, M6 at 6.48 um
+     - db5216a
+     - global route
+     - +49.3
+     - 0
+     - +8.1
+     - 51
+     -
+     - 9,428
+     - ``route_grid.rst``
+   * - First whole sign-off
+     - f567335
+     - sign-off
+     - +56.3
+     - 0
+     - +0.07
+     - 33
+     - 0 router, 70 deck
+     - 9,389
+     - ``signoff_grid.rst``
+   * - Second whole sign-off, recorded
+     - f567335
+     - sign-off
+     - +56.3
+     - 0
+     - +0.07
+     - 33
+     - 0 router, 70 deck
+     - 9,389
+     - ``signoff_grid.rst``, ``signoff_f567335.txt``
+   * - Grid trials (M9 2.4 um, dense M8, cut limits)
+     - f567335
+     - GDS
+     - +31.1 to +72.7
+     - 0
+     - +4.7 to +7.5
+     - 24 to 53
+     - 224 to 1,325 router, 80 deck
+     - 9,408 to 9,461
+     - ``signoff_grid.rst``
+
+The router's 224 markers at the notch (a short and an end-of-line marker at
+each pin on the notch's edges) are its own, and sign-off's routing check
+finds none. Sign-off reported 72.2 mW at TT on the workload and a drop of
+9.26% (VDD) and 10.54% (VSS). The second whole run, on the same layout after
+the testbench of cde0eee, failed drc and ir alone, and wrote
+``runs/signoff.csv``.

@@ -11,7 +11,8 @@ It is one flat ASAP7 block, `btb`, at 937.5 MHz (1,067 ps).
 ![Routed layout of btb](runs/btb_routed.png)
 
 The routed L outline (162.4 x 162.0 um, notch at the top right), from the
-runs listed in `runs/runs.rst`.
+runs listed in `runs/runs.rst`. The RTL has not changed since f567335, the
+commit of the routed figures below.
 
 ## Targets and results
 
@@ -20,15 +21,17 @@ runs listed in `runs/runs.rst`.
 | Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +56.3 ps routed and extracted | `make signoff`, f567335 |
 | Hold at FF | slack >= 0 | +0.07 ps | `make signoff`, f567335 |
 | Skew at port registers, clock slew at TT | 53 ps, 60 ps | 49.6 ps at SS, 32.3 ps | `make signoff`, f567335 |
-| Sustained lookup rate | 100% | 100% | bench `workload`, abe3c04 |
-| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload`, abe3c04 |
+| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, f567335 |
+| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, f567335 |
 | SLVT share of cells | at most 35% | 0.9% routed | `make check-vt-final`, f567335 |
 | Starting utilization of the L | 46% | 46.1% floorplan, 50.0% routed | `make check-floorplan-final`, f567335 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 100% (20 of 20) | `make function`, abe3c04 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make function` in CI, cde0eee |
+| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, f567335 |
 | Routing, LVS | clean | clean, M2 to M7 | `make signoff`, f567335 |
 | DRC | no class beyond a stock block's | 70 markers in the macro grid's via stacks | `make signoff`, f567335 |
 | Static IR drop per rail | at most 3% | 9.26% VDD, 10.54% VSS at 72.2 mW | `make signoff`, f567335 |
-| Size | about 50,000 cells planned | 26,659 synthesized at the largest region table | `make synth`, abe3c04 |
+| Size | about 50,000 cells planned | 26,516 synthesized, 31,651 placed, at the largest region table | `make signoff`, f567335 |
+| ECO 1 room: S2 slack, cells added | 150 ps kept, at most 150 cells | +81.6 ps placed; the trial added 366 cells and missed S2 by 558 ps | `make eco1-trial`, f9ede71 |
 
 ## Status
 
@@ -48,8 +51,12 @@ Closed:
 Open:
 - DRC markers in the macro grid's via stacks and a static drop of about 10%
   per rail (listed in `signoff/pending`, see `runs/signoff_grid.rst`).
-- ECO 1 trial on the placed database: S2 has 96 ps of slack with ideal clocks,
-  below the 150 ps that the plan keeps for it.
+- RTL freeze is not declared. The ECO 1 trial (`runs/eco1_trial.rst`) shows
+  that A0 does not leave room for ECO 1: the patch adds 366 cells against a
+  limit of 150, and S2 falls from +81.6 to -557.8 ps before repair. A0 needs
+  the provisions of design review row 23 first.
+- Hold at the fast corner holds with only 0.07 ps to spare, and 33 global
+  routing edges stay one track over the router's reserve.
 
 The block is not signed off.
 
@@ -61,7 +68,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks (`make ci`), about 6 minutes on 8 threads |
+| `bash .ci/run` | the CI checks (`make ci`), about 9 minutes on 8 threads |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make function` | the testbench and the mutants |
 | `make place` | synthesis, floorplan and placement into `build/flow` |

@@ -5,8 +5,8 @@ Design review record
 The architecture plan was reviewed before design work by reviewers who had no
 part in it. Each finding below was worked as a concrete failing case. The fix
 is already part of the design specification. The last column names the
-testbench run (``+test=NAME``) or the flow run that covers the row, and when it
-is due: milestone 1 is the placed trial netlist, milestone 2 the first pass to
+testbench run (``+test=NAME``) or the flow run that covers the row, and the
+stage by which it is due: (1) the placed trial netlist, (2) the first pass to
 GDS and sign-off.
 
 .. list-table::

@@ -544,7 +544,7 @@ Size
 
 The plan assumed about 50,000 cells. At full size, with ``REGION_ENTRIES`` at
 its largest value of 128, the design synthesizes to 26,659 cells and 6,375
-flip-flops (trial synthesis at commit abe3c04, ``make synth``), and the placed
+flip-flops (trial synthesis at commit 657aec3, ``make synth``), and the placed
 netlist holds about 28,900 cells besides taps, with scan and repair buffers.
 The region table is 15,100 of the synthesized cells. We keep 128 entries,
 which is the upper end of the range the requirements accept, and correct the

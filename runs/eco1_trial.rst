@@ -6,7 +6,7 @@ ECO 1 delivers the alternate hit's target instead of the provider's when the
 provider entry is newly allocated (useful bit clear, confidence 0) and bit 3
 of a 4-bit use-alternate counter in the update engine is set. We wrote it as
 an RTL patch, ran the testbench on it, and brought it into a copy of the
-placed A0 database (``3_place.odb`` of the flow run on the RTL of f567335,
+placed A0 database (``3_place.odb`` of the flow run on the RTL of b45a8f8,
 which is unchanged since) to see whether the frozen design leaves room for
 it. Timing is at the slow corner with the flow's constraints, 5% OCV, 10% on
 the SRAM views, ideal clocks and placement wire estimates, as in the placed
@@ -45,7 +45,7 @@ the clock (3 ps to spare, against 1 ps for A0).
 Bench
 =====
 
-``make eco1-bench`` ran the 12 tests of the testbench (commit 5a9590d) once on
+``make eco1-bench`` ran the 12 tests of the testbench (commit 8c461c7) once on
 the patched RTL. The same bench passes all 12 on A0.
 
 .. list-table::

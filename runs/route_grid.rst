@@ -2,9 +2,9 @@
 Global route overflow and supply markers
 =====================================================
 
-These runs took the placed design of db5216a through the tree, global and
-detailed routing, with the flow as it stood before 19585ad. They decided the
-grid changes of 19585ad and the layer reserve of 9ef29cb.
+These runs took the placed design of bf7269f through the tree, global and
+detailed routing, with the flow as it stood before 30e7b72. They decided the
+grid changes of 30e7b72 and the layer reserve of ec0f439.
 
 Supply markers
 ==============
@@ -49,7 +49,7 @@ the router's own scale (GRT-9010).
    * - M6 straps over the SRAMs at 6.48 um rather than 2.16 um
      - 51
      - the zone, x 72 to 84 um
-   * - f567335 with clock gate copies
+   * - b45a8f8 with clock gate copies
      - 33
      - the zone, at x 80 and 84 um
 

@@ -22,7 +22,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - Area (um2)
      - Record
    * - Placement
-     - abe3c04
+     - 657aec3
      - placed
      - +37.0
      - 0
@@ -32,7 +32,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 8,944
      - ``place_abe3c04.rst``
    * - First tree, 15 ps hold margin
-     - db5216a
+     - bf7269f
      - tree
      - +42.1
      - 0
@@ -42,7 +42,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,607
      - ``tree_hold.rst``
    * - First route
-     - db5216a
+     - bf7269f
      - detailed route
      - +25.3
      - 0
@@ -52,7 +52,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,538
      - ``route_grid.rst``
    * - Chains by leaf, M8 offset
-     - db5216a
+     - bf7269f
      - GDS
      - +65.1
      - 0
@@ -62,7 +62,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,376
      - ``tree_hold.rst``, ``route_grid.rst``
    * - Clock gate copies, M6 at 6.48 um
-     - db5216a
+     - bf7269f
      - global route
      - +49.3
      - 0
@@ -72,7 +72,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,428
      - ``route_grid.rst``
    * - First whole sign-off
-     - f567335
+     - b45a8f8
      - sign-off
      - +56.3
      - 0
@@ -82,7 +82,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,389
      - ``signoff_grid.rst``
    * - Second whole sign-off, recorded
-     - f567335
+     - b45a8f8
      - sign-off
      - +56.3
      - 0
@@ -92,7 +92,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,389
      - ``signoff_grid.rst``, ``signoff_f567335.txt``
    * - Grid trials (M9 2.4 um, dense M8, cut limits)
-     - f567335
+     - b45a8f8
      - GDS
      - +31.1 to +72.7
      - 0
@@ -106,5 +106,5 @@ The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check
 finds none. Sign-off reported 72.2 mW at TT on the workload and a drop of
 9.26% (VDD) and 10.54% (VSS). The second whole run, on the same layout after
-the testbench of cde0eee, failed drc and ir alone, and wrote
+the testbench of d139b25, failed drc and ir alone, and wrote
 ``runs/signoff.csv``.

@@ -2,7 +2,7 @@
 First whole sign-off: drop and grid vias
 =====================================================
 
-The routed layout of f567335 (flow of 7b6d28e) went through the whole
+The routed layout of b45a8f8 (flow of 83dab27) went through the whole
 sign-off (``make signoff``). Timing, clocks, electrical, routing, LVS,
 equivalence, crossings and structure passed. The grid failed two checks::
 
@@ -12,7 +12,7 @@ equivalence, crossings and structure passed. The grid failed two checks::
              fail drop/VSS: 10.544 % (at most 3), 73.8 mV at u_table_t4_w1.u_ram (155.807, 22.944)
 
 The bench failures of that run came from testbench edits in the work tree,
-which were committed as cde0eee, and record failed because no row had been
+which were committed as d139b25, and record failed because no row had been
 recorded yet. A second whole run on the same layout, with ``--record``,
 failed drc and ir alone (``signoff_f567335.txt``), and the project's own
 checks on the final layout passed: floorplan (50.0% of the L), threshold

@@ -2,7 +2,7 @@
 Clock trees, scan order and hold buffers
 =====================================================
 
-The first trees were built on the placed design of db5216a, with the SRAM
+The first trees were built on the placed design of bf7269f, with the SRAM
 clock pins on the register tree but before the scan order and the clock gate
 copies below, at 8 threads. Setup was repaired with 10 ps of margin and hold
 with 15 ps, then 5 ps, at both corners.
@@ -49,7 +49,7 @@ Results
    * - Figure
      - First tree
      - Scan order by leaf
-     - With clock gate copies (f567335)
+     - With clock gate copies (b45a8f8)
    * - Hold buffers at the tree
      - 3,959 (5 ps margin)
      - 1,622
@@ -73,4 +73,4 @@ Results
 
 Global routing repair adds about 650 more hold buffers in each case. The
 skew at the port registers stays within the sign-off window (49.6 ps against
-53.4 ps at SS on f567335), but with little to spare.
+53.4 ps at SS on b45a8f8), but with little to spare.

@@ -1,10 +1,10 @@
 =============================================
-Placed trial netlist at full size (abe3c04)
+Placed trial netlist at full size (657aec3)
 =============================================
 
 The first pass of the whole RTL through synthesis, floorplan and placement on
 the drawn L outline, run by ``bash .ci/run`` on a clean clone of commit
-abe3c04 (8 threads). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+657aec3 (8 threads). Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV, 10% on the SRAMs' typical views, 32 ps of setup uncertainty, scan flops
 and clock gates in, and ideal clocks.
 

@@ -11,27 +11,27 @@ It is one flat ASAP7 block, `btb`, at 937.5 MHz (1,067 ps).
 ![Routed layout of btb](runs/btb_routed.png)
 
 The routed L outline (162.4 x 162.0 um, notch at the top right), from the
-runs listed in `runs/runs.rst`. The RTL has not changed since f567335, the
+runs listed in `runs/runs.rst`. The RTL has not changed since b45a8f8, the
 commit of the routed figures below.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +56.3 ps routed and extracted | `make signoff`, f567335 |
-| Hold at FF | slack >= 0 | +0.07 ps | `make signoff`, f567335 |
-| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 49.6 ps at SS, 32.3 ps | `make signoff`, f567335 |
-| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, f567335 |
-| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, f567335 |
-| SLVT share of cells | at most 35% | 0.9% routed | `make check-vt-final`, f567335 |
-| Starting utilization of the L | 46% | 46.1% floorplan, 50.0% routed | `make check-floorplan-final`, f567335 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make function` in CI, cde0eee |
-| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, f567335 |
-| Routing, LVS | clean | clean, M2 to M7 | `make signoff`, f567335 |
-| DRC | no class beyond a stock block's | 70 markers in the macro grid's via stacks | `make signoff`, f567335 |
-| Static IR drop per rail | at most 3% | 9.26% VDD, 10.54% VSS at 72.2 mW | `make signoff`, f567335 |
-| Size | about 50,000 cells planned | 26,516 synthesized, 31,651 placed, at the largest region table | `make signoff`, f567335 |
-| ECO 1 room: S2 slack, cells added | 150 ps kept, at most 150 cells | +81.6 ps placed; the trial added 366 cells and missed S2 by 558 ps | `make eco1-trial`, f9ede71 |
+| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +56.3 ps routed and extracted | `make signoff`, b45a8f8 |
+| Hold at FF | slack >= 0 | +0.07 ps | `make signoff`, b45a8f8 |
+| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 49.6 ps at SS, 32.3 ps | `make signoff`, b45a8f8 |
+| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, b45a8f8 |
+| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, b45a8f8 |
+| SLVT share of cells | at most 35% | 0.9% routed | `make check-vt-final`, b45a8f8 |
+| Starting utilization of the L | 46% | 46.1% floorplan, 50.0% routed | `make check-floorplan-final`, b45a8f8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make function` in CI, d139b25 |
+| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, b45a8f8 |
+| Routing, LVS | clean | clean, M2 to M7 | `make signoff`, b45a8f8 |
+| DRC | no class beyond a stock block's | 70 markers in the macro grid's via stacks | `make signoff`, b45a8f8 |
+| Static IR drop per rail | at most 3% | 9.26% VDD, 10.54% VSS at 72.2 mW | `make signoff`, b45a8f8 |
+| Size | about 50,000 cells planned | 26,516 synthesized, 31,651 placed, at the largest region table | `make signoff`, b45a8f8 |
+| ECO 1 room: S2 slack, cells added | 150 ps kept, at most 150 cells | +81.6 ps placed; the trial added 366 cells and missed S2 by 558 ps | `make eco1-trial`, 1542854 |
 
 ## Status
 

@@ -30,7 +30,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      -
      -
      - 8,944
-     - ``place_abe3c04.rst``
+     - ``place_657aec3.rst``
    * - First tree, 15 ps hold margin
      - bf7269f
      - tree

@@ -90,7 +90,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 33
      - 0 router, 70 deck
      - 9,389
-     - ``signoff_grid.rst``, ``signoff_f567335.txt``
+     - ``signoff_grid.rst``, ``signoff_b45a8f8.txt``
    * - Grid trials (M9 2.4 um, dense M8, cut limits)
      - b45a8f8
      - GDS

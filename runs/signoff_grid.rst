@@ -14,7 +14,7 @@ equivalence, crossings and structure passed. The grid failed two checks::
 The bench failures of that run came from testbench edits in the work tree,
 which were committed as d139b25, and record failed because no row had been
 recorded yet. A second whole run on the same layout, with ``--record``,
-failed drc and ir alone (``signoff_f567335.txt``), and the project's own
+failed drc and ir alone (``signoff_b45a8f8.txt``), and the project's own
 checks on the final layout passed: floorplan (50.0% of the L), threshold
 voltage (0.9% SLVT), the reset check, the scan shift through all eight
 chains and its failing case, and the bench figures (100% lookup rate,

@@ -602,8 +602,8 @@ pins and the update engine.
    * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*``
      - left
 
-Signals route on M1 to M7. The grid is M1 and M2 rails under an M8 and M9 mesh,
-with short M5 and M6 straps over each macro to tap its M4 supply pins. Rows
+Signals route on M1 to M7. The grid is M1 and M2 rails under an M7, M8 and M9
+mesh, with short M5 and M6 straps over each macro to tap its M4 supply pins. Rows
 narrower than 14 um beside a macro get taps by script.
 
 Internal partition

@@ -101,6 +101,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 to 1,325 router, 80 deck
      - 9,408 to 9,461
      - ``signoff_grid.rst``
+   * - Grid with M7 straps and a wide M8
+     - cf63f08
+     - sign-off (drop, DRC, routing, slack)
+     - +67.8
+     - 0
+     - +6.3
+     - 49
+     - 0 router, 0 deck
+     - 9,303
+     - ``signoff_grid.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -93,3 +93,98 @@ Both checks stand in ``signoff/pending``. The grid needs M7 straps under the
 M9 straps over each SRAM, so that the stacks land on a strap instead of a
 pad, and a lateral M8 layer that the rail stacks do not block. Neither was
 tried here.
+
+=====================================================
+Grid with M7 straps and a wide M8
+=====================================================
+
+The layout was rebuilt from synthesis to GDS with the grid of
+``flow/pdn.tcl`` below, and judged with ``signoff run --only
+ir,drc,routing,slack,placement,grid``. Every other check was left out, and
+the whole sign-off has not been run on this layout.
+
+Cause
+=====
+
+Two faults in the old grid made the drop. The rail stacks ran from M2 to M9,
+so M8 could only hold 0.08 um straps between them, and an M9 strap without a
+bump of its own fed its SRAM over those. The metadata register files draw
+5.19 mW each on about a quarter of a table way's area, and their macro grid
+gave the current only a few M4 to M5 vias near the macro's centre, where the
+drop analysis takes it in. The DRC markers came from the M6 to M9 stacks of
+the macro grid, whose M7 pads were wider than M7 allows.
+
+Fix
+===
+
+- Every M9 strap has an M7 strap of 0.544 um of its own net centred under it,
+  across the whole core and over the macros. The rail stacks end on M7.
+- M8 holds straps of 1.6 um every 5.4 um for each net, joined to M7 and M9.
+- Both macro grids drop from M6 to the M7 straps, with V6 cuts 0.34 by 0.08 um
+  apart.
+- The register files get their own macro grid, with M5 straps of 0.216 um
+  every 1.08 um and M6 straps every 2.16 um.
+
+A first run had the new core grid and the old macro grid for the register
+files. The table ways fell to 5 to 9 mV, and the register files were left at
+the top::
+
+  fail drop/VDD: 3.1376 % (at most 3), 22 mV at u_meta.u_ram_lo (25.504, 27.984)
+  fail drop/VSS: 3.507 % (at most 3), 24.5 mV at u_meta.u_ram_hi (31.584, 27.216)
+
+With the register file grid, both rails pass::
+
+  drop/VDD 1.3411 % (at most 3), 9.39 mV at u_table_t0_w0.u_ram (6.625, 139.008)
+  drop/VSS 1.6553 % (at most 3), 11.6 mV at u_meta.u_ram_hi (31.584, 27.216)
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old grid
+     - New core grid
+     - New core and register file grids
+   * - Drop VDD (%)
+     - 9.26
+     - 3.14
+     - 1.34
+   * - Drop VSS (%)
+     - 10.54
+     - 3.51
+     - 1.66
+   * - DRC markers beyond stock
+     - 70
+     - 0
+     - 0
+   * - Router violations (sign-off)
+     - 0
+     - 0
+     - 0
+   * - Setup slack (ps)
+     - +56.3
+     - +79.9
+     - +67.8
+   * - Hold slack (ps)
+     - +0.07
+     - +6.1
+     - +6.3
+   * - Global route overflow (tracks)
+     - 33
+     - 46
+     - 49
+
+The M7 straps take tracks from the top signal layer, so global routing ends
+with 49 edges one track over the reserve, against 33 before. Detailed
+routing still closes with only the 224 notch markers of the router, and
+sign-off's routing check finds none.
+
+Unchecked
+=========
+
+The deck ran on 58 of the die's 289 windows, so other seeds were not tried.
+LVS, power, clocks, electrical and the bench were not run on this layout.
+The committed grid differs from the judged one only in comments and line
+breaks.

@@ -184,7 +184,7 @@ sign-off's routing check finds none.
 Unchecked
 =========
 
-The deck ran on 58 of the die's 289 windows, so other seeds were not tried.
-LVS, power, clocks, electrical and the bench were not run on this layout.
-The committed grid differs from the judged one only in comments and line
-breaks.
+The deck ran on 58 of the die's 289 windows, and a second draw of 58
+(``--seed 7``) found no marker beyond stock either. LVS, power, clocks,
+electrical and the bench were not run on this layout. A rebuild from the
+committed scripts gave the same final DEF as the judged layout.

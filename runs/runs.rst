@@ -102,7 +102,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,408 to 9,461
      - ``signoff_grid.rst``
    * - Grid with M7 straps and a wide M8
-     - cf63f08
+     - cb3d391
      - sign-off (drop, DRC, routing, slack)
      - +67.8
      - 0

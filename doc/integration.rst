@@ -84,8 +84,9 @@ synchronizer flip-flops are not scanned. The SRAMs have no built-in test.
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh that the
-chip's grid feeds from above. Signals stay on M1 to M7. The block's share of
+The block has one supply, ``VDD`` and ``VSS``, on an M7, M8 and M9 mesh that the
+chip's grid feeds from above through bumps on the M9 straps. Signals stay on M1
+to M7, beside the M7 supply straps. The block's share of
 the static IR drop limit is 3% per rail, with 2.5 mW for each 256x34 macro and
 1.2 mW for each 32x46 macro.
 

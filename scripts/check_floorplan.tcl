@@ -262,7 +262,7 @@ foreach net [$block getNets] {
         fault "signal net [$net getName] has a special wire on $layer"
         break
       }
-      if {$layer ni {M1 M2 M5 M6 M8 M9} && max([um [$shape getDX]], [um [$shape getDY]]) >= 1.0} {
+      if {$layer ni {M1 M2 M5 M6 M7 M8 M9} && max([um [$shape getDX]], [um [$shape getDY]]) >= 1.0} {
         fault "supply net [$net getName] has a strap on $layer"
         break
       }

@@ -111,6 +111,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,303
      - ``signoff_grid.rst``
+   * - Whole sign-off on the new grid
+     - 7937da5
+     - SIGNOFF PASS
+     - +67.8
+     - 0
+     - +6.3
+     - 49
+     - 0 router, 0 deck
+     - 9,303
+     - ``signoff_7937da5.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

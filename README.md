@@ -11,26 +11,26 @@ It is one flat ASAP7 block, `btb`, at 937.5 MHz (1,067 ps).
 ![Routed layout of btb](runs/btb_routed.png)
 
 The routed L outline (162.4 x 162.0 um, notch at the top right), from the
-runs listed in `runs/runs.rst`. The RTL has not changed since b45a8f8, the
-commit of the routed figures below.
+runs listed in `runs/runs.rst`. The RTL has not changed since b45a8f8, and the
+routed figures below come from the layout built from 7937da5.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +67.8 ps routed and extracted (+56.3 ps on the old grid) | partial sign-off on the new grid, `runs/signoff_grid.rst` |
-| Hold at FF | slack >= 0 | +6.3 ps (+0.07 ps on the old grid) | partial sign-off on the new grid, `runs/signoff_grid.rst` |
-| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 49.6 ps at SS, 32.3 ps | `make signoff`, b45a8f8 |
-| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, b45a8f8 |
-| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, b45a8f8 |
-| SLVT share of cells | at most 35% | 0.9% routed | `make check-vt-final`, b45a8f8 |
-| Starting utilization of the L | 46% | 46.1% floorplan, 50.0% routed | `make check-floorplan-final`, b45a8f8 |
+| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +67.8 ps routed and extracted | `make signoff`, 7937da5 |
+| Hold at FF | slack >= 0 | +6.3 ps | `make signoff`, 7937da5 |
+| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 43.5 ps at SS, 33.1 ps | `make signoff`, 7937da5 |
+| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, 7937da5 |
+| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, 7937da5 |
+| SLVT share of cells | at most 35% | 1.2% routed | `make check-vt-final`, 7937da5 |
+| Starting utilization of the L | 46% | 46.1% floorplan, 50.1% routed | `make check-floorplan-final`, 7937da5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make function` in CI, d139b25 |
-| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, b45a8f8 |
-| Routing, LVS | clean | clean, M2 to M7 | `make signoff`, b45a8f8 |
-| DRC | no class beyond a stock block's | none beyond stock (70 markers on the old grid) | partial sign-off on the new grid, `runs/signoff_grid.rst` |
-| Static IR drop per rail | at most 3% | 1.34% VDD, 1.66% VSS (9.26% and 10.54% on the old grid) | partial sign-off on the new grid, `runs/signoff_grid.rst` |
-| Size | about 50,000 cells planned | 26,516 synthesized, 31,651 placed, at the largest region table | `make signoff`, b45a8f8 |
+| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, 7937da5 |
+| Routing, LVS | clean | clean, M2 to M7 | `make signoff`, 7937da5 |
+| DRC | no class beyond a stock block's | none beyond stock | `make signoff`, 7937da5 |
+| Static IR drop per rail | at most 3% | 1.34% VDD, 1.66% VSS at 72.4 mW | `make signoff`, 7937da5 |
+| Size | about 50,000 cells planned | 26,516 synthesized, 31,782 placed, at the largest region table | `make signoff`, 7937da5 |
 | ECO 1 room: S2 slack, cells added | 150 ps kept, at most 150 cells | +81.6 ps placed; the trial added 366 cells and missed S2 by 558 ps | `make eco1-trial`, 1542854 |
 
 ## Status
@@ -45,23 +45,21 @@ Closed:
 - Equivalence of the placed netlist with the RTL, the early constraint and tap
   check, the floorplan, threshold-voltage and four-state reset checks.
 - Clock trees, hold and setup repair at both corners, routing on M2 to M7,
-  fill and GDS. The whole sign-off on the old grid passed every check but drc
-  and ir, the new grid clears both, and the scan shift simulation passes
-  through all eight chains.
+  fill and GDS, with an M7 to M9 supply mesh. The whole sign-off passes in both
+  modes, and the scan shift simulation passes through all eight chains.
 
 Open:
-- The whole sign-off has not been run again on the layout with the new grid,
-  which passed drop, DRC, routing, slack, placement and grid in a partial run
-  (`runs/signoff_grid.rst`). The other rows of the table come from the whole
-  run on the old grid.
 - RTL freeze is not declared. The ECO 1 trial (`runs/eco1_trial.rst`) shows
   that A0 does not leave room for ECO 1: the patch adds 366 cells against a
   limit of 150, and S2 falls from +81.6 to -557.8 ps before repair. A0 needs
-  the provisions of design review row 23 first.
+  the provisions of design review row 23, and the sign-off must then be run
+  again on the changed RTL.
 - 49 global routing edges stay one track over the router's reserve, with free
   tracks beside them, and detailed routing closes.
 
-The block is not signed off.
+The whole sign-off of the layout built from 7937da5 gave SIGNOFF PASS
+(`runs/signoff_7937da5.txt`), and the project's own checks pass on it. The
+block is still not signed off as A0, because its RTL is not frozen.
 
 ## Running
 

@@ -234,8 +234,37 @@ ECO provisions
 The RTL keeps two selects apart. The provider select gives the provider's
 table, way, confidence and useful bit, which go to the metadata. The delivered
 select is a one-hot over the ten ways that picks the offset, the pointer, the
-history push and the target lookup. In this revision both come from the same
-priority chain. The two reserved metadata bits are written as zero.
+history push and the target lookup. In this revision both come from the
+provider chain.
+
+Beside them, S2 builds what ECO 1 needs to deliver the alternate:
+
+- the alternate select, a one-hot over the ten ways taken from the alternate
+  table and way 0 of that table on a double hit
+- a newly-allocated chain over the tables, which runs beside provider choice
+  and flags a provider entry with its useful bit clear and confidence 0
+- a target compare for every pair of tables, on the offset and pointer of the
+  way each table would provide from, registered into S3 (10 flip-flops)
+
+Bit 90 is written as "provider newly allocated with an alternate hit", and bit
+91 as "provider and alternate offset and pointer equal". Both are 0 when there
+is no alternate. Bit 91 is picked in S3 from the registered compares by the
+provider and alternate tables of the metadata word, so it adds nothing to S2.
+The update engine of this revision reads neither bit.
+
+ECO 1 then adds only the following:
+
+- the 4-bit use-alternate counter in the update engine and its training, from
+  bits 90 and 91, the provider's confidence and useful bit, the alternate
+  table and whether the delivered target was right
+- one 2:1 mux level in front of the delivered select, choosing the alternate
+  select when bit 3 of the counter and the prebuilt bit 90 are both set
+
+With ECO 1 in, bit 90 is written from the mux control, so it records that the
+alternate was delivered. The training needs that, and the lookups whose
+provider was newly allocated with an alternate are found from the provider's
+fields instead. The target compare does not read the delivered select, so
+bit 91 keeps its meaning.
 
 Region table
 ============
@@ -304,8 +333,12 @@ index is the queue tag. The head is the oldest entry waiting for its update.
      - useful bits of T1 to T4, bit ``80 + 2*(t-1) + w``
    * - 89:88
      - useful bits of T0 ways 0 and 1
-   * - 91:90
-     - reserved, written as zero
+   * - 90
+     - provider newly allocated (useful bit clear, confidence 0) and an
+       alternate hit
+   * - 91
+     - provider's and alternate's offset and pointer equal, 0 without an
+       alternate
 
 Bits 45:0 are held in ``u_ram_lo`` and bits 91:46 in ``u_ram_hi``. The useful
 bits are taken from every way as read, valid or not. When the provider is none,

@@ -54,6 +54,7 @@ module btb_select #(
   logic [9:0][33:0] word;
   logic [9:0]       way_hit;
   logic [9:0]       way_useful;
+  logic [9:0]       way_new;           // confidence 0 and useful clear
 
   assign word = table_rdata;
 
@@ -61,17 +62,23 @@ module btb_select #(
     for (int m = 0; m < 10; m++) begin
       way_hit[m]    = word[m][33] & (word[m][32:26] == s2_tag_q[7*(m/2) +: 7]);
       way_useful[m] = word[m][23];
+      way_new[m]    = word[m][25:23] == 3'b000;
     end
   end
 
-  // POINTER DECODE
-  // Every way decodes its own pointer beside the compare. The select below is then a plain AND-OR.
-  logic [9:0][REGION_ENTRIES-1:0] way_pointer;
+  // POINTER PREDECODE
+  // Every way splits its pointer into two short one-hots beside the compare, so that a
+  // select line drives 24 pointer loads instead of 128. One AND per entry joins them.
+  logic [9:0][7:0]  way_pointer_high;
+  logic [9:0][15:0] way_pointer_low;
 
   always_comb begin
     for (int m = 0; m < 10; m++) begin
-      for (int i = 0; i < REGION_ENTRIES; i++) begin
-        way_pointer[m][i] = word[m][6:0] == 7'(i);
+      for (int j = 0; j < 8; j++) begin
+        way_pointer_high[m][j] = word[m][6:4] == 3'(j);
+      end
+      for (int k = 0; k < 16; k++) begin
+        way_pointer_low[m][k] = word[m][3:0] == 4'(k);
       end
     end
   end
@@ -109,7 +116,7 @@ module btb_select #(
   logic       alternate_found;
   logic       alternate_way;
 
-  assign lower_hit = table_hit & ~provider_table;
+  assign lower_hit = table_hit & hit_above;
 
   always_comb begin
     for (int t = 0; t < 5; t++) begin
@@ -119,13 +126,37 @@ module btb_select #(
       end
       alternate_table[t] = lower_hit[t] & ~lower_above[t];
     end
-    alternate_way = 1'b0;
-    for (int t = 0; t < 5; t++) begin
-      alternate_way = alternate_way | (alternate_table[t] & ~way_hit[2*t]);
-    end
   end
 
   assign alternate_found = |lower_hit;
+
+  // ALTERNATE SELECT
+  logic [9:0] alternate_select;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      alternate_select[2*t]   = alternate_table[t] & way_hit[2*t];
+      alternate_select[2*t+1] = alternate_table[t] & ~way_hit[2*t];
+    end
+  end
+
+  assign alternate_way = |(alternate_select & 10'b1010101010);
+
+  // NEWLY ALLOCATED CHAIN
+  // Each table offers the new bit of the way it would provide from, and the provider
+  // table picks one. This runs beside the provider select and never waits for it.
+  logic [4:0] table_new;
+  logic       provider_new;
+  logic       new_with_alternate;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      table_new[t] = way_hit[2*t] ? way_new[2*t] : way_new[2*t+1];
+    end
+  end
+
+  assign provider_new       = |(provider_table & table_new);
+  assign new_with_alternate = provider_new & alternate_found;
 
   // PROVIDER SELECT
   // Provider identity, confidence and useful bit for the metadata.
@@ -149,26 +180,59 @@ module btb_select #(
   assign provider_number  = provider_found ? {provider_table[4], provider_table[3] | provider_table[2], provider_table[3] | provider_table[1]} : 3'd7;
   assign alternate_number = alternate_found ? {alternate_table[4], alternate_table[3] | alternate_table[2], alternate_table[3] | alternate_table[1]} : 3'd7;
 
+  // TARGET COMPARE
+  // Every pair of tables compares the offset and pointer of the ways they would provide
+  // from, beside the chains. The result that the provider and alternate tables pick is
+  // taken in S3, which keeps bit 91 out of S2 and away from the delivered select.
+  logic [4:0][22:0] table_target;
+  logic [9:0]       pair_equal;        // table u over table t at u(u-1)/2 + t
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      table_target[t] = way_hit[2*t] ? word[2*t][22:0] : word[2*t+1][22:0];
+    end
+    for (int u = 1; u < 5; u++) begin
+      for (int t = 0; t < u; t++) begin
+        pair_equal[u*(u-1)/2 + t] = table_target[u] == table_target[t];
+      end
+    end
+  end
+
   // DELIVERED SELECT
   // Driven by the provider chain in this revision. It stays a separate one-hot so that
   // a second chain can be muxed in front of it without touching the provider select.
-  logic [9:0]                deliver_select;
-  logic [15:0]               deliver_offset;
-  logic [6:0]                deliver_pointer;
-  logic [REGION_ENTRIES-1:0] deliver_pointer_select;
+  logic [9:0]  deliver_select;
+  logic [15:0] deliver_offset;
+  logic [6:0]  deliver_pointer;
 
   assign deliver_select = provider_select;
 
   always_comb begin
-    deliver_offset         = '0;
-    deliver_pointer        = '0;
-    deliver_pointer_select = '0;
+    deliver_offset  = '0;
+    deliver_pointer = '0;
     for (int m = 0; m < 10; m++) begin
-      deliver_offset         = deliver_offset | (word[m][22:7] & {16{deliver_select[m]}});
-      deliver_pointer        = deliver_pointer | (word[m][6:0] & {7{deliver_select[m]}});
-      deliver_pointer_select = deliver_pointer_select | (way_pointer[m] & {REGION_ENTRIES{deliver_select[m]}});
+      deliver_offset  = deliver_offset | (word[m][22:7] & {16{deliver_select[m]}});
+      deliver_pointer = deliver_pointer | (word[m][6:0] & {7{deliver_select[m]}});
     end
   end
+
+  // POINTER SELECT
+  // The ways are paired by table and the pairs ORed as a tree, with T1 and T0, whose selects
+  // settle last, at the top.
+  logic [4:0][7:0]  table_pointer_high;
+  logic [4:0][15:0] table_pointer_low;
+  logic [7:0]       deliver_pointer_high;
+  logic [15:0]      deliver_pointer_low;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      table_pointer_high[t] = (way_pointer_high[2*t] & {8{deliver_select[2*t]}}) | (way_pointer_high[2*t+1] & {8{deliver_select[2*t+1]}});
+      table_pointer_low[t]  = (way_pointer_low[2*t] & {16{deliver_select[2*t]}}) | (way_pointer_low[2*t+1] & {16{deliver_select[2*t+1]}});
+    end
+  end
+
+  assign deliver_pointer_high = (table_pointer_high[0] | table_pointer_high[1]) | ((table_pointer_high[2] | table_pointer_high[3]) | table_pointer_high[4]);
+  assign deliver_pointer_low  = (table_pointer_low[0] | table_pointer_low[1]) | ((table_pointer_low[2] | table_pointer_low[3]) | table_pointer_low[4]);
 
   // CANCELLATION AND HIT
   logic s3_hit_q;
@@ -180,7 +244,7 @@ module btb_select #(
   assign s2_push_offset = deliver_offset[3:0];
 
   // METADATA WORD
-  logic [89:0] meta_next;
+  logic [90:0] meta_next;
 
   assign meta_next[15:0]  = s2_pc_q;
   assign meta_next[45:16] = s2_history_q;
@@ -194,14 +258,27 @@ module btb_select #(
   assign meta_next[79]    = alternate_way;
   assign meta_next[87:80] = way_useful[9:2];
   assign meta_next[89:88] = way_useful[1:0];
+  assign meta_next[90]    = new_with_alternate;
 
   // S2/S3 REGISTERS
   // The data registers load with every lookup that no hit cancels, and the offset of
   // a hit stays in place as the pc of a held target lookup. A restart clears every
-  // target and is kept off their enables.
+  // target and is kept off their enables. The pointer enable goes in at the last AND
+  // beside the two halves, not in series after them.
+  logic                      pointer_enable;
+  logic [REGION_ENTRIES-1:0] pointer_select_next;
   logic                      s3_valid_q;
   logic [REGION_ENTRIES-1:0] s3_pointer_select_q;
-  logic [89:0]               s3_meta_q;
+  logic [90:0]               s3_meta_q;
+  logic [9:0]                s3_pair_equal_q;
+
+  assign pointer_enable = s2_live & predict_enable;
+
+  always_comb begin
+    for (int i = 0; i < REGION_ENTRIES; i++) begin
+      pointer_select_next[i] = deliver_pointer_high[i/16] & deliver_pointer_low[i%16] & pointer_enable;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,12 +286,27 @@ module btb_select #(
       s3_hit_q            <= 1'b0;
       s3_pointer_select_q <= '0;
       s3_meta_q           <= '0;
+      s3_pair_equal_q     <= '0;
     end else begin
       s3_valid_q          <= s2_live;
       s3_hit_q            <= s2_hit;
-      s3_pointer_select_q <= deliver_pointer_select & {REGION_ENTRIES{s2_live & predict_enable}};
+      s3_pointer_select_q <= pointer_select_next;
       if (s2_open) begin
-        s3_meta_q <= meta_next;
+        s3_meta_q       <= meta_next;
+        s3_pair_equal_q <= pair_equal;
+      end
+    end
+  end
+
+  // TARGETS EQUAL
+  // Picked by the provider and alternate tables as the metadata holds them (7 for none).
+  logic s3_targets_equal;
+
+  always_comb begin
+    s3_targets_equal = 1'b0;
+    for (int u = 1; u < 5; u++) begin
+      for (int t = 0; t < u; t++) begin
+        s3_targets_equal = s3_targets_equal | (s3_pair_equal_q[u*(u-1)/2 + t] & (s3_meta_q[48:46] == 3'(u)) & (s3_meta_q[78:76] == 3'(t)));
       end
     end
   end
@@ -225,6 +317,6 @@ module btb_select #(
   assign s3_pointer_select = s3_pointer_select_q;
   assign s3_offset         = s3_meta_q[68:53];
   assign pred_offset       = s3_meta_q[68:53] & {16{s3_hit_q}};
-  assign s3_meta           = {2'b00, s3_meta_q};
+  assign s3_meta           = {s3_targets_equal, s3_meta_q};
 
 endmodule

@@ -36,119 +36,34 @@ diff -ru a/rtl/btb_select.sv b/rtl/btb_select.sv
  
    // S1
    input  logic                      s1_start,
-@@ -54,6 +55,7 @@
-   logic [9:0][33:0] word;
-   logic [9:0]       way_hit;
-   logic [9:0]       way_useful;
-+  logic [9:0]       way_new;
- 
-   assign word = table_rdata;
- 
-@@ -61,6 +63,7 @@
-     for (int m = 0; m < 10; m++) begin
-       way_hit[m]    = word[m][33] & (word[m][32:26] == s2_tag_q[7*(m/2) +: 7]);
-       way_useful[m] = word[m][23];
-+      way_new[m]    = word[m][25:23] == 3'b000;
-     end
+@@ -199,13 +200,15 @@
    end
- 
-@@ -127,6 +130,45 @@
- 
-   assign alternate_found = |lower_hit;
- 
-+  // WEAK PROVIDER CHAIN
-+  // The provider's newly-allocated bit is found by its own chain over the
-+  // tables, so that it does not wait for the provider select.
-+  logic [4:0] table_new;
-+  logic       provider_new;
-+
-+  always_comb begin
-+    provider_new = 1'b0;
-+    for (int t = 0; t < 5; t++) begin
-+      table_new[t] = way_hit[2*t] ? way_new[2*t] : way_new[2*t+1];
-+      if (table_hit[t]) begin
-+        provider_new = table_new[t];
-+      end
-+    end
-+  end
-+
-+  // ALTERNATE SELECT
-+  logic [9:0]  alternate_select;
-+  logic        alternate_use;
-+  logic [22:0] provider_target;
-+  logic [22:0] alternate_target;
-+  logic        target_equal;
-+
-+  always_comb begin
-+    for (int t = 0; t < 5; t++) begin
-+      alternate_select[2*t]   = alternate_table[t] & way_hit[2*t];
-+      alternate_select[2*t+1] = alternate_table[t] & ~way_hit[2*t];
-+    end
-+    provider_target  = '0;
-+    alternate_target = '0;
-+    for (int m = 0; m < 10; m++) begin
-+      provider_target  = provider_target | (word[m][22:0] & {23{provider_select[m]}});
-+      alternate_target = alternate_target | (word[m][22:0] & {23{alternate_select[m]}});
-+    end
-+  end
-+
-+  assign alternate_use = use_alternate & provider_new & alternate_found;
-+  assign target_equal  = provider_target == alternate_target;
-+
-   // PROVIDER SELECT
-   // Provider identity, confidence and useful bit for the metadata.
-   logic [2:0] provider_number;
-@@ -150,14 +192,12 @@
-   assign alternate_number = alternate_found ? {alternate_table[4], alternate_table[3] | alternate_table[2], alternate_table[3] | alternate_table[1]} : 3'd7;
  
    // DELIVERED SELECT
 -  // Driven by the provider chain in this revision. It stays a separate one-hot so that
 -  // a second chain can be muxed in front of it without touching the provider select.
-   logic [9:0]                deliver_select;
-   logic [15:0]               deliver_offset;
-   logic [6:0]                deliver_pointer;
-   logic [REGION_ENTRIES-1:0] deliver_pointer_select;
++  // The alternate is delivered when the counter calls for it and the provider is newly
++  // allocated with an alternate hit. Bit 90 then records that it was used.
++  logic        alternate_use;
+   logic [9:0]  deliver_select;
+   logic [15:0] deliver_offset;
+   logic [6:0]  deliver_pointer;
  
 -  assign deliver_select = provider_select;
++  assign alternate_use  = use_alternate & new_with_alternate;
 +  assign deliver_select = alternate_use ? alternate_select : provider_select;
  
    always_comb begin
-     deliver_offset         = '0;
-@@ -180,7 +220,7 @@
-   assign s2_push_offset = deliver_offset[3:0];
- 
-   // METADATA WORD
--  logic [89:0] meta_next;
-+  logic [91:0] meta_next;
- 
-   assign meta_next[15:0]  = s2_pc_q;
-   assign meta_next[45:16] = s2_history_q;
-@@ -194,6 +234,8 @@
+     deliver_offset  = '0;
+@@ -258,7 +261,7 @@
    assign meta_next[79]    = alternate_way;
    assign meta_next[87:80] = way_useful[9:2];
    assign meta_next[89:88] = way_useful[1:0];
+-  assign meta_next[90]    = new_with_alternate;
 +  assign meta_next[90]    = alternate_use;
-+  assign meta_next[91]    = target_equal;
  
    // S2/S3 REGISTERS
    // The data registers load with every lookup that no hit cancels, and the offset of
-@@ -201,7 +243,7 @@
-   // target and is kept off their enables.
-   logic                      s3_valid_q;
-   logic [REGION_ENTRIES-1:0] s3_pointer_select_q;
--  logic [89:0]               s3_meta_q;
-+  logic [91:0]               s3_meta_q;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -225,6 +267,6 @@
-   assign s3_pointer_select = s3_pointer_select_q;
-   assign s3_offset         = s3_meta_q[68:53];
-   assign pred_offset       = s3_meta_q[68:53] & {16{s3_hit_q}};
--  assign s3_meta           = {2'b00, s3_meta_q};
-+  assign s3_meta           = s3_meta_q;
- 
- endmodule
 diff -ru a/rtl/btb_update_engine.sv b/rtl/btb_update_engine.sv
 --- a/rtl/btb_update_engine.sv
 +++ b/rtl/btb_update_engine.sv

@@ -24,7 +24,7 @@ set groups {
   s2        {u_select.s3_*/D u_history.history_q*/D}
   pointer   {u_select.s3_pointer_select_q*/D}
   metadata  {u_select.s3_meta_q*/D}
-  equal     {u_select.s3_meta_q[91]*/D}
+  equal     {u_select.s3_pair_equal_q*/D}
   history   {u_history.history_q*/D}
   hit       {u_select.s3_hit_q*/D u_select.s3_valid_q*/D}
 }

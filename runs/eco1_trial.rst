@@ -267,3 +267,180 @@ Not checked
   write is rebuilt from the stored target, so a right delivery of the
   alternate writes the alternate's target into the provider entry, with its
   confidence raised and its useful bit set.
+
+Second trial, on the A0 provisions
+==================================
+
+We changed A0 along the lines above (commit 562fd95) and ran the trial again
+on a fresh placement of it, with the patch reduced to what ECO 1 still has to
+add (commit 7a97eaa). The A0 changes are all in ``btb_select``:
+
+* The alternate select, a one-hot over the ten ways, is built beside the
+  provider select, and so is a newly-allocated chain over the tables. Bit 90
+  is written as "provider newly allocated with an alternate hit".
+* Bit 91 comes from ten table-pair compares of the offset and pointer of the
+  way each table would provide from. They are registered into S3, where the
+  provider and alternate tables of the metadata word pick one, so the compare
+  never reads the delivered select and is not in S2.
+* Each way's pointer is split into an 8-line and a 16-line one-hot before the
+  select, and one AND per entry joins the two halves with ``s2_live`` and
+  ``predict_enable``. A select line then drives 24 pointer loads instead of
+  128, and the lookup gating sits beside the halves, not behind them.
+
+The patch now adds the use-alternate counter, its training and a 2:1 mux in
+front of the delivered select. The mux control, counter bit 3 and the
+prebuilt bit 90, is also written into bit 90, so that the training knows
+which target was delivered. The provider's confidence and useful bit and the
+alternate table tell it which lookups to train on.
+
+Function
+--------
+
+The 12 bench runs pass on the changed A0 with the bench unchanged, and the
+predictions, history pushes and ports are as before. ``verilator -Wall``
+lints the design and the patched copy clean.
+
+The mutant check caught 27 of the 30 mutants drawn over all modules and 20
+of the 20 in control logic, the same score as before the change. The three
+survivors are a constant bit in the region hand compare
+(``btb_update_engine.sv:243``), ``lower_hit[3]`` inverted in the alternate
+chain (``btb_select.sv:125``) and a stuck ``low_found`` in the region
+search tree (``btb_update_engine.sv:269``). The alternate chain feeds only
+metadata that the A0 update engine does not read, so no port shows the
+second one.
+
+Placed A0
+---------
+
+Both placements use the same flow and settings, and the main line is the run
+of the first section. The changed A0 was synthesized and placed with 3
+threads, and the trial ran with 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Main line (ps)
+     - Changed A0 (ps)
+   * - S2, worst
+     - +81.6
+     - +53.2
+   * - Pointer registers
+     - +81.6
+     - +53.2
+   * - History push
+     -
+     - +56.9
+   * - Metadata registers (bit 90 at +157.7)
+     -
+     - +150.3
+   * - Table-pair compares (bit 91)
+     -
+     - +176.4
+   * - ``lkp_restart`` to the pointer registers
+     - +71.1
+     - +203.1
+   * - Worst, whole design
+     - +40.5
+     - +4.8
+   * - Synthesized cells
+     - 26,528
+     - 26,554
+
+The restart path gained 132 ps, as intended, but the select path did not.
+The worst S2 path still runs through a serial AND-OR after the select. The
+synthesis rebuilt the paired tree of the RTL as a chain, and the
+predecoded lines need two inverters to reach their 10 to 20 loads::
+
+     6   13.5   77.3   55.0  461.2 ^ _15537_/Y (OR2x2_ASAP7_75t_SL)
+    20   20.4  101.2   71.0  599.4 v _15597_/Y (AND2x2_ASAP7_75t_L)
+    20   11.2   91.4   79.7  679.1 ^ _15651_/Y (INVx2_ASAP7_75t_L)
+     1    0.5   13.5   29.0  708.1 ^ _20128_/Y (OR3x1_ASAP7_75t_L)
+     1    2.2   37.0   54.4  762.6 ^ _20129_/Y (AND5x1_ASAP7_75t_L)
+     7    9.6   65.6   50.8  813.4 ^ _20136_/Y (AO21x2_ASAP7_75t_L)
+    10   22.6  146.7   61.5  898.0 ^ rebuffer2399/Y (INVx2_ASAP7_75t_L)
+     1    1.6   50.8   58.8  956.8 v _20335_/Y (NOR2x1_ASAP7_75t_L)
+                              53.2   slack (MET)
+
+The whole-design worst path is the update engine's region search again
+(``u_update.u2_target_q[38]`` to ``u3_right_q``), which no part of this
+change touches. We also placed three versions of the change that were not
+committed, with the same pointer logic and other forms of the bit 91
+compare. Their pointer slack was +138.6, +102.6 and +88.2 ps, and the region
+search ranged from +66.3 to +32.6 ps. One placement of each is therefore a
+weak measure of a change of this size.
+
+ECO 1 on the changed A0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - S2 slack (ps)
+     - Cells added
+     - A0 cells moved
+     - Cell area (um2)
+   * - A0 placed
+     - +53.2
+     -
+     -
+     - 4,849.2
+   * - ECO 1 legalized
+     - -343.3
+     - 83
+     - 0
+     - 4,858.4
+   * - ECO 1 repaired, A0 held
+     - -64.7
+     - 464
+     - 0
+     - 4,895.5
+
+The gate-level patch copies 95 cells and removes 11: the 9 new registers,
+the counter and training logic (37), the delivered select muxes and their
+control (15), one gate for bit 90, 20 A0 cells duplicated for both sides and
+13 inverters on matched nets. Bit 91 is untouched by the patch, and its compares keep
++167.1 ps after legalizing. The patched netlist matches the synthesized
+patched RTL at every register, macro pin and output on both check sets.
+
+After the held repair, the worst S2 path is::
+
+     3    2.9   24.1   35.9  475.6 ^ _15539_/Y (AND2x2_ASAP7_75t_L)
+     2    3.6   44.0   68.6  679.8 v _15840_/Y (AO332x1_ASAP7_75t_L)
+     5    8.3   41.4   42.1  722.0 v remap2807/Y (OA21x2_ASAP7_75t_SL)
+     3    2.9   18.2   36.1  758.1 v remap2817/Y (AND2x2_ASAP7_75t_SL)
+     1    1.1   19.7   45.8  843.0 v _20191_/Y (AO33x2_ASAP7_75t_L)
+     1    1.9   32.1   46.3  942.7 ^ _20194_/Y (OA331x1_ASAP7_75t_L)
+     1    3.6   27.9   37.3  979.9 ^ _20195_/Y (AO21x2_ASAP7_75t_L)
+     3   10.2   28.4   18.9 1044.3 ^ rebuffer2884/Y (INVx6_ASAP7_75t_SL)
+     1    1.7   27.5   31.2 1075.5 v _20406_/Y (NOR2x1_ASAP7_75t_L)
+                             -64.7   slack (VIOLATED)
+
+ECO 1 now fits in cells (83 of 150) and in moved cells (none), but not in
+S2. Two causes remain:
+
+* The mux control comes from A0 cells (``_15832_`` to ``_15840_``) that
+  reach the mux at 680 ps, about 150 ps after the provider select is ready
+  in the A0 path above. In A0 only the bit 90 register reads this logic,
+  with 158 ps to spare, so the synthesis built it for area.
+* The pointer select behind the mux is the serial chain above, which A0
+  alone already brings to +53.2 ps.
+
+We propose two further A0 changes. The bit 90 path should get a maximum
+delay in the constraints of about the provider select's arrival, so that the
+newly-allocated chain and the alternate select are built as fast as the
+provider's. The pointer AND-OR should keep its tree through synthesis, by a
+kept net per table pair or by a drive rule on the select lines, and be judged
+on several placements rather than one.
+
+Not checked in the second trial
+-------------------------------
+
+* The equivalence of the trial's netlist with the patched RTL
+  (``make eco1-equivalence``), which was run for the first trial only.
+* The bench on the patched RTL. The reference model knows nothing of ECO 1,
+  as before.
+* The S3 path from the pointer registers to ``pred_target`` (+44.2 ps on the
+  changed A0), the clock tree, hold, routing, scan and sign-off, as in the
+  first trial.

@@ -252,6 +252,12 @@ is no alternate. Bit 91 is picked in S3 from the registered compares by the
 provider and alternate tables of the metadata word, so it adds nothing to S2.
 The update engine of this revision reads neither bit.
 
+The constraints hold the paths from the table macros to metadata bits 90 and
+79:76 to 620 ps, about the arrival of the provider select. In this revision
+only those registers read the newly-allocated chain and the alternate table,
+and without the bound synthesis builds them for area, which left the ECO 1
+mux control about 150 ps behind the provider select in the trial.
+
 ECO 1 then adds only the following:
 
 - the 4-bit use-alternate counter in the update engine and its training, from

@@ -271,9 +271,9 @@ Not checked
 Second trial, on the A0 provisions
 ==================================
 
-We changed A0 along the lines above (commit 562fd95) and ran the trial again
-on a fresh placement of it, with the patch reduced to what ECO 1 still has to
-add (commit 7a97eaa). The A0 changes are all in ``btb_select``:
+We changed A0 along the lines above and ran the trial again on a fresh
+placement of it, with the patch reduced to what ECO 1 still has to add. The
+RTL changes (commit 562fd95) are all in ``btb_select``:
 
 * The alternate select, a one-hot over the ten ways, is built beside the
   provider select, and so is a newly-allocated chain over the tables. Bit 90
@@ -287,87 +287,89 @@ add (commit 7a97eaa). The A0 changes are all in ``btb_select``:
   ``predict_enable``. A select line then drives 24 pointer loads instead of
   128, and the lookup gating sits beside the halves, not behind them.
 
-The patch now adds the use-alternate counter, its training and a 2:1 mux in
-front of the delivered select. The mux control, counter bit 3 and the
-prebuilt bit 90, is also written into bit 90, so that the training knows
-which target was delivered. The provider's confidence and useful bit and the
-alternate table tell it which lookups to train on.
+A first placement of this RTL gave only +53.2 ps on the pointer registers,
+and the trial on it showed the ECO 1 mux control arriving about 150 ps after
+the provider select. In A0 only metadata registers read the newly-allocated
+chain and the alternate table, so the synthesis built them for area. The
+constraints now hold those paths to 620 ps from the table macros (commit
+adb9b6a), and the figures below are from a placement with that bound.
+
+The patch (commit 7a97eaa) now adds the use-alternate counter, its training
+and a 2:1 mux in front of the delivered select. The mux control, counter bit
+3 and the prebuilt bit 90, is also written into bit 90, so that the training
+knows which target was delivered. The provider's confidence and useful bit
+and the alternate table tell it which lookups to train on.
 
 Function
 --------
 
-The 12 bench runs pass on the changed A0 with the bench unchanged, and the
+The 12 bench runs pass on the changed A0 with the bench unchanged, so the
 predictions, history pushes and ports are as before. ``verilator -Wall``
 lints the design and the patched copy clean.
 
 The mutant check caught 27 of the 30 mutants drawn over all modules and 20
-of the 20 in control logic, the same score as before the change. The three
+of the 20 in control logic. The main line stood at 27 of 30. The three
 survivors are a constant bit in the region hand compare
 (``btb_update_engine.sv:243``), ``lower_hit[3]`` inverted in the alternate
-chain (``btb_select.sv:125``) and a stuck ``low_found`` in the region
-search tree (``btb_update_engine.sv:269``). The alternate chain feeds only
-metadata that the A0 update engine does not read, so no port shows the
-second one.
+chain (``btb_select.sv:125``) and a stuck ``low_found`` in the region search
+tree (``btb_update_engine.sv:269``). The alternate chain feeds only metadata
+that the A0 update engine does not read, so no port shows the second one.
+The constraint change does not touch the RTL, and the check was not run
+again after it.
 
 Placed A0
 ---------
 
-Both placements use the same flow and settings, and the main line is the run
-of the first section. The changed A0 was synthesized and placed with 3
-threads, and the trial ran with 3.
+The main line is the run of the first section. The changed A0 was
+synthesized and placed with 4 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Main line (ps)
-     - Changed A0 (ps)
-   * - S2, worst
-     - +81.6
-     - +53.2
+     - Changed A0, first placement (ps)
+     - Changed A0 with the bound (ps)
    * - Pointer registers
      - +81.6
      - +53.2
+     - +135.7
    * - History push
      -
      - +56.9
-   * - Metadata registers (bit 90 at +157.7)
-     -
-     - +150.3
+     - +134.4
    * - Table-pair compares (bit 91)
      -
      - +176.4
+     - +92.0
+   * - Bit 90 against its 620 ps bound
+     -
+     -
+     - +15.9
    * - ``lkp_restart`` to the pointer registers
      - +71.1
      - +203.1
-   * - Worst, whole design
+     - +241.8
+   * - Update search (``u3_right_q``)
      - +40.5
      - +4.8
+     - +22.3
+   * - Pointer registers to ``pred_target`` (S3a)
+     -
+     - +44.2
+     - +40.9
    * - Synthesized cells
      - 26,528
      - 26,554
+     - 26,585
 
-The restart path gained 132 ps, as intended, but the select path did not.
-The worst S2 path still runs through a serial AND-OR after the select. The
-synthesis rebuilt the paired tree of the RTL as a chain, and the
-predecoded lines need two inverters to reach their 10 to 20 loads::
-
-     6   13.5   77.3   55.0  461.2 ^ _15537_/Y (OR2x2_ASAP7_75t_SL)
-    20   20.4  101.2   71.0  599.4 v _15597_/Y (AND2x2_ASAP7_75t_L)
-    20   11.2   91.4   79.7  679.1 ^ _15651_/Y (INVx2_ASAP7_75t_L)
-     1    0.5   13.5   29.0  708.1 ^ _20128_/Y (OR3x1_ASAP7_75t_L)
-     1    2.2   37.0   54.4  762.6 ^ _20129_/Y (AND5x1_ASAP7_75t_L)
-     7    9.6   65.6   50.8  813.4 ^ _20136_/Y (AO21x2_ASAP7_75t_L)
-    10   22.6  146.7   61.5  898.0 ^ rebuffer2399/Y (INVx2_ASAP7_75t_L)
-     1    1.6   50.8   58.8  956.8 v _20335_/Y (NOR2x1_ASAP7_75t_L)
-                              53.2   slack (MET)
-
-The whole-design worst path is the update engine's region search again
-(``u_update.u2_target_q[38]`` to ``u3_right_q``), which no part of this
-change touches. We also placed three versions of the change that were not
-committed, with the same pointer logic and other forms of the bit 91
-compare. Their pointer slack was +138.6, +102.6 and +88.2 ps, and the region
-search ranged from +66.3 to +32.6 ps. One placement of each is therefore a
+S2 on the clock is now +92.0 ps (the table-pair compares), from +81.6 ps, and
+the pointer registers and the history push, which ECO 1 lengthens, have
++135.7 and +134.4 ps. The worst path of the design is the bit 90 bound at
++15.9 ps, and the worst path on the clock is
+the update engine's region search, which no part of this change touches. It
+moved from +66.3 to +4.8 ps across the five placements we made of versions
+of this change, three of which were not committed, so one placement is a
 weak measure of a change of this size.
 
 ECO 1 on the changed A0
@@ -382,57 +384,66 @@ ECO 1 on the changed A0
      - A0 cells moved
      - Cell area (um2)
    * - A0 placed
-     - +53.2
+     - +92.0
      -
      -
-     - 4,849.2
+     - 4,868.9
    * - ECO 1 legalized
-     - -343.3
-     - 83
-     - 0
-     - 4,858.4
+     - -308.9
+     - 93
+     - 6
+     - 4,880.0
    * - ECO 1 repaired, A0 held
-     - -64.7
-     - 464
-     - 0
-     - 4,895.5
+     - -116.8
+     - 109
+     - 6
+     - 4,881.8
 
-The gate-level patch copies 95 cells and removes 11: the 9 new registers,
+The gate-level patch copies 111 cells and removes 6: the 9 new registers,
 the counter and training logic (37), the delivered select muxes and their
-control (15), one gate for bit 90, 20 A0 cells duplicated for both sides and
-13 inverters on matched nets. Bit 91 is untouched by the patch, and its compares keep
-+167.1 ps after legalizing. The patched netlist matches the synthesized
-patched RTL at every register, macro pin and output on both check sets.
+control (23), two gates for bit 90, 28 A0 cells duplicated for both sides
+and 12 inverters on matched nets. The bit 91 compares are untouched and
+keep +89.8 ps. The patched netlist matches the synthesized patched RTL at
+every register, macro pin and output on both check sets.
 
-After the held repair, the worst S2 path is::
+Before repair, the worst S2 path runs from the provisions of A0 through the
+copied mux logic into the A0 pointer AND-OR::
 
-     3    2.9   24.1   35.9  475.6 ^ _15539_/Y (AND2x2_ASAP7_75t_L)
-     2    3.6   44.0   68.6  679.8 v _15840_/Y (AO332x1_ASAP7_75t_L)
-     5    8.3   41.4   42.1  722.0 v remap2807/Y (OA21x2_ASAP7_75t_SL)
-     3    2.9   18.2   36.1  758.1 v remap2817/Y (AND2x2_ASAP7_75t_SL)
-     1    1.1   19.7   45.8  843.0 v _20191_/Y (AO33x2_ASAP7_75t_L)
-     1    1.9   32.1   46.3  942.7 ^ _20194_/Y (OA331x1_ASAP7_75t_L)
-     1    3.6   27.9   37.3  979.9 ^ _20195_/Y (AO21x2_ASAP7_75t_L)
-     3   10.2   28.4   18.9 1044.3 ^ rebuffer2884/Y (INVx6_ASAP7_75t_SL)
-     1    1.7   27.5   31.2 1075.5 v _20406_/Y (NOR2x1_ASAP7_75t_L)
-                             -64.7   slack (VIOLATED)
+     2   15.7  172.7   90.7  537.6 ^ _20792_/Y (AO32x1_ASAP7_75t_SL)
+     1    0.8   23.4   77.5  615.1 ^ eco1_n_16233_/Y (OA331x1_ASAP7_75t_SL)
+     8    8.8   44.0   51.9  700.6 v eco1_n_16239_/Y (OA21x2_ASAP7_75t_SL)
+     8    9.3  119.0   64.6  765.2 ^ eco3104/Y (INVx1_ASAP7_75t_L)
+     1    0.9   15.9   60.7  825.9 v eco1_n_16247_/Y (XNOR2x2_ASAP7_75t_L)
+     9   12.3   53.4   42.4  868.3 v eco1_n_16249_/Y (AND2x2_ASAP7_75t_SL)
+     4    8.5   44.6   55.7  924.0 v _18768_/Y (AND2x2_ASAP7_75t_L)
+     1    1.3   23.5   59.1  983.1 v _20487_/Y (AO332x1_ASAP7_75t_L)
+     1    1.2   24.2   47.5 1054.2 ^ _20489_/Y (OA331x1_ASAP7_75t_L)
+     1    2.0   33.8   46.2 1100.4 ^ _20490_/Y (OA331x1_ASAP7_75t_L)
+     1    0.6   22.2   39.3 1186.3 ^ _20491_/Y (OA331x1_ASAP7_75t_L)
+     2    4.3   32.9   34.8 1221.1 ^ _20493_/Y (AO21x2_ASAP7_75t_L)
+    15   17.9   42.2   39.3 1260.4 ^ rebuffer2896/Y (BUFx6f_ASAP7_75t_L)
+     1    7.2   79.4   47.8 1308.2 v _20499_/Y (NOR2x1_ASAP7_75t_L)
+                            -308.9   slack (VIOLATED)
 
-ECO 1 now fits in cells (83 of 150) and in moved cells (none), but not in
-S2. Two causes remain:
+The repair added 16 buffers, resized 93 cells and stopped, judging the
+target out of reach. It brought this path to -116.8 ps, and the history
+push to -53.8 ps.
 
-* The mux control comes from A0 cells (``_15832_`` to ``_15840_``) that
-  reach the mux at 680 ps, about 150 ps after the provider select is ready
-  in the A0 path above. In A0 only the bit 90 register reads this logic,
-  with 158 ps to spare, so the synthesis built it for area.
-* The pointer select behind the mux is the serial chain above, which A0
-  alone already brings to +53.2 ps.
+ECO 1 now fits in cells (93 of 150) and in moved cells (6 of 400), but not
+in S2. Two causes remain:
 
-We propose two further A0 changes. The bit 90 path should get a maximum
-delay in the constraints of about the provider select's arrival, so that the
-newly-allocated chain and the alternate select are built as fast as the
-provider's. The pointer AND-OR should keep its tree through synthesis, by a
-kept net per table pair or by a drive rule on the select lines, and be judged
-on several placements rather than one.
+* The one mux of the RTL becomes five levels in the patch (``eco1_n_16233_``
+  to ``eco1_n_16249_``, 330 ps before repair). The patch copies the mux as
+  the synthesis of the patched RTL built it, and that netlist has no net
+  that carries the alternate select for every way, so part of the select is
+  rebuilt behind the mux control.
+* Behind the delivered select the pointer AND-OR is still a serial chain of
+  five AO and OA cells. The synthesis rebuilt the paired tree of the RTL as
+  a chain, because A0 alone has slack to spare there.
+
+Next we would give the trial's patch the prebuilt alternate select as nets
+to reuse, keep the pointer tree through synthesis, and let the ECO repair
+run on to its end. These were not tried.
 
 Not checked in the second trial
 -------------------------------
@@ -441,6 +452,5 @@ Not checked in the second trial
   (``make eco1-equivalence``), which was run for the first trial only.
 * The bench on the patched RTL. The reference model knows nothing of ECO 1,
   as before.
-* The S3 path from the pointer registers to ``pred_target`` (+44.2 ps on the
-  changed A0), the clock tree, hold, routing, scan and sign-off, as in the
-  first trial.
+* Sign-off with the new bound in the constraints, the clock tree, hold,
+  routing and scan, as in the first trial.

@@ -252,6 +252,13 @@ is no alternate. Bit 91 is picked in S3 from the registered compares by the
 provider and alternate tables of the metadata word, so it adds nothing to S2.
 The update engine of this revision reads neither bit.
 
+The delivered select, the alternate table one-hot and the newly-allocated
+flag carry a keep attribute, so that synthesis leaves them as named nets
+(``u_select.deliver_select[9:0]``, ``u_select.alternate_table[3:0]`` and
+``u_select.new_with_alternate``) and merges no logic across them. ECO 1
+connects at these nets. T4 is never the alternate, so its line of the
+alternate table is a constant and has no net.
+
 The constraints hold the paths from the table macros to metadata bits 90 and
 79:76 to 620 ps, about the arrival of the provider select. In this revision
 only those registers read the newly-allocated chain and the alternate table,

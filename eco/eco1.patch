@@ -36,26 +36,27 @@ diff -ru a/rtl/btb_select.sv b/rtl/btb_select.sv
  
    // S1
    input  logic                      s1_start,
-@@ -199,13 +200,15 @@
+@@ -201,14 +202,14 @@
    end
  
    // DELIVERED SELECT
 -  // Driven by the provider chain in this revision. It stays a separate one-hot so that
 -  // a second chain can be muxed in front of it without touching the provider select.
+-  // The keep attributes hold it, the alternate table and the newly-allocated flag as
+-  // named nets through synthesis, which is where ECO 1 connects.
 +  // The alternate is delivered when the counter calls for it and the provider is newly
 +  // allocated with an alternate hit. Bit 90 then records that it was used.
 +  logic        alternate_use;
-   logic [9:0]  deliver_select;
-   logic [15:0] deliver_offset;
-   logic [6:0]  deliver_pointer;
+   (* keep *)
+   logic [9:0]  deliver_select;       // ECO 1 point
  
 -  assign deliver_select = provider_select;
 +  assign alternate_use  = use_alternate & new_with_alternate;
 +  assign deliver_select = alternate_use ? alternate_select : provider_select;
  
-   always_comb begin
-     deliver_offset  = '0;
-@@ -258,7 +261,7 @@
+   // TARGET SELECT
+   // The ways are paired by table, and the five table results are ORed as a tree. The
+@@ -265,7 +266,7 @@
    assign meta_next[79]    = alternate_way;
    assign meta_next[87:80] = way_useful[9:2];
    assign meta_next[89:88] = way_useful[1:0];

@@ -112,7 +112,8 @@ module btb_select #(
   // ALTERNATE CHAIN
   logic [4:0] lower_hit;
   logic [4:0] lower_above;
-  logic [4:0] alternate_table;
+  (* keep *)
+  logic [4:0] alternate_table;       // ECO 1 point
   logic       alternate_found;
   logic       alternate_way;
 
@@ -147,7 +148,8 @@ module btb_select #(
   // table picks one. This runs beside the provider select and never waits for it.
   logic [4:0] table_new;
   logic       provider_new;
-  logic       new_with_alternate;
+  (* keep *)
+  logic       new_with_alternate;    // ECO 1 point
 
   always_comb begin
     for (int t = 0; t < 5; t++) begin
@@ -201,36 +203,41 @@ module btb_select #(
   // DELIVERED SELECT
   // Driven by the provider chain in this revision. It stays a separate one-hot so that
   // a second chain can be muxed in front of it without touching the provider select.
-  logic [9:0]  deliver_select;
-  logic [15:0] deliver_offset;
-  logic [6:0]  deliver_pointer;
+  // The keep attributes hold it, the alternate table and the newly-allocated flag as
+  // named nets through synthesis, which is where ECO 1 connects.
+  (* keep *)
+  logic [9:0]  deliver_select;       // ECO 1 point
 
   assign deliver_select = provider_select;
 
-  always_comb begin
-    deliver_offset  = '0;
-    deliver_pointer = '0;
-    for (int m = 0; m < 10; m++) begin
-      deliver_offset  = deliver_offset | (word[m][22:7] & {16{deliver_select[m]}});
-      deliver_pointer = deliver_pointer | (word[m][6:0] & {7{deliver_select[m]}});
-    end
-  end
-
-  // POINTER SELECT
-  // The ways are paired by table and the pairs ORed as a tree, with T1 and T0, whose selects
-  // settle last, at the top.
+  // TARGET SELECT
+  // The ways are paired by table, and the five table results are ORed as a tree. The
+  // keep attributes stop synthesis from chaining the ways in the order their selects
+  // settle in this revision. Behind the ECO 1 mux every select line settles at once.
+  (* keep *)
+  logic [4:0][15:0] table_offset;
+  (* keep *)
+  logic [4:0][6:0]  table_pointer;
+  (* keep *)
   logic [4:0][7:0]  table_pointer_high;
+  (* keep *)
   logic [4:0][15:0] table_pointer_low;
+  logic [15:0]      deliver_offset;
+  logic [6:0]       deliver_pointer;
   logic [7:0]       deliver_pointer_high;
   logic [15:0]      deliver_pointer_low;
 
   always_comb begin
     for (int t = 0; t < 5; t++) begin
+      table_offset[t]       = (word[2*t][22:7] & {16{deliver_select[2*t]}}) | (word[2*t+1][22:7] & {16{deliver_select[2*t+1]}});
+      table_pointer[t]      = (word[2*t][6:0] & {7{deliver_select[2*t]}}) | (word[2*t+1][6:0] & {7{deliver_select[2*t+1]}});
       table_pointer_high[t] = (way_pointer_high[2*t] & {8{deliver_select[2*t]}}) | (way_pointer_high[2*t+1] & {8{deliver_select[2*t+1]}});
       table_pointer_low[t]  = (way_pointer_low[2*t] & {16{deliver_select[2*t]}}) | (way_pointer_low[2*t+1] & {16{deliver_select[2*t+1]}});
     end
   end
 
+  assign deliver_offset       = (table_offset[0] | table_offset[1]) | ((table_offset[2] | table_offset[3]) | table_offset[4]);
+  assign deliver_pointer      = (table_pointer[0] | table_pointer[1]) | ((table_pointer[2] | table_pointer[3]) | table_pointer[4]);
   assign deliver_pointer_high = (table_pointer_high[0] | table_pointer_high[1]) | ((table_pointer_high[2] | table_pointer_high[3]) | table_pointer_high[4]);
   assign deliver_pointer_low  = (table_pointer_low[0] | table_pointer_low[1]) | ((table_pointer_low[2] | table_pointer_low[3]) | table_pointer_low[4]);
 

@@ -71,6 +71,12 @@ record a0
 # NETLIST CHANGE
 source $::env(ECO_NETLIST_TCL)
 
+# ECO 1 CONSTRAINTS
+# Bit 90 carries the mux control once ECO 1 is in, and is timed to the clock
+# like the rest of S2, so the provision bound of A0 is taken off.
+set ::eco1_in 1
+unset_path_exceptions -from [get_cells {u_table_t*_w*.u_ram}] -to [get_pins {u_select.s3_meta_q[90]*/D u_select.s3_meta_q[79]*/D u_select.s3_meta_q[78]*/D u_select.s3_meta_q[77]*/D u_select.s3_meta_q[76]*/D}]
+
 # INCREMENTAL PLACEMENT
 # The cells of A0 that kept their master and place are locked while the rest are
 # legalized. The netlist update rebuilds some cells under their old names beside

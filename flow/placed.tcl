@@ -80,7 +80,7 @@ while {[llength $nets]} {
       if {![$iterm isInputSignal]} continue
       incr fanout
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend next [$output getNet]

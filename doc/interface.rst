@@ -414,9 +414,13 @@ Resets
      - Two ``clk`` edges later the sweep starts. After 256 cycles
        ``STATUS.INIT_DONE`` rises (on the APB side a few ``pclk`` cycles
        later) and ``lkp_ready`` and ``upd_ready`` rise. A lookup or update
-       offered in that first ready cycle is accepted. The branch unit sends no
-       update for a prediction from before the reset, and one that it does
-       send sets ``ERR.UPDATE_TAG``.
+       offered in that first ready cycle is accepted. The fetch and branch
+       units discard every queue tag from before the reset, and the fetch
+       unit begins with a plain lookup. An update for a prediction from before
+       the reset sets ``ERR.UPDATE_TAG``. A restart that names one is handled
+       like any restart whose entry is not live: every outstanding prediction
+       is dropped and ``ERR.RESTART`` is set, so the queue never counts
+       entries that were not written.
    * - ``presetn`` asserted, alone
      - ``apb_pready`` falls at once. ``CTRL`` returns to 0x3. The core keeps
        running, and a core-domain access in progress is finished by the core

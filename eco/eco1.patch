@@ -36,7 +36,17 @@ diff -ru a/rtl/btb_select.sv b/rtl/btb_select.sv
  
    // S1
    input  logic                      s1_start,
-@@ -201,14 +202,14 @@
+@@ -87,7 +88,8 @@
+   logic [4:0] table_hit;
+   logic [4:0] hit_above;
+   logic [4:0] provider_table;
+-  logic [9:0] provider_select;
++  (* keep *)
++  logic [9:0] provider_select;       // ECO 1 mux input
+   logic       provider_found;
+ 
+   always_comb begin
+@@ -201,14 +203,14 @@
    end
  
    // DELIVERED SELECT
@@ -56,7 +66,7 @@ diff -ru a/rtl/btb_select.sv b/rtl/btb_select.sv
  
    // TARGET SELECT
    // The ways are paired by table, and the five table results are ORed as a tree. The
-@@ -265,7 +266,7 @@
+@@ -265,7 +267,7 @@
    assign meta_next[79]    = alternate_way;
    assign meta_next[87:80] = way_useful[9:2];
    assign meta_next[89:88] = way_useful[1:0];

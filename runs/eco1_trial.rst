@@ -273,7 +273,7 @@ Second trial, on the A0 provisions
 
 We changed A0 along the lines above and ran the trial again on a fresh
 placement of it, with the patch reduced to what ECO 1 still has to add. The
-RTL changes (commit 562fd95) are all in ``btb_select``:
+RTL changes (commit f481f60) are all in ``btb_select``:
 
 * The alternate select, a one-hot over the ten ways, is built beside the
   provider select, and so is a newly-allocated chain over the tables. Bit 90
@@ -292,9 +292,9 @@ and the trial on it showed the ECO 1 mux control arriving about 150 ps after
 the provider select. In A0 only metadata registers read the newly-allocated
 chain and the alternate table, so the synthesis built them for area. The
 constraints now hold those paths to 620 ps from the table macros (commit
-adb9b6a), and the figures below are from a placement with that bound.
+5966de4), and the figures below are from a placement with that bound.
 
-The patch (commit 7a97eaa) now adds the use-alternate counter, its training
+The patch (commit 545f50c) now adds the use-alternate counter, its training
 and a 2:1 mux in front of the delivered select. The mux control, counter bit
 3 and the prebuilt bit 90, is also written into bit 90, so that the training
 knows which target was delivered. The provider's confidence and useful bit
@@ -454,3 +454,104 @@ Not checked in the second trial
   as before.
 * Sign-off with the new bound in the constraints, the clock tree, hold,
   routing and scan, as in the first trial.
+
+Third trial, on the frozen A0
+=============================
+
+The second trial left two causes, and the RTL of 69b9343 removes both.
+
+* The delivered select, the alternate table one-hot and the newly-allocated
+  flag carry a keep attribute, so they stay as named nets through synthesis
+  and the patch finds them. The patched RTL also keeps the provider select,
+  so that the synthesis of ECO 1 has a net with the provider select's value
+  in front of its mux, and the patch stops there.
+* The offset, pointer and pointer halves are first selected within each
+  table, and the five table results are kept nets ORed as a tree. Synthesis
+  can no longer chain the ways in the order in which their A0 selects
+  settle.
+
+With ECO 1 in, bit 90 carries the mux control, so the trial takes the A0
+bound on bit 90 and the alternate table off after the netlist change
+(commit 3613841). Synthesis and placement used 8 threads, the trial 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - A0 placed (ps)
+     - ECO 1 legalized (ps)
+     - ECO 1 repaired, A0 held (ps)
+   * - Pointer registers
+     - +133.0
+     - -121.0
+     - +43.0
+   * - History push
+     - +106.0
+     - -81.9
+     - +54.1
+   * - Metadata registers
+     - +8.4 (bit 90 bound)
+     - -39.1
+     - +97.0
+   * - Table-pair compares (bit 91)
+     - +102.6
+     - +94.9
+     - +148.8
+   * - Worst, whole design
+     - +8.4
+     - -121.0
+     - +30.9
+   * - Cells added
+     -
+     - 77
+     - 89
+   * - A0 cells moved or removed
+     -
+     - 0
+     - 0
+   * - Cell area (um2)
+     - 4,873.1
+     - 4,883.2
+     - 4,883.8
+
+A0 synthesizes to 26,695 cells. The patch copies 94 cells and removes 3,
+and the router's netlist update keeps 17 of the copies under the names of
+A0 cells that it replaces in place, which is why the trial counts 77. The
+repair adds 12 buffers and resizes new cells. The patched netlist matches
+the synthesized patched RTL at every register, macro pin and output on both
+check sets.
+
+A run of the same trial with a patched RTL that does not keep the provider
+select added 115 cells after repair and ended at +56.6 ps. Its patch rebuilt
+the provider chain behind the mux from the way hits (73 cells), because that
+synthesis folded the provider select into the mux. We kept the smaller
+patch. ``make eco1-equivalence`` proved the repaired netlist of each run
+equal to its patched RTL (EQUIVALENT, scan enable at 0).
+
+After the held repair the worst S2 path runs through the newly-allocated
+flag and the mux control into the A0 pointer tree::
+
+     2    4.9   31.7   30.2  539.4 ^ _20734_/Y (OA21x2_ASAP7_75t_SL)
+     3    4.2   17.2   26.3  565.7 ^ eco1_n_12419_/Y (AND2x4_ASAP7_75t_SL)
+     8    8.0   20.3   12.7  578.3 v rebuffer3123/Y (INVx4_ASAP7_75t_SL)
+    28   30.0   65.0   47.9  626.3 v eco1_n_12444_/Y (AND2x4_ASAP7_75t_SL)
+     4    7.3   39.0   54.0  680.2 v _20160_/Y (AND2x2_ASAP7_75t_L)
+     1    6.0   41.5   70.4  750.7 v _20406_/Y (AO33x2_ASAP7_75t_L)
+     1    2.0   30.1   58.5  809.1 v _20407_/Y (OR4x1_ASAP7_75t_L)
+     1    2.6   42.9   27.2  836.3 ^ _20408_/Y (OAI21x1_ASAP7_75t_L)
+    16   21.8  141.6   80.4  916.7 ^ rebuffer2961/Y (BUFx2_ASAP7_75t_L)
+     1    2.0   53.3   49.6  966.3 v _20424_/Y (NOR2x1_ASAP7_75t_L)
+                              43.0   slack (MET)
+
+ECO 1 now fits: 89 cells added of 150, none moved of 400, and S2 keeps
++43.0 ps at placement. The A0 pointer registers keep +133.0 ps and the
+history push +106.0 ps, so the plan's 150 ps is not there in full, and ECO 1
+costs about 90 ps of it. We take this as room enough to freeze the RTL.
+
+Not checked in the third trial
+------------------------------
+
+* The clock tree, hold, the fast corner, routing and scan of the patched
+  netlist. The real ECO runs on the routed database, where routing and hold
+  buffers on the new nets still count against the 150 cells.
+* The bench on the patched RTL, whose reference model knows nothing of ECO 1.

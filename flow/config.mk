@@ -67,6 +67,7 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BTB_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BTB_FLOW)/port_buffers.tcl
 
 # FINISH
 # The metadata macros have no layout, like the table macros.

@@ -75,7 +75,7 @@ $(CTS_ODB): $(PLACED_DEF) $(CTS_SCRIPTS)
 # Global routing must end with no overflow before detailed routing starts.
 grt: $(GRT_ODB)
 
-$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl
+$(GRT_ODB): $(CTS_ODB) flow/global_route.tcl flow/port_buffers.tcl
 	$(ORFS) do-grt
 	grep -E 'GRT-9010|GRT-9011' $(FLOW_LOGS)/5_1_grt.log | tail -2
 

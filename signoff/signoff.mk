@@ -9,8 +9,12 @@ SIGNOFF_CHECKS = signoff-run check-floorplan-final check-vt-final sim-xcheck sim
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
+# After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
+# and commit runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff-run: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_FULL)
 
 # PROJECT CHECKS ON THE FINAL LAYOUT
 check-floorplan-final: $(FINAL_DEF)

@@ -121,6 +121,36 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,303
      - ``signoff_7937da5.txt``
+   * - Placement of the frozen RTL
+     - 69b9343
+     - placed
+     - +8.4 (ECO 1 bound)
+     - 0
+     -
+     -
+     -
+     - 8,932
+     - ``eco1_trial.rst``
+   * - Whole sign-off on the frozen RTL
+     - 02587dd
+     - sign-off, electrical and record failed
+     - +22.5
+     - 0
+     - +6.1
+     - 53
+     - 0 router, 0 deck
+     - 9,300
+     - ``signoff_072bd83.txt``
+   * - Whole sign-off with input port buffers, recorded
+     - 072bd83
+     - SIGNOFF PASS
+     - +22.5
+     - 0
+     - +6.1
+     - 53
+     - 0 router, 0 deck
+     - 9,300
+     - ``signoff_072bd83.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check
@@ -128,3 +158,13 @@ finds none. Sign-off reported 72.2 mW at TT on the workload and a drop of
 9.26% (VDD) and 10.54% (VSS). The second whole run, on the same layout after
 the testbench of d139b25, failed drc and ir alone, and wrote
 ``runs/signoff.csv``.
+
+The first whole sign-off on the frozen RTL failed two checks. ``port_buffers``
+found ``rst_n`` wired straight to the first stage of the core reset
+synchronizer beside a slew buffer, which the repair after the clock tree had
+put there, and ``record`` found the figures of the earlier RTL in
+``runs/signoff.csv`` (setup +22.5 against +56.3 ps, 8 exceptions against 7,
+the new ECO 1 bound). A buffer now goes between every input port and any such
+load after global routing (47a830f), and the next run renewed the record.
+Both runs report their worst setup slack on the 620 ps bound of the ECO 1
+provisions, not on a clock path.

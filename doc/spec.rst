@@ -13,6 +13,10 @@ address (address bits 17:2) and a 7-bit pointer into a table of region bases
 This document is the plan of record. Ports, registers and the outcome of
 colliding requests are in the interface specification (``doc/interface.rst``).
 
+The RTL of revision A0 is frozen at commit 69b9343. From there on an RTL change
+needs a reason from a report, a review or a failing test, and ECO 1 and ECO 2
+come as patches on the frozen design.
+
 Design parameters
 =================
 
@@ -623,6 +627,10 @@ fill 46% of it, which gives 18,800 um2 of L core inside a 2.16 um margin.
      - 17.28
    * - Table pair width (2 x 8.93 + 17.28)
      - 35.14
+
+At RTL freeze the bounding box covers 26,314 um2. At the floorplan the
+frozen design's standard cells, scan flops and taps included (4,794 um2), and
+the macros (3,955 um2) fill 46.6% of the L core (``make place`` on 69b9343).
 
 The ways of a table face each other across a pin channel, way 0 mirrored with
 its pins on the right and way 1 upright with its pins on the left, so that

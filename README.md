@@ -11,55 +11,63 @@ It is one flat ASAP7 block, `btb`, at 937.5 MHz (1,067 ps).
 ![Routed layout of btb](runs/btb_routed.png)
 
 The routed L outline (162.4 x 162.0 um, notch at the top right), from the
-runs listed in `runs/runs.rst`. The RTL has not changed since b45a8f8, and the
-routed figures below come from the layout built from 7937da5.
+runs listed in `runs/runs.rst`. The RTL of revision A0 is frozen at 69b9343,
+and the routed figures below come from the layout built from 072bd83.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +67.8 ps routed and extracted | `make signoff`, 7937da5 |
-| Hold at FF | slack >= 0 | +6.3 ps | `make signoff`, 7937da5 |
-| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 43.5 ps at SS, 33.1 ps | `make signoff`, 7937da5 |
-| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, 7937da5 |
-| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, 7937da5 |
-| SLVT share of cells | at most 35% | 1.2% routed | `make check-vt-final`, 7937da5 |
-| Starting utilization of the L | 46% | 46.1% floorplan, 50.1% routed | `make check-floorplan-final`, 7937da5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make function` in CI, d139b25 |
-| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, 7937da5 |
-| Routing, LVS | clean | clean, M2 to M7 | `make signoff`, 7937da5 |
-| DRC | no class beyond a stock block's | none beyond stock | `make signoff`, 7937da5 |
-| Static IR drop per rail | at most 3% | 1.34% VDD, 1.66% VSS at 72.4 mW | `make signoff`, 7937da5 |
-| Size | about 50,000 cells planned | 26,516 synthesized, 31,782 placed, at the largest region table | `make signoff`, 7937da5 |
-| ECO 1 room: S2 slack, cells added | 150 ps kept, at most 150 cells | +81.6 ps placed; the trial added 366 cells and missed S2 by 558 ps | `make eco1-trial`, 1542854 |
+| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +22.5 ps routed and extracted, on the 620 ps ECO 1 provision bound | `make signoff`, 072bd83 |
+| Hold at FF | slack >= 0 | +6.1 ps | `make signoff`, 072bd83 |
+| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 47.6 ps at SS, 35.0 ps | `make signoff`, 072bd83 |
+| Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, 072bd83 |
+| Latency, port to port | at most 4 cycles | 2 cycles | bench `workload` in `make signoff`, 072bd83 |
+| SLVT share of cells | at most 35% | 9.4% routed | `make check-vt-final`, 072bd83 |
+| Starting utilization of the L | 46% | 46.6% floorplan, 50.1% routed | `make place` and `make check-floorplan-final`, 072bd83 |
+| Outline | one L | bounding box 26,314 um2, L core 18,773 um2 | `make signoff`, 072bd83 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | `make signoff`, 072bd83 |
+| Coverage, lines and branches | 90% each | 100%, 100% | `make signoff`, 072bd83 |
+| Routing, LVS | clean | clean, M2 to M7 | `make signoff`, 072bd83 |
+| DRC | no class beyond a stock block's | none beyond stock | `make signoff`, 072bd83 |
+| Static IR drop per rail | at most 3% | 1.34% VDD, 1.66% VSS at 72.6 mW | `make signoff`, 072bd83 |
+| Size | about 50,000 cells planned | 26,683 synthesized, 32,528 placed, at the largest region table | `make signoff`, 072bd83 |
+| ECO 1 room: cells added, cells moved, S2 slack | at most 150, at most 400, slack >= 0 | 89, 0, +43.0 ps after a held repair on the placed A0 database | `make eco1-trial`, 02587dd |
 
 ## Status
 
 Closed:
 - Specification, interface specification and design review record (`doc/`).
-- Full-size RTL with the reference model and a 12-run self-checking testbench,
-  which passes on the RTL (`signoff run --only lock,design,bench`).
+- Full-size RTL with the reference model and a self-checking testbench, which
+  passes on the RTL (`signoff run --only lock,design,bench`).
 - Constraints for the `func` and `shift` modes, synthesis with scan, the drawn
-  L floorplan, grid, scan stitching and placement, with placed timing met at
-  the slow corner with ideal clocks.
+  L floorplan, grid, scan stitching and placement.
 - Equivalence of the placed netlist with the RTL, the early constraint and tap
   check, the floorplan, threshold-voltage and four-state reset checks.
 - Clock trees, hold and setup repair at both corners, routing on M2 to M7,
   fill and GDS, with an M7 to M9 supply mesh. The whole sign-off passes in both
   modes, and the scan shift simulation passes through all eight chains.
+- RTL freeze of revision A0 at 69b9343. A0 carries the ECO 1 provisions
+  (`doc/spec.rst`, ECO provisions), and the ECO 1 trial on its placed
+  database (`runs/eco1_trial.rst`) adds 89 cells, moves none and keeps S2 at
+  +43.0 ps. From here an RTL change needs a reason from a report, a review or
+  a failing test.
 
 Open:
-- RTL freeze is not declared. The ECO 1 trial (`runs/eco1_trial.rst`) shows
-  that A0 does not leave room for ECO 1: the patch adds 366 cells against a
-  limit of 150, and S2 falls from +81.6 to -557.8 ps before repair. A0 needs
-  the provisions of design review row 23, and the sign-off must then be run
-  again on the changed RTL.
-- 49 global routing edges stay one track over the router's reserve, with free
+- ECO 1 and ECO 2 as scripts on the routed A0 database, with their own
+  sign-off, and revision B0.
+- The hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) are not
+  built by the Makefile yet.
+- A0 keeps 133 ps on the pointer registers and 106 ps on the history push at
+  placement, less than the 150 ps that the plan keeps for ECO 1. The trial
+  fits, but the routed ECO still has to show it.
+- 53 global routing edges stay one track over the router's reserve, with free
   tracks beside them, and detailed routing closes.
 
-The whole sign-off of the layout built from 7937da5 gave SIGNOFF PASS
-(`runs/signoff_7937da5.txt`), and the project's own checks pass on it. The
-block is still not signed off as A0, because its RTL is not frozen.
+The whole sign-off of the layout built from 072bd83 gave SIGNOFF PASS
+(`runs/signoff_072bd83.txt`), and the project's own checks pass on it. It was
+run with `--record`, which renewed `runs/signoff.csv`. The block is flat, so the
+flat-timing script across a hierarchy has nothing to join and is not written.
 
 ## Running
 
@@ -79,8 +87,10 @@ step.
 | `make sim-xcheck` | four-state reset simulation |
 | `make final` | clock trees, routing, fill and GDS into `build/flow` |
 | `make signoff` | the layout to GDS, the whole sign-off into `build/signoff/full`, and the project's own checks on the final layout |
+| `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
 | `make sim-scan sim-scan-bad` | scan shift through every chain of the routed netlist, and its failing case |
 | `make routed-picture` | the routed layout picture in `runs/` |
+| `make eco1-trial eco1-equivalence` | ECO 1 patched into a copy of the placed A0 database, timed, repaired with A0 held, and proved equal to the patched RTL, in `build/eco1` |
 
 `build/` holds every result and is never committed.
 

@@ -18,7 +18,7 @@ and the routed figures below come from the layout built from 072bd83.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +22.5 ps routed and extracted, on the 620 ps ECO 1 provision bound | `make signoff`, 072bd83 |
+| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +22.5 ps routed and extracted, on the 620 ps ECO 1 provision bound; +50.2 ps on the clock | `make signoff`, 072bd83 |
 | Hold at FF | slack >= 0 | +6.1 ps | `make signoff`, 072bd83 |
 | Skew at port registers, clock slew at TT | 53 ps, 60 ps | 47.6 ps at SS, 35.0 ps | `make signoff`, 072bd83 |
 | Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, 072bd83 |
@@ -58,9 +58,10 @@ Open:
   sign-off, and revision B0.
 - The hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) are not
   built by the Makefile yet.
-- A0 keeps 133 ps on the pointer registers and 106 ps on the history push at
-  placement, less than the 150 ps that the plan keeps for ECO 1. The trial
-  fits, but the routed ECO still has to show it.
+- The S2 paths that ECO 1 lengthens keep +142.4 ps (pointer registers) and
+  +145.9 ps (history push) routed at SS, and +133.0 and +106.0 ps at
+  placement, a little less than the 150 ps that the plan keeps for ECO 1. The
+  placed trial fits, but the routed ECO still has to show it.
 - 53 global routing edges stay one track over the router's reserve, with free
   tracks beside them, and detailed routing closes.
 

@@ -194,21 +194,36 @@ GDS and sign-off.
      - ECO 1 as planned (second chain, alternate select and target compare all
        added by the ECO) on the placed A0 database: 366 cells added against
        the limit of 150, and S2 falls from +81.6 to -557.8 ps before repair.
-       A held repair brings S2 to +2.1 ps with 855 cells added. A0's S2
-       slack is 81.6 ps, not the 150 ps the plan keeps.
+       The two 23-bit target selects and the compare for bit 91 alone take
+       233 of those cells. A0's S2 slack is 81.6 ps, not the 150 ps the plan
+       keeps.
      - serious
-     - Open, and RTL freeze waits for it. The proposed fix builds the
-       alternate one-hot select and the newly-allocated chain in A0, with
-       metadata bits 90 and 91 written from them, so that ECO 1 is the
-       counter and one mux level, and wins back S2 slack in A0 by balancing
-       the pointer select and taking the lookup-valid gating off it.
-     - ECO 1 trial, ``runs/eco1_trial.rst`` (2), to be run again on the
-       changed A0
+     - A0 builds the alternate table, the newly-allocated flag and ten
+       registered table-pair target compares, and writes bits 90 and 91 from
+       them. The delivered select and these nets are kept through synthesis,
+       and the target select is paired by table as a kept tree. ECO 1 is then
+       the counter, its training and one mux level, and bit 91 keeps its
+       exact meaning.
+     - ECO 1 trials, ``runs/eco1_trial.rst``: third trial, 89 cells added,
+       none moved, S2 +43.0 ps after a held repair (2)
+   * - 24
+     - ``rst_n`` alone is pulsed while a branch with tag 17 is unresolved,
+       and the fetch unit then presents a restart naming 17. Setting the tail
+       to 18 without a check would make 18 unwritten entries look
+       outstanding, and the queue would block after 13 more lookups.
+     - serious
+     - A restart whose entry is neither outstanding nor the one just before
+       the head empties the queue and sets ``ERR.RESTART``. The interface
+       also says that the fetch and branch units discard every tag from
+       before a core reset.
+     - ``reset_restart``: a restart and an update naming tags from before a
+       core reset, then normal traffic (2)
 
-Rows 21 and 22 came up while the reference model was written, and row 23 in
-the ECO 1 trial, after the plan was reviewed. Their fixes change the
-architecture and are worked through the same way, with the failing case
-first.
+Rows 21 and 22 came up while the reference model was written, row 23 in the
+ECO 1 trial, and row 24 in a second reading of the plan after its review. The
+fixes of rows 21 to 23 change the architecture and are worked through the
+same way, with the failing case first. The specification's restart rule
+already covered row 24, and only the interface's reset rule was added.
 
 Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
 cells) to repair the history before the restart lookup. The restart lookup and

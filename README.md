@@ -18,7 +18,7 @@ and the routed figures below come from the layout built from 072bd83.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +22.5 ps routed and extracted, on the 620 ps ECO 1 provision bound; +50.2 ps on the clock | `make signoff`, 072bd83 |
+| Core clock, setup at SS with 5% OCV | 1,067 ps, slack >= 0 | +22.5 ps routed and extracted, on the 620 ps ECO 1 provision bound, +50.2 ps on the clock | `make signoff`, 072bd83 |
 | Hold at FF | slack >= 0 | +6.1 ps | `make signoff`, 072bd83 |
 | Skew at port registers, clock slew at TT | 53 ps, 60 ps | 47.6 ps at SS, 35.0 ps | `make signoff`, 072bd83 |
 | Sustained lookup rate | 100% | 100% | bench `workload` in `make signoff`, 072bd83 |

@@ -37,7 +37,7 @@
       "+test=workload",
       "+test=taken_chains",
       "+test=restarts",
-      "+test=queue_full",
+      "+test=queue_full,restart_credit",
       "+test=write_pressure",
       "+test=regions",
       "+test=phase_change",

@@ -181,6 +181,11 @@ module btb_tb;
   bit          checking;
   int          total_cycles;
   int          cycle_budget = 200000;
+  bit          trace = $test$plusargs("trace");
+  int          budget_base;
+  string       test_list [$];
+  int          test_index;
+  int          model_errors_seen;
   int          last_progress;
   logic [63:0] random_state = 64'h9E3779B97F4A7C15;
 
@@ -250,6 +255,13 @@ module btb_tb;
   int          last_update_cycle;
   int          last_restart_wait;
   bit          restart_offered_before;
+  int          lookups_accepted;
+  int          updates_accepted;
+  bit          last_restart_live;
+  int          ready_low_run;
+  int          max_ready_low_run;
+  int          update_blocked_run;
+  int          max_update_blocked_run;
   logic [47:0] watch_addr = '1;
   logic [47:0] watch_target;
   int          watch_hits;
@@ -482,8 +494,8 @@ module btb_tb;
       compare_outputs(array_read);
       if (!model.in_reset) monitor();
     end
-    if (total_cycles > cycle_budget) begin
-      fail($sformatf("watchdog: %0d cycles exceed the budget of this run", total_cycles));
+    if (total_cycles - budget_base > cycle_budget) begin
+      fail($sformatf("watchdog: %0d cycles exceed the budget of test %s", total_cycles - budget_base, test_name));
       $finish;
     end
   end
@@ -514,12 +526,24 @@ module btb_tb;
     bit  update_accept = upd_valid && upd_ready;
     logic [47:0] address;
 
+    if (trace)
+      $display("trace %0d: lkp %b%b restart %b tag %0d | pred %b hit %b tag %0d | upd %b%b tag %0d | plan %0d credit %b queue %0d held %b",
+               now, lkp_valid, lkp_ready, lkp_restart, lkp_restart_qtag, pred_valid, pred_hit, pred_qtag,
+               upd_valid, upd_ready, upd_qtag, model.plan, model.credit_ok, model.queue_count(), model.target_pending);
     started[now % RECORD] = 1'b0;
     update_accepted[now % RECORD] = 1'b0;
 
     if (now == SWEEP_CYCLES) begin
       if (accept) cover_first_ready_lookup++;
       if (update_accept) cover_first_ready_update++;
+    end
+
+    // longest stretches of lkp_ready low and of an offered update waiting
+    if (now >= SWEEP_CYCLES) begin
+      ready_low_run = lkp_ready ? 0 : ready_low_run + 1;
+      if (ready_low_run > max_ready_low_run) max_ready_low_run = ready_low_run;
+      update_blocked_run = upd_valid && !upd_ready ? update_blocked_run + 1 : 0;
+      if (update_blocked_run > max_update_blocked_run) max_update_blocked_run = update_blocked_run;
     end
 
     // delivery
@@ -604,6 +628,7 @@ module btb_tb;
       lookup.addr = lkp_addr;
       lookup.restart = lkp_restart;
       port_lookups.push_back(lookup);
+      lookups_accepted++;
       started[now % RECORD] = 1'b1;
       fetch_next = lkp_addr + BLOCK_BYTES;
       last_progress = now;
@@ -617,6 +642,7 @@ module btb_tb;
       update_t update;
       last_progress = now;
       last_update_cycle = now;
+      updates_accepted++;
       update_accepted[now % RECORD] = 1'b1;
       if (update_queue.size() == 0) begin
         fail("an update was accepted that the branch unit did not offer");
@@ -653,6 +679,7 @@ module btb_tb;
     if (update_accepted[(now - 1) % RECORD] && upd_valid && upd_ready) cover_restart_after_update_pair++;
 
     live = outstanding[restart.tag] || (last_update_known && restart.tag == last_update_tag);
+    last_restart_live = live;
     if (outstanding[restart.tag]) cover_update_after_restart++;
     else if (live) cover_update_before_restart++;
     if (live != model.restart_live(restart.tag))
@@ -1210,14 +1237,30 @@ module btb_tb;
              model.cover_tag_drops, model.cover_max_queue);
   endtask
 
+  // A run may name several tests (+test=a,b). Each but the last ends here
+  // with its checks and report, and the next one starts from the state it
+  // leaves.
   task automatic finish_run();
     quiet();
     check_counters();
     check_err();
     report();
-    if (model.model_errors != 0) fail("the model found an inconsistency");
+    if (model.model_errors != model_errors_seen) fail("the model found an inconsistency");
+    model_errors_seen = model.model_errors;
+    if (test_index + 1 < test_list.size()) begin
+      $display("test %s done, %0d errors so far", test_name, errors);
+      return;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // A check that leaves the run no way on, such as a hang, ends it at once.
+  task automatic abort_run(string message);
+    fail(message);
+    report();
+    $display("BENCH FAIL: %0d errors", errors);
     $finish;
   endtask
 
@@ -2388,6 +2431,345 @@ module btb_tb;
     finish_run();
   endtask
 
+  // DIRECTED RESTARTS
+  // The branch unit is driven by hand here: each update is the true outcome
+  // of the oldest unresolved prediction, offered in a chosen cycle, and each
+  // restart is presented in a chosen cycle and held until it is accepted.
+  localparam int RESTART_BOUND = 40;
+  localparam int WHEN_BEFORE   = -1;   // accepted and issued before the restart is presented
+  localparam int WHEN_WITH     = -2;   // offered in the cycle in which the restart is first presented
+  localparam int WHEN_NEVER    = -3;   // dropped by a later restart
+  localparam int SECOND_NONE   = 0;
+  localparam int SECOND_MISSED = 1;    // the restart lookup is mispredicted too
+  localparam int SECOND_OLDER  = 2;    // then a restart of an older outstanding prediction
+  localparam int SECOND_SAME   = 3;    // then the same entry again, as the one updated last
+
+  int credit_cases;
+
+  // Returns just after the edge that starts cycle "target", once the model
+  // has stepped through the cycle before and the monitor has seen it.
+  task automatic settle_until(int target);
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (model.cycle < target);
+  endtask
+
+  // A core with empty tables, queue and history, from a reset in a quiet moment
+  task automatic clean_core();
+    quiet();
+    core_reset_pulse(3);
+    wait_ready();
+  endtask
+
+  task automatic update_oldest(int delay);
+    prediction_t prediction;
+    update_t     update = '0;
+    bit          taken;
+    logic [47:0] target;
+    if (unresolved.size() == 0) begin
+      fail("the branch unit has no prediction left to update");
+      return;
+    end
+    prediction = unresolved.pop_front();
+    resolve_block(prediction.addr, taken, target);
+    update.tag = prediction.tag;
+    update.taken = taken;
+    update.target = taken ? target : random_addr();
+    update.send_at = model.cycle + delay;
+    update_queue.push_back(update);
+  endtask
+
+  function automatic bit unresolved_at(logic [47:0] addr);
+    foreach (unresolved[i]) if (unresolved[i].addr == addr) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_updates_issued(string what);
+    int limit = model.cycle + RESTART_BOUND;
+    while (update_queue.size() > 0 || model.buffer_count > 0) begin
+      if (model.cycle > limit)
+        abort_run($sformatf("%s: updates not issued within %0d cycles", what, RESTART_BOUND));
+      @(posedge clk);
+      #0.05;
+    end
+  endtask
+
+  task automatic present_restart(logic [4:0] tag, bit taken, logic [47:0] addr, int at);
+    restart_t restart = '0;
+    restart.tag = tag;
+    restart.taken = taken;
+    restart.addr = addr;
+    restart.present_at = at;
+    restart_queue.push_back(restart);
+    waiting_restart = 1'b1;
+  endtask
+
+  // The oldest queued restart must be accepted within RESTART_BOUND cycles of
+  // "from". Where the spec lets it wait for updates of older predictions,
+  // each update accepted in the meantime starts the bound again.
+  task automatic await_restart(string what, int from, bit may_wait, output int accepted);
+    int          restarts_seen = cover_restarts;
+    int          updates = updates_accepted;
+    int          deadline = from + RESTART_BOUND;
+    logic [4:0]  tag = restart_queue[0].tag;
+    while (cover_restarts == restarts_seen) begin
+      if (may_wait && updates_accepted != updates) begin
+        updates = updates_accepted;
+        deadline = model.cycle + RESTART_BOUND;
+      end
+      if (model.cycle > deadline)
+        abort_run($sformatf("%s: restart of tag %0d presented from cycle %0d not accepted within %0d cycles (lkp_ready %b, model plan %0d, %0d outstanding, %0d lookups in flight)",
+                            what, tag, restart_queue[0].present_at, RESTART_BOUND, lkp_ready, model.plan,
+                            outstanding_count, port_lookups.size()));
+      @(posedge clk);
+      #0.05;
+    end
+    accepted = restart_accept_cycle;
+  endtask
+
+  // A stream from "start" with the branch unit stalled. Returns in the cycle
+  // after lookup number "count" is accepted, which is "accepted"; the fetch
+  // side stops offering then if "stop" is set.
+  task automatic start_stream(logic [47:0] start, int count, bit stop, output int accepted);
+    int base = lookups_accepted;
+    int limit;
+    resolve_stall = 1'b1;
+    redirect(start);
+    resume();
+    limit = model.cycle + 500;
+    while (lookups_accepted - base < count) begin
+      if (model.cycle > limit)
+        abort_run($sformatf("the stream from %0h stopped at %0d lookups, %0d wanted", start,
+                            lookups_accepted - base, count));
+      @(posedge clk);
+    end
+    if (stop) fetch_enable = 1'b0;
+    accepted = port_lookups[$].cycle;
+  endtask
+
+  // Two taken blocks that send each other back, trained into T0
+  task automatic train_ring(logic [47:0] hit, logic [47:0] back);
+    logic [27:0] provider;
+    blocks[hit] = taken_block(back);
+    blocks[back] = taken_block(hit);
+    resolve_stall = 1'b0;
+    redirect(hit);
+    resume();
+    run_cycles(400);
+    quiet();
+    provider = model.provider_now(hit[17:2], model.history);
+    if (!provider[27] || provider[22:7] != back[17:2])
+      fail($sformatf("the ring block %0h was not trained", hit));
+  endtask
+
+  // One case. M is a taken block that the empty tables predict as a miss, with
+  // "older" correctly predicted blocks before it, and wrong-path blocks after
+  // it up to "fill" predictions outstanding, the last a trained hit if
+  // "hit_last". The restart of M is presented "restart_at" cycles after that
+  // last prediction is delivered (-1: from its S2 cycle), or once the updates
+  // that come first are issued. "m_update" and "older_update" place the
+  // updates: WHEN_* or d cycles after the restart's acceptance (M) or
+  // presentation (older). With "refill" the fetch side offers lookups
+  // whenever a credit is free.
+  task automatic credit_case(string name, int older, int fill, bit hit_last, int restart_at, int m_update,
+                             int older_update, bit refill, int second);
+    int          number = credit_cases;
+    logic [47:0] hit = {pool_bases[0], 16'(16'h3A00 + number * 16'h0100), 2'b00};
+    logic [47:0] back = {pool_bases[1], 16'(16'h3A04 + number * 16'h0100), 2'b00};
+    logic [47:0] start = hit_last ? hit - 48'(32 * fill - 32) : {pool_bases[2], 16'(16'h1000 + number * 16'h0200), 2'b00};
+    logic [47:0] branch = start + 48'(32 * older);
+    logic [47:0] target = {pool_bases[3], 16'(16'h6002 + number * 16'h0100), 2'b00};
+    logic [47:0] beyond = {pool_bases[4], 16'(16'h5006 + number * 16'h0100), 2'b00};
+    logic [4:0]  tags [$];
+    logic [4:0]  tag;
+    bit          any_before = (older_update == WHEN_BEFORE && older > 0) || m_update == WHEN_BEFORE;
+    int          freed = 0;
+    int          accepted;
+    int          delivered;
+    int          present;
+    int          done;
+    int          done2;
+    int          lookups_before;
+    int          updates_before;
+
+    credit_cases++;
+    $display("restart credit case %0d: %s", number, name);
+    clean_core();
+    if (hit_last) train_ring(hit, back);
+    for (int i = 0; i < 64; i++)
+      if (start + 48'(32 * i) != hit) blocks[start + 48'(32 * i)] = fall_block();
+    blocks[branch] = taken_block(target);
+    blocks[target] = second == SECOND_MISSED ? taken_block(beyond) : fall_block();
+    blocks[beyond] = fall_block();
+
+    start_stream(start, fill, hit_last || !refill, accepted);
+    delivered = accepted + 2;
+    if (restart_at < 0) present_restart(unresolved[older].tag, 1'b1, target, accepted + 1);
+    settle_until(delivered + 1);
+    if (port_lookups.size() != 0) fail($sformatf("%s: lookups of the stream still in flight", name));
+    if (outstanding_count != fill || model.queue_count() != fill)
+      fail($sformatf("%s: %0d predictions outstanding (model %0d), %0d wanted", name, outstanding_count,
+                     model.queue_count(), fill));
+    if (hit_last && restart_at >= 0 && !model.target_pending)
+      fail($sformatf("%s: no target lookup held after the hit", name));
+    foreach (unresolved[i]) tags.push_back(unresolved[i].tag);
+    tag = tags[older];
+    if (tag != model.head + 5'(older)) fail($sformatf("%s: M has tag %0d, head %0d", name, tag, model.head));
+
+    // updates that come before the restart
+    lookups_before = lookups_accepted;
+    if (older_update == WHEN_BEFORE) repeat (older) update_oldest(0);
+    if (older_update == WHEN_BEFORE) freed += older;
+    if (m_update == WHEN_BEFORE) begin
+      update_oldest(0);
+      freed++;
+    end
+    if (any_before) begin
+      if (refill) fetch_enable = 1'b1;
+      wait_updates_issued(name);
+      settle_until(model.cycle + 8);
+      if (refill && !hit_last && (lookups_accepted - lookups_before != freed || outstanding_count != 30))
+        fail($sformatf("%s: %0d more lookups and %0d outstanding after %0d updates, %0d and 30 expected", name,
+                       lookups_accepted - lookups_before, outstanding_count, freed, freed));
+      if (!refill && outstanding_count != fill - freed)
+        fail($sformatf("%s: %0d outstanding after %0d updates, %0d expected", name, outstanding_count, freed,
+                       fill - freed));
+    end
+
+    // the restart, held until accepted
+    if (restart_at < 0) begin
+      present = accepted + 1;
+    end else begin
+      present = any_before ? model.cycle : delivered + restart_at;
+      if (present < model.cycle) present = model.cycle;
+      present_restart(tag, 1'b1, target, present);
+    end
+    if (m_update == WHEN_WITH) update_oldest(present - model.cycle);
+    if (older_update >= 0) repeat (second == SECOND_OLDER ? 2 : older) update_oldest(present - model.cycle + older_update);
+    await_restart(name, present, 1'b0, done);
+    $display("  restart of tag %0d presented in cycle %0d, accepted in cycle %0d", tag, present, done);
+    if (!last_restart_live) fail($sformatf("%s: restart of tag %0d taken as not live", name, tag));
+    if (model.tail != tag + 5'd1) fail($sformatf("%s: tail %0d after the restart of tag %0d", name, model.tail, tag));
+    if (m_update >= 0) begin
+      if (m_update > 0) settle_until(done + 1 + m_update);
+      update_oldest(0);
+    end
+
+    // a second restart
+    case (second)
+      SECOND_MISSED: begin
+        int updates = updates_accepted;
+        settle_until(done + 3);
+        present = model.cycle;
+        present_restart(tag + 5'd1, 1'b1, beyond, present);
+        await_restart({name, ", second restart"}, present, 1'b1, done2);
+        $display("  second restart of tag %0d presented in cycle %0d, accepted in cycle %0d", tag + 5'd1, present,
+                 done2);
+        if (updates_accepted == updates)
+          fail($sformatf("%s: the restart at 31 outstanding went ahead of every update", name));
+      end
+      SECOND_OLDER: begin
+        present_restart(tags[1], 1'b0, start + 48'(32 * 2), done + 1);
+        await_restart({name, ", second restart"}, done + 1, 1'b0, done2);
+        $display("  second restart of tag %0d accepted in cycle %0d", tags[1], done2);
+      end
+      SECOND_SAME: begin
+        present_restart(tag, 1'b1, target, done + 1);
+        await_restart({name, ", second restart"}, done + 1, 1'b0, done2);
+        $display("  second restart of tag %0d accepted in cycle %0d", tag, done2);
+        if (!last_restart_live) fail($sformatf("%s: second restart of tag %0d taken as not live", name, tag));
+      end
+      default: ;
+    endcase
+    // Updates accepted and not yet issued still hold their entries.
+    settle_until(model.cycle + 3);
+    if (outstanding_count + model.buffer_count != model.queue_count())
+      fail($sformatf("%s: %0d predictions outstanding and %0d updates buffered after the restarts, model queue %0d",
+                     name, outstanding_count, model.buffer_count, model.queue_count()));
+    check_levels();
+
+    // The branch unit resolves what is left, by hand while a mispredicted
+    // block of the case is among it, then on its own, and traffic goes on.
+    while (unresolved_at(branch) || (second == SECOND_MISSED && unresolved_at(target))) update_oldest(0);
+    resolve_stall = 1'b0;
+    resume();
+    lookups_before = lookups_accepted;
+    updates_before = updates_accepted;
+    max_ready_low_run = 0;
+    max_update_blocked_run = 0;
+    run_cycles(400);
+    if (lookups_accepted - lookups_before < 100 || updates_accepted - updates_before < 50 || max_ready_low_run > 64)
+      fail($sformatf("%s: after the restart, %0d lookups and %0d updates in 400 cycles, lkp_ready low for up to %0d",
+                     name, lookups_accepted - lookups_before, updates_accepted - updates_before, max_ready_low_run));
+  endtask
+
+  typedef struct {
+    string name;
+    int    older;
+    int    fill;
+    bit    hit_last;
+    int    restart_at;
+    int    m_update;
+    int    older_update;
+    bit    refill;
+    int    second;
+  } credit_plan_t;
+
+  credit_plan_t credit_plan [17] = '{
+    //  name                                                    older fill hit at  M update     older update  refill second
+    // M's update before its restart, at the largest count plain lookups reach
+    '{"update first, then one more lookup, at 30",              0, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_NONE},
+    '{"update first, no more lookups",                          0, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 0, SECOND_NONE},
+    '{"three older and M updated first, four more lookups",     3, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_NONE},
+    // a target held at the limit with lkp_valid low, then the restart
+    '{"held target at 30, restart 1 cycle after the hit",       0, 30, 1,  1, 3,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, restart 6 cycles after the hit",      0, 30, 1,  6, 0,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, restart from the hit's S2 cycle",     0, 30, 1, -1, 2,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 29, held by lkp_valid alone",             0, 29, 1,  1, 2,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, M updated first, fetch goes on",      0, 30, 1,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_NONE},
+    '{"held target at 30, update offered with the restart",     0, 30, 1,  1, WHEN_WITH,   WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, older updates after the restart",     2, 30, 1,  1, 3,           0,           0, SECOND_NONE},
+    // other orders of updates and restarts
+    '{"update offered with the restart",                        0, 30, 0,  0, WHEN_WITH,   WHEN_BEFORE, 0, SECOND_NONE},
+    '{"restart first, update right after",                      0, 30, 0,  0, 0,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"restart first, three older updates after it",            3, 30, 0,  0, 4,           1,           1, SECOND_NONE},
+    '{"three older updated first, restart, then M's update",    3, 30, 0,  0, 1,           WHEN_BEFORE, 1, SECOND_NONE},
+    '{"M youngest of 30, restart lookup mispredicted as well",  29, 30, 0, 0, 0,           20,          0, SECOND_MISSED},
+    '{"restart of an older prediction right after",             3, 30, 0,  0, WHEN_NEVER,  20,          0, SECOND_OLDER},
+    '{"M restarted twice as the entry updated last",            0, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_SAME}
+  };
+
+  task automatic test_restart_credit();
+    int drops = model.cover_target_drops;
+    int kept = model.cover_kept_credit_restarts;
+    int spare = model.cover_restart_spare;
+    int before_update = cover_update_before_restart;
+    int after_update = cover_update_after_restart;
+    int waited = cover_restart_waited;
+    int blocked = model.cover_restart_blocks_issue;
+
+    cycle_budget = 80000;
+    default_traffic();
+    new_program(8, 32);
+    if (!model.predict_en || !model.alloc_en) set_ctrl(2'b11);
+
+    // One call site, so that the case is compiled once.
+    foreach (credit_plan[i])
+      credit_case(credit_plan[i].name, credit_plan[i].older, credit_plan[i].fill, credit_plan[i].hit_last,
+                  credit_plan[i].restart_at, credit_plan[i].m_update, credit_plan[i].older_update,
+                  credit_plan[i].refill, credit_plan[i].second);
+
+    require("held targets dropped for a restart", model.cover_target_drops - drops, 6);
+    require("restarts on the kept credit", model.cover_kept_credit_restarts - kept, 10);
+    require("restarts into the spare entry", model.cover_restart_spare - spare, 5);
+    require("updates before their restart", cover_update_before_restart - before_update, 5);
+    require("updates after their restart", cover_update_after_restart - after_update, 8);
+    require("issues blocked by a restart", model.cover_restart_blocks_issue - blocked, 1);
+    require("restarts that waited for a credit", cover_restart_waited - waited, 1);
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -2397,7 +2779,28 @@ module btb_tb;
     for (int i = 0; i < 8; i++) void'(random32());
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
+    begin
+      string name = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name.substr(i, i)};
+        end
+    end
+
     power_on();
+    foreach (test_list[i]) begin
+      test_index = i;
+      test_name = test_list[i];
+      budget_base = total_cycles;
+      if (i > 0) $display("test %s", test_name);
+      run_test(seed);
+    end
+  end
+
+  task automatic run_test(int seed);
     case (test_name)
       "workload":       test_workload();
       "taken_chains":   test_taken_chains();
@@ -2411,11 +2814,12 @@ module btb_tb;
       "stale_tag":      test_stale_tag();
       "apb_regs":       test_apb_regs();
       "random":         test_random(seed);
+      "restart_credit": test_restart_credit();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
       end
     endcase
-  end
+  endtask
 
 endmodule

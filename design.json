@@ -41,7 +41,7 @@
       "+test=write_pressure",
       "+test=regions",
       "+test=phase_change",
-      "+test=core_reset",
+      "+test=core_reset,reset_restart",
       "+test=apb_reset",
       "+test=stale_tag",
       "+test=apb_regs",

@@ -258,6 +258,8 @@ module btb_tb;
   int          lookups_accepted;
   int          updates_accepted;
   bit          last_restart_live;
+  int          last_delivery_cycle;
+  logic [4:0]  last_delivery_tag;
   int          ready_low_run;
   int          max_ready_low_run;
   int          update_blocked_run;
@@ -551,6 +553,8 @@ module btb_tb;
       bit restart_lookup = 1'b0;
       cover_deliveries++;
       last_progress = now;
+      last_delivery_cycle = now;
+      last_delivery_tag = pred_qtag;
       if (target_expected) begin
         address = last_hit_target;
         target_expected = 1'b0;
@@ -678,7 +682,9 @@ module btb_tb;
     if (last_restart_wait > 2) cover_restart_waited++;
     if (update_accepted[(now - 1) % RECORD] && upd_valid && upd_ready) cover_restart_after_update_pair++;
 
-    live = outstanding[restart.tag] || (last_update_known && restart.tag == last_update_tag);
+    // With no update accepted since reset, the head is 0 and entry 31 counts
+    // as the entry just before it.
+    live = outstanding[restart.tag] || (last_update_known ? restart.tag == last_update_tag : restart.tag == 5'd31);
     last_restart_live = live;
     if (outstanding[restart.tag]) cover_update_after_restart++;
     else if (live) cover_update_before_restart++;
@@ -2770,6 +2776,136 @@ module btb_tb;
     finish_run();
   endtask
 
+  // RESTART WITH A TAG FROM BEFORE A CORE RESET
+  // rst_n alone falls while tag "named" is outstanding. A careless fetch side
+  // then presents a restart of that tag as its first lookup, and a careless
+  // branch unit sends an update of a tag from before the reset.
+  //   round 0: restart and update of tag 17 offered from the reset on, so both meet the first ready cycle
+  //   round 1: restart of tag 17 a few cycles after initialization, the update later with the queue in use
+  //   round 2: rst_n falls with the restart of tag 17 offered, which stays offered
+  //   round 3: tag 31, the entry just before the head after a reset: live, no error
+  task automatic reset_round(int round);
+    logic [4:0]  named = round == 3 ? 5'd31 : 5'd17;
+    bit          dead = named != 5'd31;
+    logic [4:0]  other;
+    logic [47:0] restart_addr = pool[round + 5];
+    int          limit = model.cycle + 6000;
+    int          present;
+    int          done;
+    int          lookups_before;
+    int          updates_before;
+    apb_result_t result;
+
+    while (!outstanding[named]) begin
+      if (model.cycle > limit) abort_run($sformatf("reset round %0d: tag %0d never outstanding", round, named));
+      @(posedge clk);
+    end
+    other = unresolved.size() > 0 ? unresolved[0].tag : named;
+    $display("reset round %0d: rst_n falls in cycle %0d with tag %0d outstanding (%0d outstanding)", round,
+             model.cycle, named, outstanding_count);
+
+    @(negedge clk);
+    if (round == 2) begin
+      #0.1;
+      lkp_valid = 1'b1;
+      lkp_restart = 1'b1;
+      lkp_restart_qtag = named;
+      lkp_restart_taken = 1'b1;
+      lkp_addr = restart_addr;
+      #0.1 rst_n = 1'b0;
+    end else begin
+      #0.2 rst_n = 1'b0;
+    end
+    #0.05;
+    if (lkp_ready !== 1'b0 || upd_ready !== 1'b0 || pred_valid !== 1'b0)
+      fail("lkp_ready, upd_ready or pred_valid did not fall at once with rst_n");
+    forget_core();
+    update_queue.delete();
+    fetch_enable = 1'b0;
+
+    present = round == 1 ? SWEEP_CYCLES + 5 : 0;
+    present_restart(named, 1'b1, restart_addr, present);
+    if (round == 0 || round == 3) begin
+      update_t update = '0;
+      update.tag = named;
+      update.taken = 1'b1;
+      update.target = pool[1];
+      update.stale = 1'b1;
+      update.send_at = round == 0 ? 0 : SWEEP_CYCLES;
+      update_queue.push_back(update);
+    end
+    repeat (3) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+
+    await_restart($sformatf("reset round %0d", round), present < SWEEP_CYCLES ? SWEEP_CYCLES : present, 1'b0, done);
+    $display("  restart of tag %0d accepted in cycle %0d, live %0b", named, done, last_restart_live);
+    if (present < SWEEP_CYCLES && done != SWEEP_CYCLES)
+      fail($sformatf("reset round %0d: restart offered through the sweep accepted in cycle %0d, not the first ready cycle %0d",
+                     round, done, SWEEP_CYCLES));
+    if (last_restart_live == dead)
+      fail($sformatf("reset round %0d: restart of tag %0d taken as %s", round, named, dead ? "live" : "not live"));
+    if (model.err[1] != dead)
+      fail($sformatf("reset round %0d: the model's ERR.RESTART is %0b after a restart of tag %0d", round, model.err[1], named));
+    settle_until(done + 3);
+    if (last_delivery_cycle != done + 2 || last_delivery_tag != 5'd0)
+      fail($sformatf("reset round %0d: the restart lookup was delivered in cycle %0d with tag %0d, cycle %0d and tag 0 expected",
+                     round, last_delivery_cycle, last_delivery_tag, done + 2));
+
+    // traffic, with an update of a tag from before the reset while the queue is in use
+    resume();
+    if (round == 1 || round == 2) begin
+      update_t update = '0;
+      settle_until(done + 6);
+      if (model.tail > 5'd12 || model.head == named)
+        fail($sformatf("reset round %0d: queue from %0d to %0d when the old update is sent", round, model.head, model.tail));
+      update.tag = round == 1 ? named : other;
+      update.taken = 1'b0;
+      update.target = pool[2];
+      update.stale = 1'b1;
+      update.send_at = model.cycle;
+      update_queue.push_back(update);
+    end
+    run_cycles(100);
+
+    quiet();
+    check_err();
+    core_read(REG_ERR, result);
+    if (result.rdata[1:0] !== {dead, 1'b1})
+      fail($sformatf("reset round %0d: ERR reads %08h, UPDATE_TAG 1 and RESTART %0b expected", round, result.rdata, dead));
+    clear_err(3'b111);
+    expect_apb_register(REG_STATUS, 32'h2);
+
+    // normal service for a few hundred cycles
+    resume();
+    lookups_before = lookups_accepted;
+    updates_before = updates_accepted;
+    max_ready_low_run = 0;
+    max_update_blocked_run = 0;
+    run_cycles(500);
+    check_levels();
+    $display("  after the reset: %0d lookups and %0d updates in 500 cycles, lkp_ready low for up to %0d, an update waiting up to %0d",
+             lookups_accepted - lookups_before, updates_accepted - updates_before, max_ready_low_run,
+             max_update_blocked_run);
+    if (lookups_accepted - lookups_before < 150 || updates_accepted - updates_before < 100)
+      fail($sformatf("reset round %0d: %0d lookups and %0d updates in 500 cycles after the reset", round,
+                     lookups_accepted - lookups_before, updates_accepted - updates_before));
+    if (max_ready_low_run > 64 || max_update_blocked_run > 16)
+      fail($sformatf("reset round %0d: lkp_ready low for %0d cycles, an update waiting %0d cycles", round,
+                     max_ready_low_run, max_update_blocked_run));
+  endtask
+
+  task automatic test_reset_restart();
+    cycle_budget = 40000;
+    default_traffic();
+    new_program(40, 120);
+    if (!model.predict_en || !model.alloc_en) set_ctrl(2'b11);
+    fetch_next = pool[0];
+    resume();
+    run_cycles(1000);
+    for (int round = 0; round < 4; round++) reset_round(round);
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -2815,6 +2951,7 @@ module btb_tb;
       "apb_regs":       test_apb_regs();
       "random":         test_random(seed);
       "restart_credit": test_restart_credit();
+      "reset_restart":  test_reset_restart();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

@@ -149,6 +149,10 @@ module btb_model #(
   int          cover_ref_races;
   int          cover_max_pending;
   int          cover_max_queue;
+  int          cover_alternate_equal;
+  int          cover_alternate_unequal;
+  int          cover_new_alternate_equal;
+  int          cover_new_alternate_unequal;
   bit          cover_pointer [10][REGION_ENTRIES];
 
   int          model_errors;
@@ -467,6 +471,15 @@ module btb_model #(
           meta[80 + 2 * (t - 1) + w] = s2_read[2 * t + w][23];
       meta[88] = s2_read[0][23];
       meta[89] = s2_read[1][23];
+      // ECO provisions: provider newly allocated (useful clear, confidence 0)
+      // with an alternate hit, and provider and alternate offset and pointer
+      // equal. Both are 0 without an alternate.
+      if (provider_table != 7 && alternate_table != 7) begin
+        logic [33:0] provider_word = s2_read[2 * provider_table + provider_way];
+        logic [33:0] alternate_word = s2_read[2 * alternate_table + alternate_way];
+        meta[90] = provider_word[25:23] == 3'b000;
+        meta[91] = provider_word[22:0] == alternate_word[22:0];
+      end
 
       if (!cancel) begin
         next_s3_valid = 1'b1;
@@ -490,6 +503,12 @@ module btb_model #(
         meta_word[tail] = s3_meta;
         meta_known[tail] = 1'b1;
         next_tail = tail + 5'd1;
+        if (s3_meta[78:76] != 3'd7) begin
+          if (s3_meta[91]) cover_alternate_equal++;
+          else cover_alternate_unequal++;
+          if (s3_meta[90] && s3_meta[91]) cover_new_alternate_equal++;
+          if (s3_meta[90] && !s3_meta[91]) cover_new_alternate_unequal++;
+        end
       end
     end
 

@@ -1241,6 +1241,9 @@ module btb_tb;
     $display("model: dead restarts %0d spare restarts %0d blocked issues %0d tag drops %0d max queue %0d",
              model.cover_restart_dead, model.cover_restart_spare, model.cover_restart_blocks_issue,
              model.cover_tag_drops, model.cover_max_queue);
+    $display("model: queued with an alternate, targets equal %0d unequal %0d; newly allocated provider with equal %0d unequal %0d",
+             model.cover_alternate_equal, model.cover_alternate_unequal, model.cover_new_alternate_equal,
+             model.cover_new_alternate_unequal);
   endtask
 
   // A run may name several tests (+test=a,b). Each but the last ends here
@@ -1351,6 +1354,11 @@ module btb_tb;
     require("restarts", cover_restarts, 200);
     require("hits", cover_hits, 5000);
     require("region replacements absent, regions allocated", model.cover_region_allocs, 40);
+    // metadata bits 90 and 91 in all their cases (checked by tests/btb_meta_tb.sv)
+    require("alternates with an equal target", model.cover_alternate_equal, 100);
+    require("alternates with another target", model.cover_alternate_unequal, 100);
+    require("newly allocated providers with an alternate of equal target", model.cover_new_alternate_equal, 50);
+    require("newly allocated providers with an alternate of another target", model.cover_new_alternate_unequal, 50);
     finish_run();
   endtask
 

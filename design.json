@@ -37,11 +37,11 @@
       "+test=workload",
       "+test=taken_chains",
       "+test=restarts",
-      "+test=queue_full",
+      "+test=queue_full,restart_credit",
       "+test=write_pressure",
       "+test=regions",
       "+test=phase_change",
-      "+test=core_reset",
+      "+test=core_reset,reset_restart",
       "+test=apb_reset",
       "+test=stale_tag",
       "+test=apb_regs",

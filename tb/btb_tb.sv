@@ -181,6 +181,11 @@ module btb_tb;
   bit          checking;
   int          total_cycles;
   int          cycle_budget = 200000;
+  bit          trace = $test$plusargs("trace");
+  int          budget_base;
+  string       test_list [$];
+  int          test_index;
+  int          model_errors_seen;
   int          last_progress;
   logic [63:0] random_state = 64'h9E3779B97F4A7C15;
 
@@ -250,6 +255,15 @@ module btb_tb;
   int          last_update_cycle;
   int          last_restart_wait;
   bit          restart_offered_before;
+  int          lookups_accepted;
+  int          updates_accepted;
+  bit          last_restart_live;
+  int          last_delivery_cycle;
+  logic [4:0]  last_delivery_tag;
+  int          ready_low_run;
+  int          max_ready_low_run;
+  int          update_blocked_run;
+  int          max_update_blocked_run;
   logic [47:0] watch_addr = '1;
   logic [47:0] watch_target;
   int          watch_hits;
@@ -482,8 +496,8 @@ module btb_tb;
       compare_outputs(array_read);
       if (!model.in_reset) monitor();
     end
-    if (total_cycles > cycle_budget) begin
-      fail($sformatf("watchdog: %0d cycles exceed the budget of this run", total_cycles));
+    if (total_cycles - budget_base > cycle_budget) begin
+      fail($sformatf("watchdog: %0d cycles exceed the budget of test %s", total_cycles - budget_base, test_name));
       $finish;
     end
   end
@@ -514,6 +528,10 @@ module btb_tb;
     bit  update_accept = upd_valid && upd_ready;
     logic [47:0] address;
 
+    if (trace)
+      $display("trace %0d: lkp %b%b restart %b tag %0d | pred %b hit %b tag %0d | upd %b%b tag %0d | plan %0d credit %b queue %0d held %b",
+               now, lkp_valid, lkp_ready, lkp_restart, lkp_restart_qtag, pred_valid, pred_hit, pred_qtag,
+               upd_valid, upd_ready, upd_qtag, model.plan, model.credit_ok, model.queue_count(), model.target_pending);
     started[now % RECORD] = 1'b0;
     update_accepted[now % RECORD] = 1'b0;
 
@@ -522,11 +540,21 @@ module btb_tb;
       if (update_accept) cover_first_ready_update++;
     end
 
+    // longest stretches of lkp_ready low and of an offered update waiting
+    if (now >= SWEEP_CYCLES) begin
+      ready_low_run = lkp_ready ? 0 : ready_low_run + 1;
+      if (ready_low_run > max_ready_low_run) max_ready_low_run = ready_low_run;
+      update_blocked_run = upd_valid && !upd_ready ? update_blocked_run + 1 : 0;
+      if (update_blocked_run > max_update_blocked_run) max_update_blocked_run = update_blocked_run;
+    end
+
     // delivery
     if (pred_valid) begin
       bit restart_lookup = 1'b0;
       cover_deliveries++;
       last_progress = now;
+      last_delivery_cycle = now;
+      last_delivery_tag = pred_qtag;
       if (target_expected) begin
         address = last_hit_target;
         target_expected = 1'b0;
@@ -604,6 +632,7 @@ module btb_tb;
       lookup.addr = lkp_addr;
       lookup.restart = lkp_restart;
       port_lookups.push_back(lookup);
+      lookups_accepted++;
       started[now % RECORD] = 1'b1;
       fetch_next = lkp_addr + BLOCK_BYTES;
       last_progress = now;
@@ -617,6 +646,7 @@ module btb_tb;
       update_t update;
       last_progress = now;
       last_update_cycle = now;
+      updates_accepted++;
       update_accepted[now % RECORD] = 1'b1;
       if (update_queue.size() == 0) begin
         fail("an update was accepted that the branch unit did not offer");
@@ -652,7 +682,10 @@ module btb_tb;
     if (last_restart_wait > 2) cover_restart_waited++;
     if (update_accepted[(now - 1) % RECORD] && upd_valid && upd_ready) cover_restart_after_update_pair++;
 
-    live = outstanding[restart.tag] || (last_update_known && restart.tag == last_update_tag);
+    // With no update accepted since reset, the head is 0 and entry 31 counts
+    // as the entry just before it.
+    live = outstanding[restart.tag] || (last_update_known ? restart.tag == last_update_tag : restart.tag == 5'd31);
+    last_restart_live = live;
     if (outstanding[restart.tag]) cover_update_after_restart++;
     else if (live) cover_update_before_restart++;
     if (live != model.restart_live(restart.tag))
@@ -1208,16 +1241,35 @@ module btb_tb;
     $display("model: dead restarts %0d spare restarts %0d blocked issues %0d tag drops %0d max queue %0d",
              model.cover_restart_dead, model.cover_restart_spare, model.cover_restart_blocks_issue,
              model.cover_tag_drops, model.cover_max_queue);
+    $display("model: queued with an alternate, targets equal %0d unequal %0d; newly allocated provider with equal %0d unequal %0d",
+             model.cover_alternate_equal, model.cover_alternate_unequal, model.cover_new_alternate_equal,
+             model.cover_new_alternate_unequal);
   endtask
 
+  // A run may name several tests (+test=a,b). Each but the last ends here
+  // with its checks and report, and the next one starts from the state it
+  // leaves.
   task automatic finish_run();
     quiet();
     check_counters();
     check_err();
     report();
-    if (model.model_errors != 0) fail("the model found an inconsistency");
+    if (model.model_errors != model_errors_seen) fail("the model found an inconsistency");
+    model_errors_seen = model.model_errors;
+    if (test_index + 1 < test_list.size()) begin
+      $display("test %s done, %0d errors so far", test_name, errors);
+      return;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // A check that leaves the run no way on, such as a hang, ends it at once.
+  task automatic abort_run(string message);
+    fail(message);
+    report();
+    $display("BENCH FAIL: %0d errors", errors);
     $finish;
   endtask
 
@@ -1302,6 +1354,11 @@ module btb_tb;
     require("restarts", cover_restarts, 200);
     require("hits", cover_hits, 5000);
     require("region replacements absent, regions allocated", model.cover_region_allocs, 40);
+    // metadata bits 90 and 91 in all their cases (checked by tests/btb_meta_tb.sv)
+    require("alternates with an equal target", model.cover_alternate_equal, 100);
+    require("alternates with another target", model.cover_alternate_unequal, 100);
+    require("newly allocated providers with an alternate of equal target", model.cover_new_alternate_equal, 50);
+    require("newly allocated providers with an alternate of another target", model.cover_new_alternate_unequal, 50);
     finish_run();
   endtask
 
@@ -2388,6 +2445,475 @@ module btb_tb;
     finish_run();
   endtask
 
+  // DIRECTED RESTARTS
+  // The branch unit is driven by hand here: each update is the true outcome
+  // of the oldest unresolved prediction, offered in a chosen cycle, and each
+  // restart is presented in a chosen cycle and held until it is accepted.
+  localparam int RESTART_BOUND = 40;
+  localparam int WHEN_BEFORE   = -1;   // accepted and issued before the restart is presented
+  localparam int WHEN_WITH     = -2;   // offered in the cycle in which the restart is first presented
+  localparam int WHEN_NEVER    = -3;   // dropped by a later restart
+  localparam int SECOND_NONE   = 0;
+  localparam int SECOND_MISSED = 1;    // the restart lookup is mispredicted too
+  localparam int SECOND_OLDER  = 2;    // then a restart of an older outstanding prediction
+  localparam int SECOND_SAME   = 3;    // then the same entry again, as the one updated last
+
+  int credit_cases;
+
+  // Returns just after the edge that starts cycle "target", once the model
+  // has stepped through the cycle before and the monitor has seen it.
+  task automatic settle_until(int target);
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (model.cycle < target);
+  endtask
+
+  // A core with empty tables, queue and history, from a reset in a quiet moment
+  task automatic clean_core();
+    quiet();
+    core_reset_pulse(3);
+    wait_ready();
+  endtask
+
+  task automatic update_oldest(int delay);
+    prediction_t prediction;
+    update_t     update = '0;
+    bit          taken;
+    logic [47:0] target;
+    if (unresolved.size() == 0) begin
+      fail("the branch unit has no prediction left to update");
+      return;
+    end
+    prediction = unresolved.pop_front();
+    resolve_block(prediction.addr, taken, target);
+    update.tag = prediction.tag;
+    update.taken = taken;
+    update.target = taken ? target : random_addr();
+    update.send_at = model.cycle + delay;
+    update_queue.push_back(update);
+  endtask
+
+  function automatic bit unresolved_at(logic [47:0] addr);
+    foreach (unresolved[i]) if (unresolved[i].addr == addr) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_updates_issued(string what);
+    int limit = model.cycle + RESTART_BOUND;
+    while (update_queue.size() > 0 || model.buffer_count > 0) begin
+      if (model.cycle > limit)
+        abort_run($sformatf("%s: updates not issued within %0d cycles", what, RESTART_BOUND));
+      @(posedge clk);
+      #0.05;
+    end
+  endtask
+
+  task automatic present_restart(logic [4:0] tag, bit taken, logic [47:0] addr, int at);
+    restart_t restart = '0;
+    restart.tag = tag;
+    restart.taken = taken;
+    restart.addr = addr;
+    restart.present_at = at;
+    restart_queue.push_back(restart);
+    waiting_restart = 1'b1;
+  endtask
+
+  // The oldest queued restart must be accepted within RESTART_BOUND cycles of
+  // "from". Where the spec lets it wait for updates of older predictions,
+  // each update accepted in the meantime starts the bound again.
+  task automatic await_restart(string what, int from, bit may_wait, output int accepted);
+    int          restarts_seen = cover_restarts;
+    int          updates = updates_accepted;
+    int          deadline = from + RESTART_BOUND;
+    logic [4:0]  tag = restart_queue[0].tag;
+    while (cover_restarts == restarts_seen) begin
+      if (may_wait && updates_accepted != updates) begin
+        updates = updates_accepted;
+        deadline = model.cycle + RESTART_BOUND;
+      end
+      if (model.cycle > deadline)
+        abort_run($sformatf("%s: restart of tag %0d presented from cycle %0d not accepted within %0d cycles (lkp_ready %b, model plan %0d, %0d outstanding, %0d lookups in flight)",
+                            what, tag, restart_queue[0].present_at, RESTART_BOUND, lkp_ready, model.plan,
+                            outstanding_count, port_lookups.size()));
+      @(posedge clk);
+      #0.05;
+    end
+    accepted = restart_accept_cycle;
+  endtask
+
+  // A stream from "start" with the branch unit stalled. Returns in the cycle
+  // after lookup number "count" is accepted, which is "accepted"; the fetch
+  // side stops offering then if "stop" is set.
+  task automatic start_stream(logic [47:0] start, int count, bit stop, output int accepted);
+    int base = lookups_accepted;
+    int limit;
+    resolve_stall = 1'b1;
+    redirect(start);
+    resume();
+    limit = model.cycle + 500;
+    while (lookups_accepted - base < count) begin
+      if (model.cycle > limit)
+        abort_run($sformatf("the stream from %0h stopped at %0d lookups, %0d wanted", start,
+                            lookups_accepted - base, count));
+      @(posedge clk);
+    end
+    if (stop) fetch_enable = 1'b0;
+    accepted = port_lookups[$].cycle;
+  endtask
+
+  // Two taken blocks that send each other back, trained into T0
+  task automatic train_ring(logic [47:0] hit, logic [47:0] back);
+    logic [27:0] provider;
+    blocks[hit] = taken_block(back);
+    blocks[back] = taken_block(hit);
+    resolve_stall = 1'b0;
+    redirect(hit);
+    resume();
+    run_cycles(400);
+    quiet();
+    provider = model.provider_now(hit[17:2], model.history);
+    if (!provider[27] || provider[22:7] != back[17:2])
+      fail($sformatf("the ring block %0h was not trained", hit));
+  endtask
+
+  // One case. M is a taken block that the empty tables predict as a miss, with
+  // "older" correctly predicted blocks before it, and wrong-path blocks after
+  // it up to "fill" predictions outstanding, the last a trained hit if
+  // "hit_last". The restart of M is presented "restart_at" cycles after that
+  // last prediction is delivered (-1: from its S2 cycle), or once the updates
+  // that come first are issued. "m_update" and "older_update" place the
+  // updates: WHEN_* or d cycles after the restart's acceptance (M) or
+  // presentation (older). With "refill" the fetch side offers lookups
+  // whenever a credit is free.
+  task automatic credit_case(string name, int older, int fill, bit hit_last, int restart_at, int m_update,
+                             int older_update, bit refill, int second);
+    int          number = credit_cases;
+    logic [47:0] hit = {pool_bases[0], 16'(16'h3A00 + number * 16'h0100), 2'b00};
+    logic [47:0] back = {pool_bases[1], 16'(16'h3A04 + number * 16'h0100), 2'b00};
+    logic [47:0] start = hit_last ? hit - 48'(32 * fill - 32) : {pool_bases[2], 16'(16'h1000 + number * 16'h0200), 2'b00};
+    logic [47:0] branch = start + 48'(32 * older);
+    logic [47:0] target = {pool_bases[3], 16'(16'h6002 + number * 16'h0100), 2'b00};
+    logic [47:0] beyond = {pool_bases[4], 16'(16'h5006 + number * 16'h0100), 2'b00};
+    logic [4:0]  tags [$];
+    logic [4:0]  tag;
+    bit          any_before = (older_update == WHEN_BEFORE && older > 0) || m_update == WHEN_BEFORE;
+    int          freed = 0;
+    int          accepted;
+    int          delivered;
+    int          present;
+    int          done;
+    int          done2;
+    int          lookups_before;
+    int          updates_before;
+
+    credit_cases++;
+    $display("restart credit case %0d: %s", number, name);
+    clean_core();
+    if (hit_last) train_ring(hit, back);
+    for (int i = 0; i < 64; i++)
+      if (start + 48'(32 * i) != hit) blocks[start + 48'(32 * i)] = fall_block();
+    blocks[branch] = taken_block(target);
+    blocks[target] = second == SECOND_MISSED ? taken_block(beyond) : fall_block();
+    blocks[beyond] = fall_block();
+
+    start_stream(start, fill, hit_last || !refill, accepted);
+    delivered = accepted + 2;
+    if (restart_at < 0) present_restart(unresolved[older].tag, 1'b1, target, accepted + 1);
+    settle_until(delivered + 1);
+    if (port_lookups.size() != 0) fail($sformatf("%s: lookups of the stream still in flight", name));
+    if (outstanding_count != fill || model.queue_count() != fill)
+      fail($sformatf("%s: %0d predictions outstanding (model %0d), %0d wanted", name, outstanding_count,
+                     model.queue_count(), fill));
+    if (hit_last && restart_at >= 0 && !model.target_pending)
+      fail($sformatf("%s: no target lookup held after the hit", name));
+    foreach (unresolved[i]) tags.push_back(unresolved[i].tag);
+    tag = tags[older];
+    if (tag != model.head + 5'(older)) fail($sformatf("%s: M has tag %0d, head %0d", name, tag, model.head));
+
+    // updates that come before the restart
+    lookups_before = lookups_accepted;
+    if (older_update == WHEN_BEFORE) repeat (older) update_oldest(0);
+    if (older_update == WHEN_BEFORE) freed += older;
+    if (m_update == WHEN_BEFORE) begin
+      update_oldest(0);
+      freed++;
+    end
+    if (any_before) begin
+      if (refill) fetch_enable = 1'b1;
+      wait_updates_issued(name);
+      settle_until(model.cycle + 8);
+      if (refill && !hit_last && (lookups_accepted - lookups_before != freed || outstanding_count != 30))
+        fail($sformatf("%s: %0d more lookups and %0d outstanding after %0d updates, %0d and 30 expected", name,
+                       lookups_accepted - lookups_before, outstanding_count, freed, freed));
+      if (!refill && outstanding_count != fill - freed)
+        fail($sformatf("%s: %0d outstanding after %0d updates, %0d expected", name, outstanding_count, freed,
+                       fill - freed));
+    end
+
+    // the restart, held until accepted
+    if (restart_at < 0) begin
+      present = accepted + 1;
+    end else begin
+      present = any_before ? model.cycle : delivered + restart_at;
+      if (present < model.cycle) present = model.cycle;
+      present_restart(tag, 1'b1, target, present);
+    end
+    if (m_update == WHEN_WITH) update_oldest(present - model.cycle);
+    if (older_update >= 0) repeat (second == SECOND_OLDER ? 2 : older) update_oldest(present - model.cycle + older_update);
+    await_restart(name, present, 1'b0, done);
+    $display("  restart of tag %0d presented in cycle %0d, accepted in cycle %0d", tag, present, done);
+    if (!last_restart_live) fail($sformatf("%s: restart of tag %0d taken as not live", name, tag));
+    if (model.tail != tag + 5'd1) fail($sformatf("%s: tail %0d after the restart of tag %0d", name, model.tail, tag));
+    if (m_update >= 0) begin
+      if (m_update > 0) settle_until(done + 1 + m_update);
+      update_oldest(0);
+    end
+
+    // a second restart
+    case (second)
+      SECOND_MISSED: begin
+        int updates = updates_accepted;
+        settle_until(done + 3);
+        present = model.cycle;
+        present_restart(tag + 5'd1, 1'b1, beyond, present);
+        await_restart({name, ", second restart"}, present, 1'b1, done2);
+        $display("  second restart of tag %0d presented in cycle %0d, accepted in cycle %0d", tag + 5'd1, present,
+                 done2);
+        if (updates_accepted == updates)
+          fail($sformatf("%s: the restart at 31 outstanding went ahead of every update", name));
+      end
+      SECOND_OLDER: begin
+        present_restart(tags[1], 1'b0, start + 48'(32 * 2), done + 1);
+        await_restart({name, ", second restart"}, done + 1, 1'b0, done2);
+        $display("  second restart of tag %0d accepted in cycle %0d", tags[1], done2);
+      end
+      SECOND_SAME: begin
+        present_restart(tag, 1'b1, target, done + 1);
+        await_restart({name, ", second restart"}, done + 1, 1'b0, done2);
+        $display("  second restart of tag %0d accepted in cycle %0d", tag, done2);
+        if (!last_restart_live) fail($sformatf("%s: second restart of tag %0d taken as not live", name, tag));
+      end
+      default: ;
+    endcase
+    // Updates accepted and not yet issued still hold their entries.
+    settle_until(model.cycle + 3);
+    if (outstanding_count + model.buffer_count != model.queue_count())
+      fail($sformatf("%s: %0d predictions outstanding and %0d updates buffered after the restarts, model queue %0d",
+                     name, outstanding_count, model.buffer_count, model.queue_count()));
+    check_levels();
+
+    // The branch unit resolves what is left, by hand while a mispredicted
+    // block of the case is among it, then on its own, and traffic goes on.
+    while (unresolved_at(branch) || (second == SECOND_MISSED && unresolved_at(target))) update_oldest(0);
+    resolve_stall = 1'b0;
+    resume();
+    lookups_before = lookups_accepted;
+    updates_before = updates_accepted;
+    max_ready_low_run = 0;
+    max_update_blocked_run = 0;
+    run_cycles(400);
+    if (lookups_accepted - lookups_before < 100 || updates_accepted - updates_before < 50 || max_ready_low_run > 64)
+      fail($sformatf("%s: after the restart, %0d lookups and %0d updates in 400 cycles, lkp_ready low for up to %0d",
+                     name, lookups_accepted - lookups_before, updates_accepted - updates_before, max_ready_low_run));
+  endtask
+
+  typedef struct {
+    string name;
+    int    older;
+    int    fill;
+    bit    hit_last;
+    int    restart_at;
+    int    m_update;
+    int    older_update;
+    bit    refill;
+    int    second;
+  } credit_plan_t;
+
+  credit_plan_t credit_plan [17] = '{
+    //  name                                                    older fill hit at  M update     older update  refill second
+    // M's update before its restart, at the largest count plain lookups reach
+    '{"update first, then one more lookup, at 30",              0, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_NONE},
+    '{"update first, no more lookups",                          0, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 0, SECOND_NONE},
+    '{"three older and M updated first, four more lookups",     3, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_NONE},
+    // a target held at the limit with lkp_valid low, then the restart
+    '{"held target at 30, restart 1 cycle after the hit",       0, 30, 1,  1, 3,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, restart 6 cycles after the hit",      0, 30, 1,  6, 0,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, restart from the hit's S2 cycle",     0, 30, 1, -1, 2,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 29, held by lkp_valid alone",             0, 29, 1,  1, 2,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, M updated first, fetch goes on",      0, 30, 1,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_NONE},
+    '{"held target at 30, update offered with the restart",     0, 30, 1,  1, WHEN_WITH,   WHEN_BEFORE, 0, SECOND_NONE},
+    '{"held target at 30, older updates after the restart",     2, 30, 1,  1, 3,           0,           0, SECOND_NONE},
+    // other orders of updates and restarts
+    '{"update offered with the restart",                        0, 30, 0,  0, WHEN_WITH,   WHEN_BEFORE, 0, SECOND_NONE},
+    '{"restart first, update right after",                      0, 30, 0,  0, 0,           WHEN_BEFORE, 0, SECOND_NONE},
+    '{"restart first, three older updates after it",            3, 30, 0,  0, 4,           1,           1, SECOND_NONE},
+    '{"three older updated first, restart, then M's update",    3, 30, 0,  0, 1,           WHEN_BEFORE, 1, SECOND_NONE},
+    '{"M youngest of 30, restart lookup mispredicted as well",  29, 30, 0, 0, 0,           20,          0, SECOND_MISSED},
+    '{"restart of an older prediction right after",             3, 30, 0,  0, WHEN_NEVER,  20,          0, SECOND_OLDER},
+    '{"M restarted twice as the entry updated last",            0, 30, 0,  0, WHEN_BEFORE, WHEN_BEFORE, 1, SECOND_SAME}
+  };
+
+  task automatic test_restart_credit();
+    int drops = model.cover_target_drops;
+    int kept = model.cover_kept_credit_restarts;
+    int spare = model.cover_restart_spare;
+    int before_update = cover_update_before_restart;
+    int after_update = cover_update_after_restart;
+    int waited = cover_restart_waited;
+    int blocked = model.cover_restart_blocks_issue;
+
+    cycle_budget = 80000;
+    default_traffic();
+    new_program(8, 32);
+    if (!model.predict_en || !model.alloc_en) set_ctrl(2'b11);
+
+    // One call site, so that the case is compiled once.
+    foreach (credit_plan[i])
+      credit_case(credit_plan[i].name, credit_plan[i].older, credit_plan[i].fill, credit_plan[i].hit_last,
+                  credit_plan[i].restart_at, credit_plan[i].m_update, credit_plan[i].older_update,
+                  credit_plan[i].refill, credit_plan[i].second);
+
+    require("held targets dropped for a restart", model.cover_target_drops - drops, 6);
+    require("restarts on the kept credit", model.cover_kept_credit_restarts - kept, 10);
+    require("restarts into the spare entry", model.cover_restart_spare - spare, 5);
+    require("updates before their restart", cover_update_before_restart - before_update, 5);
+    require("updates after their restart", cover_update_after_restart - after_update, 8);
+    require("issues blocked by a restart", model.cover_restart_blocks_issue - blocked, 1);
+    require("restarts that waited for a credit", cover_restart_waited - waited, 1);
+    finish_run();
+  endtask
+
+  // RESTART WITH A TAG FROM BEFORE A CORE RESET
+  // rst_n alone falls while tag "named" is outstanding. A careless fetch side
+  // then presents a restart of that tag as its first lookup, and a careless
+  // branch unit sends an update of a tag from before the reset.
+  //   round 0: restart and update of tag 17 offered from the reset on, so both meet the first ready cycle
+  //   round 1: restart of tag 17 a few cycles after initialization, the update later with the queue in use
+  //   round 2: rst_n falls with the restart of tag 17 offered, which stays offered
+  //   round 3: tag 31, the entry just before the head after a reset: live, no error
+  task automatic reset_round(int round);
+    logic [4:0]  named = round == 3 ? 5'd31 : 5'd17;
+    bit          dead = named != 5'd31;
+    logic [4:0]  other;
+    logic [47:0] restart_addr = pool[round + 5];
+    int          limit = model.cycle + 6000;
+    int          present;
+    int          done;
+    int          lookups_before;
+    int          updates_before;
+    apb_result_t result;
+
+    while (!outstanding[named]) begin
+      if (model.cycle > limit) abort_run($sformatf("reset round %0d: tag %0d never outstanding", round, named));
+      @(posedge clk);
+    end
+    other = unresolved.size() > 0 ? unresolved[0].tag : named;
+    $display("reset round %0d: rst_n falls in cycle %0d with tag %0d outstanding (%0d outstanding)", round,
+             model.cycle, named, outstanding_count);
+
+    @(negedge clk);
+    if (round == 2) begin
+      #0.1;
+      lkp_valid = 1'b1;
+      lkp_restart = 1'b1;
+      lkp_restart_qtag = named;
+      lkp_restart_taken = 1'b1;
+      lkp_addr = restart_addr;
+      #0.1 rst_n = 1'b0;
+    end else begin
+      #0.2 rst_n = 1'b0;
+    end
+    #0.05;
+    if (lkp_ready !== 1'b0 || upd_ready !== 1'b0 || pred_valid !== 1'b0)
+      fail("lkp_ready, upd_ready or pred_valid did not fall at once with rst_n");
+    forget_core();
+    update_queue.delete();
+    fetch_enable = 1'b0;
+
+    present = round == 1 ? SWEEP_CYCLES + 5 : 0;
+    present_restart(named, 1'b1, restart_addr, present);
+    if (round == 0 || round == 3) begin
+      update_t update = '0;
+      update.tag = named;
+      update.taken = 1'b1;
+      update.target = pool[1];
+      update.stale = 1'b1;
+      update.send_at = round == 0 ? 0 : SWEEP_CYCLES;
+      update_queue.push_back(update);
+    end
+    repeat (3) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+
+    await_restart($sformatf("reset round %0d", round), present < SWEEP_CYCLES ? SWEEP_CYCLES : present, 1'b0, done);
+    $display("  restart of tag %0d accepted in cycle %0d, live %0b", named, done, last_restart_live);
+    if (present < SWEEP_CYCLES && done != SWEEP_CYCLES)
+      fail($sformatf("reset round %0d: restart offered through the sweep accepted in cycle %0d, not the first ready cycle %0d",
+                     round, done, SWEEP_CYCLES));
+    if (last_restart_live == dead)
+      fail($sformatf("reset round %0d: restart of tag %0d taken as %s", round, named, dead ? "live" : "not live"));
+    if (model.err[1] != dead)
+      fail($sformatf("reset round %0d: the model's ERR.RESTART is %0b after a restart of tag %0d", round, model.err[1], named));
+    settle_until(done + 3);
+    if (last_delivery_cycle != done + 2 || last_delivery_tag != 5'd0)
+      fail($sformatf("reset round %0d: the restart lookup was delivered in cycle %0d with tag %0d, cycle %0d and tag 0 expected",
+                     round, last_delivery_cycle, last_delivery_tag, done + 2));
+
+    // traffic, with an update of a tag from before the reset while the queue is in use
+    resume();
+    if (round == 1 || round == 2) begin
+      update_t update = '0;
+      settle_until(done + 6);
+      if (model.tail > 5'd12 || model.head == named)
+        fail($sformatf("reset round %0d: queue from %0d to %0d when the old update is sent", round, model.head, model.tail));
+      update.tag = round == 1 ? named : other;
+      update.taken = 1'b0;
+      update.target = pool[2];
+      update.stale = 1'b1;
+      update.send_at = model.cycle;
+      update_queue.push_back(update);
+    end
+    run_cycles(100);
+
+    quiet();
+    check_err();
+    core_read(REG_ERR, result);
+    if (result.rdata[1:0] !== {dead, 1'b1})
+      fail($sformatf("reset round %0d: ERR reads %08h, UPDATE_TAG 1 and RESTART %0b expected", round, result.rdata, dead));
+    clear_err(3'b111);
+    expect_apb_register(REG_STATUS, 32'h2);
+
+    // normal service for a few hundred cycles
+    resume();
+    lookups_before = lookups_accepted;
+    updates_before = updates_accepted;
+    max_ready_low_run = 0;
+    max_update_blocked_run = 0;
+    run_cycles(500);
+    check_levels();
+    $display("  after the reset: %0d lookups and %0d updates in 500 cycles, lkp_ready low for up to %0d, an update waiting up to %0d",
+             lookups_accepted - lookups_before, updates_accepted - updates_before, max_ready_low_run,
+             max_update_blocked_run);
+    if (lookups_accepted - lookups_before < 150 || updates_accepted - updates_before < 100)
+      fail($sformatf("reset round %0d: %0d lookups and %0d updates in 500 cycles after the reset", round,
+                     lookups_accepted - lookups_before, updates_accepted - updates_before));
+    if (max_ready_low_run > 64 || max_update_blocked_run > 16)
+      fail($sformatf("reset round %0d: lkp_ready low for %0d cycles, an update waiting %0d cycles", round,
+                     max_ready_low_run, max_update_blocked_run));
+  endtask
+
+  task automatic test_reset_restart();
+    cycle_budget = 40000;
+    default_traffic();
+    new_program(40, 120);
+    if (!model.predict_en || !model.alloc_en) set_ctrl(2'b11);
+    fetch_next = pool[0];
+    resume();
+    run_cycles(1000);
+    for (int round = 0; round < 4; round++) reset_round(round);
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     int seed = 1;
@@ -2397,7 +2923,28 @@ module btb_tb;
     for (int i = 0; i < 8; i++) void'(random32());
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
+    begin
+      string name = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_list.push_back(name);
+          name = "";
+        end else begin
+          name = {name, test_name.substr(i, i)};
+        end
+    end
+
     power_on();
+    foreach (test_list[i]) begin
+      test_index = i;
+      test_name = test_list[i];
+      budget_base = total_cycles;
+      if (i > 0) $display("test %s", test_name);
+      run_test(seed);
+    end
+  end
+
+  task automatic run_test(int seed);
     case (test_name)
       "workload":       test_workload();
       "taken_chains":   test_taken_chains();
@@ -2411,11 +2958,13 @@ module btb_tb;
       "stale_tag":      test_stale_tag();
       "apb_regs":       test_apb_regs();
       "random":         test_random(seed);
+      "restart_credit": test_restart_credit();
+      "reset_restart":  test_reset_restart();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
       end
     endcase
-  end
+  endtask
 
 endmodule

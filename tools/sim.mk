@@ -23,6 +23,40 @@ sim-xcheck-bad:
 	  > $(XCHECK_DIR)/xcheck_bad.log 2>&1
 	grep -m 1 'unknown after reset' $(XCHECK_DIR)/xcheck_bad.log
 
+# METADATA CHECK
+# The bench runs inside a wrapper that compares every metadata queue write
+# with the model, once for each run of design.json, and the workload must
+# write every case of bits 90 and 91. sim-meta-bad inverts bit 91 in a copy of
+# the RTL and must fail.
+META_DIR ?= build/tb/meta
+META_FILES = macros/fakeram7_256x34.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv tb/btb_model.sv \
+  tb/btb_tb.sv tests/btb_meta_tb.sv
+meta_runs = $(shell python3 -c 'import json; \
+  [print(words.replace(" ", ",")) for words in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+.PHONY: sim-meta sim-meta-bad
+
+sim-meta:
+	mkdir -p $(META_DIR)
+	for words in $(meta_runs); do \
+	  name=$$(echo $$words | sed -e 's/+test=//' -e 's/,+seed=/_/' -e 's/,/_/g'); \
+	  cases=; case $$words in *workload*) cases=+meta_cases;; esac; \
+	  $(POPPY) sim $(RTL_FILES) $(META_FILES) --top btb_meta_tb --seed 1 $$(echo $$words | sed 's/,+/ +/g') \
+	    $$cases > $(META_DIR)/$$name.log 2>&1 || { tail -5 $(META_DIR)/$$name.log; exit 1; }; \
+	  grep -q 'metadata check PASS' $(META_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(META_DIR)/$$name.log \
+	    || { grep -m 3 'FAIL' $(META_DIR)/$$name.log; exit 1; }; \
+	  echo "$$name: $$(grep -m 1 'metadata check:' $(META_DIR)/$$name.log)"; \
+	done
+
+sim-meta-bad:
+	mkdir -p $(META_DIR)/bad
+	cp $(RTL_FILES) $(META_DIR)/bad/
+	patch -s $(META_DIR)/bad/btb_select.sv tests/cases/meta_bit91_inverted.patch
+	-$(POPPY) sim $(addprefix $(META_DIR)/bad/,$(notdir $(RTL_FILES))) $(META_FILES) --top btb_meta_tb --seed 1 \
+	  +test=workload > $(META_DIR)/bad.log 2>&1
+	grep -q 'BENCH FAIL' $(META_DIR)/bad.log
+	grep -m 1 'metadata write' $(META_DIR)/bad.log
+
 # SCAN SHIFT SIMULATION
 # The routed netlist shifts a random pattern through all eight chains in
 # poppy, with the kit's cell models and no delays. Those models name the RVT

@@ -2520,7 +2520,7 @@ module btb_tb;
   endtask
 
   // The oldest queued restart must be accepted within RESTART_BOUND cycles of
-  // "from". Where the spec lets it wait for updates of older predictions,
+  // "from". Where the credit rule lets it wait for updates of older predictions,
   // each update accepted in the meantime starts the bound again.
   task automatic await_restart(string what, int from, bit may_wait, output int accepted);
     int          restarts_seen = cover_restarts;

@@ -1,17 +1,9 @@
 `timescale 1ns/1ps
 
-// White-box check of the metadata queue writes.
-//
-// No port shows metadata bits 91:76 in this revision, and the sign-off bench
-// (design.json) may not reach inside the design. So this wrapper runs the
-// whole bench, btb_tb with its reference model, and compares every write into
-// the metadata macros (u_meta) with the word that the model computes for that
-// lookup, field by field. A mismatch is a bench failure that names the field.
-// It takes the bench's plusargs (+test=NAME, +seed=N); with +meta_cases it
-// also fails when the run wrote no newly-allocated provider with an alternate
-// hit, or no alternate with an equal or an unequal target.
 module btb_meta_tb;
 
+  // The whole bench runs inside this wrapper. The sign-off's bench may not
+  // reach into the design, so the metadata writes are compared here instead.
   btb_tb bench ();
 
   // the model's plan codes
@@ -105,6 +97,7 @@ module btb_meta_tb;
     end
   endtask
 
+  // With +meta_cases a run must also write every case of bits 90 and 91.
   final begin
     $display("metadata check: %0d writes compared (%0d by the sweep), %0d differ in %0d fields", writes_checked,
              sweep_writes, mismatches, field_mismatches);

@@ -21,7 +21,8 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad
+CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad \
+  sim-meta sim-meta-bad
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

@@ -212,8 +212,10 @@ A restart drops every prediction younger than N, which includes a prediction
 delivered in the restart's own cycle and every lookup in flight. The branch
 unit sends no update for a dropped prediction. The prediction N itself stays
 outstanding. N must be outstanding, or be the prediction whose update was
-accepted last. A restart that names any other tag drops every outstanding
-prediction and sets ``ERR.RESTART``.
+accepted last. Until the first update after a reset, tag 31, the entry just
+before the head, counts as the one whose update was accepted last. A restart
+that names any other tag drops every outstanding prediction and sets
+``ERR.RESTART``.
 
 Update
 ======
@@ -416,11 +418,13 @@ Resets
        later) and ``lkp_ready`` and ``upd_ready`` rise. A lookup or update
        offered in that first ready cycle is accepted. The fetch and branch
        units discard every queue tag from before the reset, and the fetch
-       unit begins with a plain lookup. An update for a prediction from before
-       the reset sets ``ERR.UPDATE_TAG``. A restart that names one is handled
-       like any restart whose entry is not live: every outstanding prediction
-       is dropped and ``ERR.RESTART`` is set, so the queue never counts
-       entries that were not written.
+       unit begins with a plain lookup. An update that names a tag from
+       before the reset is judged like any update: it sets
+       ``ERR.UPDATE_TAG`` unless the tag happens to be the oldest outstanding
+       prediction, whose update it then is. A restart that names one is
+       handled like any restart: unless the entry is live it drops every
+       outstanding prediction and sets ``ERR.RESTART``, so the queue never
+       counts entries that were not written.
    * - ``presetn`` asserted, alone
      - ``apb_pready`` falls at once. ``CTRL`` returns to 0x3. The core keeps
        running, and a core-domain access in progress is finished by the core

@@ -180,7 +180,9 @@ GDS and sign-off.
        and the 31st credit is kept for a restart that was offered and not
        accepted.
      - ``queue_full``: a restart after its entry's update, with the queue full
-       of wrong-path predictions and a target held (1)
+       of wrong-path predictions and a target held (1). ``restart_credit``:
+       17 directed orders of updates, restarts and held targets at the credit
+       limit, each restart accepted within 40 cycles (2)
    * - 22
      - With a lookup offered in every cycle, writes drain only at 10 pending.
        A program whose mispredictions leave fewer than 10 writes queued never
@@ -205,7 +207,8 @@ GDS and sign-off.
        the counter, its training and one mux level, and bit 91 keeps its
        exact meaning.
      - ECO 1 trials, ``runs/eco1_trial.rst``: third trial, 89 cells added,
-       none moved, S2 +43.0 ps after a held repair (2)
+       none moved, S2 +43.0 ps after a held repair (2). ``make sim-meta``:
+       every metadata write, bits 90 and 91 included, against the model (2)
    * - 24
      - ``rst_n`` alone is pulsed while a branch with tag 17 is unresolved,
        and the fetch unit then presents a restart naming 17. Setting the tail
@@ -217,7 +220,7 @@ GDS and sign-off.
        also says that the fetch and branch units discard every tag from
        before a core reset.
      - ``reset_restart``: a restart and an update naming tags from before a
-       core reset, then normal traffic (2)
+       core reset, in four rounds, then normal traffic (2)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, and row 24 in a second reading of the plan after its review. The

@@ -39,7 +39,8 @@ and the routed figures below come from the layout built from 072bd83.
 Closed:
 - Specification, interface specification and design review record (`doc/`).
 - Full-size RTL with the reference model and a self-checking testbench, which
-  passes on the RTL (`signoff run --only lock,design,bench`).
+  passes on the RTL (`signoff run --only lock,design,bench`), and a wrapper
+  that compares every metadata queue write with the model (`make sim-meta`).
 - Constraints for the `func` and `shift` modes, synthesis with scan, the drawn
   L floorplan, grid, scan stitching and placement.
 - Equivalence of the placed netlist with the RTL, the early constraint and tap
@@ -64,6 +65,12 @@ Open:
   placed trial fits, but the routed ECO still has to show it.
 - 53 global routing edges stay one track over the router's reserve, with free
   tracks beside them, and detailed routing closes.
+- Three of sign-off's 30 mutants survive. One inverts a bit of the alternate
+  chain, which only the metadata shows. `make sim-meta` catches that kind of
+  fault, but sign-off's bench may not reach into the design, so it does not
+  count there. The other two sit in the region search's multi-match flag and
+  hand compare, and need two region entries with the same base, which
+  allocation never makes.
 
 The whole sign-off of the layout built from 072bd83 gave SIGNOFF PASS
 (`runs/signoff_072bd83.txt`), and the project's own checks pass on it. It was

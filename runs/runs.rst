@@ -151,6 +151,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300
      - ``signoff_072bd83.txt``
+   * - Whole sign-off with the new directed runs
+     - 7f7b739
+     - SIGNOFF PASS
+     - +22.5
+     - 0
+     - +6.1
+     - 53
+     - 0 router, 0 deck
+     - 9,300
+     - ``signoff_7f7b739.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -74,7 +74,9 @@ Open:
 
 The whole sign-off of the layout built from 072bd83 gave SIGNOFF PASS
 (`runs/signoff_072bd83.txt`), and the project's own checks pass on it. It was
-run with `--record`, which renewed `runs/signoff.csv`. The block is flat, so the
+run with `--record`, which renewed `runs/signoff.csv`. The whole sign-off
+at 7f7b739, on the same layout with the testbench's new directed runs,
+passed again with the record check (29 passed, `runs/signoff_7f7b739.txt`). The block is flat, so the
 flat-timing script across a hierarchy has nothing to join and is not written.
 
 ## Running

@@ -2052,15 +2052,7 @@ module btb_tb;
       expect_refused(1'b1, REG_ERR);
 
       // a lookup and a stale update offered in the first ready cycle
-      begin
-        update_t update = '0;
-        update.tag = stale_tag;
-        update.taken = 1'b1;
-        update.target = pool[1];
-        update.stale = 1'b1;
-        update.send_at = 0;
-        update_queue.push_back(update);
-      end
+      send_stale_update(stale_tag, 1'b1, pool[1], 0);
       fetch_next = pool[round + 2];
       wait_until_cycle(SWEEP_CYCLES + 2);
       if (cover_first_ready_lookup != round + 1) fail("no lookup accepted in the first ready cycle");
@@ -2252,15 +2244,7 @@ module btb_tb;
     fetch_next = pool[0];
 
     // an update with nothing outstanding
-    begin
-      update_t update = '0;
-      update.tag = 5'd9;
-      update.taken = 1'b1;
-      update.target = pool[2];
-      update.stale = 1'b1;
-      update.send_at = model.cycle;
-      update_queue.push_back(update);
-    end
+    send_stale_update(5'd9, 1'b1, pool[2], model.cycle);
     run_cycles(20);
     quiet();
     check_err();
@@ -2286,14 +2270,7 @@ module btb_tb;
     begin
       logic [4:0] tag = pred_qtag;
       core_reset_pulse(3);
-      begin
-        update_t update = '0;
-        update.tag = tag;
-        update.taken = 1'b0;
-        update.stale = 1'b1;
-        update.send_at = 0;
-        update_queue.push_back(update);
-      end
+      send_stale_update(tag, 1'b0, '0, 0);
     end
     wait_until_cycle(SWEEP_CYCLES + 20);
     if (!model.err[0]) fail("ERR.UPDATE_TAG not set by a pre-reset update");
@@ -2443,6 +2420,17 @@ module btb_tb;
     end
     set_ctrl(2'b11);
     finish_run();
+  endtask
+
+  // An update that the branch unit sends for a tag it should have dropped
+  task automatic send_stale_update(logic [4:0] tag, bit taken, logic [47:0] target, int send_at);
+    update_t update = '0;
+    update.tag = tag;
+    update.taken = taken;
+    update.target = target;
+    update.stale = 1'b1;
+    update.send_at = send_at;
+    update_queue.push_back(update);
   endtask
 
   // DIRECTED RESTARTS
@@ -2833,15 +2821,7 @@ module btb_tb;
 
     present = round == 1 ? SWEEP_CYCLES + 5 : 0;
     present_restart(named, 1'b1, restart_addr, present);
-    if (round == 0 || round == 3) begin
-      update_t update = '0;
-      update.tag = named;
-      update.taken = 1'b1;
-      update.target = pool[1];
-      update.stale = 1'b1;
-      update.send_at = round == 0 ? 0 : SWEEP_CYCLES;
-      update_queue.push_back(update);
-    end
+    if (round == 0 || round == 3) send_stale_update(named, 1'b1, pool[1], round == 0 ? 0 : SWEEP_CYCLES);
     repeat (3) @(posedge clk);
     #0.3 rst_n = 1'b1;
 
@@ -2862,16 +2842,10 @@ module btb_tb;
     // traffic, with an update of a tag from before the reset while the queue is in use
     resume();
     if (round == 1 || round == 2) begin
-      update_t update = '0;
       settle_until(done + 6);
       if (model.tail > 5'd12 || model.head == named)
         fail($sformatf("reset round %0d: queue from %0d to %0d when the old update is sent", round, model.head, model.tail));
-      update.tag = round == 1 ? named : other;
-      update.taken = 1'b0;
-      update.target = pool[2];
-      update.stale = 1'b1;
-      update.send_at = model.cycle;
-      update_queue.push_back(update);
+      send_stale_update(round == 1 ? named : other, 1'b0, pool[2], model.cycle);
     end
     run_cycles(100);
 

@@ -7,17 +7,32 @@ ECO1_CORES ?= 4
 
 include tools/eco.mk
 
-.PHONY: eco1-rtl eco1-lint eco1-synth eco1-trial eco1-equivalence
+.PHONY: eco1-rtl b0-rtl eco1-lint eco1-synth eco1-trial eco1-equivalence
 
-# PATCHED RTL
-# The frozen RTL stays as it is. The patch is applied to a copy.
+# PATCHED RTL AND BENCH
+# The frozen RTL and bench stay as they are. Each ECO patch is applied to a
+# copy: ECO 1 to A0's, and ECO 2 to ECO 1's, which gives revision B0.
+B0_DIR ?= build/b0
+ECO2_PATCH = eco/eco2.patch
+B0_RTL_FILES = $(addprefix $(B0_DIR)/,$(RTL_FILES))
+B0_NETLIST = $(B0_DIR)/synth/btb.v
+
 eco1-rtl: $(ECO1_DIR)/rtl/patched
 
-$(ECO1_DIR)/rtl/patched: $(RTL_FILES) $(ECO1_PATCH)
-	rm -rf $(ECO1_DIR)/rtl
+$(ECO1_DIR)/rtl/patched: $(RTL_FILES) $(wildcard tb/*.sv) $(ECO1_PATCH)
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
 	mkdir -p $(ECO1_DIR)
-	cp -r rtl $(ECO1_DIR)/rtl
+	cp -r rtl tb $(ECO1_DIR)/
 	patch -s -p1 -d $(ECO1_DIR) < $(ECO1_PATCH)
+	touch $@
+
+b0-rtl: $(B0_DIR)/rtl/patched
+
+$(B0_DIR)/rtl/patched: $(ECO1_DIR)/rtl/patched $(ECO2_PATCH)
+	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb
+	mkdir -p $(B0_DIR)
+	cp -r $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(B0_DIR)/
+	patch -s -p1 -d $(B0_DIR) < $(ECO2_PATCH)
 	touch $@
 
 eco1-lint: $(ECO1_DIR)/rtl/patched

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Twice the 26,683 cells synthesized at 128 region entries
+cells = 54000
 
 [limits]
 ir_drop_pct = 3
@@ -66,3 +67,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 4
+
+# The L outline drawn at 46% starting utilization, 162.43 x 162.00 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 26320.0

@@ -1,4 +1,4 @@
-ECO_NETLIST_TCL = $(BTB_TOOLS)/eco_netlist.tcl
+ECO_LAYOUT_TCL = $(BTB_TOOLS)/eco_layout.tcl
 
 # ECO 1 BENCH
 # The testbench runs every test of design.json once on the patched RTL. Its

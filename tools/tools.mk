@@ -28,12 +28,13 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 	$(call unmatched_in_synthesis,$(SYNTH_DIR)/synth.log) || { rm -f $@; exit 1; }
 
 # EQUIVALENCE
-# eqcheck proves the placed netlist equal to the RTL in functional mode:
+# eqcheck proves the placed netlist (or EQUIV_NETLIST) equal to the RTL in functional mode:
 # scan_en is held at 0, and scan_out, which the RTL ties low and the flow
 # rewires, is taken off both (a wire in the netlist's copy). Both resets are named, and the RTL leaves some
 # values as x, so those are don't-care. eqcheck refuses a path through a link, so it runs in the real
 # folder, with its inputs one folder below.
 EQUIV_DIR ?= build/equiv
+EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 EQUIV_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
@@ -45,7 +46,7 @@ equivalence: $(PLACED_DEF)
 	$(GATESYN) ref --top btb $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	  $(FLOW_RESULTS)/3_place.v > $(EQUIV_DIR)/in/net.v
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \

@@ -1,80 +1,125 @@
-ECO1_DIR ?= build/eco1
-ECO1_PATCH = eco/eco1.patch
-ECO1_RTL_FILES = $(addprefix $(ECO1_DIR)/,$(RTL_FILES))
-ECO1_NETLIST = $(ECO1_DIR)/synth/btb.v
-ECO1_TRIAL = $(ECO1_DIR)/trial
-ECO1_CORES ?= 4
+ECO_CORES ?= 4
+ECO_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
 include tools/eco.mk
 
-.PHONY: eco1-rtl b0-rtl eco1-lint eco1-synth eco1-trial eco1-equivalence
+# REVISIONS
+# ECO 1 is made on the routed A0 database, and ECO 2 on the routed ECO 1
+# database, which gives revision B0. Each has its own copy of the RTL and
+# bench with its patch applied, its own synthesis and its own flow variant.
+ECO1_DIR = build/eco1
+B0_DIR = build/b0
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/btb/eco1
+B0_RESULTS = $(FLOW_WORK)/results/asap7/btb/b0
+ECO1_RTL_FILES = $(addprefix $(ECO1_DIR)/,$(RTL_FILES))
+B0_RTL_FILES = $(addprefix $(B0_DIR)/,$(RTL_FILES))
+
+# Anchors: each new flop is linked into the scan chain behind the anchor of
+# its module and takes the anchor's clock leaf net. Each anchor sits inside
+# its chain and on the clock of the flops that follow it.
+ECO1_ANCHORS = u_select=u_select.s3_meta_q[89] u_update=u_update.u3_first_tag_q[6]
+B0_ANCHORS = u_apb=u_apb.ctrl_q[1] u_core_regs=u_core_regs.u_sync_allocate_enable.stage2_q
+
+.PHONY: eco1-rtl b0-rtl eco1-lint b0-lint eco1-synth b0-synth eco1 b0 eco1-final b0-final \
+  eco1-equivalence b0-equivalence
 
 # PATCHED RTL AND BENCH
-# The frozen RTL and bench stay as they are. Each ECO patch is applied to a
-# copy: ECO 1 to A0's, and ECO 2 to ECO 1's, which gives revision B0.
-B0_DIR ?= build/b0
-ECO2_PATCH = eco/eco2.patch
-B0_RTL_FILES = $(addprefix $(B0_DIR)/,$(RTL_FILES))
-B0_NETLIST = $(B0_DIR)/synth/btb.v
-
+# The frozen RTL and bench stay as they are. Each patch is applied to a copy.
 eco1-rtl: $(ECO1_DIR)/rtl/patched
+b0-rtl: $(B0_DIR)/rtl/patched
 
-$(ECO1_DIR)/rtl/patched: $(RTL_FILES) $(wildcard tb/*.sv) $(ECO1_PATCH)
+$(ECO1_DIR)/rtl/patched: $(RTL_FILES) $(wildcard tb/*.sv) eco/eco1.patch
 	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
 	mkdir -p $(ECO1_DIR)
 	cp -r rtl tb $(ECO1_DIR)/
-	patch -s -p1 -d $(ECO1_DIR) < $(ECO1_PATCH)
+	patch -s -p1 -d $(ECO1_DIR) < eco/eco1.patch
 	touch $@
 
-b0-rtl: $(B0_DIR)/rtl/patched
-
-$(B0_DIR)/rtl/patched: $(ECO1_DIR)/rtl/patched $(ECO2_PATCH)
+$(B0_DIR)/rtl/patched: $(ECO1_DIR)/rtl/patched eco/eco2.patch
 	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb
 	mkdir -p $(B0_DIR)
 	cp -r $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(B0_DIR)/
-	patch -s -p1 -d $(B0_DIR) < $(ECO2_PATCH)
+	patch -s -p1 -d $(B0_DIR) < eco/eco2.patch
 	touch $@
 
 eco1-lint: $(ECO1_DIR)/rtl/patched
 	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
 	  tb/ICGx1_ASAP7_75t_L.sv $(ECO1_RTL_FILES)
 
-# SYNTHESIS
-eco1-synth: $(ECO1_NETLIST)
+b0-lint: $(B0_DIR)/rtl/patched
+	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
+	  tb/ICGx1_ASAP7_75t_L.sv $(B0_RTL_FILES)
 
+# SYNTHESIS
 # The flow's own make file alone runs it, so that its netlist rule is the only one.
-$(ECO1_NETLIST): $(ECO1_DIR)/rtl/patched
-	$(MAKE) --no-print-directory -f flow/flow.mk synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES='$(ECO1_RTL_FILES)' \
-	  NUM_CORES=$(ECO1_CORES)
+eco1-synth: $(ECO1_DIR)/synth/btb.v
+b0-synth: $(B0_DIR)/synth/btb.v
+
+$(ECO1_DIR)/synth/btb.v: $(ECO1_DIR)/rtl/patched
+	$(MAKE) --no-print-directory -f flow/flow.mk synth SYNTH_DIR=$(ECO1_DIR)/synth \
+	  RTL_FILES='$(ECO1_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+
+$(B0_DIR)/synth/btb.v: $(B0_DIR)/rtl/patched
+	$(MAKE) --no-print-directory -f flow/flow.mk synth SYNTH_DIR=$(B0_DIR)/synth \
+	  RTL_FILES='$(B0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
 
 # GATE-LEVEL PATCH
-# The placed A0 netlist is patched towards the new synthesis, reusing what
-# it can, and checked against the new netlist by simulation.
-ECO1_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-ECO1_PATCHED = $(ECO1_TRIAL)/btb_patched.v
+# The routed netlist of the revision before is patched towards the new
+# synthesis, reusing what it can, and checked against it by simulation.
+# Physical-only cells stay in the database and are left out here.
+define gate_patch
+	mkdir -p $(dir $(3))
+	env ODB=$(1) NETLIST=$(basename $(3)).start.v $(ROUTER_EXE) -exit flow/eco_netlist.tcl \
+	  > $(basename $(3)).start.log 2>&1 || { tail -5 $(basename $(3)).start.log; exit 1; }
+	python3 scripts/eco_patch.py --old $(basename $(3)).start.v --new $(2) --liberty $(ECO_LIBS) \
+	  --anchor $(4) --out $(3) --report $(basename $(3)).txt --width 16384
+endef
 
-$(ECO1_PATCHED): $(ECO1_NETLIST) $(FLOW_RESULTS)/3_place.odb scripts/eco_patch.py
-	mkdir -p $(ECO1_TRIAL)
-	cp $(FLOW_RESULTS)/3_place.odb $(ECO1_TRIAL)/a0_place.odb
-	cp $(FLOW_RESULTS)/3_place.v $(ECO1_TRIAL)/a0_place.v
-	python3 scripts/eco_patch.py --old $(ECO1_TRIAL)/a0_place.v --new $(ECO1_NETLIST) \
-	  --liberty $(ECO1_LIBS) --out $@ --report $(ECO1_TRIAL)/patch.txt --width 16384
+$(ECO1_DIR)/patched.v: $(ROUTED_ODB) $(ECO1_DIR)/synth/btb.v scripts/eco_patch.py flow/eco_netlist.tcl
+	$(call gate_patch,$(ROUTED_ODB),$(ECO1_DIR)/synth/btb.v,$@,$(ECO1_ANCHORS))
 
-# TRIAL ON THE PLACED DATABASE
-# The placed A0 database is copied first, so that a flow run in build/flow
-# can go on beside the trial.
-eco1-trial: $(ECO1_PATCHED) flow/eco1_trial.tcl
-	env PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) A0_ODB=$(ECO1_TRIAL)/a0_place.odb \
-	  ECO_NETLIST=$(ECO1_PATCHED) ECO_NETLIST_TCL=$(ECO_NETLIST_TCL) TRIAL_DIR=$(ECO1_TRIAL) \
-	  DONT_USE='$(DONT_USE)' NUM_CORES=$(ECO1_CORES) $(ROUTER_EXE) -exit flow/eco1_trial.tcl > $(ECO1_TRIAL)/trial.log 2>&1 \
-	  || { tail -20 $(ECO1_TRIAL)/trial.log; exit 1; }
-	cat $(ECO1_TRIAL)/summary.txt
+$(B0_DIR)/patched.v: $(ECO1_RESULTS)/5_route.odb $(B0_DIR)/synth/btb.v scripts/eco_patch.py flow/eco_netlist.tcl
+	$(call gate_patch,$(ECO1_RESULTS)/5_route.odb,$(B0_DIR)/synth/btb.v,$@,$(B0_ANCHORS))
+
+# ROUTED ECO
+# The patched netlist goes into a copy of the routed database, is placed,
+# routed and repaired there, and the stock flow's last steps add fill, the
+# final report and the GDS under the revision's flow variant.
+eco1: $(ECO1_RESULTS)/5_route.odb
+b0: $(B0_RESULTS)/5_route.odb
+
+define routed_eco
+	rm -f $@
+	$(ORFS) FLOW_VARIANT=$(3) NUM_CORES=$(ECO_CORES) ECO_START_ODB=$(abspath $(1)) \
+	  ECO_NETLIST=$(abspath $(2)) ECO_LAYOUT_TCL=$(ECO_LAYOUT_TCL) RUN_SCRIPT=$(BTB_ROOT)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_eco run > /dev/null
+	test -f $@ || { tail -20 $(FLOW_WORK)/logs/asap7/btb/$(3)/5_eco.log; exit 1; }
+	grep -A 6 '^start' $(FLOW_WORK)/reports/asap7/btb/$(3)/eco_timing.rpt
+	head -1 $(FLOW_WORK)/reports/asap7/btb/$(3)/eco_changes.rpt
+endef
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_DIR)/patched.v flow/eco_route.tcl $(ECO_LAYOUT_TCL) $(SDC)
+	$(call routed_eco,$(ROUTED_ODB),$<,eco1)
+
+$(B0_RESULTS)/5_route.odb: $(B0_DIR)/patched.v flow/eco_route.tcl $(ECO_LAYOUT_TCL) $(SDC)
+	$(call routed_eco,$(ECO1_RESULTS)/5_route.odb,$<,b0)
+
+eco1-final: $(ECO1_RESULTS)/6_final.gds
+b0-final: $(B0_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb flow/final_report.tcl
+	$(ORFS) FLOW_VARIANT=eco1 do-finish do-gds
+
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/5_route.odb flow/final_report.tcl
+	$(ORFS) FLOW_VARIANT=b0 do-finish do-gds
 
 # EQUIVALENCE
-# The flow's own check proves the netlist that the trial leaves equal to the
-# patched RTL. Its placement is taken as it stands.
-eco1-equivalence: $(ECO1_TRIAL)/3_place.def
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(ECO1_TRIAL)/3_place.def \
-	  FLOW_RESULTS=$(ECO1_TRIAL) SYNTH_DIR=$(ECO1_DIR)/synth EQUIV_DIR=$(ECO1_DIR)/equiv \
-	  RTL_FILES='$(ECO1_RTL_FILES)' NUM_CORES=$(ECO1_CORES)
+# The flow's own check proves each final netlist equal to its patched RTL.
+eco1-equivalence: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	  SYNTH_DIR=$(ECO1_DIR)/synth EQUIV_DIR=$(ECO1_DIR)/equiv RTL_FILES='$(ECO1_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+
+b0-equivalence: $(B0_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(B0_RESULTS)/6_final.v \
+	  SYNTH_DIR=$(B0_DIR)/synth EQUIV_DIR=$(B0_DIR)/equiv RTL_FILES='$(B0_RTL_FILES)' NUM_CORES=$(ECO_CORES)

@@ -683,12 +683,15 @@ def main():
     parser.add_argument('--out', required=True, help='patched netlist')
     parser.add_argument('--report', required=True)
     parser.add_argument('--width', type=int, default=8192)
+    parser.add_argument('--anchor', nargs='+', default=['u_select=u_select.s3_meta_q[89]',
+                                                         'u_update=u_update.u3_first_tag_q[6]'],
+                        help='MODULE=FLOP: new flops of MODULE follow FLOP in its scan chain')
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
     old = Netlist(arguments.old, functions)
     new = Netlist(arguments.new, functions)
-    anchors = {'u_select': 'u_select.s3_meta_q[89]', 'u_update': 'u_update.u3_first_tag_q[6]'}
+    anchors = dict(anchor.split('=', 1) for anchor in arguments.anchor)
     patch = Patch(old, new, Stimulus(arguments.width, 1), anchors).run()
     old.write(arguments.out)
 

@@ -26,7 +26,10 @@ vars = { eco1_in = "1" }
 start = "build/flow/results/asap7/btb/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V7", "V8", "M9"]
-except = ["u_update.use_alternate_q*", "u_update.u3_train_q", "u_update.u3_alternate_used_q"]
+except = [
+  "u_update.use_alternate_q*", "u_update.u3_train_q*", "u_update.u3_alternate_used_q*",
+  "u_update.u2_meta_q[86]*", "u_update.u2_meta_q[87]*", "u_update.u2_meta_q[88]*",
+]
 reason = "the new registers of ECO 1 join existing leaf nets of the core clock tree"
 
 [[goal]]

@@ -4,8 +4,8 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include tools/sim.mk
-include signoff/signoff.mk
 include eco/eco.mk
+include signoff/signoff.mk
 
 .PHONY: bench function early ci clean
 
@@ -14,7 +14,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: $(PLACED_DEF)

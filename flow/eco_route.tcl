@@ -27,11 +27,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# S2 runs from the table macros to the S3 and history registers.
 proc timing_summary {stage} {
   global reports
+  set macros [get_cells {u_table_t*_w*.u_ram}]
+  set s2_ends [get_pins {u_select.s3_*/D u_history.history_q*/D}]
+  set s2_path [find_timing_paths -from $macros -to $s2_ends -path_delay max -group_path_count 1]
   set file [open $reports/eco_timing.rpt a]
-  puts $file [format "%-10s setup %8.1f ps  hold %8.1f ps  tns %10.1f ps" $stage \
-    [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max]]
+  puts $file [format "%-10s setup %7.1f ps  hold %7.1f ps  tns %9.1f ps  S2 %7.1f ps" $stage \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max] [get_property $s2_path slack]]
   close $file
 }
 file delete $reports/eco_timing.rpt

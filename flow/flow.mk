@@ -112,8 +112,14 @@ check-floorplan: $(PLACED_DEF)
 check-vt: $(PLACED_DEF)
 	python3 scripts/check_vt.py $(PLACED_DEF)
 
-# Each check must fail on its bad case under tests/cases.
-check-scripts:
+# Each check must fail on its bad case under tests/cases. The macro places
+# are checked against a copy of the placed layout with one macro moved.
+check-scripts: $(PLACED_DEF)
 	! DEF=tests/cases/floorplan_bad.def FLOW_CONFIG=tests/cases/floorplan_bad.mk PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	sed -e 's/\(u_meta.u_ram_hi fakeregfile_32x46 + FIXED ( \)[0-9]*/\10/' $(PLACED_DEF) > $(FLOW_WORK)/macro_moved.def
+	! MACRO_REFERENCE=$(FLOW_WORK)/macro_moved.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/macro_moved.log 2>&1
+	grep 'FAIL macro u_meta.u_ram_hi moved' $(FLOW_WORK)/macro_moved.log
 	! python3 scripts/check_vt.py tests/cases/vt_heavy.def

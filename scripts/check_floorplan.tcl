@@ -250,6 +250,37 @@ dict for {name macro} $macros {
   }
 }
 
+# MACRO PLACES OF THE REVISION BEFORE
+# An ECO keeps every macro where the layout it started from has it. That
+# layout's DEF is read as text, since one session holds one design.
+if {[info exists ::env(MACRO_REFERENCE)]} {
+  set file [open $::env(MACRO_REFERENCE)]
+  set text [read $file]
+  close $file
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_dbu
+  set held 0
+  foreach {match name x y orient} [regexp -all -inline \
+      {\n\s*-\s+(\S+)\s+fake\w+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)} $text] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fault "macro $name of the reference layout is missing"
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set orient [dict get {N R0 FN MY S R180 FS MX} $orient]
+    if {abs([um $inst_x] - $x / double($reference_dbu)) > 0.001 \
+        || abs([um $inst_y] - $y / double($reference_dbu)) > 0.001 || [$inst getOrient] ne $orient} {
+      fault [format "macro %s moved from (%.3f, %.3f) %s" $name [expr {$x / double($reference_dbu)}] \
+        [expr {$y / double($reference_dbu)}] $orient]
+    }
+    incr held
+  }
+  if {$held != 12} {
+    fault "the reference layout names $held macros, not 12"
+  }
+  puts "macros in the places of the reference layout: $held"
+}
+
 # ROUTING LAYERS
 # Supply shapes under 1 um are the landing pads of via stacks.
 foreach net [$block getNets] {

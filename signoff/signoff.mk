@@ -1,31 +1,63 @@
-SIGNOFF_FULL = $(SIGNOFF_OUT)/full
-SIGNOFF_CHECKS = signoff-run check-floorplan-final check-vt-final sim-xcheck sim-scan sim-scan-bad bench-figures
-
-.PHONY: signoff signoff-run bench-figures check-floorplan-final check-vt-final
-
 # WHOLE SIGN-OFF
-# The layout is rebuilt to GDS first. Every check after the sign-off command
-# runs even where an earlier one failed, and the target fails if any did.
-signoff:
-	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+# A0 is rebuilt to GDS, then ECO 1 on its routed database and ECO 2 on
+# ECO 1's, which gives B0. Each revision gets the whole sign-off and the
+# project's own checks on its final layout. Every check runs even where an
+# earlier one failed, and the target fails if any did.
+REVISIONS = a0 eco1 b0
+SIGNOFF_CHECKS = $(foreach revision,$(REVISIONS),signoff-$(revision) $(addsuffix -$(revision), \
+  check-floorplan check-vt sim-xcheck sim-scan bench-figures)) eco1-equivalence b0-equivalence sim-scan-bad
+
+CONFIG_a0 = signoff/btb.toml
+CONFIG_eco1 = signoff/btb_eco1.toml
+CONFIG_b0 = signoff/btb_b0.toml
+RESULTS_a0 = $(FLOW_RESULTS)
+RESULTS_eco1 = $(ECO1_RESULTS)
+RESULTS_b0 = $(B0_RESULTS)
+REPORTS_a0 = $(FLOW_REPORTS)
+REPORTS_eco1 = $(FLOW_WORK)/reports/asap7/btb/eco1
+REPORTS_b0 = $(FLOW_WORK)/reports/asap7/btb/b0
+RTL_a0 = $(RTL_FILES)
+RTL_eco1 = $(ECO1_RTL_FILES)
+RTL_b0 = $(B0_RTL_FILES)
+REFERENCE_eco1 = $(RESULTS_a0)/6_final.def
+REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
 
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
 # and commit runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-signoff-run: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(SIGNOFF_FULL)
+.PHONY: signoff $(foreach revision,$(REVISIONS),signoff-$(revision) check-floorplan-$(revision) \
+  check-vt-$(revision) sim-xcheck-$(revision) sim-scan-$(revision) bench-figures-$(revision))
 
-# PROJECT CHECKS ON THE FINAL LAYOUT
-check-floorplan-final: $(FINAL_DEF)
-	DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+signoff:
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+define revision_checks
+signoff-$(1): $$(RESULTS_$(1))/6_final.gds $(if $(filter-out a0,$(1)),$(1)-rtl)
+	$$(SIGNOFF) run $$(CONFIG_$(1)) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(1)
+
+# The floorplan and pin check, with the macros held in the places of the
+# revision before for an ECO
+check-floorplan-$(1): $$(RESULTS_$(1))/6_final.gds
+	$$(if $$(REFERENCE_$(1)),MACRO_REFERENCE=$$(REFERENCE_$(1))) DEF=$$(RESULTS_$(1))/6_final.def \
+	  FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-vt-final: $(FINAL_DEF)
-	python3 scripts/check_vt.py $(FINAL_DEF)
+check-vt-$(1): $$(RESULTS_$(1))/6_final.gds
+	python3 scripts/check_vt.py $$(RESULTS_$(1))/6_final.def
+
+sim-xcheck-$(1): $(if $(filter-out a0,$(1)),$(1)-rtl)
+	$$(MAKE) --no-print-directory sim-xcheck XCHECK_RTL='$$(RTL_$(1))' XCHECK_DIR=build/tb/xcheck-$(1)
+
+sim-scan-$(1): $$(RESULTS_$(1))/6_final.gds
+	$$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$$(RESULTS_$(1))/6_final.v \
+	  SCAN_CHAINS=$$(REPORTS_$(1))/4_scan_chains.rpt SCAN_DIR=build/sim/scan-$(1)
 
 # The throughput and latency that the testbench measured in the whole run
-bench-figures:
+bench-figures-$(1):
 	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	  names = ["bench_lookup_rate_pct", "bench_latency_cycles"]; \
-	  [print(name, figures[name]) for name in names]' $(SIGNOFF_FULL)/report.json
+	  [print(name, figures[name]) for name in names]' $$(SIGNOFF_OUT)/$(1)/report.json
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call revision_checks,$(revision))))

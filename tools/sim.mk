@@ -5,7 +5,8 @@
 POPPY ?= poppy
 XCHECK_DIR ?= build/tb/xcheck
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-XCHECK_FILES = $(RTL_FILES) macros/fakeram7_256x34.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_FILES = $(XCHECK_RTL) macros/fakeram7_256x34.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv
 
 .PHONY: sim-xcheck sim-xcheck-bad
 

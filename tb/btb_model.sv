@@ -775,7 +775,12 @@ module btb_model #(
     if (pending_writes > cover_max_pending) cover_max_pending = pending_writes;
 
     // REGION TABLE: ALLOCATION OR SECOND-CHANCE STEP, THEN REFERENCED BIT
+    // No two valid entries may share a base. Bases and valid bits change only
+    // at an allocation, so checking each one covers every cycle.
     if (region_alloc) begin
+      for (int r = 0; r < REGION_ENTRIES; r++)
+        if (r != hand && region_valid[r] && region_base[r] == alloc_base)
+          model_error($sformatf("region %0d allocated with base %h, which valid region %0d holds", hand, alloc_base, r));
       region_base[hand]  = alloc_base;
       region_valid[hand] = 1'b1;
       region_ref[hand]   = 1'b1;

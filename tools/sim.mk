@@ -57,6 +57,24 @@ sim-meta-bad:
 	grep -q 'BENCH FAIL' $(META_DIR)/bad.log
 	grep -m 1 'metadata write' $(META_DIR)/bad.log
 
+# REGION UNIQUENESS
+# The model stops the bench when an allocation gives a region entry the base
+# of another valid entry. sim-region-bad removes the model's bypass of a
+# same-cycle allocation in a copy, so that two updates into one new region
+# allocate it twice, and the first failure of the regions run must be that.
+REGION_DIR ?= build/tb/region
+REGION_FILES = $(RTL_FILES) macros/fakeram7_256x34.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: sim-region-bad
+
+sim-region-bad:
+	mkdir -p $(REGION_DIR)
+	cp tb/btb_model.sv $(REGION_DIR)/btb_model.sv
+	patch -s $(REGION_DIR)/btb_model.sv tests/cases/region_bypass_removed.patch
+	! $(POPPY) sim $(REGION_FILES) $(REGION_DIR)/btb_model.sv tb/btb_tb.sv --top btb_tb --seed 1 +test=regions \
+	  > $(REGION_DIR)/bad.log 2>&1
+	grep -m 1 'BENCH FAIL' $(REGION_DIR)/bad.log | grep 'allocated with base'
+
 # SCAN SHIFT SIMULATION
 # The routed netlist shifts a random pattern through all eight chains in
 # poppy, with the kit's cell models and no delays. Those models name the RVT

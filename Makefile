@@ -22,7 +22,7 @@ early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad \
-  sim-meta sim-meta-bad
+  sim-meta sim-meta-bad sim-region-bad
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

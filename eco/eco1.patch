@@ -170,3 +170,158 @@ diff -ru a/rtl/btb_update_engine.sv b/rtl/btb_update_engine.sv
    // WRITES
    logic [1:0] provider_confidence_next;
  
+diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
+--- a/tb/btb_model.sv
++++ b/tb/btb_model.sv
+@@ -72,6 +72,7 @@
+ 
+   bit          s3_valid;
+   bit          s3_hit;
++  bit          s3_new_alternate;
+   logic [15:0] s3_offset;
+   logic [6:0]  s3_pointer;
+   logic [91:0] s3_meta;
+@@ -100,6 +101,7 @@
+   bit          u3_match [REGION_ENTRIES];
+ 
+   logic [15:0] lfsr;
++  logic [3:0]  use_alternate;
+ 
+   // WRITE QUEUE
+   int          pending_writes;
+@@ -154,6 +156,11 @@
+   int          cover_new_alternate_equal;
+   int          cover_new_alternate_unequal;
+   bit          cover_pointer [10][REGION_ENTRIES];
++  int          cover_alternate_delivered;
++  int          cover_use_alternate_up;
++  int          cover_use_alternate_down;
++  int          cover_use_alternate_low = 8;
++  int          cover_use_alternate_high = 8;
+ 
+   int          model_errors;
+ 
+@@ -300,6 +307,7 @@
+     u2_valid       = 1'b0;
+     u3_valid       = 1'b0;
+     lfsr           = LFSR_SEED;
++    use_alternate  = 4'd8;
+     pending_writes = 0;
+     drain_wait     = 0;
+     hand           = 0;
+@@ -343,6 +351,7 @@
+     logic [15:0] due_offset;
+     bit          next_s3_valid;
+     bit          next_s3_hit;
++    bit          next_s3_new_alternate;
+     logic [15:0] next_s3_offset;
+     logic [6:0]  next_s3_pointer;
+     logic [91:0] next_s3_meta;
+@@ -425,6 +434,7 @@
+     due_offset = '0;
+     next_s3_valid = 1'b0;
+     next_s3_hit = 1'b0;
++    next_s3_new_alternate = 1'b0;
+     next_s3_offset = '0;
+     next_s3_pointer = '0;
+     next_s3_meta = '0;
+@@ -471,14 +481,22 @@
+           meta[80 + 2 * (t - 1) + w] = s2_read[2 * t + w][23];
+       meta[88] = s2_read[0][23];
+       meta[89] = s2_read[1][23];
+-      // ECO provisions: provider newly allocated (useful clear, confidence 0)
+-      // with an alternate hit, and provider and alternate offset and pointer
+-      // equal. Both are 0 without an alternate.
++      // ECO 1: a newly allocated provider (useful clear, confidence 0) with an
++      // alternate hit delivers the alternate's offset and pointer while bit 3
++      // of the use-alternate counter is set, and bit 90 records that it did.
++      // Bit 91 tells whether provider and alternate targets are equal. Both
++      // are 0 without an alternate.
+       if (provider_table != 7 && alternate_table != 7) begin
+         logic [33:0] provider_word = s2_read[2 * provider_table + provider_way];
+         logic [33:0] alternate_word = s2_read[2 * alternate_table + alternate_way];
+-        meta[90] = provider_word[25:23] == 3'b000;
++        bit new_alternate = provider_word[25:23] == 3'b000;
++        meta[90] = new_alternate && use_alternate[3];
+         meta[91] = provider_word[22:0] == alternate_word[22:0];
++        if (meta[90]) begin
++          meta[68:53] = alternate_word[22:7];
++          meta[75:69] = alternate_word[6:0];
++        end
++        next_s3_new_alternate = new_alternate;
+       end
+ 
+       if (!cancel) begin
+@@ -497,7 +515,8 @@
+     if (s3_valid) begin
+       if (s3_hit) begin
+         hits++;
+-        cover_pointer[2 * int'(s3_meta[48:46]) + int'(s3_meta[49])][s3_pointer] = 1'b1;
++        if (s3_meta[90]) cover_pointer[2 * int'(s3_meta[78:76]) + int'(s3_meta[79])][s3_pointer] = 1'b1;
++        else cover_pointer[2 * int'(s3_meta[48:46]) + int'(s3_meta[49])][s3_pointer] = 1'b1;
+       end
+       if (!restart) begin
+         meta_word[tail] = s3_meta;
+@@ -506,8 +525,9 @@
+         if (s3_meta[78:76] != 3'd7) begin
+           if (s3_meta[91]) cover_alternate_equal++;
+           else cover_alternate_unequal++;
+-          if (s3_meta[90] && s3_meta[91]) cover_new_alternate_equal++;
+-          if (s3_meta[90] && !s3_meta[91]) cover_new_alternate_unequal++;
++          if (s3_new_alternate && s3_meta[91]) cover_new_alternate_equal++;
++          if (s3_new_alternate && !s3_meta[91]) cover_new_alternate_unequal++;
++          if (s3_meta[90]) cover_alternate_delivered++;
+         end
+       end
+     end
+@@ -569,6 +589,7 @@
+       logic [15:0] stored_offset = u3_meta[68:53];
+       logic [6:0] stored_pointer = u3_meta[75:69];
+       bit provider = provider_table <= 4;
++      bit train = u3_taken && provider && u3_meta[52:50] == 3'b000 && u3_meta[78:76] <= 3'd4 && !u3_meta[91];
+       logic [29:0] target_base = u3_target[47:18];
+       logic [15:0] new_offset = u3_target[17:2];
+       bit found = 1'b0;
+@@ -686,6 +707,21 @@
+         end
+         if (alloc_table >= 0) cover_table_alloc[alloc_table]++;
+         if (write_count == 2) cover_two_write_decisions++;
++
++        // USE-ALTERNATE TRAINING
++        // Only a right delivery tells which of two different targets was
++        // right: the alternate's when bit 90 is set, else the provider's.
++        if (train && right) begin
++          if (u3_meta[90] && use_alternate != 4'd15) begin
++            use_alternate++;
++            cover_use_alternate_up++;
++          end else if (!u3_meta[90] && use_alternate != 4'd0) begin
++            use_alternate--;
++            cover_use_alternate_down++;
++          end
++          if (int'(use_alternate) < cover_use_alternate_low) cover_use_alternate_low = int'(use_alternate);
++          if (int'(use_alternate) > cover_use_alternate_high) cover_use_alternate_high = int'(use_alternate);
++        end
+       end else begin
+         write_count = 0;
+       end
+@@ -796,6 +832,7 @@
+     history = next_history;
+     s3_valid = next_s3_valid;
+     s3_hit = next_s3_hit;
++    s3_new_alternate = next_s3_new_alternate;
+     s3_offset = next_s3_offset;
+     s3_pointer = next_s3_pointer;
+     s3_meta = next_s3_meta;
+diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
+--- a/tb/btb_tb.sv
++++ b/tb/btb_tb.sv
+@@ -1244,6 +1244,9 @@
+     $display("model: queued with an alternate, targets equal %0d unequal %0d; newly allocated provider with equal %0d unequal %0d",
+              model.cover_alternate_equal, model.cover_alternate_unequal, model.cover_new_alternate_equal,
+              model.cover_new_alternate_unequal);
++    $display("model: alternates delivered %0d, use-alternate counter up %0d down %0d, between %0d and %0d",
++             model.cover_alternate_delivered, model.cover_use_alternate_up, model.cover_use_alternate_down,
++             model.cover_use_alternate_low, model.cover_use_alternate_high);
+   endtask
+ 
+   // A run may name several tests (+test=a,b). Each but the last ends here

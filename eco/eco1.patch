@@ -315,7 +315,45 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
 diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 --- a/tb/btb_tb.sv
 +++ b/tb/btb_tb.sv
-@@ -1244,6 +1244,9 @@
+@@ -268,6 +268,8 @@
+   logic [47:0] watch_target;
+   int          watch_hits;
+   int          watch_misses;
++  logic        watch_seen_hit;
++  logic [47:0] watch_seen_target;
+ 
+   // COVERAGE
+   int          cover_deliveries;
+@@ -573,6 +575,8 @@
+       if (address == watch_addr) begin
+         if (pred_hit && pred_target == watch_target) watch_hits++;
+         else watch_misses++;
++        watch_seen_hit = pred_hit;
++        watch_seen_target = pred_target;
+       end
+       if (expected_tag_known && pred_qtag != expected_tag)
+         fail($sformatf("queue tag %0d out of order, %0d expected", pred_qtag, expected_tag));
+@@ -1126,15 +1130,16 @@
+   endtask
+ 
+   // A new path starts with a restart of the last updated prediction, which
+-  // also clears a held target of the old path.
+-  task automatic redirect(logic [47:0] addr);
++  // also clears a held target of the old path. A restart that is not taken
++  // leaves the history at that prediction's checkpoint.
++  task automatic redirect(logic [47:0] addr, bit taken = 1'b1);
+     restart_t restart = '0;
+     if (!last_update_known) begin
+       fetch_next = addr;
+       return;
+     end
+     restart.tag = last_update_tag;
+-    restart.taken = 1'b1;
++    restart.taken = taken;
+     restart.addr = addr;
+     restart.present_at = model.cycle;
+     restart_queue.push_back(restart);
+@@ -1244,6 +1249,9 @@
      $display("model: queued with an alternate, targets equal %0d unequal %0d; newly allocated provider with equal %0d unequal %0d",
               model.cover_alternate_equal, model.cover_alternate_unequal, model.cover_new_alternate_equal,
               model.cover_new_alternate_unequal);
@@ -325,3 +363,132 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
    endtask
  
    // A run may name several tests (+test=a,b). Each but the last ends here
+@@ -2422,6 +2430,120 @@
+     finish_run();
+   endtask
+ 
++  // USE-ALTERNATE COUNTER
++  // Each branch takes target X twice and then Y, which leaves a useful T0
++  // entry for X and a newly allocated T1 entry for Y above it. Its next
++  // lookup then shows bit 3 of the counter, delivering X while the bit is set
++  // and Y while it is clear, and its update trains the counter once. Targets
++  // have address bits 5:2 clear and every restart here is not taken, so the
++  // history stays zero and each branch keeps its own T0 and T1 index.
++  localparam int ALTERNATE_BRANCHES = 35;
++
++  logic [47:0] alternate_branch [ALTERNATE_BRANCHES];
++  logic [47:0] alternate_old [ALTERNATE_BRANCHES];
++  logic [47:0] alternate_new [ALTERNATE_BRANCHES];
++  int          alternate_next;
++  int          use_alternate_counter;
++  int          alternate_checks;
++
++  // One lookup of a branch from a restart, with its outcome, and a quiet core after it
++  task automatic visit(logic [47:0] branch, bit taken, logic [47:0] target, bit hit, logic [47:0] expected,
++                       string what);
++    blocks[branch] = taken ? taken_block(target) : fall_block();
++    watch_addr = branch;
++    watch_target = expected;
++    watch_hits = 0;
++    watch_misses = 0;
++    redirect(branch, 1'b0);
++    resume();
++    run_cycles(30);
++    quiet();
++    watch_addr = '1;
++    alternate_checks++;
++    if (watch_hits + watch_misses != 1)
++      fail($sformatf("%s: branch %h looked up %0d times, once expected", what, branch, watch_hits + watch_misses));
++    else if (watch_seen_hit !== hit || (hit && watch_seen_target !== expected))
++      fail($sformatf("%s: branch %h predicted hit %b target %h, hit %b target %h expected", what, branch,
++                     watch_seen_hit, watch_seen_target, hit, expected));
++  endtask
++
++  // The next prepared branch shows bit 3 of the counter and trains it. The
++  // branch goes to its old target (the alternate's) or its new one (the
++  // provider's). A right delivery counts for the target delivered and a wrong
++  // one for the other.
++  task automatic alternate_event(bit to_old);
++    int          b = alternate_next++;
++    bit          alternate = use_alternate_counter >= 8;
++    logic [47:0] delivered = alternate ? alternate_old[b] : alternate_new[b];
++    logic [47:0] outcome = to_old ? alternate_old[b] : alternate_new[b];
++    visit(alternate_branch[b], 1'b1, outcome, 1'b1, delivered,
++          $sformatf("%s target taken, counter at %0d", to_old ? "old" : "new", use_alternate_counter));
++    if ((delivered == outcome) == alternate) use_alternate_counter += use_alternate_counter < 15 ? 1 : 0;
++    else use_alternate_counter -= use_alternate_counter > 0 ? 1 : 0;
++  endtask
++
++  task automatic test_use_alternate();
++    logic [29:0] branch_base = 30'h0123_4560;
++    logic [29:0] old_base = 30'h0234_5670;
++    logic [29:0] new_base = 30'h0345_6780;
++    logic [47:0] other = {30'h0456_7890, 16'h5000, 2'b00};
++    logic [47:0] kept;
++
++    cycle_budget = 40000;
++    default_traffic();
++    new_program(4, 4);
++    taken_percent = 0;
++    loop_percent = 0;
++    coin_percent = 0;
++    clean_core();
++    for (int b = 0; b < ALTERNATE_BRANCHES; b++) begin
++      alternate_branch[b] = {branch_base + 30'(b), 8'(8'h20 + b), 8'(2 * b), 2'b00};
++      alternate_old[b] = {old_base, 16'(16'h6000 + (b << 5)), 2'b00};
++      alternate_new[b] = {new_base, 16'(16'h7000 + (b << 5)), 2'b00};
++    end
++    alternate_next = 0;
++    alternate_checks = 0;
++    use_alternate_counter = 8;
++
++    // a useful T0 entry for the old target and a new T1 entry above it
++    for (int b = 0; b < ALTERNATE_BRANCHES; b++)
++      visit(alternate_branch[b], 1'b1, alternate_old[b], 1'b0, '0, "first lookup");
++    for (int b = 0; b < ALTERNATE_BRANCHES; b++)
++      visit(alternate_branch[b], 1'b1, alternate_old[b], 1'b1, alternate_old[b], "newly allocated T0 entry");
++    for (int b = 0; b < ALTERNATE_BRANCHES; b++)
++      visit(alternate_branch[b], 1'b1, alternate_new[b], 1'b1, alternate_old[b], "useful T0 entry");
++
++    // down from the reset value, by a wrong alternate and then right providers, and held at 0
++    alternate_event(1'b0);
++    repeat (8) alternate_event(1'b0);
++
++    // up to 8 by wrong providers
++    repeat (8) alternate_event(1'b1);
++
++    // No training at 8: a provider with its useful bit set, at confidence 1
++    // and 0, provider and alternate of one target, and a branch not taken.
++    kept = alternate_branch[1];
++    visit(kept, 1'b1, alternate_new[1], 1'b1, alternate_new[1], "useful provider");
++    set_ctrl(2'b01);
++    visit(kept, 1'b1, other, 1'b1, alternate_new[1], "useful provider, allocation off");
++    visit(kept, 1'b1, other, 1'b1, alternate_new[1], "useful provider, allocation off");
++    set_ctrl(2'b11);
++    visit(kept, 1'b1, alternate_new[1], 1'b1, alternate_new[1], "useful provider at confidence 0");
++    visit(alternate_branch[0], 1'b1, other, 1'b1, alternate_new[0], "alternate of the same target");
++    visit(alternate_branch[alternate_next], 1'b0, '0, 1'b1, alternate_old[alternate_next], "branch not taken");
++    alternate_next++;
++
++    // up from 8 by right alternates, and held at 15
++    repeat (8) alternate_event(1'b1);
++
++    // down from 15 by wrong alternates, to 7
++    repeat (9) alternate_event(1'b0);
++
++    $display("use alternate: %0d lookups checked, %0d of %0d branches trained, counter at %0d", alternate_checks,
++             alternate_next, ALTERNATE_BRANCHES, use_alternate_counter);
++    finish_run();
++  endtask
++
+   // An update that the branch unit sends for a tag it should have dropped
+   task automatic send_stale_update(logic [4:0] tag, bit taken, logic [47:0] target, int send_at);
+     update_t update = '0;
+@@ -2934,6 +3056,7 @@
+       "random":         test_random(seed);
+       "restart_credit": test_restart_credit();
+       "reset_restart":  test_reset_restart();
++      "use_alternate":  test_use_alternate();
+       default: begin
+         fail($sformatf("unknown test %s", test_name));
+         $finish;

@@ -145,21 +145,26 @@ diff -ru a/rtl/btb_update_engine.sv b/rtl/btb_update_engine.sv
        end
      end
    end
-@@ -467,6 +479,24 @@
+@@ -467,6 +479,29 @@
      end
    end
  
 +  // USE-ALTERNATE COUNTER
-+  // Only a right delivery tells which of two different targets was right.
++  // A right delivery counts for the target delivered and a wrong one for the
++  // other. Training on right deliveries alone could never lower the counter
++  // from its reset value, because the provider is delivered only below 8.
 +  logic [3:0] use_alternate_q;
++  logic       alternate_better;
++
++  assign alternate_better = u3_alternate_used_q == right;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      use_alternate_q <= 4'd8;
-+    end else if (decide && u3_train_q && right) begin
-+      if (u3_alternate_used_q && use_alternate_q != 4'd15) begin
++    end else if (decide && u3_train_q) begin
++      if (alternate_better && use_alternate_q != 4'd15) begin
 +        use_alternate_q <= use_alternate_q + 4'd1;
-+      end else if (!u3_alternate_used_q && use_alternate_q != 4'd0) begin
++      end else if (!alternate_better && use_alternate_q != 4'd0) begin
 +        use_alternate_q <= use_alternate_q - 4'd1;
 +      end
 +    end
@@ -288,13 +293,13 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
          if (write_count == 2) cover_two_write_decisions++;
 +
 +        // USE-ALTERNATE TRAINING
-+        // Only a right delivery tells which of two different targets was
-+        // right: the alternate's when bit 90 is set, else the provider's.
-+        if (train && right) begin
-+          if (u3_meta[90] && use_alternate != 4'd15) begin
++        // A right delivery counts for the target delivered (the alternate's
++        // when bit 90 is set) and a wrong one for the other.
++        if (train) begin
++          if (u3_meta[90] == right && use_alternate != 4'd15) begin
 +            use_alternate++;
 +            cover_use_alternate_up++;
-+          end else if (!u3_meta[90] && use_alternate != 4'd0) begin
++          end else if (u3_meta[90] != right && use_alternate != 4'd0) begin
 +            use_alternate--;
 +            cover_use_alternate_down++;
 +          end

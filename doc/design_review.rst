@@ -73,8 +73,10 @@ GDS and sign-off.
      - Useful bits age by a 1-in-8 overwrite. Provider and delivered selects
        are kept apart. The metadata stores the delivered target, two reserved
        bits for ECO 1 and the T0 useful bits.
-     - ``phase_change``: allocation into T1 to T4 resumes (1). The ECO 1
-       testbench on the patched RTL follows with the ECO.
+     - ``phase_change``: allocation into T1 to T4 resumes (1). On the ECO 1
+       RTL, ``use_alternate``: the target that a newly allocated provider
+       with an alternate delivers while the counter is trained from 8 down
+       to 0, up to 15 and down to 7 (2)
    * - 7
      - ECO 1's mux after provider choice adds about 300 ps to S2, and B0
        would miss setup with macros, pins and tree frozen.
@@ -221,9 +223,22 @@ GDS and sign-off.
        before a core reset.
      - ``reset_restart``: a restart and an update naming tags from before a
        core reset, in four rounds, then normal traffic (2)
+   * - 25
+     - ECO 1 trains the use-alternate counter on right deliveries alone, up
+       for the alternate and down for the provider. The provider of a newly
+       allocated entry is delivered only below 8, so from its reset value the
+       counter can only rise, bit 3 never clears, and the provider is never
+       delivered however often it is right.
+     - serious
+     - A wrong delivery counts for the target that was not delivered, so the
+       counter falls when the delivered alternate misses and rises when the
+       delivered provider misses.
+     - ``use_alternate`` on the ECO 1 RTL, which fails at its second branch
+       without the fix (2)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
-ECO 1 trial, and row 24 in a second reading of the plan after its review. The
+ECO 1 trial, row 24 in a second reading of the plan after its review, and
+row 25 in the ECO 1 testbench. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added.

@@ -283,6 +283,35 @@ provider was newly allocated with an alternate are found from the provider's
 fields instead. The target compare does not read the delivered select, so
 bit 91 keeps its meaning.
 
+ECO 1 in revision B0
+--------------------
+
+Revision B0 delivers the alternate hit's target in place of the provider's
+when the provider entry is newly allocated (useful bit clear, confidence 0),
+an alternate hit exists and bit 3 of the use-alternate counter is set. The
+alternate's offset and pointer then give ``pred_target``, the history push and
+the target lookup, and they are written into metadata bits 68:53 and 75:69.
+Every other lookup delivers the provider's target as in A0. ``pred_hit``, the
+latency and the provider fields of the metadata do not change, and no
+register is added. Bit 90 is written as "alternate delivered", and bit 91
+keeps its meaning.
+
+The counter is 4 bits wide and sits in the update engine. It resets to 8 with
+the core and saturates at 0 and 15. An update trains it when the update is
+taken, its decision goes ahead, and its metadata shows a newly allocated
+provider (bits 52:50 zero) with an alternate (bits 78:76 not 7) of another
+target (bit 91 clear). The counter goes up when the delivered target was
+right and bit 90 is set, or was wrong and bit 90 is clear, and down
+otherwise. Only a right delivery shows which of the two targets was right, so
+a wrong one counts for the target that was not delivered. The counter changes
+at the end of the decision's cycle, and a lookup in S2 in that cycle still
+uses the old value.
+
+The decision rules do not change and take the delivered target from the
+metadata. A right delivery of the alternate therefore raises the provider's
+confidence, sets its useful bit and writes the alternate's offset and pointer
+into the provider entry.
+
 Region table
 ============
 

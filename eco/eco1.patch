@@ -478,7 +478,7 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    // up from 8 by right alternates, and held at 15
 +    repeat (8) alternate_event(1'b1);
 +
-+    // down from 15 by wrong alternates, to 7
++    // down from 15 by wrong alternates, until the provider is delivered at 7
 +    repeat (9) alternate_event(1'b0);
 +
 +    $display("use alternate: %0d lookups checked, %0d of %0d branches trained, counter at %0d", alternate_checks,

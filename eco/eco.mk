@@ -21,8 +21,8 @@ B0_RTL_FILES = $(addprefix $(B0_DIR)/,$(RTL_FILES))
 ECO1_ANCHORS = u_select=u_select.s3_meta_q[89] u_update=u_update.u3_first_tag_q[6]
 B0_ANCHORS = u_apb=u_apb.ctrl_q[1] u_core_regs=u_core_regs.u_sync_allocate_enable.stage2_q
 
-.PHONY: eco1-rtl b0-rtl eco1-lint b0-lint eco1-synth b0-synth eco1 b0 eco1-final b0-final \
-  eco1-equivalence b0-equivalence
+.PHONY: eco1-rtl b0-rtl eco1-lint b0-lint eco1-bench b0-bench eco1-function b0-function eco1-synth b0-synth \
+  eco1 b0 eco1-final b0-final eco1-equivalence b0-equivalence
 
 # PATCHED RTL AND BENCH
 # The frozen RTL and bench stay as they are. Each patch is applied to a copy.
@@ -50,6 +50,20 @@ eco1-lint: $(ECO1_DIR)/rtl/patched
 b0-lint: $(B0_DIR)/rtl/patched
 	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
 	  tb/ICGx1_ASAP7_75t_L.sv $(B0_RTL_FILES)
+
+# BENCH
+# The patched bench on the patched RTL, judged by sign-off as A0's is
+eco1-bench: $(ECO1_DIR)/rtl/patched
+	$(SIGNOFF) run signoff/btb_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-bench
+
+b0-bench: $(B0_DIR)/rtl/patched
+	$(SIGNOFF) run signoff/btb_b0.toml --only lock,design,bench --out $(SIGNOFF_OUT)/b0-bench
+
+eco1-function: $(ECO1_DIR)/rtl/patched
+	$(SIGNOFF) run signoff/btb_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco1-function
+
+b0-function: $(B0_DIR)/rtl/patched
+	$(SIGNOFF) run signoff/btb_b0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/b0-function
 
 # SYNTHESIS
 # The flow's own make file alone runs it, so that its netlist rule is the only one.

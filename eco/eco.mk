@@ -80,21 +80,23 @@ $(B0_DIR)/synth/btb.v: $(B0_DIR)/rtl/patched
 
 # GATE-LEVEL PATCH
 # The routed netlist of the revision before is patched towards the new
-# synthesis, reusing what it can, and checked against it by simulation.
+# synthesis, reusing what it can, and checked against it by simulation. New
+# cells and nets take the ECO's prefix, so that ECO 2's names never meet
+# those that ECO 1 brought.
 # Physical-only cells stay in the database and are left out here.
 define gate_patch
 	mkdir -p $(dir $(3))
 	env ODB=$(1) NETLIST=$(basename $(3)).start.v $(ROUTER_EXE) -exit flow/eco_netlist.tcl \
 	  > $(basename $(3)).start.log 2>&1 || { tail -5 $(basename $(3)).start.log; exit 1; }
 	python3 scripts/eco_patch.py --old $(basename $(3)).start.v --new $(2) --liberty $(ECO_LIBS) \
-	  --anchor $(4) --out $(3) --report $(basename $(3)).txt --width 16384
+	  --anchor $(4) --prefix $(5) --change $(6) --out $(3) --report $(basename $(3)).txt --width 16384
 endef
 
 $(ECO1_DIR)/patched.v: $(ROUTED_ODB) $(ECO1_DIR)/synth/btb.v scripts/eco_patch.py flow/eco_netlist.tcl
-	$(call gate_patch,$(ROUTED_ODB),$(ECO1_DIR)/synth/btb.v,$@,$(ECO1_ANCHORS))
+	$(call gate_patch,$(ROUTED_ODB),$(ECO1_DIR)/synth/btb.v,$@,$(ECO1_ANCHORS),eco1_,select)
 
 $(B0_DIR)/patched.v: $(ECO1_RESULTS)/5_route.odb $(B0_DIR)/synth/btb.v scripts/eco_patch.py flow/eco_netlist.tcl
-	$(call gate_patch,$(ECO1_RESULTS)/5_route.odb,$(B0_DIR)/synth/btb.v,$@,$(B0_ANCHORS))
+	$(call gate_patch,$(ECO1_RESULTS)/5_route.odb,$(B0_DIR)/synth/btb.v,$@,$(B0_ANCHORS),eco2_,region_block)
 
 # ROUTED ECO
 # The patched netlist goes into a copy of the routed database, is placed,

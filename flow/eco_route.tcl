@@ -59,6 +59,10 @@ foreach net [$block getNets] {
 }
 utl::report "Clock tree cells held: $tree_cells"
 
+# LAYER ADJUSTMENTS
+# The same as the flow's global routing, so that overflow counts alike.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
 # NETLIST CHANGE
 # New cells are placed beside their loads, the changed nets routed globally,
 # and the edit repaired on extracted parasitics. New flops come with the

@@ -301,6 +301,30 @@ class Stimulus:
         return values
 
 
+# Patterns of several seeds side by side, so that a net of the old netlist
+# is reused only where it matches on all of them. With one seed the B0 patch
+# stopped at nets that matched by chance and failed on the check seeds.
+class Combined:
+    def __init__(self, width, seeds):
+        self.parts = [Stimulus(width, seed) for seed in seeds]
+        self.part_width = width
+        self.width = width * len(seeds)
+        self.mask = (1 << self.width) - 1
+
+    def join(self, values):
+        total = 0
+        for index, value in enumerate(values):
+            total |= value << (index * self.part_width)
+        return total
+
+    def draw(self, name):
+        return self.join(part.draw(name) for part in self.parts)
+
+    def __call__(self, netlist):
+        results = [part(netlist) for part in self.parts]
+        return {net: self.join(result[net] for result in results) for net in results[0]}
+
+
 # PROVIDER AND DELIVERED SELECTS
 def select_functions(netlist, values, stimulus):
     mask = stimulus.mask
@@ -345,6 +369,23 @@ def select_functions(netlist, values, stimulus):
     return provider, deliver
 
 
+# ALLOCATION ENABLE AND REGION BLOCK
+# ECO 2 decides an update that would need a new region as with allocation
+# off while regions are blocked, so the synchronized allocation enable of
+# the revision before gives way to that enable gated by the block. Flops
+# are read at QN, so each register's value is the complement of its net.
+def region_block_functions(netlist, values, stimulus):
+    mask = stimulus.mask
+    register = lambda name: mask ^ stimulus.draw('reg:' + name)
+    enable = register('u_core_regs.u_sync_allocate_enable.stage2_q')
+    found = register('u_update.u3_found_q')
+    block = register('u_core_regs.u_sync_region_block.stage2_q')
+    return [enable], [enable & (found | (mask ^ block))]
+
+
+CHANGES = {'select': select_functions, 'region_block': region_block_functions}
+
+
 # PATCH
 def nontrivial(value, stimulus):
     ones = bin(value).count('1')
@@ -352,8 +393,10 @@ def nontrivial(value, stimulus):
 
 
 class Patch:
-    def __init__(self, old, new, stimulus, anchors):
+    def __init__(self, old, new, stimulus, anchors, prefix, change):
         self.old, self.new, self.stimulus = old, new, stimulus
+        self.prefix = prefix
+        self.change = change
         self.mask = stimulus.mask
         self.added, self.rewired, self.duplicated = [], set(), []
         old.order()
@@ -369,12 +412,14 @@ class Patch:
         # SOURCES
         # Nets of the A0 netlist that carry a provider select, or its complement, take
         # the delivered select wherever a delivered-side endpoint needs it.
-        provider, deliver = select_functions(old, old_values, self.stimulus)
+        provider, deliver = CHANGES[self.change](old, old_values, self.stimulus)
+        # A register's own output can be a source too, as the allocation
+        # enable of ECO 2 is.
         by_value = collections.defaultdict(list)
-        for net in old.topological:
+        for net in list(old.free) + old.topological:
             by_value[old_values[net]].append(net)
         self.sources = {}
-        for way in range(10):
+        for way in range(len(provider)):
             for net in by_value[provider[way]]:
                 self.sources[net] = (way, False)
             for net in by_value[mask ^ provider[way]]:
@@ -401,12 +446,18 @@ class Patch:
         # the RTL and wired by the scan step, so they keep what they have.
         old_points, new_points = old.endpoints(), new.endpoints()
         self.classes = {}
+        # The clock tree's copies of a clock gate answer to the gate itself.
         for key, (cell, pin, index, net) in old_points.items():
-            if key not in new_points or key.startswith('port:scan_out'):
+            new_key = re.sub(r'_copy\d+(?=/)', '', key)
+            if new_key not in new_points or key.startswith('port:scan_out'):
                 self.classes[key] = 'O'
                 continue
-            value = new_values[new_points[key][3]]
-            if value == old_values[net]:
+            value = new_values[new_points[new_key][3]]
+            if self.change != 'select' and net in affected and value == deliver_values[net]:
+                # Every use of a changed enable takes the new one, even where the
+                # patterns show no difference, since the RTL changes all of them.
+                self.classes[key] = 'D'
+            elif value == old_values[net]:
                 self.classes[key] = 'O'
             elif value == deliver_values[net]:
                 self.classes[key] = 'D'
@@ -421,8 +472,9 @@ class Patch:
         # A cell whose output is needed in both versions is duplicated, and one needed
         # only in the delivered version is rewired in place.
         need_old, need_new = {}, {}
-        for net in reversed(old.topological):
-            if net not in affected:
+        free_sources = [net for net in self.sources if net not in old.driver or net in old.free]
+        for net in list(reversed(old.topological)) + free_sources:
+            if net not in affected or net in need_old:
                 continue
             keep, take = False, False
             for cell, label in old.loads[net]:
@@ -461,7 +513,7 @@ class Patch:
             duplicate = any(need_old.get(o, False) for o in outputs if o in affected)
             self.plan[cell] = 'duplicate' if duplicate else 'convert'
             for output in outputs:
-                self.deliver_net[output] = f'eco1_d{output}' if duplicate else output
+                self.deliver_net[output] = f'{self.prefix}d{output}' if duplicate else output
         for net, (way, negative) in self.sources.items():
             if need_new[net]:
                 self.deliver_net[net] = None
@@ -526,15 +578,15 @@ class Patch:
             mapped = {}
             for pin, net in pins.items():
                 if pin in outputs:
-                    mapped[pin] = self.deliver_net.get(net, f'eco1_d{net}')
+                    mapped[pin] = self.deliver_net.get(net, f'{self.prefix}d{net}')
                 elif isinstance(net, str) and net in self.deliver_net and net in affected:
                     mapped[pin] = self.deliver_net[net]
                 else:
                     mapped[pin] = net
             if action == 'duplicate':
-                old.cells[f'eco1_d{cell}'] = [master, mapped]
+                old.cells[f'{self.prefix}d{cell}'] = [master, mapped]
                 self.duplicated.append(cell)
-                self.added.append(f'eco1_d{cell}')
+                self.added.append(f'{self.prefix}d{cell}')
             else:
                 if mapped != pins:
                     self.rewired.add(cell)
@@ -549,7 +601,7 @@ class Patch:
                 target = self.deliver_net[net]
             else:
                 self.root = key
-                target = self.copy(new_points[key][3])
+                target = self.copy(new_points[re.sub(r'_copy\d+(?=/)', '', key)][3])
             if cell is None:
                 sys.exit(f'output {net} needs new logic')
             self.connect(cell, pin, index, target)
@@ -570,7 +622,7 @@ class Patch:
         self.rewired.add(cell)
 
     def inverter(self, net):
-        name = f'eco1_inv_{net}'
+        name = f'{self.prefix}inv_{net}'
         if name not in self.old.cells:
             self.old.cells[name] = ['INVx2_ASAP7_75t_L', {'A': net, 'Y': f'{name}_y'}]
             self.added.append(name)
@@ -586,7 +638,7 @@ class Patch:
             followers = [load for load, label in old.loads.get(pins['QN'], []) if label == 'SI']
             self.chains[module] = [pins, pins['QN'], followers]
         pins, last, followers = self.chains[module]
-        output = f'eco1_{base}'
+        output = f'{self.prefix}{base}'
         old.cells[cell] = ['SDFHx1_ASAP7_75t_L', {'CLK': pins['CLK'], 'D': None, 'QN': output,
                                                   'SE': pins['SE'], 'SI': last}]
         self.chains[module][1] = output
@@ -624,12 +676,12 @@ class Patch:
         cell, pin = new.driver[net]
         master, pins = new.cells[cell]
         outputs = new.output_pins(master)
-        copy_name = f'eco1_n{cell}'
+        copy_name = f'{self.prefix}n{cell}'
         mapped = {}
         for p, bit in pins.items():
             if p in outputs:
-                mapped[p] = f'eco1_n{bit}'
-                self.copied[bit] = f'eco1_n{bit}'
+                mapped[p] = f'{self.prefix}n{bit}'
+                self.copied[bit] = f'{self.prefix}n{bit}'
         for p, bit in pins.items():
             if p not in outputs:
                 mapped[p] = self.copy(bit)
@@ -638,7 +690,7 @@ class Patch:
         self.origin[copy_name] = self.root
         for p in outputs:
             if p in pins and nontrivial(self.new_values[pins[p]], self.stimulus):
-                self.available.setdefault(self.new_values[pins[p]], f'eco1_n{pins[p]}')
+                self.available.setdefault(self.new_values[pins[p]], f'{self.prefix}n{pins[p]}')
         return self.copied[net]
 
     def sweep(self):
@@ -686,13 +738,16 @@ def main():
     parser.add_argument('--anchor', nargs='+', default=['u_select=u_select.s3_meta_q[89]',
                                                          'u_update=u_update.u3_first_tag_q[6]'],
                         help='MODULE=FLOP: new flops of MODULE follow FLOP in its scan chain')
+    parser.add_argument('--prefix', default='eco1_', help='start of the names of new cells and nets')
+    parser.add_argument('--change', choices=sorted(CHANGES), default='select',
+                        help='the nets of the revision before that take a new function')
     arguments = parser.parse_args()
 
     functions = liberty_functions(arguments.liberty)
     old = Netlist(arguments.old, functions)
     new = Netlist(arguments.new, functions)
     anchors = dict(anchor.split('=', 1) for anchor in arguments.anchor)
-    patch = Patch(old, new, Stimulus(arguments.width, 1), anchors).run()
+    patch = Patch(old, new, Combined(arguments.width, (1, 4)), anchors, arguments.prefix, arguments.change).run()
     old.write(arguments.out)
 
     # CHECK

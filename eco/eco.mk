@@ -7,7 +7,7 @@ ECO1_CORES ?= 4
 
 include tools/eco.mk
 
-.PHONY: eco1-rtl b0-rtl eco1-lint eco1-synth eco1-trial eco1-equivalence
+.PHONY: eco1-rtl b0-rtl eco1-lint b0-lint eco1-synth eco1-trial eco1-equivalence
 
 # PATCHED RTL AND BENCH
 # The frozen RTL and bench stay as they are. Each ECO patch is applied to a
@@ -38,6 +38,10 @@ $(B0_DIR)/rtl/patched: $(ECO1_DIR)/rtl/patched $(ECO2_PATCH)
 eco1-lint: $(ECO1_DIR)/rtl/patched
 	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
 	  tb/ICGx1_ASAP7_75t_L.sv $(ECO1_RTL_FILES)
+
+b0-lint: $(B0_DIR)/rtl/patched
+	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
+	  tb/ICGx1_ASAP7_75t_L.sv $(B0_RTL_FILES)
 
 # SYNTHESIS
 eco1-synth: $(ECO1_NETLIST)

@@ -58,10 +58,10 @@
       "+test=restarts",
       "+test=queue_full,restart_credit",
       "+test=write_pressure",
-      "+test=regions",
+      "+test=regions,region_block",
       "+test=phase_change",
       "+test=core_reset,reset_restart",
-      "+test=apb_reset",
+      "+test=apb_reset,region_block_resets",
       "+test=stale_tag",
       "+test=apb_regs",
       "+test=random +seed=11"

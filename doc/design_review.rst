@@ -221,12 +221,31 @@ GDS and sign-off.
        before a core reset.
      - ``reset_restart``: a restart and an update naming tags from before a
        core reset, in four rounds, then normal traffic (2)
+   * - 25
+     - ECO 2 with the hand and the referenced bits held, as row 16 planned.
+       The bit must then reach the region table too, and the regions used
+       while it is set keep the referenced bits they had before, so when it
+       is cleared the next allocations can replace regions in use.
+     - minor
+     - In revision B0 the bit acts in the decision alone. An update whose
+       region is not found is decided as with ``CTRL.ALLOC_EN`` clear, and
+       the hand and referenced bits go on as in revision A0. The bit reaches
+       the core two ``clk`` edges after its ``pclk`` edge, is kept over a core
+       reset and cleared by an APB reset.
+     - ``region_block`` (in the ``regions`` run): the bit set and cleared in
+       mid-traffic, and two updates into one new region decided in the cycles
+       around the first one in which the core sees the bit.
+       ``region_block_resets`` (in the ``apb_reset`` run): each reset alone
+       with the bit set, and an access in the first cycle after each. Both on
+       the B0 bench, with the ECO
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, and row 24 in a second reading of the plan after its review. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
-already covered row 24, and only the interface's reset rule was added.
+already covered row 24, and only the interface's reset rule was added. Row 25
+came up when ECO 2 was designed, and it replaces the last part of row 16's
+fix.
 
 Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
 cells) to repair the history before the restart lookup. The restart lookup and

@@ -258,7 +258,8 @@ cycle. Core-domain registers complete once the core has acknowledged, several
      - APB
      - RW
      - 0x3
-     - [0] ``PREDICT_EN``, [1] ``ALLOC_EN``, [2] reserved
+     - [0] ``PREDICT_EN``, [1] ``ALLOC_EN``, [2] reserved in revision A0,
+       ``REGION_BLOCK`` in revision B0
    * - 0x004
      - ``STATUS``
      - APB
@@ -338,8 +339,16 @@ cycle. Core-domain registers complete once the core has acknowledged, several
      - 0
      - table word bits 33:32 in [1:0]
 
-``CTRL`` reaches the core through a two-flop synchronizer a bit. Bit 2 reads
-as zero and ignores writes in this revision.
+``CTRL`` reaches the core through a two-flop synchronizer a bit. In revision
+A0, bit 2 reads as zero and ignores writes.
+
+In revision B0, bit 2 is ``REGION_BLOCK``, read and written like the other
+two and reset to 0 by ``presetn``. While the core sees it set, an update whose
+target is in no region entry allocates no region and no table entry and
+replaces no target, and its other provider writes go ahead. Updates into
+regions that are held act as before. The core sees a write before the write
+completes. The rule and its latency in core cycles are given in the design
+specification, under Region block and Registers and APB.
 
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
@@ -397,6 +406,14 @@ Colliding requests
        is its own.
    * - A referenced bit set by an update while the hand clears it
      - The bit ends set and the hand moves on.
+   * - A write of ``CTRL.REGION_BLOCK`` and updates in flight (revision B0)
+     - Each decision takes the bit as the core sees it in the decision's
+       cycle. An update accepted before the write may still allocate a
+       region, and none decided after the write completes does.
+   * - Two updates one after the other into one new region, with
+       ``CTRL.REGION_BLOCK`` set between their decisions (revision B0)
+     - The first allocates the region. The second finds it and uses the same
+       pointer.
 
 Resets
 ======
@@ -429,6 +446,15 @@ Resets
      - ``apb_pready`` falls at once. ``CTRL`` returns to 0x3. The core keeps
        running, and a core-domain access in progress is finished by the core
        and its result discarded.
+   * - ``rst_n`` asserted alone with ``CTRL.REGION_BLOCK`` set (revision B0)
+     - ``CTRL`` is kept, and bit 2 reads 1 during and after the reset. The
+       core's synchronized copy is cleared and takes the bit again at the
+       edges that end cycles 0 and 1, so it blocks from cycle 2, before any
+       update can be accepted.
+   * - ``presetn`` asserted alone with ``CTRL.REGION_BLOCK`` set (revision B0)
+     - Bit 2 returns to 0 with the rest of ``CTRL``, at the first ``pclk``
+       edge of the reset, and the first access after the reset reads 0x3. The
+       core allocates regions again within the synchronizer's latency.
    * - ``presetn`` released
      - The first access is served normally. A core-domain access waits two
        ``pclk`` cycles for the synchronized core state, and until the core has

@@ -484,6 +484,29 @@ entry unchanged.
 
 The provider write goes into the write queue before the allocation.
 
+Region block
+------------
+
+In revision B0, ``CTRL.REGION_BLOCK`` (bit 2) keeps updates out of new
+regions. While its synchronized copy is set, an update whose target region is
+not found is decided as with ``CTRL.ALLOC_EN`` clear:
+
+- no region and no table entry is allocated, and the LFSR is not drawn
+- a target replacement leaves the entry unchanged, so a taken, wrong update of
+  a provider at confidence 0 writes nothing
+- the provider's other writes go ahead, that is, confidence down on a taken,
+  wrong update at confidence above 0, and the not-taken writes
+
+An update whose region is found is decided as in revision A0. It allocates
+table entries, replaces targets and sets the region's referenced bit, and the
+bypass counts here too, so an update that finds the region allocated by the
+decision just ahead of it uses that region. A blocked update needs no region,
+so it never waits for the hand entry. The hand and the referenced bits go on
+as in revision A0, and no counter or error flag records a blocked update.
+The bit only narrows the allocation enable of the decision, so a blocked
+decision waits for nothing and cannot deadlock. With ``CTRL.ALLOC_EN`` clear
+the bit changes nothing.
+
 Write queue
 ===========
 
@@ -514,6 +537,18 @@ The APB3 slave runs on ``pclk``. The control and status registers live in the
 APB domain. Counters, error flags, queue levels and array reads live in the
 core domain and are reached by a four-phase request and acknowledge with held
 data. The register map is in the interface specification.
+
+In revision B0, ``CTRL.REGION_BLOCK`` is a register of its own in the APB
+domain (``u_apb.region_block_q``) and reaches the update engine through a
+two-flop synchronizer (``u_core_regs.u_sync_region_block``), like the other
+two bits. A write changes the register at the ``pclk`` edge that ends the
+access's first cycle. The first flop takes the new value at the next ``clk``
+edge, and every decision from the cycle that begins at the edge after that
+uses it. So the first decision with the new value starts more than one and at
+most two core cycles after the ``pclk`` edge, or three if the first flop goes
+metastable. In ``func`` mode that is at most 3.2 ns, and the write completes
+on APB 10 ns after the same edge, so every decision after the write completes
+sees the new value.
 
 Clocks, resets and modes
 ========================
@@ -549,6 +584,13 @@ all ten macros, and into the 32 metadata entries, in cycles 0 to 255, one index
 a cycle, and initialization is done
 at the end of cycle 255. Both core valid/ready ports are not ready until then,
 and can be ready from cycle 256.
+
+In revision B0, ``CTRL`` is kept over a core reset, and the region block's
+synchronizer is reset with the core. It takes the kept bit again at the two
+edges that end cycles 0 and 1, so the bit is in effect from cycle 2, long
+before an update can be accepted. An APB reset clears the bit at the first
+``pclk`` edge with the reset asserted, and the core stops blocking within the
+latency given under Registers and APB.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high). Scan
 is full, with 8 chains: chains 0 to 6 on ``core_clk`` and chain 7 on

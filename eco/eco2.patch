@@ -334,7 +334,7 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
      repeat (20) @(posedge clk);
      model.predict_en = 1'b0;
      model.alloc_en = 1'b0;
-@@ -2888,6 +2896,198 @@
+@@ -2888,6 +2896,208 @@
      finish_run();
    endtask
  
@@ -354,14 +354,15 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    for (int r = -2; r <= 2; r++) check_region_entry((model.hand + r + 128) % 128);
 +  endtask
 +
-+  // A fresh core, one lookup that misses, and its taken update into a new
-+  // region, decided "offset" cycles after the first cycle in which the core
-+  // sees the block. The region would go to entry 0. The CTRL write is
-+  // captured at the first pclk edge after psel rises, and the synchronizer
-+  // shows it from the second clk edge after that.
++  // A fresh core, two lookups that miss, and their taken updates into one
++  // new region, decided one after the other from "offset" cycles after the
++  // first cycle in which the core sees the block. The region would go to
++  // entry 0, and the second update finds it if the first allocated it. The
++  // CTRL write is captured at the first pclk edge after psel rises, and the
++  // synchronizer shows it from the second clk edge after that.
 +  task automatic block_edge_round(int offset);
++    logic [29:0] base = random32()[29:0] | 30'h1;
 +    logic [47:0] branch = {random32()[29:0] | 30'h1, 16'h2000, 2'b00};
-+    logic [47:0] target = {random32()[29:0] | 30'h1, 16'h3004, 2'b00};
 +    int          accepted;
 +    int          allocs;
 +    bit          allocated;
@@ -370,8 +371,9 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    clean_core();
 +    blocks.delete();
 +    directed.delete();
-+    blocks[branch] = taken_block(target);
-+    start_stream(branch, 1, 1'b1, accepted);
++    blocks[branch] = taken_block({base, 16'h3004, 2'b00});
++    blocks[branch + 48'd32] = taken_block({base, 16'h3104, 2'b00});
++    start_stream(branch, 2, 1'b1, accepted);
 +    settle_until(accepted + 4);
 +    allocs = model.cover_region_allocs;
 +    fork
@@ -380,22 +382,27 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 +        @(posedge apb_psel);
 +        @(negedge pclk);
 +        capture = $realtime + 5.0;
-+        // An update offered in the cycle after this edge is decided three cycles later.
++        // Updates offered from the cycle after this edge are decided three cycles later.
 +        do @(posedge clk); while ($realtime + (2 - offset) * period_ns <= capture);
++        update_oldest(0);
 +        update_oldest(0);
 +      end
 +    join
 +    quiet();
 +    allocated = model.cover_region_allocs != allocs;
-+    $display("  block edge %0d: decision in cycle %0d, block seen from cycle %0d, region allocated %0b", offset,
++    $display("  block edge %0d: decisions up to cycle %0d, block seen from cycle %0d, region allocated %0b", offset,
 +             model.last_decision_cycle, model.region_block_rise, allocated);
-+    if (model.last_decision_cycle - model.region_block_rise != offset)
-+      fail($sformatf("block edge %0d: the model decided %0d cycles after it saw the block", offset,
++    if (model.last_decision_cycle - model.region_block_rise != offset + 1)
++      fail($sformatf("block edge %0d: the model's second decision came %0d cycles after it saw the block", offset,
 +                     model.last_decision_cycle - model.region_block_rise));
 +    if (allocated != (offset < 0))
 +      fail($sformatf("block edge %0d: region allocated %0b", offset, allocated));
++    if (model.table_word[0][0][int'(branch[9:2]) + 8][33] != allocated)
++      fail($sformatf("block edge %0d: the second update's entry is not valid exactly when the region was allocated", offset));
 +    check_region_entry(0);
++    check_region_entry(1);
 +    check_table_entry(0, 0, int'(branch[9:2]));
++    check_table_entry(0, 0, int'(branch[9:2]) + 8);
 +    expect_apb_write(REG_CTRL, 32'h3);
 +  endtask
 +
@@ -441,7 +448,8 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    quiet();
 +    check_regions_near_hand();
 +
-+    // the exact cycle in which the block takes effect
++    // the exact cycle in which the block takes effect, and a second update
++    // that finds the region the first allocated just before it
 +    for (int offset = -2; offset <= 1; offset++) block_edge_round(offset);
 +
 +    scatter_traffic();
@@ -486,6 +494,8 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
 +    if (cover_first_ready_lookup != first_lookups + 1) fail("no lookup accepted in the first ready cycle");
 +    if (cover_first_ready_update != first_updates + 1) fail("no update accepted in the first ready cycle");
 +    if (!model.err[0]) fail("ERR.UPDATE_TAG not set by a stale update after reset");
++    if (model.region_block_rise != 2) fail($sformatf("the model sees the block from cycle %0d after the core reset",
++                                                     model.region_block_rise));
 +    repeat (5) @(posedge pclk);
 +    expect_apb_register(REG_STATUS, 32'h2);
 +
@@ -533,7 +543,7 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
    // MAIN
    initial begin
      int seed = 1;
-@@ -2934,6 +3134,8 @@
+@@ -2934,6 +3144,8 @@
        "random":         test_random(seed);
        "restart_credit": test_restart_credit();
        "reset_restart":  test_reset_restart();

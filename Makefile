@@ -4,8 +4,8 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include tools/sim.mk
-include signoff/signoff.mk
 include eco/eco.mk
+include signoff/signoff.mk
 
 .PHONY: bench function early ci clean
 
@@ -14,7 +14,7 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: $(PLACED_DEF)
@@ -22,7 +22,7 @@ early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad \
-  sim-meta sim-meta-bad
+  sim-meta sim-meta-bad sim-region-bad
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

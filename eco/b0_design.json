@@ -59,7 +59,7 @@
       "+test=queue_full,restart_credit",
       "+test=write_pressure",
       "+test=regions,region_block",
-      "+test=phase_change",
+      "+test=phase_change,use_alternate",
       "+test=core_reset,reset_restart",
       "+test=apb_reset,region_block_resets",
       "+test=stale_tag",

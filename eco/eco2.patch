@@ -194,7 +194,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
    // TABLE MACROS AND REGION TABLE
    logic [33:0] table_word [5][2][256];
    logic [29:0] region_base  [REGION_ENTRIES];
-@@ -138,6 +155,9 @@
+@@ -140,6 +157,9 @@
    int          cover_two_write_decisions;
    int          cover_stall_queue;
    int          cover_stall_hand;
@@ -204,7 +204,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
    int          cover_held_cycles;
    int          cover_target_drops;
    int          cover_credit_fails;
-@@ -361,6 +381,10 @@
+@@ -370,6 +390,10 @@
      bit          u2_moves;
      bit          issue;
  
@@ -215,7 +215,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
      // record the state seen by a snapshot in this cycle
      occupancy = queue_count();
      count_record[now % HISTORY_CYCLES][0] = lookups;
-@@ -582,6 +606,9 @@
+@@ -603,6 +627,9 @@
        int alloc_way = 0;
        logic [6:0] new_pointer;
        bit stall;
@@ -225,7 +225,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
  
        for (int r = REGION_ENTRIES - 1; r >= 0; r--)
          if (u3_match[r]) begin
-@@ -591,6 +618,10 @@
+@@ -612,6 +639,10 @@
          end
        new_pointer = found ? 7'(match_index) : 7'(hand);
        right = found && 7'(match_index) == stored_pointer && stored_offset == new_offset;
@@ -236,7 +236,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
  
        allocate = 1'b0;
        if (provider) begin
-@@ -605,11 +636,12 @@
+@@ -626,11 +657,12 @@
            allocate = 1'b1;
            if (confidence != 0) begin
              rebuilt = entry(1'b1, tag, confidence - 2'd1, useful, stored_offset, stored_pointer);
@@ -250,7 +250,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
            end
          end else if (confidence != 0) begin
            rebuilt = entry(1'b1, tag, confidence - 2'd1, useful, stored_offset, stored_pointer);
-@@ -628,7 +660,7 @@
+@@ -649,7 +681,7 @@
        end
  
        // A region is allocated only for a table write that carries its pointer.
@@ -259,7 +259,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
          int first = provider ? provider_table + 1 : 0;
          for (int t = first; t < 5 && alloc_table < 0; t++)
            for (int w = 0; w < 2 && alloc_table < 0; w++)
-@@ -663,6 +695,10 @@
+@@ -684,6 +716,10 @@
  
        if (!stall) begin
          decided = 1'b1;
@@ -270,7 +270,7 @@ diff -ru a/tb/btb_model.sv b/tb/btb_model.sv
          if (match_count > 1) err[2] = 1'b1;
          if (need_region) begin
            region_alloc = 1'b1;
-@@ -836,6 +872,26 @@
+@@ -878,6 +914,26 @@
      if (!rst_n) core_sync <= 2'b00;
      else core_sync <= {core_sync[0], 1'b1};
  
@@ -313,16 +313,16 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
      .lkp_ready         (expect_lkp_ready),
      .upd_ready         (expect_upd_ready),
      .pred_valid        (expect_pred_valid),
-@@ -1244,6 +1250,8 @@
-     $display("model: queued with an alternate, targets equal %0d unequal %0d; newly allocated provider with equal %0d unequal %0d",
-              model.cover_alternate_equal, model.cover_alternate_unequal, model.cover_new_alternate_equal,
-              model.cover_new_alternate_unequal);
+@@ -1252,6 +1258,8 @@
+     $display("model: alternates delivered %0d, use-alternate counter up %0d down %0d, between %0d and %0d",
+              model.cover_alternate_delivered, model.cover_use_alternate_up, model.cover_use_alternate_down,
+              model.cover_use_alternate_low, model.cover_use_alternate_high);
 +    $display("model: updates kept from a new region %0d, of them replacements %0d; table allocations into a found region while blocked %0d",
 +             model.cover_region_blocked, model.cover_blocked_replacements, model.cover_blocked_found_allocs);
    endtask
  
    // A run may name several tests (+test=a,b). Each but the last ends here
-@@ -2302,9 +2310,9 @@
+@@ -2310,9 +2318,9 @@
  
      // APB-domain registers and unlisted addresses
      expect_apb_write(REG_CTRL, 32'hFFFF_FFFF);
@@ -334,7 +334,7 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
      repeat (20) @(posedge clk);
      model.predict_en = 1'b0;
      model.alloc_en = 1'b0;
-@@ -2888,6 +2896,208 @@
+@@ -3010,6 +3018,208 @@
      finish_run();
    endtask
  
@@ -543,10 +543,10 @@ diff -ru a/tb/btb_tb.sv b/tb/btb_tb.sv
    // MAIN
    initial begin
      int seed = 1;
-@@ -2934,6 +3144,8 @@
-       "random":         test_random(seed);
+@@ -3057,6 +3267,8 @@
        "restart_credit": test_restart_credit();
        "reset_restart":  test_reset_restart();
+       "use_alternate":  test_use_alternate();
 +      "region_block":   test_region_block();
 +      "region_block_resets": test_region_block_resets();
        default: begin

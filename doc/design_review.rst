@@ -235,13 +235,31 @@ GDS and sign-off.
        delivered provider misses.
      - ``use_alternate`` on the ECO 1 RTL, which fails at its second branch
        without the fix (2)
+   * - 26
+     - ECO 2 with the hand and the referenced bits held, as row 16 planned.
+       The bit must then reach the region table too, and the regions used
+       while it is set keep the referenced bits they had before, so when it
+       is cleared the next allocations can replace regions in use.
+     - minor
+     - In revision B0 the bit acts in the decision alone. An update whose
+       region is not found is decided as with ``CTRL.ALLOC_EN`` clear, and
+       the hand and referenced bits go on as in revision A0. The bit reaches
+       the core two ``clk`` edges after its ``pclk`` edge, is kept over a core
+       reset and cleared by an APB reset.
+     - ``region_block`` (in the ``regions`` run): the bit set and cleared in
+       mid-traffic, and two updates into one new region decided in the cycles
+       around the first one in which the core sees the bit.
+       ``region_block_resets`` (in the ``apb_reset`` run): each reset alone
+       with the bit set, and an access in the first cycle after each. Both on
+       the B0 bench, with the ECO
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
-ECO 1 trial, row 24 in a second reading of the plan after its review, and
-row 25 in the ECO 1 testbench. The
+ECO 1 trial, row 24 in a second reading of the plan after its review,
+row 25 in the ECO 1 testbench and row 26 when ECO 2 was designed. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
-already covered row 24, and only the interface's reset rule was added.
+already covered row 24, and only the interface's reset rule was added. Row
+26 replaces the last part of row 16's fix.
 
 Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
 cells) to repair the history before the restart lookup. The restart lookup and

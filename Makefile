@@ -6,6 +6,7 @@ include flow/flow.mk
 include tools/sim.mk
 include signoff/signoff.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 .PHONY: bench function early ci clean
 
@@ -28,4 +29,4 @@ ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/sim
+	rm -rf build/synth build/flow build/signoff build/sim build/handoff

@@ -93,7 +93,129 @@ the static IR drop limit is 3% per rail, with 2.5 mW for each 256x34 macro and
 Hand-off views
 ==============
 
-The hand-off set is the GDS, the LEF abstract, Liberty timing views at the
-slow, typical and fast corners, the gate-level netlist, SPEF and the SDC of
-both modes. The README says which of them the current flow builds. The SRAM
-views are typical only, so figures that rest on them are estimates.
+Every view of a revision is written from its routed database by
+``make handoff``, into ``build/handoff/a0`` and ``build/handoff/b0``
+(``make handoff-a0`` or ``make handoff-b0`` for one of them). The variables
+``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
+and default to the flow's own builds of A0 and B0. The target only reads the
+layout and never rebuilds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``btb.gds``
+     - the final layout, a copy of the flow's GDS with the fill, decap and tap
+       cells
+   * - ``btb.lef``
+     - abstract of the block, its pins and obstructions
+   * - ``btb_ss.lib``, ``btb_tt.lib``, ``btb_ff.lib``
+     - timing model of the block as one cell, ``btb``, at each corner
+   * - ``btb.v``
+     - gate-level netlist without fill, decap and tap cells or supply
+       connections, for timing and simulation
+   * - ``btb_physical.v``
+     - the same with the fill, decap and tap cells and the ``VDD`` and ``VSS``
+       connections, for LVS and power
+   * - ``btb_ss.spef``, ``btb_tt.spef``, ``btb_ff.spef``
+     - parasitics extracted from the routed layout
+   * - ``btb_func.sdc``, ``btb_shift.sdc``
+     - constraints of each mode, with the port budgets
+
+The flow draws no metal fill. The SRAM macros have no layout in the kit, so
+their cells in the GDS are empty.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell libraries
+     - SRAM views
+   * - SS
+     - NLDM LVT and SLVT, 0.63 V, 100 C
+     - typical, 0.70 V, 25 C
+   * - TT
+     - NLDM LVT and SLVT, 0.70 V, 25 C
+     - typical, 0.70 V, 25 C
+   * - FF
+     - NLDM LVT and SLVT, 0.77 V, 0 C
+     - typical, 0.70 V, 25 C
+
+The kit has a single set of extraction rules (``rcx_patterns.rules`` in the
+platform, with one model), so every SPEF file and the parasitics under every
+Liberty view come from the same RC. The three SPEF files differ only in the
+rounding of a few resistors.
+
+Abstract
+--------
+
+The abstract's size is the bounding box of the L. The L itself is drawn as
+obstructions on M1 to M7, so the notch is free for the top's wires. Each
+signal pin is cleared by two pitches of its layer, because the kit spaces
+wires from an obstruction as from wide metal and a covered pin has no access
+point. M8 is obstructed on the grid's straps only, and the ``VDD`` and
+``VSS`` pins are the grid's M9 straps, where the chip's grid lands.
+
+The kit's technology LEF defines no overlap layer, so the abstract cannot
+describe the notch to a placer. In a trial top with the A0 abstract, a buffer
+placed in the notch failed the placement checks of both OpenROAD and the
+router as an overlap with the block. Until the top has a way round this, the
+notch can carry wires but no cells.
+
+Timing views
+------------
+
+Each Liberty view is written by the timer in a session of its own, with only
+its corner loaded, since with several corners every view would get the slow
+clock-to-output. The constraints are read as the flow reads them, with the
+functional clocks and ``scan_en`` free, so that the arcs of both modes are
+present.
+Clocks are propagated and the parasitics are extracted from the routed layout
+in the same session. The port driving cell is left out, because the model
+would count it into every arc.
+
+The arcs carry no port delay, load or OCV derate, and the top applies its
+own. The model also leaves out path exceptions with ``-to``, which are the
+bounds across the two clocks and A0's provision bound, so arcs between the
+clocks may be tighter than the block's own timing.
+
+The SRAM views are typical only and serve at every corner. The lookup inputs
+(``lkp_addr``, ``lkp_valid``, ``lkp_restart`` and ``lkp_restart_qtag``) reach
+the SRAMs' address and write enable pins, so at SS and FF their setup and
+hold arcs rest partly on typical checks and are estimates.
+
+Constraints
+-----------
+
+The SDC of each mode is written by the timer after it has read the block's
+constraints on the routed design, with the slow and fast corners loaded
+together. Clocks are propagated, and each port budget refers to the register
+nearest the mean clock arrival at both corners (``-reference_pin``). The
+driving cell is named without its library, so that the file reads at any
+corner. B0's files leave A0's provision bound out, as B0's sign-off does.
+
+Read-back
+---------
+
+After writing, ``make handoff`` reads every view back. It fails on any view
+that is missing or unreadable, and on any warning but the known ones about
+the kit's libraries and the two constant outputs (``pred_target[1:0]``).
+
+* ``btb.gds`` must equal the flow's GDS.
+* The abstract is read in OpenROAD and in the router. The supply pins must be
+  on M9 alone, only M1 to M8 may be obstructed, and no obstruction may touch
+  a signal pin. The block is then placed alone in an empty top, and the
+  detailed router's pin access must find an access point on every signal
+  pin.
+* Each Liberty view must hold the cell ``btb`` with the abstract's pins and
+  setup, hold and clock-to-output arcs, the same at all three corners.
+* ``btb_physical.v`` is linked against the cell and SRAM LEFs, and every
+  supply pin must be connected.
+* ``btb.v`` is linked against each corner's Liberty and its SPEF is read.
+  A driver may lack parasitics only where it has no load. The SDC of each mode
+  is then read on it, ``func`` at all three corners and ``shift`` at SS and
+  FF.

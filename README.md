@@ -48,6 +48,9 @@ Closed:
 - Clock trees, hold and setup repair at both corners, routing on M2 to M7,
   fill and GDS, with an M7 to M9 supply mesh. The whole sign-off passes in both
   modes, and the scan shift simulation passes through all eight chains.
+- The hand-off views (GDS, LEF abstract, Liberty and SPEF per corner,
+  netlists, SDC of both modes), written from a routed database and read back
+  by `make handoff`. They pass on the routed databases of A0, ECO 1 and B0.
 - RTL freeze of revision A0 at 69b9343. A0 carries the ECO 1 provisions
   (`doc/spec.rst`, ECO provisions), and the ECO 1 trial on its placed
   database (`runs/eco1_trial.rst`) adds 89 cells, moves none and keeps S2 at
@@ -57,8 +60,9 @@ Closed:
 Open:
 - ECO 1 and ECO 2 as scripts on the routed A0 database, with their own
   sign-off, and revision B0.
-- The hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) are not
-  built by the Makefile yet.
+- The LEF abstract draws the L as obstructions only, since the kit has no
+  overlap layer, so a placer at the top still sees the notch as the block's
+  (Appenzell-BTB integration, Hand-off views).
 - The S2 paths that ECO 1 lengthens keep +142.4 ps (pointer registers) and
   +145.9 ps (history push) routed at SS, and +133.0 and +106.0 ps at
   placement, a little less than the 150 ps that the plan keeps for ECO 1. The
@@ -100,6 +104,7 @@ step.
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
 | `make sim-scan sim-scan-bad` | scan shift through every chain of the routed netlist, and its failing case |
 | `make routed-picture` | the routed layout picture in `runs/` |
+| `make handoff` | the hand-off views of A0 and B0 from their routed databases, read back, in `build/handoff` |
 | `make eco1-trial eco1-equivalence` | ECO 1 patched into a copy of the placed A0 database, timed, repaired with A0 held, and proved equal to the patched RTL, in `build/eco1` |
 
 `build/` holds every result and is never committed.

@@ -35,3 +35,9 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.region_block_q"]
+reason = "CTRL.REGION_BLOCK is a level held in its own APB register and taken into the core through the two-flop synchronizer u_core_regs.u_sync_region_block"

@@ -122,4 +122,5 @@ check-scripts: $(PLACED_DEF)
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/macro_moved.log 2>&1
 	grep 'FAIL macro u_meta.u_ram_hi moved' $(FLOW_WORK)/macro_moved.log
+	! python3 scripts/merge_gate_copies.py tests/cases/gate_copy_bad.v $(FLOW_WORK)/gate_copy_bad.v
 	! python3 scripts/check_vt.py tests/cases/vt_heavy.def

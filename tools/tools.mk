@@ -28,11 +28,15 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 	$(call unmatched_in_synthesis,$(SYNTH_DIR)/synth.log) || { rm -f $@; exit 1; }
 
 # EQUIVALENCE
-# eqcheck proves the placed netlist (or EQUIV_NETLIST) equal to the RTL in functional mode:
-# scan_en is held at 0, and scan_out, which the RTL ties low and the flow
-# rewires, is taken off both (a wire in the netlist's copy). Both resets are named, and the RTL leaves some
-# values as x, so those are don't-care. eqcheck refuses a path through a link, so it runs in the real
-# folder, with its inputs one folder below.
+# eqcheck proves the placed netlist (or EQUIV_NETLIST) equal to the RTL in
+# functional mode: scan_en is held at 0, and scan_out, which the RTL ties low
+# and the flow rewires, is taken off both (a wire in the netlist's copy).
+# The clock tree's copies of the region table's clock gates are folded into
+# their gates in that copy, since eqcheck finds no partner for them and ends
+# without an answer. The fold checks first that each copy takes its gate's
+# inputs. Both resets are named, and the RTL leaves some values as x, so
+# those are don't-care. eqcheck refuses a path through a link, so it runs in
+# the real folder, with its inputs one folder below.
 EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 EQUIV_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
@@ -46,7 +50,8 @@ equivalence: $(PLACED_DEF)
 	$(GATESYN) ref --top btb $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/unfolded.v
+	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/unfolded.v $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \

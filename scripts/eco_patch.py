@@ -298,6 +298,12 @@ class Stimulus:
             for bit in range(23):
                 noise = rng.getrandbits(width) if bit < 7 else rng.getrandbits(width) & ones(1)
                 values[word(bit)] = base[bit] ^ (noise & (mask ^ same))
+
+        # Register addresses near zero in about one pattern in twenty, so that
+        # reads and writes of the control registers are seen. Drawn evenly,
+        # the ten word address bits decode CTRL once in 1,024 patterns.
+        for bit in range(2, 12):
+            values[by_name[f'port:apb_paddr[{bit}]']] &= ones(2)
         return values
 
 
@@ -524,15 +530,32 @@ class Patch:
         # are copied instead, because a match on so few patterns may be chance.
         converted = {net for cell, action in self.plan.items() if action == 'convert'
                      for p, net in old.cells[cell][1].items() if p in old.output_pins(old.cells[cell][0])}
+        # Of several nets with one value, the one fewest gates from the registers
+        # and ports is taken. A deep net can match a shallow one on every
+        # pattern and still differ on a rare case: in B0 a region table net
+        # stood in for the core reset and cleared the new synchronizer.
+        depth = {}
+        for net in old.topological:
+            cell, pin = old.driver[net]
+            master, pins = old.cells[cell]
+            if old.is_state(master) or net in old.free:
+                depth[net] = 0
+                continue
+            depth[net] = 1 + max([depth.get(bit, 0) for key, bit in pins.items()
+                                  if key not in old.output_pins(master) and isinstance(bit, str)] or [0])
         self.available = {}
         for net, value in list(old_values.items()):
             if net in converted or not isinstance(net, str):
                 continue
             if nontrivial(value, self.stimulus):
-                self.available.setdefault(value, net)
+                best = self.available.get(value)
+                if best is None or depth.get(net, 0) < depth.get(best, 0):
+                    self.available[value] = net
         for net, target in self.deliver_net.items():
             if target is not None and nontrivial(deliver_values[net], self.stimulus):
-                self.available[deliver_values[net]] = target
+                best = self.available.get(deliver_values[net])
+                if best is None or depth.get(net, 0) < depth.get(best, 0):
+                    self.available[deliver_values[net]] = target
         self.old_register = {}
         for cell, (master, pins) in old.cells.items():
             if old.is_state(master) and not master.startswith('fake'):

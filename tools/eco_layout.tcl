@@ -12,8 +12,9 @@ proc eco_take_netlist {netlist rules} {
 
 # Routed repair: extracts, repairs setup and hold, routes again and keeps
 # only the rounds that gain. Logic is not rebuilt, so that few cells are
-# added and the netlist stays close to the patch.
+# added and the netlist stays close to the patch. The hold margin is 1 ps,
+# since the flow's 5 ps put 83 hold buffers into B0 where no end missed.
 proc eco_repair_routed {rules route_args} {
-  repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -setup_margin 10 -hold_margin 1 -extract_args [list -ext_model_file $rules] \
     -repair_args {-skip_remap} -route_args $route_args
 }

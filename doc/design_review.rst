@@ -7,7 +7,7 @@ part in it. Each finding below was worked as a concrete failing case. The fix
 is already part of the design specification. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
-GDS and sign-off.
+GDS and sign-off, (3) revision B0.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +252,49 @@ GDS and sign-off.
        ``region_block_resets`` (in the ``apb_reset`` run): each reset alone
        with the bit set, and an access in the first cycle after each. Both on
        the B0 bench, with the ECO
+   * - 27
+     - Coverage is left out of CI once the RTL is frozen, so a change of the
+       bench that stops reaching some RTL lands unseen.
+     - minor
+     - The CI function check runs sign-off's coverage beside the bench and
+       the mutants.
+     - ``make function`` in CI (3)
+   * - 28
+     - A mutant of A0's alternate chain survives, because only metadata bits
+       that A0's update engine never reads show it.
+     - minor
+     - None in A0. With ECO 1 in, the alternate is delivered, and the
+       patched bench sees the mutant at the ports.
+     - The mutant check of ECO 1 and B0 (3)
+   * - 29
+     - Two mutants of the region search survive. They need two valid region
+       entries with one base, which allocation must never make, and nothing
+       checks that it never does.
+     - minor
+     - The reference model checks every region allocation against the valid
+       entries, in every run. The two mutants stay listed.
+     - Every bench run, and ``make sim-region-bad``, which must fail (3)
+   * - 30
+     - The routed S2 room for ECO 1 is under the 150 ps that the plan keeps,
+       so ECO 1 may not close on the routed database.
+     - serious
+     - ECO 1 is closed on the routed A0 database at SS with extracted
+       parasitics, its cells placed by their loads and sized, with no
+       constraint relaxed.
+     - ``make eco1`` and the whole sign-off of ECO 1 (3)
+   * - 31
+     - Global routing of A0 leaves 53 edges one track over the router's
+       reserve, and an ECO's incremental routing can add overflow and DRC
+       markers.
+     - minor
+     - Each ECO record gives the routed DRC count and the edges over the
+       reserve.
+     - ``runs/eco_route.rst`` (3)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
-row 25 in the ECO 1 testbench and row 26 when ECO 2 was designed. The
+row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, and rows 27
+to 31 in a review of the frozen A0. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

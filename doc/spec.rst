@@ -840,3 +840,48 @@ Signals between the lookup side and the update side, all on ``core_clk``:
    * - ``event_*``, ``error_*``
      - to the core registers
      - counter events and error flags
+
+ECO stages
+==========
+
+Revision B0 is built from the routed A0 database by two ECO stages, and
+make rebuilds A0 from the frozen RTL and scripts first. ECO 1 starts from the
+routed A0 database and ECO 2 from the routed ECO 1 database, which gives B0.
+Each stage runs the same steps.
+
+#. The stage's patch in ``eco/`` is applied to a copy of the RTL and bench of
+   the revision before, and the copy is synthesized.
+#. The routed netlist of the revision before is patched towards that
+   synthesis (``scripts/eco_patch.py``). The patch reuses every net of the
+   old netlist whose values match on two seeds of random patterns, takes the
+   changed nets' new function into their loads, and copies only the logic
+   that is missing. It is checked against the new synthesis on two more
+   seeds.
+#. A copy of the routed database takes the patched netlist. New cells are
+   placed beside their loads and sized, the changed nets are routed again,
+   and setup and hold are repaired on the routed wires. Fill goes back in and
+   the GDS is written.
+
+The clock tree cells, macros, pins and the M8 and M9 grid are not touched. A
+new flop takes the clock leaf net and the scan link of an anchor flop of its
+module, so it joins an existing leaf and the chain that the anchor is on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Anchor flops
+     - New flops
+   * - ECO 1
+     - ``u_update.u3_first_tag_q[6]``
+     - ``u_update.use_alternate_q[3:0]``, ``u_update.u2_meta_q[88:86]``,
+       ``u_update.u3_train_q``, ``u_update.u3_alternate_used_q``
+   * - ECO 2
+     - ``u_apb.ctrl_q[1]``, ``u_core_regs.u_sync_allocate_enable.stage2_q``
+     - ``u_apb.region_block_q``, ``u_core_regs.u_sync_region_block``
+       (two stages)
+
+Each stage may add at most 150 cells and move at most 400 cells of the
+revision before. Its final netlist is proved equal to its patched RTL, and it
+has its own sign-off configuration (``signoff/btb_eco1.toml``,
+``signoff/btb_b0.toml``) with the same limits and a frozen table.

@@ -100,8 +100,11 @@ $(PLACED_PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
+# The picture is of B0's final layout once it stands, else of A0's.
+ROUTED_PICTURE_DEF ?= $(firstword $(wildcard $(FLOW_WORK)/results/asap7/btb/b0/6_final.def) $(FINAL_DEF))
+
 routed-picture: $(FINAL_DEF) scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) PICTURE=$(ROUTED_PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTED_PICTURE_DEF) PICTURE=$(ROUTED_PICTURE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RESOLUTION=0.29 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # CHECKS

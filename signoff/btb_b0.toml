@@ -25,7 +25,7 @@ vars = { eco1_in = "1" }
 start = "build/flow/results/asap7/btb/eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V7", "V8", "M9"]
-except = ["u_apb.region_block_q", "u_core_regs.u_sync_region_block.*"]
+except = ["u_apb.region_block_q*", "u_core_regs.u_sync_region_block.*"]
 reason = "the new registers of ECO 2 join existing leaf nets of the core and APB clock trees"
 
 [[goal]]

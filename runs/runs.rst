@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is at 8 threads. WNS, TNS and hold are the flow's own figures at
+Every run is at 8 threads, the ECO stages at 4. WNS, TNS and hold are the flow's own figures at
 the stage reached (slow corner for setup, worst corner for hold), except in
 the sign-off rows, which give sign-off's (SS and FF, extracted). Overflow is
 in tracks over the router's reserve, and DRC counts the router's markers,
@@ -161,6 +161,66 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300
      - ``signoff_7f7b739.txt``
+   * - Whole sign-off of A0 under the new limits, recorded
+     - a969150
+     - SIGNOFF PASS
+     - +22.5
+     - 0
+     - +6.1
+     - 53
+     - 0 router, 0 deck
+     - 9,300
+     - ``signoff_a0_a969150.txt``
+   * - ECO 1 on the routed A0, first patch, netlist step sizing only
+     - 545f6a2
+     - ECO GDS and sign-off timing
+     - +51.2
+     - 0
+     - +6.1
+     - 91
+     - 0 router
+     - 9,314
+     - ``eco_route.rst``
+   * - ECO 1 with the counter fix, logic rebuilt in repair
+     - c47f3d1
+     - ECO route
+     - +44.4 (flow)
+     - 0
+     - +6.2 (flow)
+     -
+     - 0 router
+     -
+     - ``eco_route.rst``
+   * - B0, first patch that passed its own check
+     - 0b04778
+     - ECO GDS, eqcheck and gate simulation failed
+     - +12.7 (flow)
+     - 0
+     - +6.0 (flow)
+     - 103
+     - 0 router
+     -
+     - ``eco_route.rst``
+   * - B0 with the CTRL read and reset fixes of the patch
+     - 88e02e7
+     - ECO GDS, equivalence
+     - +14.6 (flow)
+     - 0
+     - +5.9 (flow)
+     - 89
+     - 0 router
+     -
+     - ``eco_route.rst``
+   * - Whole sign-off of A0, ECO 1 and B0, recorded
+     - 88e02e7
+     - A0 and ECO 1 SIGNOFF PASS, B0 frozen failed on an exception name
+     - +22.5, +45.5, @B0WNS@
+     - 0
+     - +6.1, +6.1, @B0HOLD@
+     - 53, 98, 89
+     - 0 router, 0 deck
+     - 9,300, 9,314, @B0AREA@
+     - ``eco_route.rst``, ``signoff_eco_88e02e7.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

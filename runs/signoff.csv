@@ -14,3 +14,33 @@ btb,setup_slack_ns,0.022509
 btb,synth_cells,26683
 btb,timed_endpoints,34794
 btb,wire_length_um,385030
+btb_b0,bench_latency_cycles,2
+btb_b0,bench_lookup_rate_pct,100
+btb_b0,cell_area_um2,5363.03
+btb_b0,core_area_um2,24931.1
+btb_b0,die_area_um2,26314
+btb_b0,excepted_endpoints,378
+btb_b0,exceptions,7
+btb_b0,hold_slack_ns,0.005876
+btb_b0,max_delays_ns,11.067
+btb_b0,period_ns,1.067
+btb_b0,power_mw,72.6673
+btb_b0,setup_slack_ns,0.027007
+btb_b0,synth_cells,27185
+btb_b0,timed_endpoints,34854
+btb_b0,wire_length_um,386961
+btb_eco1,bench_latency_cycles,2
+btb_eco1,bench_lookup_rate_pct,100
+btb_eco1,cell_area_um2,5359.16
+btb_eco1,core_area_um2,24931.1
+btb_eco1,die_area_um2,26314
+btb_eco1,excepted_endpoints,372
+btb_eco1,exceptions,7
+btb_eco1,hold_slack_ns,0.006063
+btb_eco1,max_delays_ns,11.067
+btb_eco1,period_ns,1.067
+btb_eco1,power_mw,72.662
+btb_eco1,setup_slack_ns,0.045492
+btb_eco1,synth_cells,27099
+btb_eco1,timed_endpoints,34839
+btb_eco1,wire_length_um,386834

@@ -32,6 +32,30 @@ Each reset may be asserted alone. A reset must stay low across at least one
 rising edge of its running clock. After ``rst_n`` is released the block sweeps
 its tables for 256 core cycles, and ``lkp_ready`` and ``upd_ready`` stay low
 until then. ``STATUS.INIT_DONE`` tells software when the sweep has ended.
+The two resets need no order between them.
+
+The block's own trees give these mean insertion delays at the registers, on
+the extracted B0 layout (A0 is within 0.1 ps). The port budgets already
+count from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew at port registers, SS (ps)
+   * - ``core_clk``
+     - 247.8
+     - 180.0
+     - 142.1
+     - 47.6
+   * - ``apb_clk``
+     - 70.5
+     - 53.7
+     - 44.0
+     - 0.8
 
 Port timing
 ===========
@@ -70,7 +94,9 @@ driven no weaker than ``BUFx4_ASAP7_75t_L`` and every output is timed into
      - left
 
 ``clk`` and ``rst_n`` enter on the bottom edge, and ``pclk`` and ``presetn`` on
-the left edge. ``lkp_addr`` bits 47:18 and 1:0 and ``upd_target`` bits 1:0
+the left edge. Pins on the left edge and on the notch's vertical edge are on
+M4, and pins on the bottom edge and on the notch's horizontal edge on M5,
+each on a track of its layer and touching the die edge from inside. ``lkp_addr`` bits 47:18 and 1:0 and ``upd_target`` bits 1:0
 are not read, and ``pred_target`` bits 1:0 are always zero.
 
 Test
@@ -80,6 +106,9 @@ Scan is full, with 8 chains stitched by placement: chains 0 to 6 shift on
 ``clk`` and chain 7 on ``pclk``. ``scan_en`` high selects shift mode and also
 opens every clock gate. Both clocks run at 10 ns in shift mode. The four reset
 synchronizer flip-flops are not scanned. The SRAMs have no built-in test.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The flops have only
+an inverted output, so each link inverts. The chain lengths of A0 and B0 are
+given under Revision B0.
 
 Power
 =====
@@ -89,6 +118,66 @@ chip's grid feeds from above through bumps on the M9 straps. Signals stay on M1
 to M7, beside the M7 supply straps. The block's share of
 the static IR drop limit is 3% per rail, with 2.5 mW for each 256x34 macro and
 1.2 mW for each 32x46 macro.
+
+The drop was signed off with 16 um bumps on a 25 um checkerboard, so that
+each rail's bumps stand 50 um apart, each feeding the M9 straps under it at
+three points 6 um apart (the ``[power]`` sources of
+``signoff/btb_common.toml``). A chip grid that feeds the block more sparsely
+takes more of the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power at TT, workload (mW)
+     - Drop on VDD
+     - Drop on VSS
+   * - A0
+     - 72.6
+     - 1.34%
+     - 1.66%
+   * - B0
+     - 72.7
+     - 1.34%
+     - 1.66%
+
+The macros draw 64.6 mW of the total, as the limits state them, so the power
+and the drop are estimates for the SRAMs' share.
+
+Revision B0
+===========
+
+B0 has the outline, pins, port budgets, clock tree and grid of A0, so a top
+built for A0 takes B0 unchanged. Its differences are in function, and in the
+scan chains that the new flip-flops join.
+
+- ECO 1: for a newly allocated provider with an alternate hit, B0 delivers
+  the alternate's target while bit 3 of its use-alternate counter is set
+  (Appenzell-BTB design specification, ECO 1 in revision B0). The ports and
+  the latency are as in A0.
+- ECO 2: ``CTRL`` bit 2 is ``REGION_BLOCK``. It resets to 0 with
+  ``presetn`` and is kept over a core reset. While it is set, updates are
+  kept out of new regions (Appenzell-BTB design specification, Region
+  block). In A0 the bit reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - A0 flops
+     - B0 flops
+   * - 0
+     - 903
+     - 912
+   * - 1
+     - 903
+     - 905
+   * - 2 to 6
+     - 904, 903, 904, 903, 904
+     - the same
+   * - 7
+     - 64
+     - 65
 
 Hand-off views
 ==============

@@ -8,7 +8,7 @@ Revision B0 is built from the routed A0 database by two ECO stages
 of the revision before towards a synthesis of its patched RTL, takes the
 patched netlist into a copy of the database, routes and repairs it there, and
 finishes through the stock flow's fill, report and GDS steps. The figures
-below come from the runs of @COMMIT@ unless a line says otherwise. Setup and
+below come from the runs of 88e02e7 unless a line says otherwise. Setup and
 hold in the stage columns are the flow's own, on extracted parasitics at the
 slow corner (setup) and both corners (hold). S2 runs from the table macros to
 the S3 and history registers.
@@ -98,7 +98,62 @@ over the reserve go from 98 to 89.
 Sign-off
 ========
 
-@SIGNOFF@
+Each configuration's whole sign-off includes the locked limits unchanged,
+with a frozen table whose start is the final DEF of the revision before
+(ports, pins, pin order, outline and clock tree kept, the new flops excepted,
+and M8, M9 and their vias as frozen layers), and its own goals of 150 added
+and 400 moved cells (``runs/signoff_eco_88e02e7.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - ECO 1
+     - B0
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack, SS (ps)
+     - +22.5
+     - +45.5
+     - +27.0
+   * - Hold slack, FF (ps)
+     - +6.1
+     - +6.1
+     - +5.9
+   * - Cells added, moved, resized, removed
+     -
+     - 113, 79, 36, 2
+     - 33, 1, 26, 1
+   * - Nets rerouted
+     -
+     - 519
+     - 133
+   * - Static drop, worst rail
+     - 1.66%
+     - 1.66%
+     - 1.66%
+   * - Mutants caught, all and control
+     - 27 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - Equivalence with the patched RTL
+     -
+     - proved
+     - proved
+
+A0's worst path is the 620 ps bound of the ECO 1 provisions, which ECO 1
+takes out, so ECO 1's setup is not a gain on the clock. A0 on the clock had
++50.2 ps at 072bd83. ECO 1's worst path at SS is S2, from the T0 way 0
+macro to ``u_select.s3_pointer_select_q[8]``. B0's runs from
+``u_update.u3_found_q`` through the gated allocation enable to the slot
+plan's ``u_lookup_ctrl.lookup_allowed_q``. The project's checks
+pass on each final layout: the floorplan and macro places, 9.4%, 9.5% and
+9.5% SLVT, utilization of the L at 50.1%, 50.2% and 50.2%, the four-state
+reset simulation, and the scan shift through all eight chains, now of up to
+912 flops.
 
 What failed on the way
 ======================
@@ -115,8 +170,9 @@ ECO 1, on the netlist step:
   routed repair added 159 cells.
 
 ECO 1 and B0, equivalence: the routed netlists carry the clock tree's three
-copies of each region table clock gate. eqcheck found no partner for them
-and gave no answer in 15 minutes, on A0's final netlist too.
+copies of each region table clock gate. The equivalence checker found no
+partner for them and gave no answer in 15 minutes, on A0's final netlist
+too.
 ``scripts/merge_gate_copies.py`` folds each copy into its gate in the
 checker's copy of the netlist, after checking that the copy takes its gate's
 enable, test enable and clock, and both ECOs are then proved equal to their
@@ -132,7 +188,7 @@ ECO 2, on the gate-level patch:
   net, and every use of it takes the gated enable, with the clock tree's gate
   copies judged as their gates (13 cells).
 * The first B0 netlist failed ``apb_regs`` in the sign-off gate simulation
-  and eqcheck at ``apb_prdata[2]``. The CTRL address is decoded from ten
+  and the equivalence check at ``apb_prdata[2]``. The CTRL address is decoded from ten
   address bits, so random patterns read CTRL once in 1,024, and none had.
   The patterns now draw the register address near zero in one pattern in
   twenty.
@@ -152,4 +208,4 @@ Not checked
   the notch's markers alone. No attempt kept the count at 53. Locking every
   A0 cell during the netlist step made detailed placement fail.
 * The patch's own check is a simulation on random patterns. The proof is
-  eqcheck's and sign-off's equivalence checks.
+  the equivalence checker's and sign-off's equivalence checks.

@@ -193,7 +193,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - ``eco_route.rst``
    * - B0, first patch that passed its own check
      - 0b04778
-     - ECO GDS, eqcheck and gate simulation failed
+     - ECO GDS, equivalence and gate simulation failed
      - +12.7 (flow)
      - 0
      - +6.0 (flow)
@@ -213,13 +213,14 @@ then the deck's where one ran. Area is the placed cells and macros.
      - ``eco_route.rst``
    * - Whole sign-off of A0, ECO 1 and B0, recorded
      - 88e02e7
-     - A0 and ECO 1 SIGNOFF PASS, B0 frozen failed on an exception name
-     - +22.5, +45.5, @B0WNS@
+     - A0 and ECO 1 SIGNOFF PASS, B0 frozen failed on an exception name,
+       SIGNOFF PASS once mended (b1bed8a)
+     - +22.5, +45.5, +27.0
      - 0
-     - +6.1, +6.1, @B0HOLD@
+     - +6.1, +6.1, +5.9
      - 53, 98, 89
      - 0 router, 0 deck
-     - 9,300, 9,314, @B0AREA@
+     - 9,300, 9,314, 9,318
      - ``eco_route.rst``, ``signoff_eco_88e02e7.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at

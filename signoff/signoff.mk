@@ -26,11 +26,21 @@ REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
 # and commit runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff $(foreach revision,$(REVISIONS),signoff-$(revision) check-floorplan-$(revision) \
+PHONY_RELEASE = release $(addprefix release-,$(REVISIONS))
+.PHONY: signoff $(PHONY_RELEASE) $(foreach revision,$(REVISIONS),signoff-$(revision) check-floorplan-$(revision) \
   check-vt-$(revision) sim-xcheck-$(revision) sim-scan-$(revision) bench-figures-$(revision))
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+# RELEASE
+# The release bars on each revision's layout as the whole sign-off left it.
+# Nothing may be open, so signoff/pending must be empty.
+release:
+	scripts/run_checks.sh $(addprefix release-,$(REVISIONS))
+
+$(addprefix release-,$(REVISIONS)): release-%:
+	$(SIGNOFF) run $(CONFIG_$*) --release --out $(SIGNOFF_OUT)/release-$*
 
 define revision_checks
 signoff-$(1): $$(RESULTS_$(1))/6_final.gds $(if $(filter-out a0,$(1)),$(1)-rtl)

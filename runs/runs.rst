@@ -222,6 +222,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318
      - ``eco_route.rst``, ``signoff_eco_88e02e7.txt``
+   * - Whole sign-off of A0, ECO 1 and B0 from a clean clone
+     - b67f304
+     - SIGNOFF PASS on all three, record checked
+     - +22.5, +45.5, +27.0
+     - 0
+     - +6.1, +6.1, +5.9
+     - 53, 98, 89
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318
+     - ``signoff_b67f304.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

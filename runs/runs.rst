@@ -232,6 +232,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318
      - ``signoff_b67f304.txt``
+   * - Release runs and hand-off views, same clone
+     - b67f304 layouts, 6aa3f63
+     - SIGNOFF PASS with --release on all three, views read back
+     - +22.5, +45.5, +27.0
+     - 0
+     - +6.1, +6.1, +5.9
+     - 53, 98, 89
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318
+     - ``release_1.0.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

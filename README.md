@@ -20,6 +20,11 @@ The routed L outline of B0 (162.4 x 162.0 um, notch at the top right). A0
 and ECO 1 share the outline, the macros, the pins, the clock tree and the
 grid.
 
+Release 1.0 is A0 and B0 at b67f304: a clean clone's `make signoff` gave
+SIGNOFF PASS on A0, ECO 1 and B0, `signoff run --release` passed on all
+three (`make release`), and `make handoff` built and read back the views of
+both revisions (`runs/release_1.0.rst`). Later commits change documents only.
+
 ## Targets and results
 
 Every figure comes from one `make signoff` in a clean clone of b67f304, which
@@ -79,10 +84,10 @@ Closed:
   region entries in every run (`make sim-region-bad` shows it fail).
 - CI runs coverage beside the bench and the mutants.
 - The hand-off views of A0 and B0 (`make handoff`), written and read back.
+- Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
+  (`make release`, `runs/release_1.0.rst`).
 
 Open:
-- Release 1.0: `signoff run --release` (`make release`) has not yet passed
-  on the three configurations.
 - The LEF abstract draws the L as obstructions only, since the kit has no
   overlap layer, so a placer at the top still sees the notch as the block's
   (Appenzell-BTB integration notes, Hand-off views).
@@ -105,6 +110,8 @@ Open:
   check that each copy takes its gate's inputs.
 - ECO 2 does not hold the region hand or the referenced bits while regions
   are blocked (design review row 26).
+- The timer's read-back of B0's hand-off views gives +14.8 ps of setup at SS,
+  where sign-off gives +27.0 ps. The difference was not looked into.
 
 ## Running
 
@@ -131,6 +138,7 @@ step.
 | `make eco1-equivalence b0-equivalence` | each ECO's final netlist against its patched RTL |
 | `make signoff` | A0, ECO 1 and B0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
+| `make release` | `signoff run --release` on the three layouts that `make signoff` left |
 | `make handoff` | the hand-off views of A0 and B0 from their routed databases, read back, in `build/handoff` |
 | `make routed-picture` | the routed layout picture in `runs/` |
 

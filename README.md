@@ -95,10 +95,12 @@ Open:
   router's reserve (53 on A0, 98 after ECO 1, 89 on B0), all with free
   tracks. Detailed routing closes with no marker beyond the notch's, and
   sign-off's routing check passes, but the count was not held at A0's.
-- Two of sign-off's 30 mutants survive on every revision. They sit in the
-  region search's multi-match flag and hand compare and need two valid
-  region entries with one base, which the model's check shows allocation
-  never makes.
+- Two of sign-off's 30 mutants survive on ECO 1 and B0, and three on A0,
+  whose third is the alternate-chain mutant that only metadata shows there.
+  The two sit in the region search's multi-match flag and hand compare and
+  need two valid region entries with one base. The reference model checks
+  at every allocation in every run that no such pair is made, and no run
+  has made one.
 - The gate-level ECO patch (`scripts/eco_patch.py`) matches nets by their
   values on random patterns, and its own check is a simulation. B0's first
   patches passed that check and failed the equivalence check and the gate

@@ -23,7 +23,8 @@ grid.
 Release 1.0 is A0 and B0 at b67f304: a clean clone's `make signoff` gave
 SIGNOFF PASS on A0, ECO 1 and B0, `signoff run --release` passed on all
 three (`make release`), and `make handoff` built and read back the views of
-both revisions (`runs/release_1.0.rst`). Later commits change documents only.
+both revisions (`runs/release_1.0.rst`). Later commits change documents and
+add the `release` target only.
 
 ## Targets and results
 

@@ -26,8 +26,7 @@ REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
 # and commit runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-PHONY_RELEASE = release $(addprefix release-,$(REVISIONS))
-.PHONY: signoff $(PHONY_RELEASE) $(foreach revision,$(REVISIONS),signoff-$(revision) check-floorplan-$(revision) \
+.PHONY: signoff release $(addprefix release-,$(REVISIONS)) $(foreach revision,$(REVISIONS),signoff-$(revision) check-floorplan-$(revision) \
   check-vt-$(revision) sim-xcheck-$(revision) sim-scan-$(revision) bench-figures-$(revision))
 
 signoff:

@@ -5,14 +5,26 @@ proc fault {text} {
 }
 
 # SETTINGS
+# A flow variant lists its base settings first, since include lines are not
+# followed. A later file overrides an earlier one, except where it uses ?=.
 set settings {}
-set file [open $::env(FLOW_CONFIG)]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
+if {![llength $::env(FLOW_CONFIG)]} {
+  fault "FLOW_CONFIG names no settings file"
 }
-close $file
+foreach path $::env(FLOW_CONFIG) {
+  if {![file isfile $path] || ![file readable $path]} {
+    fault "the flow settings file $path is missing"
+    continue
+  }
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*(\??=)\s*(.*?)\s*$} $line -> name operator value]} {
+      if {$operator eq "?=" && [dict exists $settings $name]} continue
+      dict set settings $name $value
+    }
+  }
+  close $file
+}
 proc setting {name} {
   if {![dict exists $::settings $name]} {
     fault "the flow settings lack $name"
@@ -279,6 +291,252 @@ if {[info exists ::env(MACRO_REFERENCE)]} {
     fault "the reference layout names $held macros, not 12"
   }
   puts "macros in the places of the reference layout: $held"
+}
+
+# PINS AND OUTLINE OF THE REFERENCE
+# A new base layer keeps the outline and every pin of the layout it replaces,
+# so that the floorplan and wiring of the core around it stay.
+proc def_integer {token} {
+  if {![regexp {^-?\d+$} $token]} {
+    error "has '$token' where a whole number is expected"
+  }
+  scan $token %d
+}
+proc def_point {tokens index} {
+  lassign [lrange $tokens $index [expr {$index + 3}]] open x y close
+  if {$open ne "(" || $close ne ")"} {
+    error "has '[lrange $tokens $index [expr {$index + 3}]]' where a point is expected"
+  }
+  list [def_integer $x] [def_integer $y]
+}
+proc def_tokens {text} {
+  regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $text]
+}
+
+proc port_shapes {name port} {
+  set shapes [dict get $port shapes]
+  if {![llength $shapes]} {
+    return {}
+  }
+  if {![dict exists $port place]} {
+    error "has an unplaced port in pin $name"
+  }
+  lassign [dict get $port place] x y orient
+  set turns {N {1 0 0 1} S {-1 0 0 -1} E {0 1 -1 0} W {0 -1 1 0}
+    FN {-1 0 0 1} FS {1 0 0 -1} FE {0 -1 -1 0} FW {0 1 1 0}}
+  if {![dict exists $turns $orient]} {
+    error "has the orientation '$orient' in pin $name"
+  }
+  lassign [dict get $turns $orient] xx xy yx yy
+  set placed {}
+  foreach shape $shapes {
+    lassign $shape layer left bottom right top
+    set xs [list [expr {$x + $xx * $left + $xy * $bottom}] [expr {$x + $xx * $right + $xy * $top}]]
+    set ys [list [expr {$y + $yx * $left + $yy * $bottom}] [expr {$y + $yx * $right + $yy * $top}]]
+    lappend placed [list $layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  return $placed
+}
+
+proc reference_pins {text} {
+  if {![regexp -indices {\nPINS\s+(\d+)\s*;} $text header count]} {
+    error "has no PINS section"
+  }
+  set count [string range $text {*}$count]
+  set start [expr {[lindex $header 1] + 1}]
+  set end [string first "\nEND PINS" $text $start]
+  if {$end < 0} {
+    error "has no END PINS"
+  }
+  set pins {}
+  foreach statement [split [string range $text $start $end] ";"] {
+    if {[string trim $statement] eq ""} continue
+    if {![regexp {^\s*-\s+(\S+)(.*)$} $statement -> name rest]} {
+      error "has a pin statement that is not understood: [string trim $statement]"
+    }
+    set tokens [def_tokens $rest]
+    set direction none
+    set shapes {}
+    set port {shapes {}}
+    set index 0
+    while {$index < [llength $tokens]} {
+      set keyword [lindex $tokens [expr {$index + 1}]]
+      if {[lindex $tokens $index] ne "+"} {
+        error "has '[lindex $tokens $index]' in pin $name"
+      }
+      incr index 2
+      switch $keyword {
+        NET - USE {
+          incr index
+        }
+        SPECIAL {}
+        DIRECTION {
+          set direction [lindex $tokens $index]
+          incr index
+        }
+        PORT {
+          lappend shapes {*}[port_shapes $name $port]
+          set port {shapes {}}
+        }
+        LAYER {
+          set layer [lindex $tokens $index]
+          lassign [def_point $tokens [expr {$index + 1}]] left bottom
+          lassign [def_point $tokens [expr {$index + 5}]] right top
+          dict lappend port shapes [list $layer $left $bottom $right $top]
+          incr index 9
+        }
+        FIXED - PLACED - COVER {
+          dict set port place [list {*}[def_point $tokens $index] [lindex $tokens [expr {$index + 4}]]]
+          incr index 5
+        }
+        default {
+          error "has '+ $keyword' in pin $name, which this check does not read"
+        }
+      }
+    }
+    lappend shapes {*}[port_shapes $name $port]
+    if {[dict exists $pins $name]} {
+      error "names pin $name twice"
+    }
+    dict set pins $name [list $direction [lsort $shapes]]
+  }
+  if {[dict size $pins] != $count} {
+    error "holds [dict size $pins] pins where its PINS line says $count"
+  }
+  return $pins
+}
+
+# Corners from the lowest left one, counterclockwise
+proc outline_corners {points} {
+  if {[lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+  }
+  if {[llength $points] == 2} {
+    lassign $points low high
+    set points [list $low [list [lindex $high 0] [lindex $low 1]] $high [list [lindex $low 0] [lindex $high 1]]]
+  }
+  set count [llength $points]
+  set first 0
+  set area 0
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $points $index] x y
+    lassign [lindex $points [expr {($index + 1) % $count}]] next_x next_y
+    set area [expr {$area + $x * $next_y - $next_x * $y}]
+    lassign [lindex $points $first] first_x first_y
+    if {$x < $first_x || ($x == $first_x && $y < $first_y)} {
+      set first $index
+    }
+  }
+  set points [concat [lrange $points $first end] [lrange $points 0 [expr {$first - 1}]]]
+  if {$area < 0} {
+    set points [concat [lrange $points 0 0] [lreverse [lrange $points 1 end]]]
+  }
+  return $points
+}
+proc points_text {points} {
+  set words {}
+  foreach point $points {
+    lappend words [format "(%.3f %.3f)" [um [lindex $point 0]] [um [lindex $point 1]]]
+  }
+  join $words " "
+}
+proc shapes_text {shapes} {
+  if {![llength $shapes]} {
+    return nothing
+  }
+  set words {}
+  foreach shape $shapes {
+    lassign $shape layer left bottom right top
+    lappend words "$layer [points_text [list [list $left $bottom] [list $right $top]]]"
+  }
+  join $words ", "
+}
+# Shapes of the first list that the second lacks, counting repeats
+proc shapes_missing {shapes others} {
+  set missing {}
+  foreach shape $shapes {
+    set index [lsearch -exact $others $shape]
+    if {$index < 0} {
+      lappend missing $shape
+    } else {
+      set others [lreplace $others $index $index]
+    }
+  }
+  return $missing
+}
+
+proc read_pin_reference {path dbu} {
+  if {![file isfile $path] || ![file readable $path]} {
+    error "$path is missing"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_dbu]} {
+    error "has no UNITS line"
+  }
+  if {$reference_dbu != $dbu} {
+    error "has $reference_dbu units per micron, the layout $dbu"
+  }
+  if {![regexp {\nDIEAREA\s([^;]*);} $text -> area]} {
+    error "has no DIEAREA"
+  }
+  set tokens [def_tokens $area]
+  set outline {}
+  for {set index 0} {$index < [llength $tokens]} {incr index 4} {
+    lappend outline [def_point $tokens $index]
+  }
+  list [outline_corners $outline] [reference_pins $text]
+}
+
+if {[info exists ::env(PIN_REFERENCE)]} {
+  if {[catch {read_pin_reference $::env(PIN_REFERENCE) [$block getDbUnitsPerMicron]} reference]} {
+    fault "the pin reference $reference"
+  } else {
+    lassign $reference reference_outline reference_pins
+    set outline [outline_corners $points]
+    if {$outline ne $reference_outline} {
+      fault "the outline is [points_text $outline] where the pin reference has [points_text $reference_outline]"
+    }
+
+    set layout_pins {}
+    foreach bterm [$block getBTerms] {
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      dict set layout_pins [$bterm getName] [list [$bterm getIoType] [lsort $shapes]]
+    }
+    set held 0
+    dict for {name pin} $reference_pins {
+      if {![dict exists $layout_pins $name]} {
+        fault "pin $name of the pin reference is missing"
+        continue
+      }
+      lassign $pin reference_direction reference_shapes
+      lassign [dict get $layout_pins $name] direction shapes
+      if {$direction ne $reference_direction} {
+        fault "pin $name is $direction where the pin reference has $reference_direction"
+      }
+      if {$shapes ne $reference_shapes} {
+        fault "pin $name has [shapes_text [shapes_missing $shapes $reference_shapes]]\
+          where the pin reference has [shapes_text [shapes_missing $reference_shapes $shapes]]"
+      }
+      incr held
+    }
+    dict for {name pin} $layout_pins {
+      if {![dict exists $reference_pins $name]} {
+        fault "pin $name is not in the pin reference"
+      }
+    }
+    if {[dict size $layout_pins] != [dict size $reference_pins]} {
+      fault "the layout has [dict size $layout_pins] pins where the pin reference has [dict size $reference_pins]"
+    }
+    puts "pins held to the pin reference: $held"
+  }
 }
 
 # ROUTING LAYERS

@@ -1,0 +1,1 @@
+/^ *- lkp_valid /,/;/s/LAYER M4 /LAYER M6 /

@@ -1,0 +1,1 @@
+export L_UTILIZATION = 50

@@ -5,6 +5,7 @@ SIGNOFF_OUT = build/signoff
 include flow/flow.mk
 include tools/sim.mk
 include eco/eco.mk
+include c0/c0.mk
 include signoff/signoff.mk
 include flow/handoff.mk
 

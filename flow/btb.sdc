@@ -22,8 +22,31 @@ proc found {kind patterns} {
   return $objects
 }
 
+# SPEED GRADE
+# Revisions A0 and B0 run the core at 1,067 ps. Speed grade C0 runs it at
+# 937.5 ps, and its port budgets keep their share of the cycle.
+set grade base
+if {[info exists ::speed_grade]} {
+  set grade $::speed_grade
+} elseif {[info exists ::env(speed_grade)]} {
+  set grade $::env(speed_grade)
+}
+if {$grade ni {base c0}} {
+  error "btb.sdc: unknown speed grade $grade"
+}
+if {$grade eq "c0"} {
+  set core_period 937.5
+  set lookup_in 330
+  set lookup_out 375
+  set update 470
+} else {
+  set core_period 1067
+  set lookup_in 375
+  set lookup_out 425
+  set update 535
+}
+
 # CLOCKS
-set core_period 1067
 if {$mode eq "shift"} {
   set core_period 10000
 }
@@ -56,17 +79,17 @@ set_load 5 [all_outputs]
 # LOOKUP AND PREDICTION
 set core [at_mean_arrival core_clk]
 set lookup_inputs [found ports {lkp_valid lkp_addr* lkp_restart lkp_restart_qtag* lkp_restart_taken}]
-set_input_delay {*}$core -max 375 $lookup_inputs
+set_input_delay {*}$core -max $lookup_in $lookup_inputs
 set_input_delay {*}$core -min 0 $lookup_inputs
-set_output_delay {*}$core -max 425 [found ports lkp_ready]
+set_output_delay {*}$core -max $lookup_out [found ports lkp_ready]
 set_output_delay {*}$core -min 0 [found ports lkp_ready]
-set_output_delay {*}$core -max 425 [found ports pred_*]
+set_output_delay {*}$core -max $lookup_out [found ports pred_*]
 set_output_delay {*}$core -min 0 [found ports pred_*]
 
 # UPDATE
-set_input_delay {*}$core -max 535 [found ports {upd_valid upd_qtag* upd_taken upd_target*}]
+set_input_delay {*}$core -max $update [found ports {upd_valid upd_qtag* upd_taken upd_target*}]
 set_input_delay {*}$core -min 0 [found ports {upd_valid upd_qtag* upd_taken upd_target*}]
-set_output_delay {*}$core -max 535 [found ports upd_ready]
+set_output_delay {*}$core -max $update [found ports upd_ready]
 set_output_delay {*}$core -min 0 [found ports upd_ready]
 
 # APB
@@ -118,9 +141,9 @@ set_false_path -hold -from [found clocks apb_clk] -to [found clocks core_clk]
 # The newly-allocated chain and the alternate table reach only metadata
 # registers, so synthesis would build them for area. ECO 1 drives its select
 # mux from them, so they are held to about the provider select's arrival.
-# With ECO 1 in, bit 90 carries the mux control and is timed to the clock
-# like the rest of S2, so the bound is left out.
-if {![info exists ::eco1_in]} {
+# With ECO 1 in, as in B0 and C0, bit 90 carries the mux control and is
+# timed to the clock like the rest of S2, so the bound is left out.
+if {![info exists ::eco1_in] && $grade eq "base"} {
   set provision_ends [found pins {u_select.s3_meta_q[90]*/D u_select.s3_meta_q[79]*/D u_select.s3_meta_q[78]*/D u_select.s3_meta_q[77]*/D u_select.s3_meta_q[76]*/D}]
   set_max_delay 620 -from [found cells {u_table_t*_w*.u_ram}] -to $provision_ends
 }

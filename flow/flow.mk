@@ -14,10 +14,15 @@ SDC ?= flow/btb.sdc
 # and DFFHQx4, which has no scan twin.
 DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Speed grade C0 runs the same steps under a flow variant and settings of its
+# own.
+FLOW_VARIANT ?= base
+LAYOUT_CONFIG ?= $(BTB_ROOT)/flow/config.mk
+
 SYNTH_NETLIST = $(SYNTH_DIR)/btb.v
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/btb/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/btb/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/btb/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/btb/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/btb/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/btb/$(FLOW_VARIANT)
 FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_PICTURE = $(FLOW_WORK)/btb_placed.png
@@ -32,7 +37,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 include $(BTB_ROOT)/tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(BTB_ROOT)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(abspath $(FLOW_WORK)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk geometry.tcl outline.tcl pins.tcl scan_swap.tcl \
@@ -125,5 +130,28 @@ check-scripts: $(PLACED_DEF)
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK)/macro_moved.log 2>&1
 	grep 'FAIL macro u_meta.u_ram_hi moved' $(FLOW_WORK)/macro_moved.log
+	! FLOW_CONFIG='flow/config.mk tests/cases/utilization_override.mk tests/cases/absent.mk' DEF=$(PLACED_DEF) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/settings_override.log 2>&1
+	grep 'FAIL starting utilization is set to 50%, not 46%' $(FLOW_WORK)/settings_override.log
+	grep 'FAIL the flow settings file tests/cases/absent.mk is missing' $(FLOW_WORK)/settings_override.log
+	sed -f tests/cases/pin_reference_moved.sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_moved.def
+	! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_moved.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/pin_reference_moved.log 2>&1
+	grep -F 'FAIL pin upd_valid has M5 (6.144 0.000) (6.168 0.084) where the pin reference has M5 (6.192 0.000)' \
+	  $(FLOW_WORK)/pin_reference_moved.log
+	sed -f tests/cases/pin_reference_layer.sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_layer.def
+	! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_layer.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/pin_reference_layer.log 2>&1
+	grep -F 'FAIL pin lkp_valid has M4 (91.068 79.584) (91.152 79.608) where the pin reference has M6 (91.068' \
+	  $(FLOW_WORK)/pin_reference_layer.log
+	sed -f tests/cases/pin_reference_outline.sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_outline.def
+	! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_outline.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_WORK)/pin_reference_outline.log 2>&1
+	grep 'FAIL the outline is .* where the pin reference has (0.000 0.000) (162.432 0.000) (162.432 75.648)' \
+	  $(FLOW_WORK)/pin_reference_outline.log
 	! python3 scripts/merge_gate_copies.py tests/cases/gate_copy_bad.v $(FLOW_WORK)/gate_copy_bad.v
 	! python3 scripts/check_vt.py tests/cases/vt_heavy.def

@@ -40,6 +40,12 @@ set height [snap [expr {$aspect * $box_width}] 2.16]
 set arm_width [snap [expr {(1.0 - $notch_x) * $width}] 0.432]
 set arm_height [snap [expr {(1.0 - $notch_y) * $height}] 2.16]
 
+# A later revision keeps the outline that it was given, whatever its netlist
+# would size.
+if {[info exists ::env(L_CORE_BOX)]} {
+  lassign $::env(L_CORE_BOX) width height arm_width arm_height
+}
+
 set x0 $margin
 set y0 $margin
 set x1 [expr {$margin + $width}]

@@ -1,4 +1,4 @@
-include = ["signoff/btb.limits.toml", "signoff/btb_common.toml"]
+include = ["signoff/btb.limits.toml", "signoff/btb_common.toml", "signoff/btb_shift_ports.toml"]
 design = "design.json"
 
 [vars]

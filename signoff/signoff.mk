@@ -1,33 +1,46 @@
 # WHOLE SIGN-OFF
 # A0 is rebuilt to GDS, then ECO 1 on its routed database and ECO 2 on
-# ECO 1's, which gives B0. Each revision gets the whole sign-off and the
-# project's own checks on its final layout. Every check runs even where an
-# earlier one failed, and the target fails if any did.
-REVISIONS = a0 eco1 b0
+# ECO 1's, which gives B0. Speed grade C0 is built afresh from its own
+# synthesis. Each revision gets the whole sign-off and the project's own
+# checks on its final layout. Every check runs even where an earlier one
+# failed, and the target fails if any did.
+REVISIONS = a0 eco1 b0 c0
 SIGNOFF_CHECKS = $(foreach revision,$(REVISIONS),signoff-$(revision) $(addsuffix -$(revision), \
-  check-floorplan check-vt sim-xcheck sim-scan bench-figures)) eco1-equivalence b0-equivalence sim-scan-bad
+  check-floorplan check-vt sim-xcheck sim-scan bench-figures port-figures)) eco1-equivalence b0-equivalence \
+  c0-equivalence sim-scan-bad
 
 CONFIG_a0 = signoff/btb.toml
 CONFIG_eco1 = signoff/btb_eco1.toml
 CONFIG_b0 = signoff/btb_b0.toml
+CONFIG_c0 = signoff/btb_c0.toml
 RESULTS_a0 = $(FLOW_RESULTS)
 RESULTS_eco1 = $(ECO1_RESULTS)
 RESULTS_b0 = $(B0_RESULTS)
+RESULTS_c0 = $(C0_RESULTS)
 REPORTS_a0 = $(FLOW_REPORTS)
 REPORTS_eco1 = $(FLOW_WORK)/reports/asap7/btb/eco1
 REPORTS_b0 = $(FLOW_WORK)/reports/asap7/btb/b0
+REPORTS_c0 = $(C0_REPORTS)
 RTL_a0 = $(RTL_FILES)
 RTL_eco1 = $(ECO1_RTL_FILES)
 RTL_b0 = $(B0_RTL_FILES)
+RTL_c0 = $(C0_RTL_FILES)
+SETTINGS_c0 = flow/config.mk flow/config_c0.mk
+
+# Macros are held to the revision before for an ECO, and pins and outline
+# to A0's for every later revision. C0's macros may move.
 REFERENCE_eco1 = $(RESULTS_a0)/6_final.def
 REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
+PINS_eco1 = $(RESULTS_a0)/6_final.def
+PINS_b0 = $(RESULTS_a0)/6_final.def
+PINS_c0 = $(RESULTS_a0)/6_final.def
 
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
 # and commit runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff release $(addprefix release-,$(REVISIONS)) $(foreach revision,$(REVISIONS),signoff-$(revision) check-floorplan-$(revision) \
-  check-vt-$(revision) sim-xcheck-$(revision) sim-scan-$(revision) bench-figures-$(revision))
+  check-vt-$(revision) sim-xcheck-$(revision) sim-scan-$(revision) bench-figures-$(revision) port-figures-$(revision))
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
@@ -46,10 +59,10 @@ signoff-$(1): $$(RESULTS_$(1))/6_final.gds $(if $(filter-out a0,$(1)),$(1)-rtl)
 	$$(SIGNOFF) run $$(CONFIG_$(1)) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(1)
 
 # The floorplan and pin check, with the macros held in the places of the
-# revision before for an ECO
+# revision before for an ECO, and pins and outline in A0's
 check-floorplan-$(1): $$(RESULTS_$(1))/6_final.gds
-	$$(if $$(REFERENCE_$(1)),MACRO_REFERENCE=$$(REFERENCE_$(1))) DEF=$$(RESULTS_$(1))/6_final.def \
-	  FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$$(PLATFORM_DIR) \
+	$$(if $$(REFERENCE_$(1)),MACRO_REFERENCE=$$(REFERENCE_$(1))) $$(if $$(PINS_$(1)),PIN_REFERENCE=$$(PINS_$(1))) \
+	  DEF=$$(RESULTS_$(1))/6_final.def FLOW_CONFIG='$$(or $$(SETTINGS_$(1)),flow/config.mk)' PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-vt-$(1): $$(RESULTS_$(1))/6_final.gds
@@ -66,6 +79,12 @@ sim-scan-$(1): $$(RESULTS_$(1))/6_final.gds
 bench-figures-$(1):
 	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	  names = ["bench_lookup_rate_pct", "bench_latency_cycles"]; \
+	  [print(name, figures[name]) for name in names]' $$(SIGNOFF_OUT)/$(1)/report.json
+
+# The skew and insertion delay at the port registers that sign-off measured
+port-figures-$(1):
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  names = ["port_skew_ns", "clock_latency_ns", "clock_skew_ns"]; \
 	  [print(name, figures[name]) for name in names]' $$(SIGNOFF_OUT)/$(1)/report.json
 endef
 

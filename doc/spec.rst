@@ -660,6 +660,188 @@ skew and derates, 60 to 110 ps on each of the 648 macro inputs. That is 3 to 5
 buffers an input (2,000 to 3,200 cells), and about 30 ps at the slow corner on
 S1 and S3b.
 
+Speed grade C0
+--------------
+
+Speed grade C0 is revision B0's function, A0 with ECO 1 and ECO 2, at a core
+clock of 937.5 ps (1,066.7 MHz). It keeps B0's outline and pins and is built
+afresh from synthesis. The latency stays at two cycles, and the taken loop
+stays at two cycles too. The setup uncertainty (32 ps), the hold uncertainty
+(8 ps), the 5% OCV and the 10% derate of the typical SRAM views are as in B0.
+The port budgets shrink with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - B0 (ps)
+     - C0 (ps)
+   * - ``lkp_*`` inputs
+     - 375
+     - 330
+   * - ``lkp_*`` and ``pred_*`` outputs
+     - 425
+     - 375
+   * - ``upd_*``
+     - 535
+     - 470
+
+A path between registers therefore loses 129.5 ps of required time. An input
+path loses 84.5 ps from ``lkp_*`` and 64.5 ps from ``upd_*``. An output path
+loses 79.5 ps to ``lkp_*`` or ``pred_*`` and 64.5 ps to ``upd_ready``. The OCV
+term of each C0 budget below is 5% of what the period leaves after the port
+budget, uncertainty and setup, rounded up to 5 ps.
+
+The skew bar at the port registers becomes 5% of the period, 46.9 ps. B0's
+clock tree has 47.6 ps there, so C0 needs a tighter tree than B0 at those
+registers.
+
+The B0 column gives the worst setup slack of each stage at SS in functional
+mode, from B0's sign-off at release 1.0. Sign-off reports only the worst start
+of each endpoint, which hides S3b behind S1 at the macro address pins and the
+port paths into the control registers behind the update decision. We
+therefore timed each stage again by its start and end points, in a timing
+session that reads the same database, parasitics and constraints as that
+sign-off and gives the same worst slack (+27.0 ps). The C0 estimate is B0's
+slack less the lost required time, with B0's layout unchanged, and a negative
+estimate means the stage is short. Only setup at SS in functional mode was
+timed, and hold at FF and the shift mode are left to C0's own sign-off. C0's
+routed figures are given in the section on C0's implementation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - C0 budget (ps)
+     - B0's sign-off at release 1.0, SS (ps)
+     - Required time at C0 (ps)
+     - C0 estimate (ps)
+     - C0 routed (ps)
+   * - S1: ``lkp_*`` pins, hash, arbiter, macro address, ``ce_in`` and ``we_in``
+     - 937.5 - 330 - 32 - 55 - OCV = 490.5
+     - +101.0
+     - -84.5
+     - +16.5
+     - see below
+   * - S1 control: ``lkp_*`` pins to the lookup control and write queue registers
+     - 937.5 - 330 - 32 - 20 - OCV = 525.5
+     - +59.0
+     - -84.5
+     - -25.5
+     - see below
+   * - S2: macro read to ``u_select.s3_*`` and ``u_history.history_q``
+     - 937.5 - 32 - 20 - OCV = 840.5
+     - +45.5
+     - -129.5
+     - -84.0
+     - see below
+   * - S3a: S3 registers, region AND-OR, ``pred_*`` and ``lkp_ready``
+     - 937.5 - 375 - 32 - OCV = 500.5
+     - +116.3
+     - -79.5
+     - +36.8
+     - see below
+   * - S3b: S3, history and lookup control registers, hash, arbiter, macro
+       address
+     - 937.5 - 32 - 55 - OCV = 805.5
+     - +220.3
+     - -129.5
+     - +90.8
+     - see below
+   * - Update input: ``upd_*`` pins to the update engine's buffer
+     - 937.5 - 470 - 32 - 20 - OCV = 390.5
+     - +130.7
+     - -64.5
+     - +66.2
+     - see below
+   * - Update search: ``u_update.u2_*``, region match, U3 search registers
+     - 937.5 - 32 - 20 - OCV = 840.5
+     - +58.4
+     - -129.5
+     - -71.1
+     - see below
+   * - Update decision: ``u_update.u3_*`` to the write queue, region table,
+       lookup control and update engine registers
+     - 937.5 - 32 - 20 - OCV = 840.5
+     - +27.0
+     - -129.5
+     - -102.5
+     - see below
+
+Four stages are short at C0 and two are tight. We plan each fix at its cause,
+which B0's worst path of the stage shows.
+
+S1, +16.5 ps
+  The worst path runs from ``lkp_restart`` to ``addr_in[1]`` of T4 way 0.
+  Five hold buffers take 176 ps of it at SS, and the last two (92 ps) stand
+  right at the macro pin, so every start into that pin pays for them. We plan to move the
+  hold delay off the pin onto the short branches that feed the arbiter, so
+  that the restart path carries less of it. Hold at FF must stay met, and B0
+  has at least +28.4 ps there on the macro address pins.
+
+S1 control, -25.5 ps
+  The worst path runs from ``lkp_restart`` to ``u_write_queue.count_q[4]``,
+  and ``u_lookup_ctrl.lookup_allowed_q`` follows at +61.0 ps in B0. The
+  restart decides whether the slot starts a lookup, which decides whether it
+  drains a write, and the drain then passes the write queue's count adder
+  (four adder cells). The started lookup reaches ``lookup_allowed_q`` through
+  the credit adder in the same way. We plan RTL restructuring that keeps
+  function, latency and throughput. The next count is formed from ``count_q``
+  and the appends both with a drain and without one, the credit check is
+  formed both with a started lookup and without one, and the late bit selects
+  at the end.
+
+S2, -84.0 ps
+  Every table macro is short in S2 at C0, by 20.1 to 84.0 ps. On the worst
+  path, from T0 way 0 to ``u_select.s3_pointer_select_q[8]``, the tag compare
+  takes 253 ps after the 240 ps read, because its AND trees are x1 gates
+  switching at 100 to 140 ps slew. ECO 1's patch drives the delivered select
+  line ``u_select.deliver_select[0]`` from one NAND2x2 into 31 loads, which
+  costs 75 ps at a 169 ps slew. We plan sizing and buffering with SLVT cells
+  on the compare and on every delivered select line. SLVT is at 9.5% of cells
+  against a 35% ceiling, which leaves room for them. T0's two macros are also
+  clocked 36 ps later than the mean register arrival, and we plan to pull
+  them to the mean as useful skew. S1 and S3b at T0 pay for it, and they keep
+  +39.2 ps and +196.6 ps at C0. The macros then launch earlier, so hold of S2
+  at FF must be kept.
+
+S3a, +36.8 ps
+  The worst path runs from ``u_select.s3_pointer_select_q[118]`` to
+  ``pred_target[26]``. The pointer flop is an SDFHx1 that drives the 30 base
+  bits of its entry. It takes 104 ps to its output at 97 ps slew and 145 ps
+  more in two buffers, ahead of 222 ps of region AND-OR. We plan sizing and
+  buffering of the 128 pointer flops, with a stronger flop and a balanced tree
+  for each. Launching them earlier would take time from S2, which is short,
+  so useful skew is not an option here.
+
+Update search, -71.1 ps
+  Every U3 search register is short at C0, from ``u_update.u3_found_q``
+  (-18.0 ps) to ``u_update.u3_right_q`` (-71.1 ps). On the worst path, from
+  ``u_update.u2_target_q[46]``, the search base reaches the 128 comparators
+  through four buffer levels (228 ps), and the 30-bit compare ends in x1 OR
+  gates (157 ps), so the match vector is ready 533 ps after the clock pin.
+  Encoding the lowest match and comparing its index with the metadata's
+  pointer take the last 376 ps. We plan RTL restructuring that keeps
+  function, latency and throughput. The search base is registered in four
+  copies, one for every 32 region entries, and ``u3_right_q`` is taken from
+  the match vector at the pointer, decoded to one-hot beside the search, with
+  a mask of the lower entries for the lowest-match rule. The metadata has
+  +413.9 ps of slack at ``u3_right_q``, so the decode fits.
+
+Update decision, -102.5 ps
+  The worst path runs from ``u_update.u3_found_q`` to
+  ``u_lookup_ctrl.lookup_allowed_q`` through 30 cells, five of them adder
+  cells. The found flag sets the decision's write count, which an adder adds
+  to the write queue's occupancy for the stall. The stall moves the metadata
+  read request, and the request enters the queue occupancy and the credit
+  count in lookup control. The same stall reaches the write queue's count
+  (-87.0 ps at C0) and the region table. We plan RTL restructuring that keeps
+  function, latency and throughput. The registered occupancy is compared with
+  16, 15 and 14 at once and the write count picks the result, and the credit
+  check is formed both with the read request and without it, so that the
+  request selects at the end. The found flag's SDFHx1, which takes 109 ps to
+  its output at 108 ps slew, is upsized as well.
+
 Size
 ====
 

@@ -6,7 +6,7 @@ C0_DIR = build/c0
 C0_RTL_FILES = $(addprefix $(C0_DIR)/,$(RTL_FILES))
 C0_RESULTS = $(FLOW_WORK)/results/asap7/btb/c0
 C0_REPORTS = $(FLOW_WORK)/reports/asap7/btb/c0
-C0_CORES ?= 8
+C0_CORES ?= 4
 
 C0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=c0 \
   LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_c0.mk SYNTH_DIR=$(C0_DIR)/synth \
@@ -43,3 +43,12 @@ c0-synth: $(C0_DIR)/rtl/patched
 
 c0-floorplan c0-place c0-cts c0-grt c0-route c0-final c0-picture: c0-%: $(C0_DIR)/rtl/patched
 	$(C0_FLOW) $*
+
+$(C0_RESULTS)/6_final.gds: $(C0_DIR)/rtl/patched
+	$(C0_FLOW) final
+
+# EQUIVALENCE
+# The final netlist against C0's RTL, as for the ECO revisions
+c0-equivalence: $(C0_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_RESULTS)/6_final.v \
+	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)

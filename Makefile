@@ -24,7 +24,7 @@ early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad \
-  sim-meta sim-meta-bad sim-region-bad
+  sim-meta sim-meta-bad sim-region-bad c0-place c0-early c0-place-equivalence c0-check-floorplan
 
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

@@ -1,29 +1,31 @@
 # SPEED GRADE C0
 # C0 is revision B0's function at 937.5 ps, built afresh from synthesis in
-# the same outline and with the same pins. Its RTL is B0's with the timing
-# patch in c0/timing.patch, and its bench is B0's, unchanged.
+# the same outline and with the same pins. Its RTL and bench are B0's,
+# unchanged, in a copy of their own.
 C0_DIR = build/c0
 C0_RTL_FILES = $(addprefix $(C0_DIR)/,$(RTL_FILES))
-C0_RESULTS = $(FLOW_WORK)/results/asap7/btb/c0
+C0_ROUTED = $(FLOW_WORK)/results/asap7/btb/c0
+C0_RESULTS = $(FLOW_WORK)/results/asap7/btb/c0_eco
 C0_REPORTS = $(FLOW_WORK)/reports/asap7/btb/c0
+C0_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/btb/c0_eco
 C0_CORES ?= 4
 
 C0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=c0 \
   LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_c0.mk SYNTH_DIR=$(C0_DIR)/synth \
   RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(C0_CORES) speed_grade=c0
 
-.PHONY: c0-rtl c0-lint c0-bench c0-function c0-synth c0-floorplan c0-place c0-cts c0-grt c0-route c0-final \
+.PHONY: c0-rtl c0-lint c0-bench c0-function c0-synth c0-floorplan c0-place c0-cts c0-grt c0-route c0-eco c0-final \
   c0-equivalence c0-rtl-equivalence c0-picture
 
 # RTL AND BENCH
 c0-rtl: $(C0_DIR)/rtl/patched
 
-$(C0_DIR)/rtl/patched: $(B0_DIR)/rtl/patched c0/timing.patch
+$(C0_DIR)/rtl/patched: $(B0_DIR)/rtl/patched
 	rm -rf $(C0_DIR)/rtl $(C0_DIR)/tb
 	mkdir -p $(C0_DIR)
 	cp -r $(B0_DIR)/rtl $(B0_DIR)/tb $(C0_DIR)/
-	rm -f $(C0_DIR)/rtl/patched
-	if [ -s c0/timing.patch ]; then patch -s -p1 -d $(C0_DIR) < c0/timing.patch; fi
+	diff -r $(B0_DIR)/rtl $(C0_DIR)/rtl
+	diff -r $(B0_DIR)/tb $(C0_DIR)/tb
 	touch $@
 
 c0-lint: $(C0_DIR)/rtl/patched
@@ -41,14 +43,52 @@ c0-function: $(C0_DIR)/rtl/patched
 c0-synth: $(C0_DIR)/rtl/patched
 	$(C0_FLOW) synth
 
-c0-floorplan c0-place c0-cts c0-grt c0-route c0-final c0-picture: c0-%: $(C0_DIR)/rtl/patched
+c0-floorplan c0-place c0-cts c0-grt c0-route c0-picture: c0-%: $(C0_DIR)/rtl/patched
 	$(C0_FLOW) $*
 
-$(C0_RESULTS)/6_final.gds: $(C0_DIR)/rtl/patched
-	$(C0_FLOW) final
+$(C0_ROUTED)/5_route.odb: $(C0_DIR)/rtl/patched
+	$(C0_FLOW) route
+
+# ROUTED ECO
+# The last violations are mended on the routed database, under a flow
+# variant of its own, and the stock flow's last steps add fill, the final
+# report and the GDS there.
+C0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BTB_ROOT)/flow/config_c0.mk \
+  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(C0_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=c0_eco
+
+c0-eco: $(C0_RESULTS)/5_route.odb
+
+$(C0_RESULTS)/5_route.odb: $(C0_ROUTED)/5_route.odb flow/c0_eco.tcl flow/config_c0.mk $(SDC)
+	rm -f $@
+	$(C0_ORFS) ECO_START_ODB=$(abspath $<) RUN_SCRIPT=$(BTB_ROOT)/flow/c0_eco.tcl RUN_LOG_NAME_STEM=5_eco run > /dev/null
+	test -f $@ || { tail -20 $(FLOW_WORK)/logs/asap7/btb/c0_eco/5_eco.log; exit 1; }
+	cat $(C0_ECO_REPORTS)/c0_eco.rpt $(C0_ECO_REPORTS)/c0_eco_changes.rpt
+
+c0-final: $(C0_RESULTS)/6_final.gds
+
+$(C0_RESULTS)/6_final.gds: $(C0_RESULTS)/5_route.odb flow/final_report.tcl
+	$(C0_ORFS) do-finish do-gds
 
 # EQUIVALENCE
 # The final netlist against C0's RTL, as for the ECO revisions
 c0-equivalence: $(C0_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_RESULTS)/6_final.v \
 	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+
+# CONTINUOUS INTEGRATION
+# C0's flow through placement, its constraints and taps, its placed netlist
+# against its RTL, and its floorplan with pins and outline held to A0's.
+C0_PLACED_DEF = $(C0_ROUTED)/3_place.def
+
+.PHONY: c0-early c0-place-equivalence c0-check-floorplan
+
+c0-early: c0-place
+	$(SIGNOFF) run signoff/btb_c0.toml --early $(C0_PLACED_DEF) --out $(SIGNOFF_OUT)/c0-early
+
+c0-place-equivalence: c0-place
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_ROUTED)/3_place.v \
+	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv-placed RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+
+c0-check-floorplan: c0-place $(PLACED_DEF)
+	PIN_REFERENCE=$(PLACED_DEF) DEF=$(C0_PLACED_DEF) FLOW_CONFIG='flow/config.mk flow/config_c0.mk' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

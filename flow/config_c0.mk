@@ -28,3 +28,8 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # The global router still lowered overflow after its 30th round, and
 # reached none near its 90th.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# ROUTED ECO
+# Clock gates whose registers arrive this much after the mean get more drive.
+# The port registers' bar is 46.9 ps, 5% of the period.
+export ECO_LATE_PS = 40

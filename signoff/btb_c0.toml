@@ -2,7 +2,7 @@ include = ["signoff/btb_c0.limits.toml", "signoff/btb_common.toml"]
 design = "c0/design.json"
 
 [vars]
-results = "build/flow/results/asap7/btb/c0"
+results = "build/flow/results/asap7/btb/c0_eco"
 
 [files]
 synth = "build/c0/synth/btb.v"

@@ -242,6 +242,46 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318
      - ``release_1.0.rst``
+   * - C0, first run with A0's settings
+     - B0 at release 1.0
+     - global route
+     - +27.1
+     - 0
+     - +5.9
+     - 192
+     -
+     -
+     - ``c0.rst``
+   * - C0, final settings
+     - 37bcedc
+     - routed, final report
+     - +62.3
+     - 0
+     - +8.2
+     - 0
+     - 224 router (notch)
+     -
+     - ``c0.rst``
+   * - Whole sign-off of the C0 variant's layout
+     - 37bcedc
+     - SIGNOFF FAIL: clocks (port skew 52.4 ps), record
+     - +69.3
+     - 0
+     - +8.4
+     - 0
+     - 0 router, 0 deck
+     - 9,236
+     - ``c0.rst``
+   * - C0 routed ECO, whole sign-off with --record
+     - d3ffe1b
+     - SIGNOFF PASS
+     - +68.9
+     - 0
+     - +8.4
+     - 0
+     - 0 router, 0 deck
+     - 9,236
+     - ``c0.rst``, ``signoff_c0_d3ffe1b.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

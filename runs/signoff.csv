@@ -29,6 +29,21 @@ btb_b0,setup_slack_ns,0.027007
 btb_b0,synth_cells,27185
 btb_b0,timed_endpoints,34854
 btb_b0,wire_length_um,386961
+btb_c0,bench_latency_cycles,2
+btb_c0,bench_lookup_rate_pct,100
+btb_c0,cell_area_um2,5281.14
+btb_c0,core_area_um2,24931.1
+btb_c0,die_area_um2,26314
+btb_c0,excepted_endpoints,378
+btb_c0,exceptions,7
+btb_c0,hold_slack_ns,0.00841
+btb_c0,max_delays_ns,10.9375
+btb_c0,period_ns,0.9375
+btb_c0,power_mw,82.41
+btb_c0,setup_slack_ns,0.068859
+btb_c0,synth_cells,26769
+btb_c0,timed_endpoints,34854
+btb_c0,wire_length_um,422754
 btb_eco1,bench_latency_cycles,2
 btb_eco1,bench_lookup_rate_pct,100
 btb_eco1,cell_area_um2,5359.16

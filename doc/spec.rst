@@ -705,8 +705,9 @@ session that reads the same database, parasitics and constraints as that
 sign-off and gives the same worst slack (+27.0 ps). The C0 estimate is B0's
 slack less the lost required time, with B0's layout unchanged, and a negative
 estimate means the stage is short. Only setup at SS in functional mode was
-timed, and hold at FF and the shift mode are left to C0's own sign-off. C0's
-routed figures are given in the section on C0's implementation.
+timed, and hold at FF and the shift mode are left to C0's own sign-off. The
+C0 routed column comes from the same timing session on C0's whole sign-off at
+d3ffe1b.
 
 .. list-table::
    :header-rows: 1
@@ -716,57 +717,57 @@ routed figures are given in the section on C0's implementation.
      - B0's sign-off at release 1.0, SS (ps)
      - Required time at C0 (ps)
      - C0 estimate (ps)
-     - C0 routed (ps)
+     - C0 routed, SS (ps)
    * - S1: ``lkp_*`` pins, hash, arbiter, macro address, ``ce_in`` and ``we_in``
      - 937.5 - 330 - 32 - 55 - OCV = 490.5
      - +101.0
      - -84.5
      - +16.5
-     - see below
+     - +72.2
    * - S1 control: ``lkp_*`` pins to the lookup control and write queue registers
      - 937.5 - 330 - 32 - 20 - OCV = 525.5
      - +59.0
      - -84.5
      - -25.5
-     - see below
+     - +71.2
    * - S2: macro read to ``u_select.s3_*`` and ``u_history.history_q``
      - 937.5 - 32 - 20 - OCV = 840.5
      - +45.5
      - -129.5
      - -84.0
-     - see below
+     - +68.9
    * - S3a: S3 registers, region AND-OR, ``pred_*`` and ``lkp_ready``
      - 937.5 - 375 - 32 - OCV = 500.5
      - +116.3
      - -79.5
      - +36.8
-     - see below
+     - +99.5
    * - S3b: S3, history and lookup control registers, hash, arbiter, macro
        address
      - 937.5 - 32 - 55 - OCV = 805.5
      - +220.3
      - -129.5
      - +90.8
-     - see below
+     - +167.6
    * - Update input: ``upd_*`` pins to the update engine's buffer
      - 937.5 - 470 - 32 - 20 - OCV = 390.5
      - +130.7
      - -64.5
      - +66.2
-     - see below
+     - +94.2
    * - Update search: ``u_update.u2_*``, region match, U3 search registers
      - 937.5 - 32 - 20 - OCV = 840.5
      - +58.4
      - -129.5
      - -71.1
-     - see below
+     - +74.0
    * - Update decision: ``u_update.u3_*`` to the write queue, region table,
        lookup control and update engine registers
      - 937.5 - 32 - 20 - OCV = 840.5
      - +27.0
      - -129.5
      - -102.5
-     - see below
+     - +115.4
 
 Four stages are short at C0 and two are tight. We plan each fix at its cause,
 which B0's worst path of the stage shows.
@@ -841,6 +842,25 @@ Update decision, -102.5 ps
   check is formed both with the read request and without it, so that the
   request selects at the end. The found flag's SDFHx1, which takes 109 ps to
   its output at 108 ps slew, is upsized as well.
+
+C0 as built
+~~~~~~~~~~~
+
+The first C0 layout met every stage without the RTL restructuring, the
+useful skew or the hold buffer moves planned above, so none of them was
+made, and C0's RTL is B0's unchanged. Synthesis at 937.5 ps rebuilt the
+whole of B0's RTL for the shorter clock, where B0's short paths had been
+left by the ECO stages on A0's placement with the cells of the gate-level
+patches in them. B0's update decision path held 30 cells, among them the
+ECO 2 patch's, and C0's holds 21. SLVT cells went from 9.5% to 16.5% of
+the standard cells. The worst stage is now S2 at +68.9 ps, and the port
+registers' skew is 37.8 ps after the routed ECO stage gave two late clock
+gates more drive (run record "Speed grade C0 at 937.5 ps", Sign-off and the
+routed ECO).
+
+Because no register was duplicated or moved, the equivalence of C0's RTL with
+B0's is their identity, which ``make c0-rtl`` checks file by file, and the
+equivalence checker proves C0's final netlist equal to that RTL.
 
 Size
 ====

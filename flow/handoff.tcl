@@ -6,19 +6,27 @@ set_thread_count $::env(NUM_CORES)
 
 # LIBRARIES
 # The SRAMs have a typical view only, which stands in at every corner.
-proc read_corner {tag {corner ""}} {
+proc read_corner {tag} {
   global platform
-  set option {}
-  if {$corner ne ""} {
-    set option [list -corner $corner]
-  }
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty {*}$option [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]
     }
   }
-  read_liberty {*}$option $platform/lib/NLDM/fakeram7_256x34.lib
-  read_liberty {*}$option $platform/lib/NLDM/fakeregfile_32x46.lib
+  read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
+  read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+}
+
+# LAYOUT
+# The DEF is what sign-off reads, and the parasitics and the constraints of
+# each mode are taken from it.
+proc read_layout {} {
+  global platform
+  foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
+               fakeram7_256x34.lef fakeregfile_32x46.lef} {
+    read_lef $platform/lef/$lef
+  }
+  read_def $::env(HANDOFF_DEF)
 }
 
 # CONSTRAINTS
@@ -33,6 +41,7 @@ proc read_constraints {file mode} {
   if {$::env(HANDOFF_ECO1_IN)} {
     set ::eco1_in 1
   }
+  set ::speed_grade $::env(HANDOFF_GRADE)
   set ::clock_tree_built 1
   read_sdc $file
 }
@@ -130,8 +139,32 @@ proc report_slack {} {
 }
 
 switch $view {
+  parasitics {
+    # PARASITICS
+    # OpenROAD extracts them, because the router's own extraction gave B0's
+    # nets 9% more capacitance in all and took 12 ps off the setup slack at
+    # SS. The technology LEF gives the cuts no resistance, so the kit's RC
+    # settings are sourced for their via values.
+    suppress_message STA 1212
+    read_corner SS
+    read_layout
+    source $platform/setRC.tcl
+    foreach cut {V1 V2 V3 V4 V5 V6 V7 V8} {
+      if {[[[ord::get_db_tech] findLayer $cut] getResistance] <= 0} {
+        error "handoff.tcl: $cut has no resistance"
+      }
+    }
+
+    # The kit has one set of rules, so every corner gets the same RC.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/btb_ss.spef
+    file copy -force $out/btb_ss.spef $out/btb_tt.spef
+    file copy -force $out/btb_ss.spef $out/btb_ff.spef
+  }
+
   ss - tt - ff {
-    # TIMING VIEW AND PARASITICS OF ONE CORNER
+    # TIMING VIEW OF ONE CORNER
     # Only this corner is loaded, because with several the timing model takes
     # the slow clock-to-output at every corner. The constraints are those of
     # the flow without the port driving cell, which the model would otherwise
@@ -139,9 +172,6 @@ switch $view {
     read_corner [string toupper $view]
     read_db $::env(HANDOFF_ODB)
     read_constraints $::env(HANDOFF_SDC) flow
-
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/btb_$view.spef
     read_spef $out/btb_$view.spef
     report_parasitic_annotation
     report_slack
@@ -149,22 +179,23 @@ switch $view {
     write_timing_model -library_name btb_$view $out/btb_$view.lib
   }
 
-  func - shift {
-    # CONSTRAINTS OF ONE MODE
-    # The slow and fast corners are loaded together, so that each budget refers
-    # to the register nearest the mean clock arrival at both.
-    define_corners slow fast
-    read_corner SS slow
-    read_corner FF fast
-    read_db $::env(HANDOFF_ODB)
-    read_spef -corner slow $out/btb_ss.spef
-    read_spef -corner fast $out/btb_ff.spef
-    read_constraints $::env(SDC_FILE) $view
+  func_ss - func_tt - func_ff - shift_ss - shift_tt - shift_ff {
+    # CONSTRAINTS OF ONE MODE AT ONE CORNER
+    # Each port budget refers to the register nearest the mean clock arrival,
+    # and that register differs from corner to corner, so each corner gets a
+    # file of its own, written with only its libraries loaded. OpenROAD
+    # writes them, because the router's timer found other registers nearest
+    # the mean, which moved A0's hold at SS by 1.1 ps.
+    suppress_message STA 1212
+    lassign [split $view _] mode corner
+    read_corner [string toupper $corner]
+    read_layout
+    read_spef $out/btb_$corner.spef
+    read_constraints $::env(SDC_FILE) $mode
     report_slack
 
-    # The writer names the slow library in set_driving_cell, which a session
-    # at the fast corner lacks, so the library is dropped and the cell alone
-    # is kept.
+    # The driving cell is kept without its library, so that the file reads
+    # whatever the libraries are named.
     write_sdc $out/btb_$view.sdc.raw
     set file [open $out/btb_$view.sdc.raw]
     set text [read $file]

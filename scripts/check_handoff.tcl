@@ -238,6 +238,39 @@ switch $part {
     # NETLIST, PARASITICS AND CONSTRAINTS OF ONE CORNER AND MODE
     set corner $::env(HANDOFF_CORNER)
     set mode $::env(HANDOFF_MODE)
+    set scene "$mode [string toupper $corner]"
+    set tolerance 2.0 ;# ps, read-back against sign-off
+
+    # SIGN-OFF FIGURES
+    # They must come from a sign-off run of the layout that the views were
+    # written from, so the report has to list that DEF among its inputs.
+    set report $::env(HANDOFF_REPORT)
+    if {![file readable $report]} {
+      fault "no sign-off report $report"
+      exit 1
+    }
+    package require json
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {[catch { json::json2dict $text } signoff]} {
+      fault "$report is no JSON report: $signoff"
+      exit 1
+    }
+    set digest [lindex [exec sha256sum $::env(HANDOFF_DEF)] 0]
+    if {![dict exists $signoff inputs] || $digest ni [dict values [dict get $signoff inputs]]} {
+      fault "$report is not a sign-off of $::env(HANDOFF_DEF)"
+      exit 1
+    }
+    set expected {}
+    foreach check {setup hold} {
+      set figure ${check}_slack_${mode}_[string toupper $corner]_ns
+      if {![dict exists $signoff figures $figure] || ![string is double -strict [dict get $signoff figures $figure]]} {
+        fault "$report has no figure $figure"
+        exit 1
+      }
+      dict set expected $check [expr {1000.0 * [dict get $signoff figures $figure]}]
+    }
 
     # The kit's SIMPLE libraries put timing groups on a few output pins, which
     # the timer reports at every read, so that warning alone is silenced.
@@ -254,19 +287,31 @@ switch $part {
     }
     puts "btb.v: $count cells"
 
-    # Drivers that are left without parasitics must have no load.
+    # Drivers that are left without parasitics must have no load. Input
+    # ports that nothing reads have no wire, so they count among them, and a
+    # port's net is found by the port's name, as Verilog names it. The timer
+    # gives an unconnected pin the net NULL.
     read_spef $views/btb_$corner.spef
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     set open 0
     foreach line [split $text "\n"] {
       set name [string trim $line]
       if {$name eq "" || [string match {Found *} $name]} continue
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] == 0} {
-        fault "btb_$corner.spef: no pin $name in btb.v"
+      if {[llength [get_pins -quiet $name]]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net eq "NULL"} {
+          set net {}
+        }
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+        if {![llength $net]} {
+          fault "btb.v has no net of port $name"
+          continue
+        }
+      } else {
+        fault "btb_$corner.spef: no pin or port $name in btb.v"
         continue
       }
-      set net [get_nets -quiet -of_objects $pin]
       if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         fault "btb_$corner.spef leaves $name without parasitics"
       } else {
@@ -275,13 +320,29 @@ switch $part {
     }
     puts "btb_$corner.spef: $open unloaded drivers without parasitics"
 
-    read_sdc $views/btb_$mode.sdc
+    set constraints btb_${mode}_$corner.sdc
+    read_sdc $views/$constraints
     set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
     if {$clocks ne {apb_clk core_clk}} {
-      fault "btb_$mode.sdc defines the clocks {$clocks}, not apb_clk and core_clk"
+      fault "$constraints defines the clocks {$clocks}, not apb_clk and core_clk"
     }
-    puts [format "btb_$mode.sdc at $corner: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-      [sta::worst_slack -max] [sta::worst_slack -min]]
+
+    # AGREEMENT WITH SIGN-OFF
+    set line "$constraints at $corner:"
+    foreach check {setup hold} side {max min} {
+      set slack [expr {1e12 * [sta::worst_slack_cmd $side]}]
+      set reference [dict get $expected $check]
+      if {abs($slack) > 1e6} {
+        fault "$constraints at $corner times no $check path"
+        continue
+      }
+      append line [format " %s %+.1f ps (sign-off %+.1f ps)," $check $slack $reference]
+      if {abs($slack - $reference) > $tolerance} {
+        fault [format "%s slack of %s is %+.1f ps, sign-off's %+.1f ps, %.1f ps apart" \
+          $check $scene $slack $reference [expr {abs($slack - $reference)}]]
+      }
+    }
+    puts [string trimright $line ,]
   }
 
   default {

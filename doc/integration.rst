@@ -16,7 +16,8 @@ Clocks and resets
      - Function
      - Note
    * - ``clk``
-     - core clock, 937.5 MHz (1,067 ps)
+     - core clock, 937.5 MHz (1,067 ps), and 1,066.7 MHz (937.5 ps) in speed
+       grade C0
      - 10 ns in shift mode
    * - ``pclk``
      - APB clock, 100 MHz
@@ -179,6 +180,85 @@ scan chains that the new flip-flops join.
      - 64
      - 65
 
+Speed grade C0
+==============
+
+C0 is revision B0's function at a core clock of 1,066.7 MHz (937.5 ps), for
+the LPDDR5X-8533 bin. It has A0's outline and pins, with the same pin order
+and layers, so a top built for A0 or B0 places C0 in the same spot and wires
+its ports the same way. Its function, registers, reset behaviour and ``CTRL``
+bit 2 are B0's. C0 is built afresh from synthesis, so its cells, clock tree
+and scan chains are its own, while its macros stand where A0's do. Only the
+timing below differs at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``lkp_*``
+     - 330
+     - 375 (``lkp_ready``)
+   * - ``pred_*``
+     -
+     - 375
+   * - ``upd_*``
+     - 470
+     - 470 (``upd_ready``)
+   * - ``apb_*``
+     - 4,500
+     - 4,500
+   * - ``scan_*``
+     - 300
+     - 300
+
+``clk`` runs at 937.5 ps in functional mode and at 10 ns in shift mode, and
+``pclk`` at 10 ns in both. The setup and hold uncertainties (32 and 8 ps),
+the driving cell and the output load are as for A0.
+
+The block's own trees give these mean insertion delays at the registers, on
+the extracted C0 layout, from C0's whole sign-off at d3ffe1b. The port
+budgets count from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew at port registers, SS (ps)
+   * - ``core_clk``
+     - 225.3
+     - 164.2
+     - 130.0
+     - 37.8
+   * - ``apb_clk``
+     - 101.3
+     - 73.7
+     - 57.8
+     - 2.4
+
+The macro power of the limits scales with the clock, to 2.85 mW for each
+256x34 macro and 1.37 mW for each 32x46 macro. With the bumps of A0 and B0
+the drop stays within the block's 3% share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT, workload (mW)
+     - Macros (mW)
+     - Drop on VDD
+     - Drop on VSS
+   * - 82.4
+     - 73.3
+     - 1.54%
+     - 1.88%
+
+Scan has the architecture of A0: chains 0 to 6 of 905 flops each on ``clk``
+and chain 7 of 65 flops on ``pclk``.
+
 Hand-off views
 ==============
 
@@ -186,8 +266,16 @@ Every view of a revision is written from its routed database by
 ``make handoff``, into ``build/handoff/a0`` and ``build/handoff/b0``
 (``make handoff-a0`` or ``make handoff-b0`` for one of them). The variables
 ``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
-and default to the flow's own builds of A0 and B0. The target only reads the
-layout and never rebuilds it.
+and default to the flow's own builds of A0 and B0, and ``HANDOFF_A0_SIGNOFF``
+and ``HANDOFF_B0_SIGNOFF`` name the sign-off runs that the read-back is
+compared with (``build/signoff/a0`` and ``build/signoff/b0``). The target only
+reads the layout and never rebuilds it.
+
+Speed grade C0 has a target of its own, ``make handoff-c0``, which reads the
+C0 flow's final layout (``build/flow/results/asap7/btb/c0_eco``, after its
+routed ECO) and compares with ``build/signoff/c0``. Its constraints are B0's
+file read at speed grade ``c0``, with ECO 1 in. ``make handoff`` builds the
+revisions named in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0`` by default.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +297,9 @@ layout and never rebuilds it.
        connections, for LVS and power
    * - ``btb_ss.spef``, ``btb_tt.spef``, ``btb_ff.spef``
      - parasitics extracted from the routed layout
-   * - ``btb_func.sdc``, ``btb_shift.sdc``
-     - constraints of each mode, with the port budgets
+   * - ``btb_func_ss.sdc``, ``btb_func_tt.sdc``, ``btb_func_ff.sdc``,
+       ``btb_shift_ss.sdc``, ``btb_shift_tt.sdc``, ``btb_shift_ff.sdc``
+     - constraints of each mode at each corner, with the port budgets
 
 The flow draws no metal fill. The SRAM macros have no layout in the kit, so
 their cells in the GDS are empty.
@@ -235,9 +324,10 @@ Corners
      - typical, 0.70 V, 25 C
 
 The kit has a single set of extraction rules (``rcx_patterns.rules`` in the
-platform, with one model), so every SPEF file and the parasitics under every
-Liberty view come from the same RC. The three SPEF files differ only in the
-rounding of a few resistors.
+platform, with one model), so the three SPEF files are one extraction, and the
+parasitics under every Liberty view come from the same RC. The extraction is
+OpenROAD's, run on the DEF that sign-off reads, with the kit's via
+resistances, and its SPEF equals sign-off's line for line.
 
 Abstract
 --------
@@ -263,9 +353,9 @@ its corner loaded, since with several corners every view would get the slow
 clock-to-output. The constraints are read as the flow reads them, with the
 functional clocks and ``scan_en`` free, so that the arcs of both modes are
 present.
-Clocks are propagated and the parasitics are extracted from the routed layout
-in the same session. The port driving cell is left out, because the model
-would count it into every arc.
+Clocks are propagated and the hand-off parasitics of the corner are read in
+the same session. The port driving cell is left out, because the model would
+count it into every arc.
 
 The arcs carry no port delay, load or OCV derate, and the top applies its
 own. The model also leaves out path exceptions with ``-to``, which are the
@@ -280,12 +370,14 @@ hold arcs rest partly on typical checks and are estimates.
 Constraints
 -----------
 
-The SDC of each mode is written by the timer after it has read the block's
-constraints on the routed design, with the slow and fast corners loaded
-together. Clocks are propagated, and each port budget refers to the register
-nearest the mean clock arrival at both corners (``-reference_pin``). The
-driving cell is named without its library, so that the file reads at any
-corner. B0's files leave A0's provision bound out, as B0's sign-off does.
+The SDC of each mode and corner is written by OpenROAD after it has read the
+block's constraints on the DEF, with that corner's libraries and parasitics
+loaded, as a sign-off session reads them. Clocks are propagated, and each
+port budget refers to the register nearest the mean clock arrival at that
+corner (``-reference_pin``). That register is not the same at every corner,
+so a file is valid at its own corner only. The driving cell is named without
+its library. B0's and C0's files leave A0's provision bound out, as their
+sign-off does.
 
 Read-back
 ---------
@@ -305,6 +397,80 @@ the kit's libraries and the two constant outputs (``pred_target[1:0]``).
 * ``btb_physical.v`` is linked against the cell and SRAM LEFs, and every
   supply pin must be connected.
 * ``btb.v`` is linked against each corner's Liberty and its SPEF is read.
-  A driver may lack parasitics only where it has no load. The SDC of each mode
-  is then read on it, ``func`` at all three corners and ``shift`` at SS and
-  FF.
+  A driver may lack parasitics only where it has no load. Each mode's SDC of
+  that corner is then read on it, for both modes at all three corners.
+* The worst setup and hold slack of each of these six sessions must lie
+  within 2 ps of the sign-off figure of the same revision, mode and corner
+  (``report.json`` of the revision's sign-off run). The report must list the
+  DEF that the views were written from, with the same SHA-256. A missing run,
+  report or figure fails the target.
+
+``make handoff-check-bad`` must see the comparison fail three times on B0:
+with ``btb_func_ss.sdc`` stripped of its derates (``tests/cases``), with no
+sign-off report, and with A0's report, which is of another layout.
+
+Agreement with sign-off
+-----------------------
+
+The first views timed B0 at +14.8 ps of setup at SS, where sign-off gives
++27.0 ps, and A0 at +21.4 against +22.5 ps. The worst path was the same in
+both (``u_update.u3_found_q`` to ``u_lookup_ctrl.lookup_allowed_q``), and
+stage by stage only the loads and wire delays differed, with the data arrival
+12.0 ps later in the read-back. The SPEF was the cause. The router's own
+extraction carried 9% more capacitance over all nets than sign-off's
+(76.0 against 69.7 pF on B0), and the read-back gave exactly sign-off's
++27.0 ps once it read sign-off's SPEF in place of the hand-off's.
+
+We now extract with OpenROAD from the DEF, with the cuts given the kit's via
+resistances, as sign-off does. The constraints are written for each mode and
+corner, because one file per mode carried a single reference register for
+the port budgets, which put B0's setup at TT 1.4 ps off. They are written by
+OpenROAD too, because the router's timer found other registers nearest the
+mean, which put A0's hold at SS 1.1 ps off.
+
+In ``make handoff-a0 handoff-b0 handoff-c0`` on the layouts and sign-off runs
+of the build folder (run record Hand-off timing against sign-off), every one
+of the 24 figures of A0 and B0 agreed with sign-off's to within 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - A0 setup (ps)
+     - A0 hold (ps)
+     - B0 setup (ps)
+     - B0 hold (ps)
+   * - func, SS
+     - +22.5
+     - +19.0
+     - +27.0
+     - +21.5
+   * - func, TT
+     - +108.6
+     - +13.2
+     - +231.4
+     - +13.2
+   * - func, FF
+     - +151.5
+     - +6.1
+     - +304.4
+     - +5.9
+   * - shift, SS
+     - +22.5
+     - +19.0
+     - +5,066.0
+     - +21.5
+   * - shift, TT
+     - +108.6
+     - +13.2
+     - +5,182.9
+     - +13.2
+   * - shift, FF
+     - +151.5
+     - +6.1
+     - +5,246.5
+     - +5.9
+
+C0's views, written from its layout after the routed ECO, agreed with its own
+sign-off run in the same way in both modes at all three corners, with
++68.9 ps of setup and +27.6 ps of hold at SS and +8.4 ps of hold at FF.

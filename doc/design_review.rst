@@ -7,7 +7,7 @@ part in it. Each finding below was worked as a concrete failing case. The fix
 is already part of the design specification. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
-GDS and sign-off, (3) revision B0.
+GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -290,11 +290,44 @@ GDS and sign-off, (3) revision B0.
      - Each ECO record gives the routed DRC count and the edges over the
        reserve.
      - ``runs/eco_route.rst`` (3)
+   * - 32
+     - At 937.5 ps B0's routed layout would miss by up to 103 ps: the update
+       decision, S2 and the update search are short, and B0's 47.6 ps of
+       port register skew is over the new bar of 46.9 ps.
+     - serious
+     - C0 is built afresh from synthesis at 937.5 ps in the same outline,
+       and a routed ECO stage gives more drive to the clock gates whose
+       registers arrive late.
+     - The whole sign-off of C0 (4)
+   * - 33
+     - The router's 224 markers at the notch's pins are explained but were
+       never read from the layout, so a real short there would go unseen.
+     - minor
+     - Each marker was read against the die's edge and the GDS, and none is
+       a shape error.
+     - ``runs/c0.rst``, Router markers at the notch, and sign-off's DRC (4)
+   * - 34
+     - The ECO stages raised the edges over the router's reserve from 53 to
+       98 and 89, so detailed routing starts on a congested guide.
+     - minor
+     - C0 reaches detailed routing with no edge over the reserve, and its
+       ECO routes only the nets of the cells it swaps.
+     - ``runs/c0.rst``, Global routing overflow (4)
+   * - 35
+     - The hand-off timing views give B0 +14.8 ps of setup at SS where
+       sign-off gives +27.0 ps, so an integrator times the block wrongly.
+     - serious
+     - The views take their parasitics from an extraction of the DEF with
+       the kit's via resistances, as sign-off does, and their constraints
+       are written for each mode and corner.
+     - ``make handoff``, which fails on a difference over 2 ps, and
+       ``make handoff-check-bad``, which must fail (4)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
-row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, and rows 27
-to 31 in a review of the frozen A0. The
+row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, rows 27
+to 31 in a review of the frozen A0, row 32 from C0's timing budget, and rows
+33 to 35 in a review of release 1.0. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1,067 ps
+     - core clock, 1,067 ps (937.5 ps in speed grade C0)
    * - ``rst_n``
      - in
      - 1
@@ -159,6 +159,11 @@ Input budgets are input delays and output budgets are output delays, against
 the mean clock arrival at the registers. Every input is driven by
 ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. Every output has a defined
 value in every cycle after its domain's reset.
+
+Speed grade C0 has revision B0's ports and behaviour cycle for cycle, with
+``clk`` at 937.5 ps. Its budgets are 330 ps for the ``lkp_*`` inputs, 375 ps
+for ``lkp_ready`` and the ``pred_*`` outputs, and 470 ps for the ``upd_*``
+ports. The APB and scan budgets are as above.
 
 Lookup and prediction
 =====================

@@ -8,7 +8,8 @@ returns, two cycles later, a hit flag, a 48-bit target and a queue tag. Targets
 are stored compressed: a table entry holds the low 16 bits of the target's word
 address (address bits 17:2) and a 7-bit pointer into a table of region bases
 (address bits 47:18). The block is one flat ASAP7 design, ``btb``, clocked at
-937.5 MHz (1,067 ps).
+937.5 MHz (1,067 ps) in revisions A0 and B0 and at 1,066.7 MHz (937.5 ps) in
+speed grade C0.
 
 This document is the plan of record. Ports, registers and the outcome of
 colliding requests are in the interface specification (``doc/interface.rst``).

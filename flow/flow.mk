@@ -120,6 +120,18 @@ check-floorplan: $(PLACED_DEF)
 check-vt: $(PLACED_DEF)
 	python3 scripts/check_vt.py $(PLACED_DEF)
 
+# A copy of the placed layout changed by tests/cases/pin_reference_NAME.sed
+# serves as the pin reference, and the check must fail with the line of
+# pin_reference_NAME.
+pin_reference_moved = -F 'FAIL pin upd_valid has M5 (6.144 0.000) (6.168 0.084) where the pin reference has M5 (6.192 0.000)'
+pin_reference_layer = -F 'FAIL pin lkp_valid has M4 (91.068 79.584) (91.152 79.608) where the pin reference has M6 (91.068'
+pin_reference_outline = 'FAIL the outline is .* where the pin reference has (0.000 0.000) (162.432 0.000) (162.432 75.648)'
+
+pin_reference_case = sed -f tests/cases/pin_reference_$(1).sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_$(1).def; \
+  ! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_$(1).def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+  > $(FLOW_WORK)/pin_reference_$(1).log 2>&1 && grep $(pin_reference_$(1)) $(FLOW_WORK)/pin_reference_$(1).log
+
 # Each check must fail on its bad case under tests/cases. The macro places
 # are checked against a copy of the placed layout with one macro moved.
 check-scripts: $(PLACED_DEF)
@@ -135,23 +147,8 @@ check-scripts: $(PLACED_DEF)
 	  > $(FLOW_WORK)/settings_override.log 2>&1
 	grep 'FAIL starting utilization is set to 50%, not 46%' $(FLOW_WORK)/settings_override.log
 	grep 'FAIL the flow settings file tests/cases/absent.mk is missing' $(FLOW_WORK)/settings_override.log
-	sed -f tests/cases/pin_reference_moved.sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_moved.def
-	! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_moved.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_WORK)/pin_reference_moved.log 2>&1
-	grep -F 'FAIL pin upd_valid has M5 (6.144 0.000) (6.168 0.084) where the pin reference has M5 (6.192 0.000)' \
-	  $(FLOW_WORK)/pin_reference_moved.log
-	sed -f tests/cases/pin_reference_layer.sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_layer.def
-	! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_layer.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_WORK)/pin_reference_layer.log 2>&1
-	grep -F 'FAIL pin lkp_valid has M4 (91.068 79.584) (91.152 79.608) where the pin reference has M6 (91.068' \
-	  $(FLOW_WORK)/pin_reference_layer.log
-	sed -f tests/cases/pin_reference_outline.sed $(PLACED_DEF) > $(FLOW_WORK)/pin_reference_outline.def
-	! PIN_REFERENCE=$(FLOW_WORK)/pin_reference_outline.def DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(FLOW_WORK)/pin_reference_outline.log 2>&1
-	grep 'FAIL the outline is .* where the pin reference has (0.000 0.000) (162.432 0.000) (162.432 75.648)' \
-	  $(FLOW_WORK)/pin_reference_outline.log
+	$(call pin_reference_case,moved)
+	$(call pin_reference_case,layer)
+	$(call pin_reference_case,outline)
 	! python3 scripts/merge_gate_copies.py tests/cases/gate_copy_bad.v $(FLOW_WORK)/gate_copy_bad.v
 	! python3 scripts/check_vt.py tests/cases/vt_heavy.def

@@ -30,7 +30,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 # EQUIVALENCE
 # eqcheck proves the placed netlist (or EQUIV_NETLIST) equal to the RTL in
 # functional mode: scan_en is held at 0, and scan_out, which the RTL ties low
-# and the flow rewires, is taken off both (a wire in the netlist's copy).
+# and the flow rewires, is taken off both (a wire in the netlist's copy, in
+# the layout's port list or the synthesized one's).
 # The clock tree's copies of the region table's clock gates are folded into
 # their gates in that copy, since eqcheck finds no partner for them and ends
 # without an answer. The fold checks first that each copy takes its gate's
@@ -49,7 +50,7 @@ equivalence: $(PLACED_DEF)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top btb $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/unfolded.v
 	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/unfolded.v $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages

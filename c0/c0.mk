@@ -15,7 +15,7 @@ C0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=c0 \
   RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(C0_CORES) speed_grade=c0
 
 .PHONY: c0-rtl c0-lint c0-bench c0-function c0-synth c0-floorplan c0-place c0-cts c0-grt c0-route c0-eco c0-final \
-  c0-equivalence c0-rtl-equivalence c0-picture
+  c0-equivalence c0-synth-equivalence c0-picture
 
 # RTL AND BENCH
 c0-rtl: $(C0_DIR)/rtl/patched
@@ -70,7 +70,12 @@ $(C0_RESULTS)/6_final.gds: $(C0_RESULTS)/5_route.odb flow/final_report.tcl
 	$(C0_ORFS) do-finish do-gds
 
 # EQUIVALENCE
-# The final netlist against C0's RTL, as for the ECO revisions
+# The synthesized and final netlists against C0's RTL, as for the ECO
+# revisions
+c0-synth-equivalence: c0-synth
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_DIR)/synth/btb.v \
+	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv-synth RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+
 c0-equivalence: $(C0_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_RESULTS)/6_final.v \
 	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)

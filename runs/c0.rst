@@ -231,7 +231,9 @@ The project's checks on the final layout pass: the floorplan check with
 A0's pins and outline, the SLVT share (16.5%), the four-state reset
 simulation on C0's RTL, the scan shift through all eight chains (905 flops
 on each of chains 0 to 6 and 65 on chain 7), and the equivalence checker
-proves the final netlist equal to C0's RTL, which is B0's.
+proves the synthesized, placed and final netlists equal to C0's RTL, which is
+B0's (``make c0-synth-equivalence``, ``c0-place-equivalence``,
+``c0-equivalence``).
 
 Not checked here: the flow's own timing uses its estimated corners, and only
 sign-off's figures count for closure.

@@ -263,8 +263,8 @@ Hand-off views
 ==============
 
 Every view of a revision is written from its routed database by
-``make handoff``, into ``build/handoff/a0`` and ``build/handoff/b0``
-(``make handoff-a0`` or ``make handoff-b0`` for one of them). The variables
+``make handoff``, into ``build/handoff/a0``, ``build/handoff/b0`` and
+``build/handoff/c0`` (``make handoff-a0`` and so on for one of them). The variables
 ``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
 and default to the flow's own builds of A0 and B0, and ``HANDOFF_A0_SIGNOFF``
 and ``HANDOFF_B0_SIGNOFF`` name the sign-off runs that the read-back is

@@ -282,6 +282,26 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,236
      - ``c0.rst``, ``signoff_c0_d3ffe1b.txt``
+   * - Whole sign-off of A0, ECO 1, B0 and C0 from a clean clone
+     - 50da853
+     - SIGNOFF PASS on all four, record checked
+     - +22.5, +45.5, +27.0, +68.9
+     - 0
+     - +6.1, +6.1, +5.9, +8.4
+     - 53, 98, 89, 0
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236
+     - ``signoff_50da853.txt``
+   * - Release runs and hand-off views, same clone
+     - 50da853 layouts, d19779d
+     - SIGNOFF PASS with --release on all four, views timed within 2 ps of sign-off
+     - +22.5, +45.5, +27.0, +68.9
+     - 0
+     - +6.1, +6.1, +5.9, +8.4
+     - 53, 98, 89, 0
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236
+     - ``release_1.1.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

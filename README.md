@@ -6,55 +6,66 @@ queue tag two cycles later. Targets are kept compressed: five tables of two
 256-entry ways (ten `fakeram7_256x34` macros) hold a 16-bit offset and a
 7-bit pointer into 128 region bases kept in flip-flops, and a 32-entry
 metadata queue (two `fakeregfile_32x46`) carries each prediction to its update.
-It is one flat ASAP7 block, `btb`, at 937.5 MHz (1,067 ps).
+It is one flat ASAP7 block, `btb`.
 
-Revision A0 is the frozen design. Revision B0 is built from the routed A0
-database by two ECO stages: ECO 1 delivers the alternate hit's target for a
-newly allocated provider under a use-alternate counter, and ECO 2 adds
-`CTRL.REGION_BLOCK`, which keeps updates out of new regions
-(`doc/spec.rst`, ECO 1 in revision B0, Region block and ECO stages).
+Revision A0 is the frozen design, at 937.5 MHz (1,067 ps). Revision B0 is
+built from the routed A0 database by two ECO stages: ECO 1 delivers the
+alternate hit's target for a newly allocated provider under a use-alternate
+counter, and ECO 2 adds `CTRL.REGION_BLOCK`, which keeps updates out of new
+regions (`doc/spec.rst`, ECO 1 in revision B0, Region block and ECO stages).
+Speed grade C0 is B0's RTL, unchanged, at 1,066.7 MHz (937.5 ps), built
+afresh from synthesis in A0's outline with A0's pins (`doc/spec.rst`,
+Timing budget, Speed grade C0).
 
-![Routed layout of btb, revision B0](runs/btb_routed.png)
+![Routed layout of btb, speed grade C0](runs/btb_c0_routed.png)
 
-The routed L outline of B0 (162.4 x 162.0 um, notch at the top right). A0
-and ECO 1 share the outline, the macros, the pins, the clock tree and the
-grid.
+The routed L outline of C0 (162.4 x 162.0 um, notch at the top right). A0,
+ECO 1 and B0 share this outline and these pins, and C0 keeps A0's macro
+places, from the same floorplan script.
 
-Release 1.0 is A0 and B0 at b67f304: a clean clone's `make signoff` gave
-SIGNOFF PASS on A0, ECO 1 and B0, `signoff run --release` passed on all
-three (`make release`), and `make handoff` built and read back the views of
-both revisions (`runs/release_1.0.rst`). Later commits change documents and
-add the `release` target only.
+Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`). Release 1.1
+is A0, B0 and C0 at 50da853: a clean clone's `make signoff` gave SIGNOFF
+PASS on A0, ECO 1, B0 and C0 with the record check, `signoff run --release`
+passed on all four (`make release`), and `make handoff` built the views of
+A0, B0 and C0, read them back and found their timing within 2 ps of
+sign-off's (`runs/release_1.1.rst`). A0 and B0 rebuild there to the same
+sign-off figures as at release 1.0. Later commits change documents, the
+hand-off views and the tools notes only.
 
 ## Targets and results
 
-Every figure comes from one `make signoff` in a clean clone of b67f304, which
-rebuilt A0, ECO 1 and B0 from an empty build folder and gave SIGNOFF PASS on
-all three with the record check (`runs/signoff_b67f304.txt`). The
-utilization at the floorplan comes from `make place` on 69b9343.
+Every figure comes from the one clean `make signoff` of release 1.1, which
+rebuilt A0, ECO 1, B0 and C0 from an empty build folder
+(`runs/signoff_50da853.txt`). The utilization at the floorplan comes
+from `make place` on 69b9343. C0's limits differ from A0's and B0's where
+the table gives two values.
 
-| Target | Limit | A0 | B0 |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps |
-| Skew at port registers, clock slew at TT | 53 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps |
-| Sustained lookup rate, last half of the workload | 100% | 100% | 100% |
-| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% |
-| Utilization of the L | 46% at the start | 46.6% at the floorplan, 50.1% routed | 50.2% routed |
-| Outline (`die_area_um2`) | one L, at most 26,320 um2 | 26,314 um2 | 26,314 um2, the same outline |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% |
-| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW |
-| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 |
-| ECO cells added and moved | at most 150 and 400 per ECO | | ECO 1: 113 and 79, ECO 2: 33 and 1 |
-| Equivalence of each ECO's netlist with its patched RTL | proved | | ECO 1 and B0 proved by the equivalence checker and by sign-off |
+| Target | Limit, A0 and B0 / C0 | A0 | B0 | C0 |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps |
+| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met |
+| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% |
+| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% |
+| Utilization of the L | 46% at the start | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed |
+| Outline (`die_area_um2`) | one L, at most 26,320 um2 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins |
+| Edges over the router's reserve before detailed routing | none for C0 | 53 | 89 | 0 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% |
+| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW |
+| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 | 26,769 |
+| ECO cells added and moved | at most 150 and 400 per ECO | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
+| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
 typical-only views and stated macro power, so they are estimates there.
 ECO 1's own sign-off passes too, at +45.5 ps setup and +6.1 ps hold, with
-113 cells added and 79 moved (`runs/eco_route.rst`).
+113 cells added and 79 moved (`runs/eco_route.rst`). C0's routed ECO stage
+gave two clock gates more drive and moved only them (`runs/c0.rst`).
 
 ## Status
 
@@ -84,9 +95,26 @@ Closed:
 - The reference model checks every region allocation against the valid
   region entries in every run (`make sim-region-bad` shows it fail).
 - CI runs coverage beside the bench and the mutants.
-- The hand-off views of A0 and B0 (`make handoff`), written and read back.
+- Speed grade C0 at 937.5 ps: its timing budget beside B0's routed figures
+  (`doc/spec.rst`, Timing budget), its own flow variant from synthesis to
+  GDS in A0's outline, with no edge over the router's reserve before
+  detailed routing, a routed ECO stage for the last violations (`make
+  c0-eco`), and its whole sign-off with the project's checks (floorplan
+  with pins and outline held to A0's, SLVT share, four-state reset, scan
+  shift, the equivalence of its final netlist with its RTL). C0 needed no
+  RTL change, so its RTL is B0's (`runs/c0.rst`). CI runs C0's flow through
+  placement, its early sign-off, placed equivalence and floorplan check.
+- The router's 224 markers at the notch's pins, read from the layout: each
+  lies on the die's edge against the notch, which the router takes for an
+  obstruction, no shape lies in the notch, and sign-off's DRC and routing
+  checks are clean (`runs/c0.rst`, Router markers at the notch).
+- The hand-off views of A0, B0 and C0 (`make handoff`), written, read back
+  and timed within 2 ps of sign-off at every corner and mode
+  (`runs/handoff_timing.rst`).
 - Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
   (`make release`, `runs/release_1.0.rst`).
+- Release 1.1: the release bars pass on A0, ECO 1, B0 and C0 with nothing
+  open (`runs/release_1.1.rst`).
 
 Open:
 - The LEF abstract draws the L as obstructions only, since the kit has no
@@ -95,7 +123,10 @@ Open:
 - The ECOs' incremental routing leaves more global-route edges over the
   router's reserve (53 on A0, 98 after ECO 1, 89 on B0), all with free
   tracks. Detailed routing closes with no marker beyond the notch's, and
-  sign-off's routing check passes, but the count was not held at A0's.
+  sign-off's routing check passes, but the count was not held at A0's. B0
+  stays as released. C0 starts detailed routing with none.
+- The router's 224 markers at the notch stay on every revision, since the
+  pins must touch the die's edge where they are. They are not shape errors.
 - Two of sign-off's 30 mutants survive on ECO 1 and B0, and three on A0,
   whose third is the alternate-chain mutant that only metadata shows there.
   The two sit in the region search's multi-match flag and hand compare and
@@ -113,8 +144,10 @@ Open:
   check that each copy takes its gate's inputs.
 - ECO 2 does not hold the region hand or the referenced bits while regions
   are blocked (design review row 26).
-- The timer's read-back of B0's hand-off views gives +14.8 ps of setup at SS,
-  where sign-off gives +27.0 ps. The difference was not looked into.
+- C0's overflow settings were found by judging changes at global routing,
+  where the count moved by tens of edges between placements that differ
+  little. The kept settings reach none at 4 threads, and a run at another
+  thread count may not.
 
 ## Running
 
@@ -124,7 +157,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks (`make ci`), about 7 minutes on 8 threads |
+| `bash .ci/run` | the CI checks (`make ci`), about 9 minutes on 8 threads |
 | `make bench` | the testbench on the A0 RTL through `signoff` |
 | `make function` | the testbench, coverage and the mutants on A0 |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
@@ -139,10 +172,14 @@ step.
 | `make eco1 eco1-final` | ECO 1 on the routed A0 database, then fill, the final report and GDS |
 | `make b0 b0-final` | ECO 2 on the routed ECO 1 database, giving B0 |
 | `make eco1-equivalence b0-equivalence` | each ECO's final netlist against its patched RTL |
-| `make signoff` | A0, ECO 1 and B0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0}`, and the project's own checks on each final layout |
+| `make c0-bench c0-function` | the bench, coverage and mutants on C0's RTL through `signoff` |
+| `make c0-place c0-grt c0-route` | C0's flow under its own variant, from synthesis at 937.5 ps |
+| `make c0-eco c0-final` | C0's routed ECO stage, then fill, the final report and GDS |
+| `make c0-equivalence` | C0's final netlist against its RTL |
+| `make signoff` | A0, ECO 1, B0 and C0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
-| `make release` | `signoff run --release` on the three layouts that `make signoff` left |
-| `make handoff` | the hand-off views of A0 and B0 from their routed databases, read back, in `build/handoff` |
+| `make release` | `signoff run --release` on the four layouts that `make signoff` left |
+| `make handoff` | the hand-off views of A0, B0 and C0 from their routed databases, read back and timed against sign-off, in `build/handoff` |
 | `make routed-picture` | the routed layout picture in `runs/` |
 
 `build/` holds every result and is never committed.
@@ -153,6 +190,7 @@ step.
 |---|---|
 | `rtl/` | the frozen A0 design, one module per file |
 | `eco/` | the ECO patches, their design descriptions and make rules |
+| `c0/` | speed grade C0's design description and make rules |
 | `macros/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and testbench |
 | `flow/` | constraints and the layout scripts and settings |
@@ -160,5 +198,5 @@ step.
 | `scripts/` | the project's own checks and the gate-level ECO patch |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run records and the layout picture |
+| `runs/` | run records and the layout pictures |
 | `tests/cases/` | inputs that the project's checks must reject |

@@ -101,7 +101,8 @@ Closed:
   detailed routing, a routed ECO stage for the last violations (`make
   c0-eco`), and its whole sign-off with the project's checks (floorplan
   with pins and outline held to A0's, SLVT share, four-state reset, scan
-  shift, the equivalence of its final netlist with its RTL). C0 needed no
+  shift, the equivalence of its synthesized, placed and final netlists with
+  its RTL). C0 needed no
   RTL change, so its RTL is B0's (`runs/c0.rst`). CI runs C0's flow through
   placement, its early sign-off, placed equivalence and floorplan check.
 - The router's 224 markers at the notch's pins, read from the layout: each
@@ -127,7 +128,7 @@ Open:
   stays as released. C0 starts detailed routing with none.
 - The router's 224 markers at the notch stay on every revision, since the
   pins must touch the die's edge where they are. They are not shape errors.
-- Two of sign-off's 30 mutants survive on ECO 1 and B0, and three on A0,
+- Two of sign-off's 30 mutants survive on ECO 1, B0 and C0, and three on A0,
   whose third is the alternate-chain mutant that only metadata shows there.
   The two sit in the region search's multi-match flag and hand compare and
   need two valid region entries with one base. The reference model checks
@@ -175,11 +176,12 @@ step.
 | `make c0-bench c0-function` | the bench, coverage and mutants on C0's RTL through `signoff` |
 | `make c0-place c0-grt c0-route` | C0's flow under its own variant, from synthesis at 937.5 ps |
 | `make c0-eco c0-final` | C0's routed ECO stage, then fill, the final report and GDS |
-| `make c0-equivalence` | C0's final netlist against its RTL |
+| `make c0-synth-equivalence c0-place-equivalence c0-equivalence` | C0's synthesized, placed and final netlists against its RTL |
 | `make signoff` | A0, ECO 1, B0 and C0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
 | `make release` | `signoff run --release` on the four layouts that `make signoff` left |
 | `make handoff` | the hand-off views of A0, B0 and C0 from their routed databases, read back and timed against sign-off, in `build/handoff` |
+| `make handoff-check-bad` | the comparison of hand-off timing with sign-off, on inputs on which it must fail |
 | `make routed-picture` | the routed layout picture in `runs/` |
 
 `build/` holds every result and is never committed.

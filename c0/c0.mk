@@ -29,8 +29,7 @@ $(C0_DIR)/rtl/patched: $(B0_DIR)/rtl/patched
 	touch $@
 
 c0-lint: $(C0_DIR)/rtl/patched
-	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
-	  tb/ICGx1_ASAP7_75t_L.sv $(C0_RTL_FILES)
+	$(call lint_rtl,$(C0_RTL_FILES))
 
 c0-bench: $(C0_DIR)/rtl/patched
 	$(SIGNOFF) run signoff/btb_c0.toml --only lock,design,bench --out $(SIGNOFF_OUT)/c0-bench
@@ -70,15 +69,16 @@ $(C0_RESULTS)/6_final.gds: $(C0_RESULTS)/5_route.odb flow/final_report.tcl
 	$(C0_ORFS) do-finish do-gds
 
 # EQUIVALENCE
-# The synthesized and final netlists against C0's RTL, as for the ECO
-# revisions
+# A netlist of C0 against its RTL by the flow's own rule, as for the ECO
+# revisions: the netlist and the folder of the run.
+c0_equivalence = $(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(1) \
+  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/$(2) RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+
 c0-synth-equivalence: c0-synth
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_DIR)/synth/btb.v \
-	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv-synth RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+	$(call c0_equivalence,$(C0_DIR)/synth/btb.v,equiv-synth)
 
 c0-equivalence: $(C0_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_RESULTS)/6_final.v \
-	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+	$(call c0_equivalence,$(C0_RESULTS)/6_final.v,equiv)
 
 # CONTINUOUS INTEGRATION
 # C0's flow through placement, its constraints and taps, its placed netlist
@@ -91,8 +91,7 @@ c0-early: c0-place
 	$(SIGNOFF) run signoff/btb_c0.toml --early $(C0_PLACED_DEF) --out $(SIGNOFF_OUT)/c0-early
 
 c0-place-equivalence: c0-place
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(C0_ROUTED)/3_place.v \
-	  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/equiv-placed RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+	$(call c0_equivalence,$(C0_ROUTED)/3_place.v,equiv-placed)
 
 c0-check-floorplan: c0-place $(PLACED_DEF)
 	PIN_REFERENCE=$(PLACED_DEF) DEF=$(C0_PLACED_DEF) FLOW_CONFIG='flow/config.mk flow/config_c0.mk' \

@@ -43,13 +43,15 @@ $(B0_DIR)/rtl/patched: $(ECO1_DIR)/rtl/patched eco/eco2.patch
 	patch -s -p1 -d $(B0_DIR) < eco/eco2.patch
 	touch $@
 
+# Lint of a revision's RTL with the macro and clock gate models
+lint_rtl = verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
+  tb/ICGx1_ASAP7_75t_L.sv $(1)
+
 eco1-lint: $(ECO1_DIR)/rtl/patched
-	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
-	  tb/ICGx1_ASAP7_75t_L.sv $(ECO1_RTL_FILES)
+	$(call lint_rtl,$(ECO1_RTL_FILES))
 
 b0-lint: $(B0_DIR)/rtl/patched
-	verilator --lint-only -Wall --top-module btb macros/fakeram7_256x34.v macros/fakeregfile_32x46.v \
-	  tb/ICGx1_ASAP7_75t_L.sv $(B0_RTL_FILES)
+	$(call lint_rtl,$(B0_RTL_FILES))
 
 # BENCH
 # The patched bench on the patched RTL, judged by sign-off as A0's is

@@ -56,7 +56,7 @@ synth: $(SYNTH_NETLIST)
 # in the first step, whose log must show no constraint that matches nothing.
 floorplan: $(FLOORPLAN_ODB)
 
-$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS)
+$(FLOORPLAN_ODB): $(SYNTH_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) $(LAYOUT_CONFIG)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc

@@ -54,6 +54,10 @@ release:
 $(addprefix release-,$(REVISIONS)): release-%:
 	$(SIGNOFF) run $(CONFIG_$*) --release --out $(SIGNOFF_OUT)/release-$*
 
+# Figures of a revision's whole sign-off, by name; a missing one fails
+print_figures = python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+  [print(name, figures[name]) for name in sys.argv[2:]]' $(SIGNOFF_OUT)/$(1)/report.json $(2)
+
 define revision_checks
 signoff-$(1): $$(RESULTS_$(1))/6_final.gds $(if $(filter-out a0,$(1)),$(1)-rtl)
 	$$(SIGNOFF) run $$(CONFIG_$(1)) $$(SIGNOFF_RECORD) --out $$(SIGNOFF_OUT)/$(1)
@@ -77,15 +81,11 @@ sim-scan-$(1): $$(RESULTS_$(1))/6_final.gds
 
 # The throughput and latency that the testbench measured in the whole run
 bench-figures-$(1):
-	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  names = ["bench_lookup_rate_pct", "bench_latency_cycles"]; \
-	  [print(name, figures[name]) for name in names]' $$(SIGNOFF_OUT)/$(1)/report.json
+	$$(call print_figures,$(1),bench_lookup_rate_pct bench_latency_cycles)
 
 # The skew and insertion delay at the port registers that sign-off measured
 port-figures-$(1):
-	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
-	  names = ["port_skew_ns", "clock_latency_ns", "clock_skew_ns"]; \
-	  [print(name, figures[name]) for name in names]' $$(SIGNOFF_OUT)/$(1)/report.json
+	$$(call print_figures,$(1),port_skew_ns clock_latency_ns clock_skew_ns)
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call revision_checks,$(revision))))

@@ -30,9 +30,10 @@ passed on all four (`make release`), and `make handoff` built the views of
 A0, B0 and C0, read them back and found their timing within 2 ps of
 sign-off's (`runs/release_1.1.rst`). A0 and B0 rebuild there to the same
 sign-off figures as at release 1.0. Later commits change documents, the
-hand-off views, the tools notes and the make rules of checks (the proof of
-C0's synthesized netlist, the floorplan check's failing cases), and none
-changes a layout.
+hand-off views, the tools notes and make rules (the proof of C0's
+synthesized netlist, shared rules for lint, equivalence, figures and the
+floorplan check's failing cases, and C0's floorplan rebuilt when its
+settings change), and none changes a layout.
 
 ## Targets and results
 

@@ -1,4 +1,4 @@
-include = ["signoff/btb_c0.limits.toml", "signoff/btb_common.toml"]
+include = ["signoff/btb_c0.limits.toml", "signoff/btb_common.toml", "signoff/btb_grade_c0.toml"]
 design = "c0/design.json"
 
 [vars]
@@ -8,45 +8,3 @@ results = "build/flow/results/asap7/btb/c0_eco"
 synth = "build/c0/synth/btb.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
-
-# C0 holds ECO 1, so the A0 provision bound is left out, and runs the core
-# clock of its speed grade.
-[[mode]]
-name = "func"
-sdc = ["flow/btb.sdc"]
-vars = { eco1_in = "1", speed_grade = "c0" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/btb.sdc"]
-vars = { eco1_in = "1", speed_grade = "c0" }
-
-# Port budgets of the functional mode hold in shift mode too.
-[[timing.port]]
-name = "lkp_*"
-modes = ["shift"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = "pred_*"
-modes = ["shift"]
-output_ns = [0.0, 0.375]
-
-[[timing.port]]
-name = "upd_*"
-modes = ["shift"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.region_block_q"]
-reason = "CTRL.REGION_BLOCK is a level held in its own APB register and taken into the core through the two-flop synchronizer u_core_regs.u_sync_region_block"

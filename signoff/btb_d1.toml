@@ -1,0 +1,26 @@
+include = ["signoff/btb_c0.limits.toml", "signoff/btb_common.toml", "signoff/btb_grade_c0.toml"]
+design = "d1/design.json"
+
+[vars]
+results = "build/flow/results/asap7/btb/d1"
+
+[files]
+synth = "build/d1/synth/btb.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# D1 is a metal-only ECO on the routed D0 database: its new registers and
+# gates are D0's spare cells, rewired. The spare flops were on the clock
+# trees' root nets and on the scan chains from D0 on.
+[frozen]
+start = "build/flow/results/asap7/btb/d0/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V7", "V8", "M9"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -91,6 +91,30 @@ set ::clock_tree_built 1
 source $::env(BTB_SDC)
 estimate_parasitics -placement
 
+# CLOCK GATE DRIVE
+# Where ICG_SLEW_PS is set, each clock gate and copy takes the smallest drive
+# whose output edge at the slow corner is within it. The tree builder sizes
+# its buffers but keeps the gate as synthesis gave it, and a small copy
+# driving two buffer levels put its registers 50 ps behind the rest.
+if {[info exists ::env(ICG_SLEW_PS)]} {
+  set drives {1 2 3 4 5}
+  set resized 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICGx([1-5])_ASAP7_75t_(S?L|R)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set pin [get_pins [$inst getName]/GCLK]
+    set slew [get_property $pin slew_max]
+    while {$slew > $::env(ICG_SLEW_PS) && $drive < [lindex $drives end]} {
+      incr drive
+      replace_cell [get_cells [$inst getName]] ICGx${drive}_ASAP7_75t_$vt
+      set slew [get_property $pin slew_max]
+      incr resized
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  utl::report [format "Clock gates: %d drive steps, worst output edge %.1f ps" $resized $worst]
+}
+
 report_clock_skew -digits 1 > $reports/4_clock_skew_before_repair.rpt
 report_worst_slack -max -digits 1 > $reports/4_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/4_before_repair.rpt

@@ -177,7 +177,7 @@ set buffers 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
     odb::dbInst_destroy $inst

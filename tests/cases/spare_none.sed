@@ -1,0 +1,1 @@
+s/spare_/spore_/g

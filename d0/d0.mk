@@ -10,23 +10,35 @@ D0_CORES ?= 4
 .PHONY: d0-rtl d0-lint d0-bench d0-function
 
 # RTL AND BENCH
-d0-rtl: $(D0_DIR)/rtl/patched
+# The layout follows the RTL copy alone, so that a bench change rebuilds no
+# layout.
+D0_RTL = $(D0_DIR)/rtl/copied
+D0_BENCH = $(D0_DIR)/tb/patched
 
-$(D0_DIR)/rtl/patched: $(C0_DIR)/rtl/patched eco/region_search.patch
-	rm -rf $(D0_DIR)/rtl $(D0_DIR)/tb
+d0-rtl: $(D0_RTL) $(D0_BENCH)
+
+$(D0_RTL): $(C0_DIR)/rtl/patched
+	rm -rf $(D0_DIR)/rtl
 	mkdir -p $(D0_DIR)
-	cp -r $(C0_DIR)/rtl $(C0_DIR)/tb $(D0_DIR)/
-	diff -r $(C0_DIR)/rtl $(D0_DIR)/rtl
+	cp -r $(C0_DIR)/rtl $(D0_DIR)/
+	rm $(D0_DIR)/rtl/patched
+	diff -r $(C0_DIR)/rtl $(D0_DIR)/rtl -x patched
+	touch $@
+
+$(D0_BENCH): $(C0_DIR)/rtl/patched eco/region_search.patch
+	rm -rf $(D0_DIR)/tb
+	mkdir -p $(D0_DIR)
+	cp -r $(C0_DIR)/tb $(D0_DIR)/
 	patch -s -p1 -d $(D0_DIR) < eco/region_search.patch
 	touch $@
 
-d0-lint: $(D0_DIR)/rtl/patched
+d0-lint: $(D0_RTL)
 	$(call lint_rtl,$(D0_RTL_FILES))
 
-d0-bench: $(D0_DIR)/rtl/patched
+d0-bench: d0-rtl
 	$(SIGNOFF) run signoff/btb_d0.toml --only lock,design,bench --out $(SIGNOFF_OUT)/d0-bench
 
-d0-function: $(D0_DIR)/rtl/patched
+d0-function: d0-rtl
 	$(SIGNOFF) run signoff/btb_d0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/d0-function
 
 # LAYOUT
@@ -41,13 +53,13 @@ D0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=d0 \
 
 .PHONY: d0-synth d0-floorplan d0-place d0-cts d0-grt d0-route d0-final d0-picture
 
-d0-synth: $(D0_DIR)/rtl/patched
+d0-synth: $(D0_RTL)
 	$(D0_FLOW) synth
 
-d0-floorplan d0-place d0-cts d0-grt d0-route d0-final d0-picture: d0-%: $(D0_DIR)/rtl/patched
+d0-floorplan d0-place d0-cts d0-grt d0-route d0-final d0-picture: d0-%: $(D0_RTL)
 	$(D0_FLOW) $*
 
-$(D0_ROUTED)/6_final.gds: $(D0_DIR)/rtl/patched
+$(D0_ROUTED)/6_final.gds: $(D0_RTL)
 	$(D0_FLOW) final
 
 # EQUIVALENCE

@@ -24,3 +24,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# region_multi plants one base in every region entry through scan_en, which
+# only the RTL turns into a capture, so it runs here rather than among the
+# design's bench runs, which the netlists repeat.
+[[extra_bench]]
+top = "btb_tb"
+files = ["build/d1/tb/btb_model.sv", "build/d1/tb/btb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=region_multi"]

@@ -33,3 +33,10 @@ top = "btb_tb"
 files = ["build/d1/tb/btb_model.sv", "build/d1/tb/btb_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=region_multi"]
+
+# CROSSINGS
+# D1's APB register and synchronizer are D0 spare flops, named as in D0.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_apb_flop_0"]
+reason = "CTRL.ALT_DISABLE is a level held in its own APB register, the spare flop spare_apb_flop_0, and taken into the core through two spare core_clk flops in series that form a two-flop synchronizer"

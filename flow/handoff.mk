@@ -1,18 +1,20 @@
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= a0 b0 c0
+HANDOFF_REVISIONS ?= a0 b0 c0 d1
 HANDOFF_A0_RESULTS ?= $(FLOW_WORK)/results/asap7/btb/base
 HANDOFF_B0_RESULTS ?= $(FLOW_WORK)/results/asap7/btb/b0
 HANDOFF_C0_RESULTS ?= $(C0_RESULTS)
 HANDOFF_A0_SIGNOFF ?= $(SIGNOFF_OUT)/a0
 HANDOFF_B0_SIGNOFF ?= $(SIGNOFF_OUT)/b0
 HANDOFF_C0_SIGNOFF ?= $(SIGNOFF_OUT)/c0
+HANDOFF_D1_RESULTS ?= $(D1_RESULTS)
+HANDOFF_D1_SIGNOFF ?= $(SIGNOFF_OUT)/d1
 HANDOFF_CORES ?= 4
 HANDOFF_SDC = $(HANDOFF_DIR)/btb_views.sdc
 HANDOFF_SCENES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-check-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-check-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -32,6 +34,11 @@ handoff-c0: HANDOFF_SIGNOFF = $(HANDOFF_C0_SIGNOFF)
 handoff-c0: HANDOFF_ECO1_IN = 1
 handoff-c0: HANDOFF_GRADE = c0
 
+handoff-d1: HANDOFF_RESULTS = $(HANDOFF_D1_RESULTS)
+handoff-d1: HANDOFF_SIGNOFF = $(HANDOFF_D1_SIGNOFF)
+handoff-d1: HANDOFF_ECO1_IN = 1
+handoff-d1: HANDOFF_GRADE = c0
+
 # CONSTRAINTS OF THE TIMING VIEWS
 # The timing model would count the port driving cell into every arc, so the
 # views are written from a copy of the constraints without it.
@@ -47,7 +54,7 @@ $(HANDOFF_SDC): $(SDC)
 # and the constraints of each mode and corner are written by OpenROAD from
 # the DEF, as sign-off reads the layout, and the parasitics come first
 # because every later view uses them.
-handoff-a0 handoff-b0 handoff-c0: handoff-%: $(HANDOFF_SDC) flow/handoff.tcl scripts/check_handoff.tcl
+handoff-a0 handoff-b0 handoff-c0 handoff-d1: handoff-%: $(HANDOFF_SDC) flow/handoff.tcl scripts/check_handoff.tcl
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*/logs
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$*/btb.gds

@@ -1,39 +1,55 @@
 # WHOLE SIGN-OFF
 # A0 is rebuilt to GDS, then ECO 1 on its routed database and ECO 2 on
-# ECO 1's, which gives B0. Speed grade C0 is built afresh from its own
-# synthesis. Each revision gets the whole sign-off and the project's own
+# ECO 1's, which gives B0. Speed grade C0 and revision D0 are built afresh
+# from their own synthesis, and D1 is the metal-only ECO on D0's final
+# database. Each revision gets the whole sign-off and the project's own
 # checks on its final layout. Every check runs even where an earlier one
 # failed, and the target fails if any did.
-REVISIONS = a0 eco1 b0 c0
+REVISIONS = a0 eco1 b0 c0 d0 d1
 SIGNOFF_CHECKS = $(foreach revision,$(REVISIONS),signoff-$(revision) $(addsuffix -$(revision), \
   check-floorplan check-vt sim-xcheck sim-scan bench-figures port-figures)) eco1-equivalence b0-equivalence \
-  c0-equivalence sim-scan-bad
+  c0-equivalence d0-equivalence d1-equivalence sim-scan-bad d0-spares d0-spares-placed d0-spares-bad \
+  d1-spares d1-masks d1-masks-bad
 
 CONFIG_a0 = signoff/btb.toml
 CONFIG_eco1 = signoff/btb_eco1.toml
 CONFIG_b0 = signoff/btb_b0.toml
 CONFIG_c0 = signoff/btb_c0.toml
+CONFIG_d0 = signoff/btb_d0.toml
+CONFIG_d1 = signoff/btb_d1.toml
 RESULTS_a0 = $(FLOW_RESULTS)
 RESULTS_eco1 = $(ECO1_RESULTS)
 RESULTS_b0 = $(B0_RESULTS)
 RESULTS_c0 = $(C0_RESULTS)
+RESULTS_d0 = $(D0_ROUTED)
+RESULTS_d1 = $(D1_RESULTS)
 REPORTS_a0 = $(FLOW_REPORTS)
 REPORTS_eco1 = $(FLOW_WORK)/reports/asap7/btb/eco1
 REPORTS_b0 = $(FLOW_WORK)/reports/asap7/btb/b0
 REPORTS_c0 = $(C0_REPORTS)
+REPORTS_d0 = $(D0_REPORTS)
+REPORTS_d1 = $(D0_REPORTS)
 RTL_a0 = $(RTL_FILES)
 RTL_eco1 = $(ECO1_RTL_FILES)
 RTL_b0 = $(B0_RTL_FILES)
 RTL_c0 = $(C0_RTL_FILES)
+RTL_d0 = $(D0_RTL_FILES)
+RTL_d1 = $(D1_RTL_FILES)
 SETTINGS_c0 = flow/config.mk flow/config_c0.mk
+SETTINGS_d0 = flow/config.mk flow/config_c0.mk flow/config_d0.mk
+SETTINGS_d1 = $(SETTINGS_d0)
 
 # Macros are held to the revision before for an ECO, and pins and outline
-# to A0's for every later revision. C0's macros may move.
+# to A0's for every later revision. C0's and D0's macros may move. D1's
+# scan chains are D0's.
 REFERENCE_eco1 = $(RESULTS_a0)/6_final.def
 REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
+REFERENCE_d1 = $(RESULTS_d0)/6_final.def
 PINS_eco1 = $(RESULTS_a0)/6_final.def
 PINS_b0 = $(RESULTS_a0)/6_final.def
 PINS_c0 = $(RESULTS_a0)/6_final.def
+PINS_d0 = $(RESULTS_a0)/6_final.def
+PINS_d1 = $(RESULTS_a0)/6_final.def
 
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
 # and commit runs/signoff.csv.

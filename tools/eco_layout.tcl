@@ -18,3 +18,8 @@ proc eco_repair_routed {rules route_args} {
   repair_routed_timing -setup_margin 10 -hold_margin 1 -extract_args [list -ext_model_file $rules] \
     -repair_args {-skip_remap} -route_args $route_args
 }
+
+# Parasitics of the routed wires, handed to the timer at once
+proc eco_extract {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}

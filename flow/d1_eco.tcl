@@ -177,8 +177,15 @@ proc path_slacks {file stage label arguments {checks {slow max fast min}}} {
   }
 }
 
+# Parasitics of the routed wires, through a SPEF file
+proc extract {rules file} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $file
+  read_spef $file
+}
+
 set file [open $reports/d1_eco_paths.rpt w]
-extract_parasitics -for_timing -ext_model_file $rules
+extract $rules $results/d1_eco_start.spef
 set select_pins [lmap iterm [select_loads $tap_net(counter_bit3) $counter] {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }]
@@ -278,7 +285,7 @@ global_connect
 
 # NEW PATHS
 set file [open $reports/d1_eco_paths.rpt a]
-extract_parasitics -for_timing -ext_model_file $rules
+extract $rules $results/d1_eco_routed.spef
 foreach {label arguments} [list \
   "pwdata3 to CTRL bit 3" [list -from [get_ports {apb_pwdata[3]}] -to [get_pins $alt_flop/D]] \
   "CTRL bit 3 to read data" [list -from [get_pins $alt_flop/CLK] -to [get_pins $read_flop/D]] \

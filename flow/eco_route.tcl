@@ -39,7 +39,7 @@ proc timing_summary {stage} {
   close $file
 }
 file delete $reports/eco_timing.rpt
-extract_parasitics -for_timing -ext_model_file $rules
+eco_extract $rules
 timing_summary start
 
 # FROZEN CLOCK TREE
@@ -74,7 +74,7 @@ timing_summary netlist
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-extract_parasitics -for_timing -ext_model_file $rules
+eco_extract $rules
 timing_summary routed
 
 # ROUTED REPAIR

@@ -7,7 +7,8 @@ part in it. Each finding below was worked as a concrete failing case. The fix
 is already part of the design specification. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
-GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1.
+GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
+(5) revisions D0 and D1 and release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -323,11 +324,54 @@ GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1.
      - ``make handoff``, which fails on a difference over 2 ps, and
        ``make handoff-check-bad``, which must fail (4)
 
+   * - 36
+     - Two region-search mutants (the hand compare and the multi-match tree)
+       have survived since release 1.0, on the argument that no traffic
+       makes two valid region entries with one base. ``ERR.REGION_MULTI``
+       exists to report exactly that, so its logic has never been seen to
+       work.
+     - serious
+     - A test plants one base in several region entries and in the model's
+       copy, then checks ``ERR.REGION_MULTI``, the lowest-index choice and
+       the hand compare.
+     - ``region_multi``, an extra bench of D0 and D1, which catches both
+       mutants (``runs/region_search.rst``) (5)
+   * - 37
+     - C0's port-register skew was mended by giving two clock gates more
+       drive on the routed database. A rebuild from synthesis would miss the
+       bar again, because the tree builder still leaves a small gate copy
+       driving two buffer levels.
+     - minor
+     - The clock tree hook sizes every clock gate and copy for a 50 ps
+       output edge at the slow corner before timing repair.
+     - D0's sign-off port skew, with no routed ECO stage (``runs/d0.rst``)
+       (5)
+   * - 38
+     - C0 reached no edge over the router's reserve only with placement
+       settings found over 14 global routing runs at 4 threads, while the
+       run record puts the cause at the supply stacks in the region table's
+       zone.
+     - minor
+     - Inside the zone each M7 strap feeds every other rail of its net,
+       alternating between straps, which halves the tracks the stacks take.
+     - ``make zone-gcells`` on C0 and D0, and D0's global routing with no
+       edge over the reserve at 4 threads, spares in (``runs/d0.rst``) (5)
+   * - 39
+     - No revision carries spare cells, so every late change, however
+       small, needs new base masks.
+     - serious
+     - D0 carries 38 groups of spare cells on a written plan, and D1 adds
+       ``CTRL.ALT_DISABLE`` from them alone.
+     - ``make d0-spares``, ``d0-spares-placed`` and ``d0-spares-bad``; D1's
+       sign-off with its frozen table (base layers held); ``make d1-masks``
+       (5)
+
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
 row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, rows 27
-to 31 in a review of the frozen A0, row 32 from C0's timing budget, and rows
-33 to 35 in a review of release 1.0. The
+to 31 in a review of the frozen A0, row 32 from C0's timing budget, rows
+33 to 35 in a review of release 1.0, and rows 36 to 39 in a review of
+release 1.1. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

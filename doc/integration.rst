@@ -259,6 +259,108 @@ the drop stays within the block's 3% share.
 Scan has the architecture of A0: chains 0 to 6 of 905 flops each on ``clk``
 and chain 7 of 65 flops on ``pclk``.
 
+Revisions D0 and D1
+===================
+
+D0 is speed grade C0 rebuilt with spare cells in its base layers, and D1 is
+a metal-only ECO on D0 that adds ``CTRL.ALT_DISABLE``. Both run at C0's
+937.5 ps with C0's port budgets and have A0's outline, pins, pin order and
+layers, so a top built for A0, B0 or C0 places them in the same spot. D0's
+function, registers and reset behaviour are C0's (B0's). D1 differs from D0
+only in ``CTRL`` bit 3 and its effect on delivery.
+
+Clocks and power
+----------------
+
+The block's own trees give these mean insertion delays at the registers, on
+the extracted D0 layout, from D0's whole sign-off. D1 keeps D0's clock
+trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew at port registers, SS (ps)
+   * - ``core_clk``
+     - 219.6
+     - 160.1
+     - 126.9
+     - 27.0
+   * - ``apb_clk``
+     - 100.2
+     - 77.2
+     - 63.9
+     - 0.7
+
+D0 draws 82.8 mW at TT on the workload, 73.3 mW of it in the macros, and its
+static drop is 1.54% on VDD and 1.88% on VSS with A0's bumps.
+
+Scan has the architecture of A0: chains 0 to 6 of 915 or 916 flops on
+``clk`` and chain 7 of 69 flops on ``pclk``. The spare flops are on the
+chains, so a tester's pattern set for D0 serves D1 unchanged in length.
+
+Spare cells
+-----------
+
+D0 carries 540 spare cells in 38 groups (1.4% of the standard-cell area),
+placed so that every standard cell has a group within about 20 um, with more
+groups near the APB block, the update engine and the select and lookup logic
+(Appenzell-BTB design specification, Spare cells). The spare list is a
+hand-off item. ``make d0-spares`` writes it for D0 and ``make d1-spares`` for
+D1 (``spares.csv``), with each spare's instance, cell, place, clock and clock
+net, scan chain and position, and for D1 the new nets of the used ones.
+
+A chip-level metal ECO inside the block uses the list as follows.
+
+- Pick the free spares of the kinds needed nearest to the logic to change.
+  Every spare has its inputs on its group's tie net ``spare_GROUP_low`` and
+  its outputs open, and a spare flop is already a sink of the ``clk`` or
+  ``pclk`` tree and a link of a scan chain.
+- Move the pins from the tie net to the logic's nets and move the changed
+  loads to the spares' outputs. Add, move or resize no cell, and leave the
+  fill. A flop holds its bit inverted, because SDFH has only QN. Its D needs
+  the domain's reset term, as every register of the block has a synchronous
+  one.
+- Reroute only the touched nets, on M2 to M7, and check the result against
+  the block's limits. A spare flop used as a synchronizer's first stage is
+  safe, because no spare ends a scan chain.
+
+D1's change, ``flow/d1_eco.tcl``, is a worked example, with its run record in
+``runs/d1.rst``.
+
+D1's register change
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Reset
+     - Function
+   * - ``CTRL`` (0x000)
+     - [3] ``ALT_DISABLE``
+     - 0
+     - While set, every lookup delivers the provider's target, as in A0. The
+       use-alternate counter goes on training.
+
+The bit is written and read back over APB like ``CTRL``'s other bits, and it
+reaches the core through a two-flop synchronizer with ``REGION_BLOCK``'s
+latency (Appenzell-BTB interface specification, Registers). Software that
+wrote ones to reserved ``CTRL`` bits on earlier revisions disables the
+alternate delivery on D1.
+
+Masks that D1 changes
+---------------------
+
+``make d1-masks`` compares D0's and D1's GDS layer by layer. D1 changes 12
+masks: M2 to M7 and V1 to V6. M1, V0, the base layers, and V7, M8, V8 and M9
+are D0's. The frozen check of D1's sign-off holds the base layers, ports,
+pins, pin order, outline and clock tree to D0's.
+
 Hand-off views
 ==============
 

@@ -264,7 +264,8 @@ cycle. Core-domain registers complete once the core has acknowledged, several
      - RW
      - 0x3
      - [0] ``PREDICT_EN``, [1] ``ALLOC_EN``, [2] reserved in revision A0,
-       ``REGION_BLOCK`` in revision B0
+       ``REGION_BLOCK`` in revision B0, [3] reserved before revision D1,
+       ``ALT_DISABLE`` in revision D1
    * - 0x004
      - ``STATUS``
      - APB
@@ -355,6 +356,14 @@ regions that are held act as before. The core sees a write before the write
 completes. The rule and its latency in core cycles are given in the design
 specification, under Region block and Registers and APB.
 
+In revision D1, bit 3 is ``ALT_DISABLE``, read and written like the other
+three and reset to 0 by ``presetn``. While the core sees it set, every lookup
+delivers the provider's target, as in revision A0. The use-alternate counter
+goes on training under its usual rule, and once the bit is cleared the
+delivery follows the counter's bit 3 as it then stands. The core sees a write
+before the write completes, with the same latency as ``REGION_BLOCK`` (design
+specification, Revision D1).
+
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
 
@@ -419,6 +428,10 @@ Colliding requests
        ``CTRL.REGION_BLOCK`` set between their decisions (revision B0)
      - The first allocates the region. The second finds it and uses the same
        pointer.
+   * - A write of ``CTRL.ALT_DISABLE`` and lookups in flight (revision D1)
+     - Each lookup takes the bit as the core sees it in the lookup's S2
+       cycle. A lookup accepted before the write completes may still see the
+       old value, and every lookup accepted after it sees the new one.
 
 Resets
 ======
@@ -460,6 +473,16 @@ Resets
      - Bit 2 returns to 0 with the rest of ``CTRL``, at the first ``pclk``
        edge of the reset, and the first access after the reset reads 0x3. The
        core allocates regions again within the synchronizer's latency.
+   * - ``rst_n`` asserted alone with ``CTRL.ALT_DISABLE`` set (revision D1)
+     - ``CTRL`` is kept, and bit 3 reads 1 during and after the reset. The
+       synchronized copy is cleared and takes the bit again at the edges that
+       end cycles 0 and 1, so it acts from cycle 2, before any lookup can be
+       accepted. The use-alternate counter restarts at 8 with the core.
+   * - ``presetn`` asserted alone with ``CTRL.ALT_DISABLE`` set (revision D1)
+     - Bit 3 returns to 0 with the rest of ``CTRL``, at the first ``pclk``
+       edge of the reset, and the first access after the reset reads 0x3. The
+       tables and the counter are kept, and delivery follows the counter's
+       bit 3 again within the synchronizer's latency.
    * - ``presetn`` released
      - The first access is served normally. A core-domain access waits two
        ``pclk`` cycles for the synchronized core state, and until the core has

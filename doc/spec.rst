@@ -537,6 +537,43 @@ The bit only narrows the allocation enable of the decision, so a blocked
 decision waits for nothing and cannot deadlock. With ``CTRL.ALLOC_EN`` clear
 the bit changes nothing.
 
+Revision D1
+-----------
+
+Revision D1 adds ``CTRL.ALT_DISABLE`` (bit 3), which turns off the alternate
+delivery of ECO 1. While its synchronized copy is set, every lookup delivers
+the provider's target as in revision A0. The provider's offset and pointer
+then give ``pred_target``, the history push, the target lookup and metadata
+bits 68:53 and 75:69, and bit 90 is written 0.
+
+The use-alternate counter is not held. It trains on the same updates and under
+the same rule as in revision B0, counting for the target that was delivered,
+which is the provider's while the bit is set. Once the bit is cleared, delivery
+follows the counter's bit 3 as it then stands.
+
+The bit is a register of its own in the APB domain (``u_apb.alt_disable_q``),
+reset to 0 by ``presetn``. It reaches the update engine through a two-flop
+synchronizer (``u_core_regs.u_sync_alt_disable``) that is reset with the core.
+There it gates only the branch of counter bit 3 that goes to the delivered
+select (``u_update.use_alternate``, from ``u_update.use_alternate_q[3]``), with
+one gate beside the counter. The provider select, the newly-allocated chain and
+the delivered select keep their drivers, and no logic is added on them.
+
+A write reaches the core with the latency of ``CTRL.REGION_BLOCK`` (Registers
+and APB), counted to a lookup's S2 cycle instead of a decision. Every lookup in
+S2 from the cycle that begins at the second ``clk`` edge after the write's
+``pclk`` edge uses the new value, so the first one starts more than one and at
+most two core cycles after the ``pclk`` edge, or three if the first flop goes
+metastable. At D1's 937.5 ps that is at most 2.82 ns, and the write completes
+on APB 10 ns after the same edge, so every lookup accepted after the write
+completes sees the new value.
+
+``CTRL`` is kept over a core reset. The synchronizer takes the kept bit again
+at the edges that end cycles 0 and 1, so it acts from cycle 2, and the counter
+restarts at 8. An APB reset clears the bit at the first ``pclk`` edge with the
+reset asserted, and delivery follows the counter again within the latency
+above.
+
 Write queue
 ===========
 
@@ -1088,3 +1125,162 @@ Each stage may add at most 150 cells and move at most 400 cells of the
 revision before. Its final netlist is proved equal to its patched RTL, and it
 has its own sign-off configuration (``signoff/btb_eco1.toml``,
 ``signoff/btb_b0.toml``) with the same limits and a frozen table.
+
+Spare cells
+===========
+
+Revision D0 is speed grade C0 rebuilt with spare cells in its base layers, so
+that a late functional change costs only metal and via masks. The plan is
+written from the block's regions and the changes that are most likely late: a
+control bit with its synchronizer, a gate on an enable or a select, a fix in
+the update engine's decision, and a register field that must be read back.
+
+Cell mix
+--------
+
+Every group has the logic mix below. The APB group holds the cells of a new
+APB register with its write mux, its read-back term and its hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Logic group
+     - APB group
+     - Use
+   * - SDFHx1 on ``core_clk``
+     - 2
+     - 0
+     - a register, a synchronizer stage
+   * - SDFHx1 on ``apb_clk``
+     - 0
+     - 4
+     - an APB register
+   * - INVx2, BUFx2
+     - 2, 1
+     - 2, 4
+     - polarity, drive across the block, hold repair
+   * - NAND2x1, NOR2x1
+     - 1, 1
+     - 2, 2
+     - gates, synchronous reset of a flop's D
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - 1, 1
+     - two-level terms; with inputs held they serve as NAND2 and NOR2
+   * - XOR2x1, XNOR2x1
+     - 1, 1
+     - 1, 1
+     - compares and parity
+   * - AO22x1
+     - 1
+     - 2
+     - 2:1 mux with an inverter on the select
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - 1, 1
+     - hold the inputs low, and give an ECO a constant high
+
+Every input of a group, the flops' D included, is held by its TIELO cell on
+the net ``spare_GROUP_low``. Outputs are left open. The combinational spares
+and tie cells are ``dont_touch``, so that repair and buffer removal leave
+them. The flops are not, because the tree builder refuses a ``dont_touch``
+sink. Instances are named ``spare_GROUP_ROLE_N``, with the roles ``flop``,
+``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``,
+``xnor2``, ``ao22``, ``tielo`` and ``tiehi``. An ECO script finds a spare by
+role and place.
+
+Amount and placement
+--------------------
+
+The groups are inserted after global placement, where the logic they serve
+lies, by ``flow/spares.tcl`` under D0's flow variant alone.
+
+#. The APB block, the update engine, and the select and lookup logic get a
+   group in every 20 um tile where they have 12 or more named cells, at the
+   centre of those cells. Flat synthesis keeps module names on registers, so
+   the count follows their registers.
+#. The APB group goes to the centre of the APB block's cells.
+#. While any standard cell is more than 20 um from every group, a further
+   group goes to the centre of the uncovered cells within 20 um of it.
+
+A group that falls in the region table's zone joins the zone's fence, and
+detailed placement legalizes the groups with the rest. In D0 this gives 38
+groups (the APB group, 2 near the APB block, 8 at the update engine, 8 at the
+select logic, 1 at lookup control and 18 cover groups), 540 cells and
+75.5 um2, 1.4% of the standard-cell area. The utilization of the L is in the
+D0 run record.
+
+Clocking and scan of spare flops
+--------------------------------
+
+- Each spare flop joins the ungated root net of ``clk`` or ``pclk`` before the
+  tree is built, never a clock gate's output. The tree builder balances it
+  with the registers, and an ECO can use it for any register of its clock.
+- Each spare flop is stitched into a scan chain by place, like every other
+  flop, so that a flop that an ECO uses is still scanned. No spare ends a
+  chain, because an ECO may make it a synchronizer's first stage. The
+  ``apb_clk`` spares sit in the APB group and are on chain 7.
+- ``make d0-spares-placed`` confirms on the placed layout that each spare flop
+  is on the root net itself, and ``make d0-spares`` confirms on the final
+  layout that its clock reaches the port through clock buffers and inverters
+  only, that it is on one chain and not last, that every other spare has tied
+  inputs and open outputs, and writes the spare list (instance, cell, place,
+  clock, clock net, chain and position). The list is a hand-off item.
+
+Clock gates and grid in D0
+--------------------------
+
+D0 also takes the two measures that C0 needed patches for to their cause.
+
+Clock gate drive
+  C0's first sign-off missed the 46.9 ps port-register skew bar because the
+  tree builder left the smallest copy of a clock gate driving two buffer
+  levels with a 108 ps edge. In D0 the clock tree hook gives every clock
+  gate and copy the smallest drive whose output edge at the slow corner is
+  within 50 ps (``ICG_SLEW_PS``), before timing repair. D0 then meets the bar
+  with no routed upsizing and has no routed ECO stage.
+
+Supply stacks over the region table zone
+  Inside the zone, each M7 strap keeps the V2 to V6 stacks of every other
+  rail of its net, alternating between the straps of one net
+  (``flow/pdn_zone.tcl``). Each rail is still fed every 14.4 um, and each
+  strap column blocks half the horizontal tracks it did. The static drop
+  stays within 3%.
+
+Metal-only ECO
+==============
+
+Revision D1 adds ``CTRL.ALT_DISABLE`` to D0 as a metal-only ECO. The RTL and
+bench change is ``eco/eco3.patch`` on a copy of D0's RTL and bench, and the
+layout change is a scripted stage on D0's final database that uses D0's spare
+cells alone (``flow/d1_eco.tcl``).
+
+#. Each cell of the change is the free spare of its kind nearest to the logic
+   it joins, and the nets it taps are found by name in D0's routed netlist
+   and checked by the kind of cell that drives them.
+#. The spares' pins leave the tie net for their new nets, and the loads of
+   the gated branch move to the gate's output. No cell is added, moved or
+   resized, and the fill stays.
+#. Only the touched nets are routed again, on M2 to M7, and the final report
+   and GDS follow under the ``d1`` flow variant.
+
+The spares used are:
+
+- an ``apb_clk`` flop of the APB group as the register, which holds the bit
+  inverted because SDFH has only QN, with an AO22 as its write mux and a
+  NAND2 for the APB reset;
+- a NAND2, an OAI22 held as a NAND2, a NOR2 and an AO22 that OR the bit into
+  ``PRDATA`` bit 3's D with bit 2's CTRL read term;
+- a BUFx2 beside the register that drives the crossing;
+- two ``core_clk`` flops beside the use-alternate counter as the synchronizer,
+  each with a NAND2 (one an OAI22) for the core reset;
+- a NOR2 beside the counter's bit 3 flop, of that flop's QN and the
+  synchronized bit, whose output takes over the counter bit's loads on the
+  select side (the alternate use and its metadata bit). The counter's own
+  logic keeps the ungated bit.
+
+Sign-off's frozen check holds D1 to D0's base layers, ports, pins, pin order,
+outline and clock tree, with M8, V7, V8 and M9 unchanged, and to no cell
+added or moved. ``make d1-masks`` lists the layers whose GDS differs from
+D0's, for the integration notes.

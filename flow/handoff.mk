@@ -14,9 +14,15 @@ HANDOFF_CORES ?= 4
 HANDOFF_SDC = $(HANDOFF_DIR)/btb_views.sdc
 HANDOFF_SCENES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-check-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-spares handoff-check-bad
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(filter d1,$(HANDOFF_REVISIONS)),handoff-spares)
+
+# SPARE CELLS
+# D1's list of spare cells, the used ones with their new nets, goes with
+# its views.
+handoff-spares: handoff-d1 d1-spares
+	cp $(D1_DIR)/spares.csv $(HANDOFF_DIR)/d1/spares.csv
 
 # REVISIONS
 handoff-a0: HANDOFF_RESULTS = $(HANDOFF_A0_RESULTS)

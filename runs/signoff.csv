@@ -44,6 +44,36 @@ btb_c0,setup_slack_ns,0.068859
 btb_c0,synth_cells,26769
 btb_c0,timed_endpoints,34854
 btb_c0,wire_length_um,422754
+btb_d0,bench_latency_cycles,2
+btb_d0,bench_lookup_rate_pct,100
+btb_d0,cell_area_um2,5401.26
+btb_d0,core_area_um2,24931.1
+btb_d0,die_area_um2,26314
+btb_d0,excepted_endpoints,386
+btb_d0,exceptions,7
+btb_d0,hold_slack_ns,0.006135
+btb_d0,max_delays_ns,10.9375
+btb_d0,period_ns,0.9375
+btb_d0,power_mw,82.7772
+btb_d0,setup_slack_ns,0.048519
+btb_d0,synth_cells,26769
+btb_d0,timed_endpoints,35088
+btb_d0,wire_length_um,425545
+btb_d1,bench_latency_cycles,2
+btb_d1,bench_lookup_rate_pct,100
+btb_d1,cell_area_um2,5401.26
+btb_d1,core_area_um2,24931.1
+btb_d1,die_area_um2,26314
+btb_d1,excepted_endpoints,390
+btb_d1,exceptions,7
+btb_d1,hold_slack_ns,0.006151
+btb_d1,max_delays_ns,10.9375
+btb_d1,period_ns,0.9375
+btb_d1,power_mw,82.7776
+btb_d1,setup_slack_ns,0.048519
+btb_d1,synth_cells,27303
+btb_d1,timed_endpoints,35094
+btb_d1,wire_length_um,425781
 btb_eco1,bench_latency_cycles,2
 btb_eco1,bench_lookup_rate_pct,100
 btb_eco1,cell_area_um2,5359.16

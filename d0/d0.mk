@@ -59,6 +59,9 @@ d0-synth: $(D0_RTL)
 d0-floorplan d0-place d0-cts d0-grt d0-route d0-final d0-picture: d0-%: $(D0_RTL)
 	$(D0_FLOW) $*
 
+$(D0_PLACED_DEF): $(D0_RTL)
+	$(D0_FLOW) place
+
 $(D0_ROUTED)/6_final.gds: $(D0_RTL)
 	$(D0_FLOW) final
 

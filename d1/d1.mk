@@ -43,7 +43,7 @@ D1_REPORTS = $(FLOW_WORK)/reports/asap7/btb/d1
 D1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BTB_ROOT)/flow/config_d0.mk \
   WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(D0_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=d1
 
-.PHONY: d1-synth d1-eco d1-final d1-equivalence d1-spares
+.PHONY: d1-synth d1-eco d1-final d1-equivalence d1-spares d1-picture
 
 d1-eco: $(D1_RESULTS)/6_1_fill.odb
 
@@ -72,3 +72,8 @@ d1-spares: $(D1_RESULTS)/6_final.gds
 	awk '{print $$1}' $(D1_REPORTS)/d1_eco_changes.rpt > $(D1_DIR)/used_spares.txt
 	DEF=$(D1_RESULTS)/6_final.def USED_SPARES=$(D1_DIR)/used_spares.txt SPARES_CSV=$(D1_DIR)/spares.csv \
 	  $(spare_cells) > $(D1_DIR)/spares.log 2>&1; status=$$?; grep -v '^\[INFO' $(D1_DIR)/spares.log; exit $$status
+
+# PICTURE
+d1-picture: $(D1_RESULTS)/6_final.gds scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(D1_RESULTS)/6_final.def PICTURE=runs/btb_d1_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RESOLUTION=0.29 openroad -no_init -no_splash -exit scripts/layout_picture.tcl

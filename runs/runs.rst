@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is at 8 threads, the ECO stages at 4. WNS, TNS and hold are the flow's own figures at
+Every run is at 8 threads, the ECO stages, C0, D0 and D1 at 4. WNS, TNS and hold are the flow's own figures at
 the stage reached (slow corner for setup, worst corner for hold), except in
 the sign-off rows, which give sign-off's (SS and FF, extracted). Overflow is
 in tracks over the router's reserve, and DRC counts the router's markers,
@@ -302,6 +302,86 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236
      - ``release_1.1.rst``
+   * - D0 run 1: spares, clock gate drive, zone stacks
+     - before 661a6fb
+     - placement, stopped on the grid check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``d0.rst``
+   * - D0 run 2: landing pads removed with their vias
+     - before 661a6fb
+     - tree hook, stopped on a spare buffer (ODB-0362)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``d0.rst``
+   * - D0 run 3: scan reorder skips ``dont_touch``
+     - before 661a6fb
+     - GDS
+     - +33.9
+     - 0
+     - +8.1
+     - 0
+     - 224 router
+     - 9,404 at the tree
+     - ``d0.rst``
+   * - D0 with A0's densities, one trial
+     - before 661a6fb
+     - global route
+     - +26.3
+     - 0
+     - +5.3
+     - 44
+     -
+     - 9,498
+     - ``d0.rst``
+   * - D0 run 4, the layout of record, whole sign-off with --record
+     - 661a6fb
+     - SIGNOFF PASS
+     - +48.5
+     - 0
+     - +6.1
+     - 0
+     - 224 router, 0 deck
+     - 9,461
+     - ``d0.rst``
+   * - D1 ECO attempts 1 and 2, script stops
+     - before 25259e0
+     - ECO stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``d1.rst``
+   * - D1 ECO attempt 3
+     - before 25259e0
+     - GDS
+     - +29.2 (flow)
+     - 0
+     - +3.8 (flow)
+     -
+     - 224 router
+     - 9,461
+     - ``d1.rst``
+   * - D1 ECO attempt 4, whole sign-off with --record
+     - 85deae2
+     - SIGNOFF PASS, no cell added or moved
+     - +48.5
+     - 0
+     - +6.2
+     -
+     - 224 router, 0 deck
+     - 9,461
+     - ``d1.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -9,14 +9,14 @@ are stored compressed: a table entry holds the low 16 bits of the target's word
 address (address bits 17:2) and a 7-bit pointer into a table of region bases
 (address bits 47:18). The block is one flat ASAP7 design, ``btb``, clocked at
 937.5 MHz (1,067 ps) in revisions A0 and B0 and at 1,066.7 MHz (937.5 ps) in
-speed grade C0.
+speed grade C0 and in revisions D0 and D1, which are built on it.
 
 This document is the plan of record. Ports, registers and the outcome of
 colliding requests are in the interface specification (``doc/interface.rst``).
 
 The RTL of revision A0 is frozen at commit 69b9343. From there on an RTL change
-needs a reason from a report, a review or a failing test, and ECO 1 and ECO 2
-come as patches on the frozen design.
+needs a reason from a report, a review or a failing test, and ECO 1, ECO 2
+and D1's change come as patches on the frozen design.
 
 Design parameters
 =================
@@ -1208,8 +1208,8 @@ A group that falls in the region table's zone joins the zone's fence, and
 detailed placement legalizes the groups with the rest. In D0 this gives 38
 groups (the APB group, 2 near the APB block, 8 at the update engine, 8 at the
 select logic, 1 at lookup control and 18 cover groups), 540 cells and
-75.5 um2, 1.4% of the standard-cell area. The utilization of the L is in the
-D0 run record.
+75.5 um2, 1.4% of the standard-cell area. The utilization of the L is then
+50.4% on the routed layout, against C0's 49.8%.
 
 Clocking and scan of spare flops
 --------------------------------

@@ -20,8 +20,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # D0 NETS THAT THE CHANGE TAPS
 # Each is found by name in D0's routed netlist and checked by the kind of
-# cell and the pin that drive it, so that a rebuilt D0 stops the script rather than
-# wiring the spares to the wrong logic.
+# cell and the pin that drive it, so that a rebuilt D0 stops the script
+# rather than wiring the spares to the wrong logic.
 set taps {
   apb_reset        _04628_ INV  Y
   ctrl_write       _04680_ AND3 Y

@@ -150,3 +150,28 @@ a stack. D0's placement differs from C0's (spares and a new synthesis run),
 so the use columns mix both changes, while the open tracks follow the grid
 alone. This count is not the router's overflow, which also derates each
 layer.
+
+Budget for D1
+=============
+
+D1's ECO stage times this database before it edits anything, on parasitics
+extracted from the routed wires. These figures are the budget of D1's
+change (``d1_eco_paths.rpt``, Appenzell-BTB design specification,
+Metal-only ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Corner
+     - Slack (ps)
+   * - ``u_update.use_alternate_q[3]`` through its select-side loads
+     - SS, setup
+     - +360.1
+   * - ``apb_pwdata[2]`` to ``CTRL`` bit 2 (``u_apb.region_block_q``)
+     - FF, hold
+     - +14.6
+
+``apb_pwdata[3]`` reaches only the core request register in D0, so bit 2's
+path, which D1's new register repeats, stands for the ``apb_pwdata`` to
+``CTRL`` path.

@@ -158,6 +158,40 @@ select-side loads near x 100 um that the counter bit's inverter drove before.
 The 111 um crossing runs from the APB group to the synchronizer beside the
 counter, under the crossing's maximum delay of one core period.
 
+Bench
+=====
+
+``eco/eco3.patch`` adds ``alt_disable`` to the run
+``+test=phase_change,use_alternate,alt_disable`` and ``alt_disable_resets``
+to ``+test=apb_reset,region_block_resets,alt_disable_resets``, and extends
+``apb_regs`` with bit 3. On D1's RTL the bench passes all 12 runs, with 100%
+of lines and branches, and D1's sign-off catches 30 of 30 mutants and 20
+of 20 in control logic, ``region_multi`` included. Broken copies of D1's RTL, in a scratch folder and not kept,
+each failed the new tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the RTL copy
+     - Result
+   * - Gate removed
+     - ``alt_disable`` fails: the model flags the delivered target in
+       mid-traffic, and the directed check fails with the counter at 8
+   * - Synchronizer bypassed
+     - ``alt_disable`` fails on the cycle of effect, two and one cycles
+       early, both ways
+   * - Counter held while the bit is set
+     - the directed check fails (old target taken, counter at 5)
+   * - Bit 3 left out of the read-back
+     - the read-back fails in all three runs
+   * - Reset of the APB register removed
+     - the first ``CTRL`` read after ``presetn`` gives 0xB where 0x3 is
+       expected
+
+A missing reset on the new synchronizer cannot be seen by a lookup, since no
+lookup runs in the reset sequence, and the mid-traffic part alone would miss
+a held counter, which the directed part catches.
+
 Results
 =======
 
@@ -168,5 +202,8 @@ Results
   nets, and the other 527 are still tied and open.
 - ``make d1-masks`` finds 12 of 43 GDS layers changed, M2 to M7 and V1 to V6.
   M1, V0, the base layers, and V7, M8, V8 and M9 are unchanged.
-- Sign-off's frozen check passes with the base layers held, and the goals
-  hold no cell added or moved.
+- D1's whole sign-off with ``--record`` passed (29 checks): setup +48.5 ps
+  at SS, hold +6.2 ps at FF, port-register skew 27.0 ps, drop 1.88%. Its
+  frozen check found 0 changes in the base layers, ports, pins, pin order,
+  outline, clock tree and the M8, V7, V8 and M9 wiring, with 0 cells added,
+  moved, removed or resized and 29 nets rerouted.

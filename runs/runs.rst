@@ -382,6 +382,26 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 router, 0 deck
      - 9,461
      - ``d1.rst``
+   * - Whole sign-off of A0, ECO 1, B0, C0, D0 and D1 from a clean clone
+     - 7e095fb
+     - SIGNOFF PASS on all six, record checked
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2
+     - 53, 98, 89, 0, 0, D0's
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461
+     - ``signoff_7e095fb.txt``
+   * - Release runs and hand-off views, same clone
+     - 7e095fb
+     - SIGNOFF PASS with --release on all six, views of A0, B0, C0 and D1 timed within 0.1 ps of sign-off
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2
+     - 53, 98, 89, 0, 0, D0's
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461
+     - ``release_1.2.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -15,60 +15,66 @@ counter, and ECO 2 adds `CTRL.REGION_BLOCK`, which keeps updates out of new
 regions (`doc/spec.rst`, ECO 1 in revision B0, Region block and ECO stages).
 Speed grade C0 is B0's RTL, unchanged, at 1,066.7 MHz (937.5 ps), built
 afresh from synthesis in A0's outline with A0's pins (`doc/spec.rst`,
-Timing budget, Speed grade C0).
+Timing budget, Speed grade C0). Revision D0 is C0 rebuilt with 540 spare
+cells in its base layers, and revision D1 adds `CTRL.ALT_DISABLE`, which
+turns off ECO 1's alternate delivery, to D0 as a metal-only ECO made from
+D0's spare cells alone (`doc/spec.rst`, Spare cells and Metal-only ECO).
 
-![Routed layout of btb, speed grade C0](runs/btb_c0_routed.png)
+![Routed layout of btb, revision D1](runs/btb_d1_routed.png)
 
-The routed L outline of C0 (162.4 x 162.0 um, notch at the top right). A0,
-ECO 1 and B0 share this outline and these pins, and C0 keeps A0's macro
-places, from the same floorplan script.
+The routed L outline of D1 (162.4 x 162.0 um, notch at the top right). Every
+revision shares this outline and these pins, and all keep A0's macro places,
+from the same floorplan script.
 
-Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`). Release 1.1
-is A0, B0 and C0 at 50da853: a clean clone's `make signoff` gave SIGNOFF
-PASS on A0, ECO 1, B0 and C0 with the record check, `signoff run --release`
-passed on all four (`make release`), and `make handoff` built the views of
-A0, B0 and C0, read them back and found their timing within 2 ps of
-sign-off's (`runs/release_1.1.rst`). A0 and B0 rebuild there to the same
-sign-off figures as at release 1.0. Later commits change documents, the
-hand-off views, the tools notes and make rules (the proof of C0's
-synthesized netlist, shared rules for lint, equivalence, figures and the
-floorplan check's failing cases, and C0's floorplan rebuilt when its
-settings change), and none changes a layout.
+Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`). Release 1.1 is
+A0, B0 and C0 at 50da853 (`runs/release_1.1.rst`). Release 1.2 is A0, B0,
+C0, D0 and D1 at 7e095fb: a clean clone's `make signoff` gave SIGNOFF PASS
+on A0, ECO 1, B0, C0, D0 and D1 with the record check, `signoff run
+--release` passed on all six (`make release`), and `make handoff` built the
+views of A0, B0, C0 and D1, with D1's spare list, read them back and found
+their timing within 0.1 ps of sign-off's (`runs/release_1.2.rst`). A0, B0
+and C0 rebuild there to the sign-off figures of release 1.1. Later commits
+change documents, run records, D1's layout picture with its make rule, and a
+comment in D1's ECO script, and none changes a layout.
 
 ## Targets and results
 
-Every figure comes from the one clean `make signoff` of release 1.1, which
-rebuilt A0, ECO 1, B0 and C0 from an empty build folder
-(`runs/signoff_50da853.txt`). The utilization at the floorplan comes
-from `make place` on 69b9343. C0's limits differ from A0's and B0's where
-the table gives two values.
+Every figure comes from the one clean `make signoff` of release 1.2, which
+rebuilt A0, ECO 1, B0, C0, D0 and D1 from an empty build folder
+(`runs/signoff_7e095fb.txt`). The utilization at the floorplan comes
+from `make place` on 69b9343. The limits of C0, D0 and D1 differ from A0's
+and B0's where the table gives two values.
 
-| Target | Limit, A0 and B0 / C0 | A0 | B0 | C0 |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps |
-| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps |
-| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met |
-| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% |
-| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% |
-| Utilization of the L | 46% at the start | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed |
-| Outline (`die_area_um2`) | one L, at most 26,320 um2 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins |
-| Edges over the router's reserve before detailed routing | none for C0 | 53 | 89 | 0 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% |
-| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW |
-| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 | 26,769 |
-| ECO cells added and moved | at most 150 and 400 per ECO | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |
-| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
-| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
+| Target | Limit, A0 and B0 / C0, D0, D1 | A0 | B0 | C0 | D0 | D1 |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps |
+| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met |
+| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% |
+| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% |
+| Utilization of the L | 46% at the start | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed |
+| Outline (`die_area_um2`) | one L, at most 26,320 um2 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same |
+| Edges over the router's reserve before detailed routing | none for C0 and D0 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted |
+| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | | | | 540 in 38 groups, 1.4% | 13 used, 527 left |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW |
+| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 |
+| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | | | 0 and 0, base layers unchanged |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off |
+| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
 typical-only views and stated macro power, so they are estimates there.
 ECO 1's own sign-off passes too, at +45.5 ps setup and +6.1 ps hold, with
 113 cells added and 79 moved (`runs/eco_route.rst`). C0's routed ECO stage
-gave two clock gates more drive and moved only them (`runs/c0.rst`).
+gave two clock gates more drive and moved only them (`runs/c0.rst`). D1
+changes 12 masks, M2 to M7 and V1 to V6 (`make d1-masks`, `runs/d1.rst`).
+The mutant counts of D0 and D1 include the region-search extra bench, which
+sign-off does not count at a release, where they are 28 of 30.
 
 ## Status
 
@@ -112,13 +118,40 @@ Closed:
   lies on the die's edge against the notch, which the router takes for an
   obstruction, no shape lies in the notch, and sign-off's DRC and routing
   checks are clean (`runs/c0.rst`, Router markers at the notch).
-- The hand-off views of A0, B0 and C0 (`make handoff`), written, read back
-  and timed within 2 ps of sign-off at every corner and mode
-  (`runs/handoff_timing.rst`).
+- The hand-off views of A0, B0, C0 and D1 (`make handoff`), written, read
+  back and timed within 2 ps of sign-off at every corner and mode
+  (`runs/handoff_timing.rst`, `runs/release_1.2.rst`), with D1's spare list.
 - Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
   (`make release`, `runs/release_1.0.rst`).
 - Release 1.1: the release bars pass on A0, ECO 1, B0 and C0 with nothing
   open (`runs/release_1.1.rst`).
+- Revision D0 (`make d0-final`): C0's RTL with spare cells placed by a
+  written plan (`doc/spec.rst`, Spare cells), their flops on the clock trees'
+  root nets and inside the scan chains, their list as a hand-off item
+  (`make d0-spares`), and their rules checked on the placed and final
+  layouts with five failing cases (`make d0-spares-placed d0-spares-bad`).
+  The clock tree hook sizes the clock gates, so D0 meets the port-register
+  skew bar with no routed ECO, and every other supply stack in the region
+  table's zone is dropped, which halves the horizontal tracks the stacks
+  take there (`make zone-gcells`, `runs/d0.rst`). D0 reaches detailed
+  routing with no edge over the reserve, spares in, at 4 threads, and the
+  equivalence checker proves its synthesized, placed and final netlists
+  equal to its RTL. CI runs D0's flow through placement with the spares,
+  its early sign-off, placed equivalence, floorplan and spare checks.
+- Revision D1 (`make d1-final`): `CTRL.ALT_DISABLE` as a metal-only ECO on
+  D0's final database from 13 spare cells, no cell added, moved or resized,
+  with sign-off's frozen check holding D0's base layers, pins, outline and
+  clock tree. The equivalence checker proves its final netlist equal to its
+  patched RTL, `make d1-masks` lists the 12 masks it changes, and its bench
+  sets and clears the bit in mid-traffic and around each reset
+  (`runs/d1.rst`).
+- The two region-search mutants that survived since release 1.0 are caught
+  on D0 and D1 by `region_multi`, which plants one base in several region
+  entries and checks `ERR.REGION_MULTI`, the lowest-index choice and the
+  hand compare (`runs/region_search.rst`). CI runs D0's and D1's benches
+  with coverage and mutants.
+- Release 1.2: the release bars pass on A0, ECO 1, B0, C0, D0 and D1 with
+  nothing open (`runs/release_1.2.rst`).
 
 Open:
 - The LEF abstract draws the L as obstructions only, since the kit has no
@@ -133,10 +166,16 @@ Open:
   pins must touch the die's edge where they are. They are not shape errors.
 - Two of sign-off's 30 mutants survive on ECO 1, B0 and C0, and three on A0,
   whose third is the alternate-chain mutant that only metadata shows there.
-  The two sit in the region search's multi-match flag and hand compare and
-  need two valid region entries with one base. The reference model checks
-  at every allocation in every run that no such pair is made, and no run
-  has made one.
+  Those revisions keep their benches as released. D0's and D1's extra bench
+  `region_multi` catches the two, but sign-off counts an extra bench only
+  outside a release, so the release runs count them as survivors (28 of
+  30).
+- `region_multi` plants its pairs through `scan_en`, which opens every
+  region entry's clock gate in the RTL. Sign-off refuses a deposit from the
+  bench into the design, and its mutants run on a flattened netlist where
+  the entries have no names. The specification does not define the region
+  table under `scan_en`, so a recoded table would fail the test's read-back
+  rather than pass unseen.
 - The gate-level ECO patch (`scripts/eco_patch.py`) matches nets by their
   values on random patterns, and its own check is a simulation. B0's first
   patches passed that check and failed the equivalence check and the gate
@@ -150,8 +189,15 @@ Open:
   are blocked (design review row 26).
 - C0's overflow settings were found by judging changes at global routing,
   where the count moved by tens of edges between placements that differ
-  little. The kept settings reach none at 4 threads, and a run at another
-  thread count may not.
+  little. D0 keeps them: with D0's grid and A0's densities, global routing
+  left 44 edges, all at the notch's corner rather than at the supply stacks
+  (`runs/d0.rst`). The zero holds at 4 threads and may not at another
+  count.
+- D1's ECO script finds the D0 nets it taps by name and checks the kind of
+  cell that drives each, so it serves D0 as built and stops on any other.
+- D1's crossing runs 111 um from the APB group's buffer to the synchronizer
+  beside the use-alternate counter, under the crossing's one-period bound
+  (+694.7 ps at SS).
 
 ## Running
 
@@ -161,7 +207,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks (`make ci`), about 9 minutes on 8 threads |
+| `bash .ci/run` | the CI checks (`make ci`), about 19 minutes |
 | `make bench` | the testbench on the A0 RTL through `signoff` |
 | `make function` | the testbench, coverage and the mutants on A0 |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
@@ -180,12 +226,20 @@ step.
 | `make c0-place c0-grt c0-route` | C0's flow under its own variant, from synthesis at 937.5 ps |
 | `make c0-eco c0-final` | C0's routed ECO stage, then fill, the final report and GDS |
 | `make c0-synth-equivalence c0-place-equivalence c0-equivalence` | C0's synthesized, placed and final netlists against its RTL |
-| `make signoff` | A0, ECO 1, B0 and C0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0}`, and the project's own checks on each final layout |
+| `make d0-bench d0-function` | the bench, with `region_multi`, coverage and mutants on D0's RTL through `signoff` |
+| `make d0-place d0-final` | D0's flow under its own variant, spare cells in, from synthesis to GDS |
+| `make d0-synth-equivalence d0-place-equivalence d0-equivalence` | D0's synthesized, placed and final netlists against its RTL |
+| `make d0-spares d0-spares-placed d0-spares-bad` | D0's spare list and rules on its final and placed layouts, and their failing cases |
+| `make zone-gcells ODB=...` | open horizontal tracks and router use in the region table zone of a global-routed database |
+| `make d1-bench d1-function` | the same on D1's patched RTL and bench |
+| `make d1-eco d1-final` | D1's metal-only ECO on D0's final database, then the final report and GDS |
+| `make d1-equivalence d1-spares d1-masks` | D1's final netlist against its RTL, its spare list, and the masks it changes |
+| `make signoff` | A0, ECO 1, B0, C0, D0 and D1 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
-| `make release` | `signoff run --release` on the four layouts that `make signoff` left |
-| `make handoff` | the hand-off views of A0, B0 and C0 from their routed databases, read back and timed against sign-off, in `build/handoff` |
+| `make release` | `signoff run --release` on the six layouts that `make signoff` left |
+| `make handoff` | the hand-off views of A0, B0, C0 and D1 from their routed databases, read back and timed against sign-off, with D1's spare list, in `build/handoff` |
 | `make handoff-check-bad` | the comparison of hand-off timing with sign-off, on inputs on which it must fail |
-| `make routed-picture` | the routed layout picture in `runs/` |
+| `make routed-picture d1-picture` | the routed layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
 
@@ -196,6 +250,7 @@ step.
 | `rtl/` | the frozen A0 design, one module per file |
 | `eco/` | the ECO patches, their design descriptions and make rules |
 | `c0/` | speed grade C0's design description and make rules |
+| `d0/`, `d1/` | revisions D0's and D1's design descriptions and make rules |
 | `macros/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and testbench |
 | `flow/` | constraints and the layout scripts and settings |

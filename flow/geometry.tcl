@@ -48,6 +48,17 @@ proc microns {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# Whether a point in database units lies in the region table's zone
+proc in_zone {x y} {
+  set region [[ord::get_db_block] findRegion region_table]
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -5,6 +5,7 @@
 # other rail of its net, alternating from one strap of the net to the next,
 # so that each rail is still fed every 14.4 um and each strap column blocks
 # half the tracks it did. The landing pads on M3 to M6 go with their vias.
+source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set region [$block findRegion region_table]
@@ -13,16 +14,6 @@ if {$region eq "NULL"} {
 }
 set rail_pitch [expr {round(2 * 0.27 * $dbu)}]
 set strap_pitch [expr {round($::env(PDN_STRAP_PITCH) * $dbu)}]
-
-proc in_zone {x y} {
-  upvar region region
-  foreach box [$region getBoundaries] {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 # A rail stack starts with a via from M2; the macro grids' stacks don't.
 proc rail_stack {boxes} {

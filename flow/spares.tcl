@@ -2,13 +2,10 @@
 # Groups of spare cells go in after global placement, where the logic they
 # serve now lies, and ahead of the scan stitch, which takes the spare flops
 # into the chains by place like any other flop.
+source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-proc microns {value} {
-  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
-}
 
 # STANDARD CELL PLACES
 set cells {}
@@ -151,17 +148,7 @@ if {$enable_net eq "NULL"} {
 # ZONE FENCE
 # A group that falls inside the region table's zone joins its fence, which
 # other cells may not enter.
-set region [$block findRegion region_table]
-set zone_group [lindex [$region getGroups] 0]
-proc in_zone {x y} {
-  upvar region region
-  foreach box [$region getBoundaries] {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
+set zone_group [lindex [[$block findRegion region_table] getGroups] 0]
 
 # PLACEMENT
 # Cells of a group go side by side in two rows from the group's centre, and

@@ -365,8 +365,9 @@ Hand-off views
 ==============
 
 Every view of a revision is written from its routed database by
-``make handoff``, into ``build/handoff/a0``, ``build/handoff/b0`` and
-``build/handoff/c0`` (``make handoff-a0`` and so on for one of them). The variables
+``make handoff``, into ``build/handoff/a0``, ``build/handoff/b0``,
+``build/handoff/c0`` and ``build/handoff/d1`` (``make handoff-a0`` and so on
+for one of them). The variables
 ``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
 and default to the flow's own builds of A0 and B0, and ``HANDOFF_A0_SIGNOFF``
 and ``HANDOFF_B0_SIGNOFF`` name the sign-off runs that the read-back is
@@ -376,8 +377,12 @@ reads the layout and never rebuilds it.
 Speed grade C0 has a target of its own, ``make handoff-c0``, which reads the
 C0 flow's final layout (``build/flow/results/asap7/btb/c0_eco``, after its
 routed ECO) and compares with ``build/signoff/c0``. Its constraints are B0's
-file read at speed grade ``c0``, with ECO 1 in. ``make handoff`` builds the
-revisions named in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0`` by default.
+file read at speed grade ``c0``, with ECO 1 in. ``make handoff-d1`` does the
+same for D1 (``build/flow/results/asap7/btb/d1``, ``build/signoff/d1``), and
+``make handoff`` then adds D1's spare list as ``build/handoff/d1/spares.csv``.
+D0 has no views of its own, since D1 is built on it. ``make handoff`` builds
+the revisions named in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1`` by
+default.
 
 .. list-table::
    :header-rows: 1

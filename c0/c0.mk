@@ -57,7 +57,7 @@ C0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 
 c0-eco: $(C0_RESULTS)/5_route.odb
 
-$(C0_RESULTS)/5_route.odb: $(C0_ROUTED)/5_route.odb flow/c0_eco.tcl flow/config_c0.mk $(SDC)
+$(C0_RESULTS)/5_route.odb: $(C0_ROUTED)/5_route.odb flow/c0_eco.tcl flow/routed_start.tcl flow/config_c0.mk $(SDC)
 	rm -f $@
 	$(C0_ORFS) ECO_START_ODB=$(abspath $<) RUN_SCRIPT=$(BTB_ROOT)/flow/c0_eco.tcl RUN_LOG_NAME_STEM=5_eco run > /dev/null
 	test -f $@ || { tail -20 $(FLOW_WORK)/logs/asap7/btb/c0_eco/5_eco.log; exit 1; }
@@ -69,10 +69,9 @@ $(C0_RESULTS)/6_final.gds: $(C0_RESULTS)/5_route.odb flow/final_report.tcl
 	$(C0_ORFS) do-finish do-gds
 
 # EQUIVALENCE
-# A netlist of C0 against its RTL by the flow's own rule, as for the ECO
-# revisions: the netlist and the folder of the run.
-c0_equivalence = $(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(1) \
-  SYNTH_DIR=$(C0_DIR)/synth EQUIV_DIR=$(C0_DIR)/$(2) RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+# A netlist of C0 against its RTL, as for the ECO revisions: the netlist and
+# the folder of the run.
+c0_equivalence = $(call revision_equivalence,$(1),$(C0_DIR),$(2),$(C0_RTL_FILES))
 
 c0-synth-equivalence: c0-synth
 	$(call c0_equivalence,$(C0_DIR)/synth/btb.v,equiv-synth)

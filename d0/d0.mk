@@ -68,8 +68,7 @@ $(D0_ROUTED)/6_final.gds: $(D0_RTL)
 # EQUIVALENCE
 # Synthesized, placed and final netlists against D0's RTL by the flow's own
 # rule, with the spare cells in the placed and final ones.
-d0_equivalence = $(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(1) \
-  SYNTH_DIR=$(D0_DIR)/synth EQUIV_DIR=$(D0_DIR)/$(2) RTL_FILES='$(D0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+d0_equivalence = $(call revision_equivalence,$(1),$(D0_DIR),$(2),$(D0_RTL_FILES))
 
 .PHONY: d0-synth-equivalence d0-place-equivalence d0-equivalence d0-early d0-check-floorplan
 

@@ -47,7 +47,7 @@ D1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 
 d1-eco: $(D1_RESULTS)/6_1_fill.odb
 
-$(D1_RESULTS)/6_1_fill.odb: $(D0_ROUTED)/6_final.gds flow/d1_eco.tcl $(SDC) | $(D1_DIR)/synth/btb.v
+$(D1_RESULTS)/6_1_fill.odb: $(D0_ROUTED)/6_final.gds flow/d1_eco.tcl flow/routed_start.tcl $(SDC) | $(D1_DIR)/synth/btb.v
 	rm -f $@
 	$(D1_ORFS) ECO_START_ODB=$(abspath $(D0_ROUTED)/6_final.odb) RUN_SCRIPT=$(BTB_ROOT)/flow/d1_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco run > /dev/null
@@ -62,8 +62,7 @@ $(D1_RESULTS)/6_final.gds: $(D1_RESULTS)/6_1_fill.odb flow/final_report.tcl
 
 # EQUIVALENCE
 d1-equivalence: $(D1_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(D1_RESULTS)/6_final.v \
-	  SYNTH_DIR=$(D1_DIR)/synth EQUIV_DIR=$(D1_DIR)/equiv RTL_FILES='$(D1_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+	$(call revision_equivalence,$(D1_RESULTS)/6_final.v,$(D1_DIR),equiv,$(D1_RTL_FILES))
 
 # SPARES AFTER THE ECO
 # The spares that the ECO took are listed with their new nets, and the rest

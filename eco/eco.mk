@@ -133,11 +133,14 @@ $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/5_route.odb flow/final_report.tcl
 	$(ORFS) FLOW_VARIANT=b0 do-finish do-gds
 
 # EQUIVALENCE
-# The flow's own check proves each final netlist equal to its patched RTL.
+# The flow's own check proves a revision's netlist equal to its RTL: the
+# netlist, the revision's folder, the run's folder in it and the RTL files.
+# Every revision after A0 takes this rule.
+revision_equivalence = $(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(1) \
+  SYNTH_DIR=$(2)/synth EQUIV_DIR=$(2)/$(3) RTL_FILES='$(4)' NUM_CORES=$(ECO_CORES)
+
 eco1-equivalence: $(ECO1_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(ECO1_RESULTS)/6_final.v \
-	  SYNTH_DIR=$(ECO1_DIR)/synth EQUIV_DIR=$(ECO1_DIR)/equiv RTL_FILES='$(ECO1_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+	$(call revision_equivalence,$(ECO1_RESULTS)/6_final.v,$(ECO1_DIR),equiv,$(ECO1_RTL_FILES))
 
 b0-equivalence: $(B0_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence -o $(PLACED_DEF) EQUIV_NETLIST=$(B0_RESULTS)/6_final.v \
-	  SYNTH_DIR=$(B0_DIR)/synth EQUIV_DIR=$(B0_DIR)/equiv RTL_FILES='$(B0_RTL_FILES)' NUM_CORES=$(ECO_CORES)
+	$(call revision_equivalence,$(B0_RESULTS)/6_final.v,$(B0_DIR),equiv,$(B0_RTL_FILES))

@@ -1,28 +1,6 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# ROUTED START
-read_db $::env(ECO_START_ODB)
-set block [ord::get_db_block]
-
-# CONSTRAINTS
-set ::eco1_in 1
-set ::clock_tree_built 1
-source $::env(BTB_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] routed_start.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Parasitics of the routed wires, through a SPEF file
-proc extract {rules file} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $file
-  read_spef $file
-}
 extract $rules $results/c0_eco_start.spef
 
 # CLOCK ARRIVALS

@@ -1,22 +1,6 @@
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-set results $::env(RESULTS_DIR)
-set reports $::env(REPORTS_DIR)
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# ROUTED START
 # D0's final database, fill included. No cell is added, moved or resized:
 # spare cells are rewired and the touched nets routed again.
-read_db $::env(ECO_START_ODB)
-set block [ord::get_db_block]
-
-# CONSTRAINTS
-set ::eco1_in 1
-set ::clock_tree_built 1
-source $::env(BTB_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] routed_start.tcl]
 
 # D0 NETS THAT THE CHANGE TAPS
 # Each is found by name in D0's routed netlist and checked by the kind of
@@ -175,13 +159,6 @@ proc path_slacks {file stage label arguments {checks {slow max fast min}}} {
     puts $file [format "%-5s %-28s %-4s %-3s slack %7.1f ps" $stage $label $corner $kind \
       [get_property [lindex $paths 0] slack]]
   }
-}
-
-# Parasitics of the routed wires, through a SPEF file
-proc extract {rules file} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $file
-  read_spef $file
 }
 
 set file [open $reports/d1_eco_paths.rpt w]

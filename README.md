@@ -35,10 +35,13 @@ views of A0, B0, C0 and D1, with D1's spare list, read them back and found
 their timing within 0.1 ps of sign-off's (`runs/release_1.2.rst`). A0, B0
 and C0 rebuild there to the sign-off figures of release 1.1. Later commits
 change documents, run records, D1's layout picture with its make rule, a
-comment in D1's ECO script, and the zone test that the spare and grid hooks
-share, which moved into the floorplan's geometry procedures. D0 and D1
-rebuild after them to the DEFs of the release bit for bit, so none changes a
-layout.
+comment in D1's ECO script, and code that two or more scripts shared: the
+zone test of the spare and grid hooks (now in the floorplan's geometry
+procedures), the routed start of C0's and D1's ECO stages, the layout
+reading of three project scripts, and one make function for every revision's
+equivalence run. A0, C0, D0 and D1 rebuild after them to the DEFs of the
+release bit for bit, and the equivalence commands are the same, so none
+changes a layout.
 
 ## Targets and results
 

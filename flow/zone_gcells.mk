@@ -1,8 +1,11 @@
 # ROUTING ROOM IN THE REGION TABLE ZONE
 # Each run leaves its table of zone gcells in the folder below, named after
-# the database's flow variant.
+# the database's flow variant, and its table of the gcells at the L's inside
+# corner beside it.
 ZONE_GCELLS_DIR = build/zone_gcells
 ZONE_GCELLS_SOURCE ?= $(FLOW_WORK)/results/asap7/btb/c0/5_1_grt.odb
+CORNER_WINDOW ?= 10
+zone_gcells = $(ROUTER_EXE) -threads 1 -no_init -exit scripts/zone_gcells.tcl
 
 .PHONY: zone-gcells zone-gcells-bad
 
@@ -10,11 +13,12 @@ zone-gcells:
 	test -n "$(ROUTER_EXE)"
 	test -n "$(ODB)" && test -f "$(ODB)"
 	mkdir -p $(ZONE_GCELLS_DIR)
-	ODB=$(ODB) TABLE=$(ZONE_GCELLS_DIR)/$(notdir $(patsubst %/,%,$(dir $(ODB)))).txt \
-	  $(ROUTER_EXE) -no_init -exit scripts/zone_gcells.tcl
+	ODB=$(ODB) CORNER_WINDOW=$(CORNER_WINDOW) TABLE=$(ZONE_GCELLS_DIR)/$(notdir $(patsubst %/,%,$(dir $(ODB)))).txt \
+	  $(zone_gcells)
 
-# The bad input is C0's global-routed database with the zone taken out, and
-# the script must stop on it with its own message.
+# The bad inputs are C0's global-routed database with the zone taken out, and
+# the same with its die set to its bounding box. The script must stop on each
+# with its own message.
 zone-gcells-bad:
 	test -n "$(ROUTER_EXE)"
 	test -f $(ZONE_GCELLS_SOURCE)
@@ -22,7 +26,12 @@ zone-gcells-bad:
 	printf '%s\n' 'read_db $(ZONE_GCELLS_SOURCE)' 'set block [ord::get_db_block]' \
 	  'odb::dbRegion_destroy [$$block findRegion region_table]' 'write_db $(ZONE_GCELLS_DIR)/no_zone.odb' \
 	  > $(ZONE_GCELLS_DIR)/no_zone.tcl
-	$(ROUTER_EXE) -no_init -exit $(ZONE_GCELLS_DIR)/no_zone.tcl > $(ZONE_GCELLS_DIR)/no_zone_write.log 2>&1
-	! ODB=$(ZONE_GCELLS_DIR)/no_zone.odb $(ROUTER_EXE) -no_init -exit scripts/zone_gcells.tcl \
-	  > $(ZONE_GCELLS_DIR)/no_zone.log 2>&1
+	$(ROUTER_EXE) -threads 1 -no_init -exit $(ZONE_GCELLS_DIR)/no_zone.tcl > $(ZONE_GCELLS_DIR)/no_zone_write.log 2>&1
+	! ODB=$(ZONE_GCELLS_DIR)/no_zone.odb $(zone_gcells) > $(ZONE_GCELLS_DIR)/no_zone.log 2>&1
 	grep 'has no region table zone' $(ZONE_GCELLS_DIR)/no_zone.log
+	printf '%s\n' 'read_db $(ZONE_GCELLS_SOURCE)' 'set block [ord::get_db_block]' \
+	  '$$block setDieArea [$$block getDieArea]' 'write_db $(ZONE_GCELLS_DIR)/rectangle.odb' \
+	  > $(ZONE_GCELLS_DIR)/rectangle.tcl
+	$(ROUTER_EXE) -threads 1 -no_init -exit $(ZONE_GCELLS_DIR)/rectangle.tcl > $(ZONE_GCELLS_DIR)/rectangle_write.log 2>&1
+	! ODB=$(ZONE_GCELLS_DIR)/rectangle.odb $(zone_gcells) > $(ZONE_GCELLS_DIR)/rectangle.log 2>&1
+	grep 'is not an L' $(ZONE_GCELLS_DIR)/rectangle.log

@@ -3,6 +3,32 @@ proc fault {text} {
   lappend ::faults $text
   puts "FAIL $text"
 }
+proc finish {} {
+  if {[llength $::faults]} {
+    puts "check_floorplan: [llength $::faults] faults"
+    exit 1
+  }
+  puts "check_floorplan: pass"
+  exit 0
+}
+
+# FIGURES BY REVISION
+# a0 holds for A0, ECO 1, B0, C0, D0 and D1, which share one L, and e0 for
+# E0's smaller L. The notch is a share of the bounding box in percent, and
+# an empty box limit leaves the outline to the pin reference.
+set revision_figures {
+  a0 {start_utilization 46 box_limit {} notch_range {20 30} utilization_range {45 56}}
+  e0 {start_utilization 51 box_limit 23680 notch_range {22 28} utilization_range {50 62}}
+}
+set figures a0
+if {[info exists ::env(FIGURES)]} {
+  set figures $::env(FIGURES)
+}
+if {![dict exists $revision_figures $figures]} {
+  fault "FIGURES is '$figures', which names no revision's figures"
+  finish
+}
+dict with revision_figures $figures {}
 
 # SETTINGS
 # A flow variant lists its base settings first, since include lines are not
@@ -39,8 +65,8 @@ proc level {layer} {
   return $number
 }
 
-if {[setting L_UTILIZATION] != 46} {
-  fault "starting utilization is set to [setting L_UTILIZATION]%, not 46%"
+if {[setting L_UTILIZATION] != $start_utilization} {
+  fault "starting utilization is set to [setting L_UTILIZATION]%, not $start_utilization%"
 }
 if {[level [setting MAX_ROUTING_LAYER]] > 7} {
   fault "signals may route up to [setting MAX_ROUTING_LAYER], above M7"
@@ -78,18 +104,50 @@ foreach point $points {
 }
 set xs [lsort -real -unique $xs]
 set ys [lsort -real -unique $ys]
+
+# Corners of the bounding box that a die polygon lacks, in database units
+proc missing_corners {points} {
+  set xs [lsort -integer -unique [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+  set missing {}
+  foreach {corner x y} [list "bottom left" [lindex $xs 0] [lindex $ys 0] "bottom right" [lindex $xs end] [lindex $ys 0] \
+      "top left" [lindex $xs 0] [lindex $ys end] "top right" [lindex $xs end] [lindex $ys end]] {
+    if {[lsearch -exact $points [list $x $y]] < 0} {
+      lappend missing $corner
+    }
+  }
+  return $missing
+}
+
 if {[llength $points] != 6 || [llength $xs] != 3 || [llength $ys] != 3} {
   fault "the die is not an L ([llength $points] corners)"
   set xs [list [lindex $xs 0] [lindex $xs end] [lindex $xs end]]
   set ys [list [lindex $ys 0] [lindex $ys end] [lindex $ys end]]
+} elseif {[missing_corners $points] ne [list "top right"]} {
+  # Every later step reads the L with its notch at the top right, and would
+  # report the cells and pins of a notch elsewhere one by one, so the check
+  # stops here.
+  fault "the notch is at the [join [missing_corners $points] { and }] corner of the bounding box, not at the top right"
+  finish
 }
 lassign $xs die_x0 die_xi die_x1
 lassign $ys die_y0 die_yi die_y1
+set layout_edges [dict create die_x0 $die_x0 die_xi $die_xi die_x1 $die_x1 die_y0 $die_y0 die_yi $die_yi die_y1 $die_y1]
 set box_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
 set notch_area [expr {($die_x1 - $die_xi) * ($die_y1 - $die_yi)}]
-set notch_share [expr {$notch_area / $box_area}]
-if {$notch_share < 0.2 || $notch_share > 0.3} {
-  fault [format "the notch is %.0f%% of the bounding box, not about a quarter" [expr {100 * $notch_share}]]
+set notch_share [expr {100 * $notch_area / $box_area}]
+puts [format "outline: bounding box %.3f x %.3f um (%.0f um2), notch %.1f%% of it" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $box_area $notch_share]
+if {$box_limit ne "" && $box_area > $box_limit} {
+  fault [format "the bounding box is %.0f um2, over %g um2" $box_area $box_limit]
+}
+lassign $notch_range notch_low notch_high
+if {$notch_share < $notch_low || $notch_share > $notch_high} {
+  if {$figures eq "a0"} {
+    fault [format "the notch is %.0f%% of the bounding box, not about a quarter" $notch_share]
+  } else {
+    fault [format "the notch is %.1f%% of the bounding box, not between %g%% and %g%%" $notch_share $notch_low $notch_high]
+  }
 }
 set xi [expr {$die_xi - $margin}]
 set yi [expr {$die_yi - $margin}]
@@ -135,25 +193,34 @@ foreach net [$block getNets] {
 }
 
 # UTILIZATION
-# 46% at the start, and the taps and repair of placement add a few points.
-# Fill and decap cells of a routed layout are not counted.
+# The revision's starting figure, plus the few points that the taps and the
+# repair of placement add. Fill and decap cells of a routed layout are not
+# counted.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization of the L: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
-if {$utilization < 45 || $utilization > 56} {
+lassign $utilization_range utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
   fault [format "utilization of the L is %.1f%%" $utilization]
 }
 
 # PINS
-proc pin_side {left bottom right top} {
+proc pin_side {edges left bottom right top} {
+  dict with edges {}
   set eps 0.001
-  if {abs($right - $::die_xi) < $eps && $bottom >= $::die_yi && $top <= $::die_y1} { return notch_vertical }
-  if {abs($top - $::die_yi) < $eps && $left >= $::die_xi && $right <= $::die_x1} { return notch_horizontal }
-  if {abs($bottom - $::die_y0) < $eps} { return bottom }
-  if {abs($left - $::die_x0) < $eps} { return left }
-  if {abs($top - $::die_y1) < $eps} { return top }
-  if {abs($right - $::die_x1) < $eps} { return right }
+  if {abs($right - $die_xi) < $eps && $bottom >= $die_yi && $top <= $die_y1} { return notch_vertical }
+  if {abs($top - $die_yi) < $eps && $left >= $die_xi && $right <= $die_x1} { return notch_horizontal }
+  if {abs($bottom - $die_y0) < $eps} { return bottom }
+  if {abs($left - $die_x0) < $eps} { return left }
+  if {abs($top - $die_y1) < $eps} { return top }
+  if {abs($right - $die_x1) < $eps} { return right }
   return inside
+}
+proc along {side left bottom right top} {
+  if {$side in {left right notch_vertical}} {
+    return [expr {($bottom + $top) / 2.0}]
+  }
+  expr {($left + $right) / 2.0}
 }
 set sides {
   lkp_* notch_vertical
@@ -161,24 +228,32 @@ set sides {
   upd_* bottom clk bottom rst_n bottom
   apb_* left pclk left presetn left scan_* left
 }
+proc expected_side {name} {
+  foreach {pattern side} $::sides {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return ""
+}
+set signal_pins {}
+set layout_along {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set expected ""
-  foreach {pattern side} $sides {
-    if {[string match $pattern $name]} {
-      set expected $side
-      break
-    }
-  }
+  lappend signal_pins $name
+  set expected [expected_side $name]
   set placed 0
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set placed 1
-      set side [pin_side [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      set edges [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      set side [pin_side $layout_edges {*}$edges]
       set layer [[$box getTechLayer] getName]
       if {$side ne $expected} {
         fault "pin $name lies on the $side edge, not on the $expected edge"
+      } elseif {![dict exists $layout_along $name]} {
+        dict set layout_along $name [along $side {*}$edges]
       }
       if {[level $layer] > 7} {
         fault "pin $name is on $layer, above M7"
@@ -230,6 +305,76 @@ foreach table {0 1 2 3 4} {
   if {abs($bottom0 - $bottom1) > 0.001 || $channel < 14} {
     fault [format "table %d's ways do not face each other across 14 um (%.2f um)" $table $channel]
   }
+}
+
+# TABLE CHANNELS
+# A channel is closed where it meets the core edge and opens at its other
+# end. The upper row's channels must open downward and the lower row's
+# upward, towards the inside corner, and the zone's fence must leave 2.16 um
+# beyond each mouth free.
+proc overlaps {box other} {
+  lassign $box left bottom right top
+  lassign $other other_left other_bottom other_right other_top
+  expr {$left < $other_right - 0.001 && $other_left < $right - 0.001 \
+    && $bottom < $other_top - 0.001 && $other_bottom < $top - 0.001}
+}
+set zone_boxes {}
+set zone [$block findRegion region_table]
+if {$zone ne "NULL"} {
+  foreach box [$zone getBoundaries] {
+    lappend zone_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+if {![llength $zone_boxes]} {
+  if {$figures eq "a0"} {
+    puts "the layout has no region table zone, so no channel mouth was checked against it"
+  } else {
+    fault "the region table zone is missing"
+  }
+}
+set mouth_depth 2.16
+set mouths_clear 0
+foreach table {0 1 2 3 4} {
+  if {![dict exists $macros u_table_t${table}_w0.u_ram] || ![dict exists $macros u_table_t${table}_w1.u_ram]} continue
+  lassign [dict get $macros u_table_t${table}_w0.u_ram] face left0 bottom0 right0 top0
+  lassign [dict get $macros u_table_t${table}_w1.u_ram] face left1 bottom1 right1 top1
+  set bottom [expr {min($bottom0, $bottom1)}]
+  set top [expr {max($top0, $top1)}]
+  set core_top [expr {$right1 > $xi + 0.001 ? $yi : $die_y1 - $margin}]
+  set mouths {}
+  if {$bottom > $die_y0 + $margin + 0.001} {
+    lappend mouths downward
+  }
+  if {$top < $core_top - 0.001} {
+    lappend mouths upward
+  }
+  set expected [expr {$top > $yi + 0.001 ? "downward" : "upward"}]
+  if {$mouths ne [list $expected]} {
+    set opening [expr {[llength $mouths] == 1 ? $mouths : [llength $mouths] == 2 ? "both ways" : "neither way"}]
+    fault "table $table's channel opens $opening, not $expected towards the inside corner"
+  }
+  foreach mouth $mouths {
+    if {$mouth eq "downward"} {
+      set strip [list $right0 [expr {$bottom - $mouth_depth}] $left1 $bottom]
+    } else {
+      set strip [list $right0 $top $left1 [expr {$top + $mouth_depth}]]
+    }
+    set clear 1
+    foreach box $zone_boxes {
+      if {[overlaps $strip $box]} {
+        fault [format "table %d's channel opens %s into the region table zone at (%.3f %.3f) (%.3f %.3f)" \
+          $table $mouth {*}$box]
+        set clear 0
+        break
+      }
+    }
+    if {$clear && [llength $zone_boxes]} {
+      incr mouths_clear
+    }
+  }
+}
+if {[llength $zone_boxes]} {
+  puts "table channel mouths clear of the region table zone: $mouths_clear"
 }
 dict for {name macro} $macros {
   lassign $macro pins_face left bottom right top
@@ -350,6 +495,7 @@ proc reference_pins {text} {
     }
     set tokens [def_tokens $rest]
     set direction none
+    set use SIGNAL
     set shapes {}
     set port {shapes {}}
     set index 0
@@ -360,7 +506,11 @@ proc reference_pins {text} {
       }
       incr index 2
       switch $keyword {
-        NET - USE {
+        NET {
+          incr index
+        }
+        USE {
+          set use [lindex $tokens $index]
           incr index
         }
         SPECIAL {}
@@ -392,7 +542,7 @@ proc reference_pins {text} {
     if {[dict exists $pins $name]} {
       error "names pin $name twice"
     }
-    dict set pins $name [list $direction [lsort $shapes]]
+    dict set pins $name [list $direction [lsort $shapes] $use]
   }
   if {[dict size $pins] != $count} {
     error "holds [dict size $pins] pins where its PINS line says $count"
@@ -530,6 +680,93 @@ if {[info exists ::env(PIN_REFERENCE)]} {
     }
     puts "pins held to the pin reference: $held"
   }
+}
+
+# PIN ORDER OF THE REFERENCE
+# A revision with pin places of its own keeps the reference's order along
+# each edge. Only pins on their own edge in both layouts are ranked, since
+# the pin check above reports the others.
+proc pins_along {along_by_name edge names} {
+  set ranked {}
+  foreach name $names {
+    if {[dict exists $along_by_name $name] && [expected_side $name] eq $edge} {
+      lappend ranked [list [dict get $along_by_name $name] $name]
+    }
+  }
+  lmap pair [lsort -real -index 0 [lsort -index 1 $ranked]] {lindex $pair 1}
+}
+
+# Edges of the reference's L in microns, and its pins
+proc read_order_reference {path dbu} {
+  lassign [read_pin_reference $path $dbu] outline pins
+  set xs [lsort -real -unique [lmap point $outline {um [lindex $point 0]}]]
+  set ys [lsort -real -unique [lmap point $outline {um [lindex $point 1]}]]
+  if {[llength $outline] != 6 || [llength $xs] != 3 || [llength $ys] != 3 \
+      || [missing_corners $outline] ne [list "top right"]} {
+    error "has a die that is not an L with its notch at the top right"
+  }
+  lassign $xs die_x0 die_xi die_x1
+  lassign $ys die_y0 die_yi die_y1
+  list [dict create die_x0 $die_x0 die_xi $die_xi die_x1 $die_x1 die_y0 $die_y0 die_yi $die_yi die_y1 $die_y1] $pins
+}
+
+if {[info exists ::env(ORDER_REFERENCE)]} {
+  if {[catch {read_order_reference $::env(ORDER_REFERENCE) [$block getDbUnitsPerMicron]} reference]} {
+    fault "the order reference $reference"
+  } else {
+    lassign $reference reference_edges reference_pins
+    set reference_signals {}
+    set reference_along {}
+    dict for {name pin} $reference_pins {
+      lassign $pin direction shapes use
+      if {$use in {POWER GROUND}} continue
+      lappend reference_signals $name
+      if {$name ni $signal_pins} {
+        fault "pin $name of the order reference is missing"
+      }
+      if {![llength $shapes]} {
+        fault "pin $name is not placed in the order reference"
+        continue
+      }
+      set lefts [lmap shape $shapes {um [lindex $shape 1]}]
+      set bottoms [lmap shape $shapes {um [lindex $shape 2]}]
+      set rights [lmap shape $shapes {um [lindex $shape 3]}]
+      set tops [lmap shape $shapes {um [lindex $shape 4]}]
+      set edges [list [tcl::mathfunc::min {*}$lefts] [tcl::mathfunc::min {*}$bottoms] \
+        [tcl::mathfunc::max {*}$rights] [tcl::mathfunc::max {*}$tops]]
+      set side [pin_side $reference_edges {*}$edges]
+      set expected [expected_side $name]
+      if {$side ne $expected} {
+        fault "pin $name lies on the $side edge of the order reference, not on the $expected edge"
+        continue
+      }
+      dict set reference_along $name [along $side {*}$edges]
+    }
+    foreach name $signal_pins {
+      if {$name ni $reference_signals} {
+        fault "pin $name is not in the order reference"
+      }
+    }
+
+    set ranked 0
+    foreach edge [lsort -unique [dict values $sides]] {
+      set layout_sequence [pins_along $layout_along $edge [dict keys $reference_along]]
+      set reference_sequence [pins_along $reference_along $edge [dict keys $layout_along]]
+      foreach name $layout_sequence reference_name $reference_sequence {
+        if {$name ne $reference_name} {
+          set place [expr {[lsearch -exact $layout_sequence $name] + 1}]
+          fault "the $edge edge has pin $name in place $place where the order reference has $reference_name"
+          break
+        }
+      }
+      incr ranked [llength $layout_sequence]
+    }
+    puts "pins ranked against the order reference: $ranked"
+  }
+} elseif {$figures eq "a0"} {
+  puts "no order reference is given, so the pin order was not checked"
+} else {
+  fault "ORDER_REFERENCE names no layout to take the pin order from"
 }
 
 # ROUTING LAYERS
@@ -678,8 +915,4 @@ if {$loose} {
   fault "$loose scan flops are on no chain"
 }
 
-if {[llength $faults]} {
-  puts "check_floorplan: [llength $faults] faults"
-  exit 1
-}
-puts "check_floorplan: pass"
+finish

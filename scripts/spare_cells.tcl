@@ -370,8 +370,87 @@ puts [format "spare cells: %d in %d groups, %.2f um2, %.2f%% of the standard-cel
   [dict size $spares] [dict size $groups] $total [expr {$cell_area > 0 ? 100.0 * $total / $cell_area : 0}] \
   $cell_area]
 
+# REACH
+# Every standard cell but the spares, taps, fillers and decaps must lie
+# within SPARE_REACH of the centre of a group, the mean of its cells' centres.
+# Without SPARE_REACH the rule is not applied, and the run says so.
+set reach ""
+if {![info exists ::env(SPARE_REACH)]} {
+  puts "spare reach: not checked, SPARE_REACH is not set"
+} elseif {![regexp {^[0-9]*\.?[0-9]+$} [string trim $::env(SPARE_REACH)]]} {
+  fault "SPARE_REACH is '$::env(SPARE_REACH)', not a distance in um"
+} else {
+  set reach [expr {double([string trim $::env(SPARE_REACH)])}]
+}
+
+# Groups go in against global placement, and detailed placement, repair and
+# the clock trees move and add cells after them, so the limit is 2 um over the
+# plan's reach.
+set reach_allowance 2.0 ;# um
+
+set group_points {}
+dict for {name spare} $spares {
+  set box [[dict get $spare inst] getBBox]
+  dict lappend group_points [dict get $spare group] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set centres {}
+dict for {group points} $group_points {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {x y} $points {
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [expr {[llength $points] / 2}]
+  lappend centres $group [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+set worst ""
+if {$reach ne "" && [llength $centres]} {
+  set limit [expr {$reach + $reach_allowance}]
+  set measured 0
+  set far {}
+  set worst_distance -1.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distance Inf
+    foreach {group group_x group_y} $centres {
+      set to_group [expr {hypot($x - $group_x, $y - $group_y)}]
+      if {$to_group < $distance} {
+        set distance $to_group
+        set nearest $group
+      }
+    }
+    incr measured
+    if {$distance > $worst_distance} {
+      set worst_distance $distance
+      set worst [format "%.2f um, %s at (%.2f, %.2f) from group %s" $distance [$inst getName] $x $y $nearest]
+    }
+    if {$distance > $limit} {
+      lappend far [list [$inst getName] $x $y $distance $nearest]
+    }
+  }
+  if {!$measured} {
+    fault "the layout holds no standard cell for the spare groups to cover"
+  }
+  foreach cell [lsort -real -decreasing -index 3 $far] {
+    lassign $cell name x y distance nearest
+    fault [format "cell %s at (%.2f, %.2f) is %.2f um from the nearest spare group, %s, beyond %.1f um" \
+      $name $x $y $distance $nearest $limit]
+  }
+  puts [format "spare reach: %d cells, worst %s, limit %.1f um" $measured $worst $limit]
+} elseif {$reach ne ""} {
+  fault "the reach was not measured, because the layout holds no spare group"
+}
+
 if {[llength $faults]} {
   puts "spare_cells: [llength $faults] faults"
   exit 1
 }
-puts "spare_cells: pass"
+puts "spare_cells: pass[expr {$worst ne "" ? ", worst reach $worst" : ""}]"

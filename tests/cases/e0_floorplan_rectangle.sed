@@ -1,0 +1,1 @@
+s/^DIEAREA .*;$/DIEAREA ( @X0@ @Y0@ ) ( @X1@ @Y1@ ) ;/

@@ -10,6 +10,8 @@ include d0/d0.mk
 include d0/spares.mk
 include d1/d1.mk
 include d1/masks.mk
+include e0/e0.mk
+include e0/checks.mk
 include signoff/signoff.mk
 include flow/handoff.mk
 include flow/zone_gcells.mk
@@ -28,12 +30,19 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-CI_CHECKS = function place equivalence early check-floorplan check-vt check-scripts sim-xcheck sim-xcheck-bad \
-  sim-meta sim-meta-bad sim-region-bad c0-place c0-early c0-place-equivalence c0-check-floorplan \
-  d0-place d0-early d0-place-equivalence d0-check-floorplan d0-spares-placed d0-spares-bad d0-function d1-function
+# The RTL copies and A0's placement, which later groups read, are made first.
+# The groups then run side by side, each in turn within itself.
+CI_FIRST = place c0-rtl d0-rtl d1-rtl e0-rtl
+CI_GROUPS = \
+  "function sim-xcheck sim-xcheck-bad sim-meta sim-meta-bad sim-region-bad" \
+  "equivalence early check-floorplan check-vt check-scripts c0-place c0-early c0-place-equivalence c0-check-floorplan" \
+  "d0-place d0-early d0-place-equivalence d0-check-floorplan d0-spares-placed d0-spares-bad d0-function" \
+  "e0-place e0-early e0-place-equivalence e0-check-floorplan e0-check-floorplan-bad e0-spares-placed e0-bumps" \
+  "d1-function e0-function"
 
 ci:
-	scripts/run_checks.sh $(CI_CHECKS)
+	scripts/run_checks.sh $(CI_FIRST)
+	scripts/run_groups.sh $(CI_GROUPS)
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/sim build/handoff build/eco1 build/b0 build/c0 build/d0 build/d1
+	rm -rf build/synth build/flow build/signoff build/sim build/handoff build/eco1 build/b0 build/c0 build/d0 build/d1 build/e0

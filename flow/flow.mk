@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = $(addprefix flow/,config.mk geometry.tcl outline.tcl pins.tcl scan_swap.tcl pdn_zone.tcl \
   macros.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,spares.tcl scan_stitch.tcl zone.tcl placed.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,corner.tcl spares.tcl scan_stitch.tcl zone.tcl port_places.tcl placed.tcl)
 CTS_SCRIPTS = $(addprefix flow/,cts_prepare.tcl scan_order.tcl cts_repair.tcl)
 
 .PHONY: synth floorplan place picture cts grt route final routed-picture check-floorplan check-vt check-scripts

@@ -46,6 +46,38 @@ if {[info exists ::env(L_CORE_BOX)]} {
   lassign $::env(L_CORE_BOX) width height arm_width arm_height
 }
 
+# Revision E0 sizes its L from its bounding box goal and its macro rows
+# instead. The left arm takes two table pairs and the S1 space, and the core
+# width the lower row's three pairs with the metadata pair and its two
+# channels. The height is the tallest on the row grid whose bounding box
+# stays within the goal, and the notch is the smallest on the grids that
+# reaches NOTCH_SHARE of the box. The starting utilization that follows must
+# be the one that the settings give.
+if {[info exists ::env(L_BOX_AREA)]} {
+  proc master_width {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+  }
+  proc snap_up {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+  }
+  set pair [expr {2 * [master_width fakeram7_256x34] + $::env(PIN_CHANNEL)}]
+  set arm_width [snap_up [expr {2 * $pair + $::env(S1_SPACE)}] 0.432]
+  set width [snap_up [expr {3 * $pair + 2 * [master_width fakeregfile_32x46] + 2 * $::env(PIN_CHANNEL)}] 0.432]
+  set die_width [expr {$width + 2 * $margin}]
+  set height [expr {floor(($::env(L_BOX_AREA) / $die_width - 2 * $margin) / 2.16 + 1e-9) * 2.16}]
+  set box_area [expr {$die_width * ($height + 2 * $margin)}]
+  set notch_height [snap_up [expr {$::env(NOTCH_SHARE) * $box_area / ($width - $arm_width)}] 2.16]
+  set arm_height [expr {$height - $notch_height}]
+  set core_area [expr {$width * $height - ($width - $arm_width) * $notch_height}]
+  set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  utl::report [format "L outline: bounding box %.1f um2 of %.1f, notch %.1f%% of it" $box_area \
+    $::env(L_BOX_AREA) [expr {100.0 * ($width - $arm_width) * $notch_height / $box_area}]]
+  if {abs($start - $::env(L_UTILIZATION)) > 1.0} {
+    error [format "the L's starting utilization is %.1f%%, not the %s%% of L_UTILIZATION" $start $::env(L_UTILIZATION)]
+  }
+}
+
 set x0 $margin
 set y0 $margin
 set x1 [expr {$margin + $width}]

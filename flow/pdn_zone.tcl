@@ -14,6 +14,10 @@ if {$region eq "NULL"} {
 }
 set rail_pitch [expr {round(2 * 0.27 * $dbu)}]
 set strap_pitch [expr {round($::env(PDN_STRAP_PITCH) * $dbu)}]
+set every 2
+if {[info exists ::env(ZONE_STACK_EVERY)]} {
+  set every $::env(ZONE_STACK_EVERY)
+}
 
 # A rail stack starts with a via from M2; the macro grids' stacks don't.
 proc rail_stack {boxes} {
@@ -58,7 +62,7 @@ foreach net_name {VDD VSS} {
     lassign $place x y
     set strap [expr {$x / $strap_pitch}]
     set rail [expr {$y / $rail_pitch}]
-    if {($strap + $rail) % 2} {
+    if {($strap + $rail) % $every} {
       foreach box $boxes {
         odb::dbSBox_destroy $box
       }

@@ -2,14 +2,15 @@
 # A0 is rebuilt to GDS, then ECO 1 on its routed database and ECO 2 on
 # ECO 1's, which gives B0. Speed grade C0 and revision D0 are built afresh
 # from their own synthesis, and D1 is the metal-only ECO on D0's final
-# database. Each revision gets the whole sign-off and the project's own
-# checks on its final layout. Every check runs even where an earlier one
-# failed, and the target fails if any did.
-REVISIONS = a0 eco1 b0 c0 d0 d1
+# database. E0 is built afresh in a smaller L of its own. Each revision gets
+# the whole sign-off and the project's own checks on its final layout. Every
+# check runs even where an earlier one failed, and the target fails if any
+# did.
+REVISIONS = a0 eco1 b0 c0 d0 d1 e0
 SIGNOFF_CHECKS = $(foreach revision,$(REVISIONS),signoff-$(revision) $(addsuffix -$(revision), \
   check-floorplan check-vt sim-xcheck sim-scan bench-figures port-figures)) eco1-equivalence b0-equivalence \
-  c0-equivalence d0-equivalence d1-equivalence sim-scan-bad d0-spares d0-spares-placed d0-spares-bad \
-  d1-spares d1-masks d1-masks-bad
+  c0-equivalence d0-equivalence d1-equivalence e0-equivalence sim-scan-bad d0-spares d0-spares-placed \
+  d0-spares-bad d1-spares d1-masks d1-masks-bad e0-spares e0-spares-placed e0-check-floorplan-bad e0-bumps
 
 CONFIG_a0 = signoff/btb.toml
 CONFIG_eco1 = signoff/btb_eco1.toml
@@ -17,31 +18,37 @@ CONFIG_b0 = signoff/btb_b0.toml
 CONFIG_c0 = signoff/btb_c0.toml
 CONFIG_d0 = signoff/btb_d0.toml
 CONFIG_d1 = signoff/btb_d1.toml
+CONFIG_e0 = signoff/btb_e0.toml
 RESULTS_a0 = $(FLOW_RESULTS)
 RESULTS_eco1 = $(ECO1_RESULTS)
 RESULTS_b0 = $(B0_RESULTS)
 RESULTS_c0 = $(C0_RESULTS)
 RESULTS_d0 = $(D0_ROUTED)
 RESULTS_d1 = $(D1_RESULTS)
+RESULTS_e0 = $(E0_RESULTS)
 REPORTS_a0 = $(FLOW_REPORTS)
 REPORTS_eco1 = $(FLOW_WORK)/reports/asap7/btb/eco1
 REPORTS_b0 = $(FLOW_WORK)/reports/asap7/btb/b0
 REPORTS_c0 = $(C0_REPORTS)
 REPORTS_d0 = $(D0_REPORTS)
 REPORTS_d1 = $(D0_REPORTS)
+REPORTS_e0 = $(E0_REPORTS)
 RTL_a0 = $(RTL_FILES)
 RTL_eco1 = $(ECO1_RTL_FILES)
 RTL_b0 = $(B0_RTL_FILES)
 RTL_c0 = $(C0_RTL_FILES)
 RTL_d0 = $(D0_RTL_FILES)
 RTL_d1 = $(D1_RTL_FILES)
+RTL_e0 = $(E0_RTL_FILES)
 SETTINGS_c0 = flow/config.mk flow/config_c0.mk
 SETTINGS_d0 = flow/config.mk flow/config_c0.mk flow/config_d0.mk
 SETTINGS_d1 = $(SETTINGS_d0)
+SETTINGS_e0 = $(SETTINGS_d0) flow/config_e0.mk
 
 # Macros are held to the revision before for an ECO, and pins and outline
-# to A0's for every later revision. C0's and D0's macros may move. D1's
-# scan chains are D0's.
+# to A0's for every later revision up to D1. C0's and D0's macros may move.
+# D1's scan chains are D0's. E0 has an outline and pin places of its own,
+# and is held to E0's fixed figures and to A0's edges and pin order.
 REFERENCE_eco1 = $(RESULTS_a0)/6_final.def
 REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
 REFERENCE_d1 = $(RESULTS_d0)/6_final.def
@@ -50,6 +57,8 @@ PINS_b0 = $(RESULTS_a0)/6_final.def
 PINS_c0 = $(RESULTS_a0)/6_final.def
 PINS_d0 = $(RESULTS_a0)/6_final.def
 PINS_d1 = $(RESULTS_a0)/6_final.def
+FIGURES_e0 = e0
+ORDER_e0 = $(RESULTS_a0)/6_final.def
 
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
 # and commit runs/signoff.csv.
@@ -82,6 +91,7 @@ signoff-$(1): $$(RESULTS_$(1))/6_final.gds $(if $(filter-out a0,$(1)),$(1)-rtl)
 # revision before for an ECO, and pins and outline in A0's
 check-floorplan-$(1): $$(RESULTS_$(1))/6_final.gds
 	$$(if $$(REFERENCE_$(1)),MACRO_REFERENCE=$$(REFERENCE_$(1))) $$(if $$(PINS_$(1)),PIN_REFERENCE=$$(PINS_$(1))) \
+	  $$(if $$(FIGURES_$(1)),FIGURES=$$(FIGURES_$(1)) ORDER_REFERENCE=$$(ORDER_$(1))) \
 	  DEF=$$(RESULTS_$(1))/6_final.def FLOW_CONFIG='$$(or $$(SETTINGS_$(1)),flow/config.mk)' PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 

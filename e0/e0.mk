@@ -1,0 +1,113 @@
+# REVISION E0
+# E0 is the area-recovery base: D1's function, with CTRL.ALT_DISABLE written
+# into a copy of the RTL rather than wired from spares, rebuilt from
+# synthesis with D0's spare cells at speed grade C0's clock and port budgets,
+# in an L whose bounding box is at most 23,680 um2.
+E0_DIR = build/e0
+E0_RTL_FILES = $(addprefix $(E0_DIR)/,$(RTL_FILES))
+E0_CORES ?= 4
+
+.PHONY: e0-rtl e0-lint e0-bench e0-function
+
+# RTL AND BENCH
+# D1's patched RTL and bench (eco/eco3.patch on D0's copy, with
+# eco/region_search.patch in the bench), copied unchanged.
+E0_RTL = $(E0_DIR)/rtl/copied
+
+e0-rtl: $(E0_RTL)
+
+$(E0_RTL): $(D1_DIR)/rtl/patched
+	rm -rf $(E0_DIR)/rtl $(E0_DIR)/tb
+	mkdir -p $(E0_DIR)
+	cp -r $(D1_DIR)/rtl $(D1_DIR)/tb $(E0_DIR)/
+	rm $(E0_DIR)/rtl/patched
+	diff -r $(D1_DIR)/rtl $(E0_DIR)/rtl -x patched
+	diff -r $(D1_DIR)/tb $(E0_DIR)/tb
+	touch $@
+
+e0-lint: $(E0_RTL)
+	$(call lint_rtl,$(E0_RTL_FILES))
+
+e0-bench: $(E0_RTL)
+	$(SIGNOFF) run signoff/btb_e0.toml --only lock,design,bench --out $(SIGNOFF_OUT)/e0-bench
+
+e0-function: $(E0_RTL)
+	$(SIGNOFF) run signoff/btb_e0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/e0-function
+
+# LAYOUT
+# Each step is D0's, under the e0 flow variant and its own settings.
+E0_RESULTS = $(FLOW_WORK)/results/asap7/btb/e0
+E0_REPORTS = $(FLOW_WORK)/reports/asap7/btb/e0
+E0_PLACED_DEF = $(E0_RESULTS)/3_place.def
+
+E0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=e0 \
+  LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_e0.mk SYNTH_DIR=$(E0_DIR)/synth \
+  RTL_FILES='$(E0_RTL_FILES)' NUM_CORES=$(E0_CORES) speed_grade=c0
+
+.PHONY: e0-synth e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-picture
+
+e0-synth: $(E0_RTL)
+	$(E0_FLOW) synth
+
+e0-floorplan e0-place e0-cts e0-grt e0-route e0-final: e0-%: $(E0_RTL)
+	$(E0_FLOW) $*
+
+$(E0_PLACED_DEF): $(E0_RTL)
+	$(E0_FLOW) place
+
+$(E0_RESULTS)/6_final.gds: $(E0_RTL)
+	$(E0_FLOW) final
+
+# EQUIVALENCE
+# Synthesized, placed and final netlists against E0's RTL by the flow's own
+# rule, with the spare cells in the placed and final ones.
+e0_equivalence = $(call revision_equivalence,$(1),$(E0_DIR),$(2),$(E0_RTL_FILES))
+
+.PHONY: e0-synth-equivalence e0-place-equivalence e0-equivalence e0-early
+
+e0-synth-equivalence: e0-synth
+	$(call e0_equivalence,$(E0_DIR)/synth/btb.v,equiv-synth)
+
+e0-place-equivalence: e0-place
+	$(call e0_equivalence,$(E0_PLACED_DEF:.def=.v),equiv-placed)
+
+e0-equivalence: $(E0_RESULTS)/6_final.gds
+	$(call e0_equivalence,$(E0_RESULTS)/6_final.v,equiv)
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+e0-early: e0-place
+	$(SIGNOFF) run signoff/btb_e0.toml --early $(E0_PLACED_DEF) --out $(SIGNOFF_OUT)/e0-early
+
+# SPARE CELLS
+# D0's rules on E0's placed and final layouts, with the reach held on both.
+# The failing cases stay D0's.
+.PHONY: e0-spares e0-spares-placed
+
+e0-spares: $(E0_RESULTS)/6_final.gds
+	mkdir -p $(E0_DIR)
+	DEF=$(E0_RESULTS)/6_final.def SPARES_CSV=$(E0_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(E0_DIR)/spares.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(E0_DIR)/spares.log; exit $$status
+
+e0-spares-placed: $(E0_PLACED_DEF)
+	mkdir -p $(E0_DIR)
+	DEF=$< CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(E0_DIR)/spares_placed.log 2>&1; \
+	  status=$$?; grep -v '^\[INFO' $(E0_DIR)/spares_placed.log; exit $$status
+
+# BUMP PLAN
+# The committed plan must be what scripts/bump_plan.py gives for E0's die as
+# placed, and the comparison must fail on the plan of another origin.
+e0_die = $(shell python3 -c 'import re, sys; \
+  area = re.search(r"^DIEAREA ([^;]*);", open(sys.argv[1]).read(), re.M).group(1); \
+  numbers = [int(word) / 1000 for word in area.replace("(", " ").replace(")", " ").split()]; \
+  xs, ys = sorted(set(numbers[0::2])), sorted(set(numbers[1::2])); \
+  print(xs[2], ys[2], xs[1], ys[1])' $(E0_PLACED_DEF))
+
+.PHONY: e0-bumps
+
+e0-bumps: $(E0_PLACED_DEF)
+	mkdir -p $(E0_DIR)
+	tail -n +5 signoff/btb_e0_bumps.toml > $(E0_DIR)/bumps_committed.toml
+	python3 scripts/bump_plan.py --die $(e0_die) --origin 17 13 > $(E0_DIR)/bumps.toml
+	diff $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps.toml
+	python3 scripts/bump_plan.py --die $(e0_die) --origin 17 17 > $(E0_DIR)/bumps_other.toml
+	! diff -q $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps_other.toml

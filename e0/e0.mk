@@ -52,6 +52,11 @@ e0-synth: $(E0_RTL)
 e0-floorplan e0-place e0-cts e0-grt e0-route e0-final: e0-%: $(E0_RTL)
 	$(E0_FLOW) $*
 
+# PICTURE
+e0-picture: $(E0_RESULTS)/6_final.gds scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(E0_RESULTS)/6_final.def PICTURE=runs/btb_e0_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RESOLUTION=0.29 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
 $(E0_PLACED_DEF): $(E0_RTL)
 	$(E0_FLOW) place
 
@@ -111,3 +116,13 @@ e0-bumps: $(E0_PLACED_DEF)
 	diff $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps.toml
 	python3 scripts/bump_plan.py --die $(e0_die) --origin 17 17 > $(E0_DIR)/bumps_other.toml
 	! diff -q $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps_other.toml
+
+# S3A ON THE HAND-OFF VIEWS
+# The zone lies farther from the prediction pins in E0, so S3a is timed
+# alone on the views of E0 and of D1 (D0's layout), which make handoff
+# writes and reads back against sign-off.
+.PHONY: stage-slack-d1 stage-slack-e0
+
+stage-slack-d1 stage-slack-e0: stage-slack-%:
+	test -f $(HANDOFF_DIR)/$*/btb_ss.spef
+	VIEWS=$(HANDOFF_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -no_splash -exit scripts/stage_slack.tcl

@@ -8,7 +8,7 @@ is already part of the design specification. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
 GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
-(5) revisions D0 and D1 and release 1.2.
+(5) revisions D0 and D1 and release 1.2, (6) revision E0 and release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -365,13 +365,83 @@ GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
      - ``make d0-spares``, ``d0-spares-placed`` and ``d0-spares-bad``; D1's
        sign-off with its frozen table (base layers held); ``make d1-masks``
        (5)
+   * - 40
+     - At A0's notch shares and the 85.3 um left arm that two table pairs
+       and the S1 space need, the lower arm of a 10% smaller box is 64.9 um
+       high, so a zone spanning it runs near 62%, and near 80% with a notch
+       of a quarter. D0 routed with no edge over the reserve only at 42%.
+     - serious
+     - The notch is the smallest on the row grid that reaches 22% of the
+       box, which gives the lower arm all the height the box allows, and the
+       zone takes the whole strip between the table rows (51.9%). The notch
+       corner measures of row 44 and every third rail stack in the zone give
+       the routing room. S3a's budget is redone from E0's placed wires.
+     - E0's global routing at 4 and 8 threads, no edge over the reserve;
+       S3a placed and routed (``runs/e0.rst``, design specification, S3a in
+       revision E0) (6)
+   * - 41
+     - Only ``die_area_um2`` is locked, and the floorplan check held E0 to
+       its own settings, so a rectangle, an L with a 10% notch or
+       ``pred_*`` on the top edge would pass.
+     - serious
+     - The check holds E0 to fixed figures: an L with its notch at the top
+       right, 22% to 28% of the box, a box of at most 23,680 um2, every
+       interface on its A0 edge in A0's order along the edge.
+     - ``make e0-check-floorplan`` and ``e0-check-floorplan-bad`` (rectangle,
+       notch corner, box, notch share, pin edge, pin order, zone over a
+       channel, missing reference) (6)
+   * - 42
+     - At a 46% start the cells and macros need a box of about 27,000 um2,
+       above A0's, and a check kept at 46% fails every correct E0.
+     - serious
+     - E0's start follows from its box goal, 51%, written in the
+       specification as E0's figure. The outline script stops if the L it
+       draws differs from it by more than a point, and the check holds E0 to
+       51% and A0 to D1 to 46%.
+     - ``make e0-check-floorplan``, ``check-floorplan-e0``; ``make
+       check-scripts`` (the 46% case) (6)
+   * - 43
+     - If E0's 8-thread run changed a shared thread setting, D0 would rebuild
+       at 8 threads and could leave edges over the reserve.
+     - minor
+     - Each revision pins its own thread count (``E0_CORES``, ``D0_CORES``),
+       and the 8-thread runs use scratch flow variants.
+     - Release 1.3's clean ``make signoff``, with A0 to D1 at their release
+       1.2 figures (6)
+   * - 44
+     - D0's last edges over the reserve at A0's densities lay at the notch's
+       inside corner, where the notch edge and the 57 ``lkp_*`` pins cut the
+       gcells to 14 to 20 tracks. In a smaller L the corner is also the
+       centre of the zone.
+     - serious
+     - Notch pins 10 um clear of the corner on two layers per edge, the
+       prediction output buffers under their pins, and a 50% partial
+       blockage within 8 um of the corner during global placement.
+     - ``make zone-gcells`` on D0 and E0 (corner section), E0's global
+       routing at 4 and 8 threads (``runs/e0.rst``) (6)
+   * - 45
+     - The grid has M7 straps under the M9 straps, about 8% of M7's tracks,
+       while the requirements name M8 and M9 for the grid, and they take
+       vertical tracks at the corner.
+     - minor
+     - E0's grid plan keeps them, because they are the only layer between
+       the rails and the M8 straps that crosses the rails, and counts them
+       and the zone's stacks in the corner's track budget.
+     - ``make zone-gcells`` on D0 and E0 (6)
+   * - 46
+     - 535 ps of 1,067 ps is 470.1 ps of 937.5 ps, and C0's limits call 470
+       the stricter side.
+     - minor
+     - E0's limits keep C0's 470 ps, so that a top built for C0 takes E0,
+       and say that it is taken as 470. C0's released limits stay.
+     - none needed (6)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
 row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, rows 27
 to 31 in a review of the frozen A0, row 32 from C0's timing budget, rows
-33 to 35 in a review of release 1.0, and rows 36 to 39 in a review of
-release 1.1. The
+33 to 35 in a review of release 1.0, rows 36 to 39 in a review of
+release 1.1, and rows 40 to 46 in a review of the area-recovery plan. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

@@ -361,13 +361,101 @@ masks: M2 to M7 and V1 to V6. M1, V0, the base layers, and V7, M8, V8 and M9
 are D0's. The frozen check of D1's sign-off holds the base layers, ports,
 pins, pin order, outline and clock tree to D0's.
 
+Revision E0
+===========
+
+E0 is D1's function and registers at speed grade C0's 937.5 ps and port
+budgets, rebuilt in a smaller L for a core that needs a bounding box 10%
+below A0's. Its ports, their directions, timing budgets and reset behaviour
+are D1's, and so is the scan architecture. It has spare cells as D0 has
+(694 in 49 groups), and its spare list goes with its views.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 to D1
+     - E0
+   * - Bounding box (um)
+     - 162.432 x 162.000
+     - 156.816 x 149.040
+   * - Notch, lower left corner (um)
+     - 91.152, 75.600
+     - 89.856, 71.280
+   * - ``lkp_*`` on the notch's vertical edge, pin centres (um)
+     - y 79.596 to 157.980, M4
+     - y 81.276 to 145.020, M4 and M6 in turn
+   * - ``pred_*`` on the notch's horizontal edge, pin centres (um)
+     - x 95.148 to 158.412, M5
+     - x 99.852 to 152.796, M5 and M7 in turn
+   * - ``upd_*``, ``clk``, ``rst_n`` on the bottom edge (um)
+     - x 6.156 to 50.844, M5
+     - x 6.156 to 45.228, M5
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*`` on the left edge (um)
+     - y 6.156 to 113.820, M4
+     - y 6.156 to 100.860, M4
+
+Every interface stays on its A0 edge in A0's order along the edge, and the
+notch is at the top right. The exact pin shapes are in E0's LEF.
+
+Clocks and power
+----------------
+
+The block's own trees give these mean insertion delays at the registers, on
+the extracted E0 layout, from E0's whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 215.1
+     - 157.1
+     - 124.7
+   * - ``apb_clk``
+     - 100.5
+     - 74.4
+     - 59.7
+
+The port-register skew of ``core_clk`` is 27.3 ps at SS. E0 draws 82.5 mW at
+TT on the workload, and its static drop is 1.68% on VDD and 2.06% on VSS with
+E0's bumps: A0's 25 um checkerboard of 16 um pads moved 4 um down, keeping
+each pad that lies wholly inside E0's L (84 points on VDD and 96 on VSS,
+``signoff/btb_e0_bumps.toml``).
+
+Taking E0 into a top built for A0 to D1
+---------------------------------------
+
+- Place the block by its new abstract. The bounding box loses 5.6 um of
+  width and 13.0 um of height, and the notch's corner moves 1.3 um left and
+  4.3 um down, so the fetch address unit in the notch can grow by as much.
+- Move the channels to the lookup and prediction pins. Both spans are
+  shorter and start 10 um from the notch's inside corner, and every other
+  pin is on M6 (lookup) or M7 (prediction), so the top's routes to them need
+  those layers too. The update pins end 5.6 um sooner on the bottom edge and
+  the APB and scan pins 13.0 um sooner on the left edge.
+- Move the bumps or the supply connections to E0's plan, and check the top's
+  drop with the block's currents again.
+- Rebalance the clock to the block's port: E0's insertion at SS is 4.5 ps
+  shorter than D0's on ``core_clk`` and 0.3 ps longer on ``apb_clk``, and
+  hold at the ports must be rechecked with E0's timing views.
+- Use E0's own views and spare list. The register map, software and test
+  patterns of D1 apply unchanged, though the scan chains are E0's own
+  (chains 0 to 6 of 919 flops on ``clk`` and chain 7 of 70 on ``pclk``).
+
 Hand-off views
 ==============
 
 Every view of a revision is written from its routed database by
 ``make handoff``, into ``build/handoff/a0``, ``build/handoff/b0``,
-``build/handoff/c0`` and ``build/handoff/d1`` (``make handoff-a0`` and so on
-for one of them). The variables
+``build/handoff/c0``, ``build/handoff/d1`` and ``build/handoff/e0``
+(``make handoff-a0`` and so on for one of them). The variables
 ``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
 and default to the flow's own builds of A0 and B0, and ``HANDOFF_A0_SIGNOFF``
 and ``HANDOFF_B0_SIGNOFF`` name the sign-off runs that the read-back is
@@ -380,9 +468,11 @@ routed ECO) and compares with ``build/signoff/c0``. Its constraints are B0's
 file read at speed grade ``c0``, with ECO 1 in. ``make handoff-d1`` does the
 same for D1 (``build/flow/results/asap7/btb/d1``, ``build/signoff/d1``), and
 ``make handoff`` then adds D1's spare list as ``build/handoff/d1/spares.csv``.
-D0 has no views of its own, since D1 is built on it. ``make handoff`` builds
-the revisions named in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1`` by
-default.
+D0 has no views of its own, since D1 is built on it. ``make handoff-e0``
+reads E0's final layout (``build/flow/results/asap7/btb/e0``) and compares
+with ``build/signoff/e0``, and ``make handoff`` adds E0's spare list as
+``build/handoff/e0/spares.csv``. ``make handoff`` builds the revisions named
+in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1 e0`` by default.
 
 .. list-table::
    :header-rows: 1

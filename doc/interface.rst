@@ -265,7 +265,7 @@ cycle. Core-domain registers complete once the core has acknowledged, several
      - 0x3
      - [0] ``PREDICT_EN``, [1] ``ALLOC_EN``, [2] reserved in revision A0,
        ``REGION_BLOCK`` in revision B0, [3] reserved before revision D1,
-       ``ALT_DISABLE`` in revision D1
+       ``ALT_DISABLE`` in revisions D1 and E0
    * - 0x004
      - ``STATUS``
      - APB
@@ -364,6 +364,10 @@ delivery follows the counter's bit 3 as it then stands. The core sees a write
 before the write completes, with the same latency as ``REGION_BLOCK`` (design
 specification, Revision D1).
 
+Revision E0 has D1's registers, reset values and behaviour, ports and
+timing at speed grade C0, in a smaller outline (design specification,
+Revision E0).
+
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
 
@@ -428,7 +432,7 @@ Colliding requests
        ``CTRL.REGION_BLOCK`` set between their decisions (revision B0)
      - The first allocates the region. The second finds it and uses the same
        pointer.
-   * - A write of ``CTRL.ALT_DISABLE`` and lookups in flight (revision D1)
+   * - A write of ``CTRL.ALT_DISABLE`` and lookups in flight (revisions D1 and E0)
      - Each lookup takes the bit as the core sees it in the lookup's S2
        cycle. A lookup accepted before the write completes may still see the
        old value, and every lookup accepted after it sees the new one.
@@ -473,12 +477,12 @@ Resets
      - Bit 2 returns to 0 with the rest of ``CTRL``, at the first ``pclk``
        edge of the reset, and the first access after the reset reads 0x3. The
        core allocates regions again within the synchronizer's latency.
-   * - ``rst_n`` asserted alone with ``CTRL.ALT_DISABLE`` set (revision D1)
+   * - ``rst_n`` asserted alone with ``CTRL.ALT_DISABLE`` set (revisions D1 and E0)
      - ``CTRL`` is kept, and bit 3 reads 1 during and after the reset. The
        synchronized copy is cleared and takes the bit again at the edges that
        end cycles 0 and 1, so it acts from cycle 2, before any lookup can be
        accepted. The use-alternate counter restarts at 8 with the core.
-   * - ``presetn`` asserted alone with ``CTRL.ALT_DISABLE`` set (revision D1)
+   * - ``presetn`` asserted alone with ``CTRL.ALT_DISABLE`` set (revisions D1 and E0)
      - Bit 3 returns to 0 with the rest of ``CTRL``, at the first ``pclk``
        edge of the reset, and the first access after the reset reads 0x3. The
        tables and the counter are kept, and delivery follows the counter's

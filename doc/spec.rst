@@ -900,6 +900,33 @@ Because no register was duplicated or moved, the equivalence of C0's RTL with
 B0's is their identity, which ``make c0-rtl`` checks file by file, and the
 equivalence checker proves C0's final netlist equal to that RTL.
 
+S3a in revision E0
+~~~~~~~~~~~~~~~~~~
+
+In E0's smaller L the region table zone wraps the inside corner, and the
+prediction pins run along the notch's horizontal edge from 10 um past the
+corner, so S3a carries more wire than in D0. The budget stays C0's, 500.5 ps
+from the S3 registers to ``pred_*`` and ``lkp_ready``, and is redone from
+E0's placed wires (run record "Revision E0 in the smaller L", S3a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - S3a
+     - D0
+     - E0
+   * - Placed, ideal clocks, before repair (ps)
+     - -18.8
+     - -76.1
+   * - Routed, SS, hand-off views (ps)
+     - +64.5 (D1)
+     - +81.9
+
+At placement E0's worst path drives 20 fF from a NAND2x1 at the end of the
+region AND-OR to the output buffer under its pin, 57 ps worse than D0's
+worst. The clock tree hook's repair sizes that driver, and the routed stage
+keeps 81.9 ps of its budget, 17.4 ps more than D1 on D0's layout.
+
 Size
 ====
 
@@ -1284,3 +1311,178 @@ Sign-off's frozen check holds D1 to D0's base layers, ports, pins, pin order,
 outline and clock tree, with M8, V7, V8 and M9 unchanged, and to no cell
 added or moved. ``make d1-masks`` lists the layers whose GDS differs from
 D0's, for the integration notes.
+
+Revision E0
+===========
+
+E0 is the area-recovery base for a core that asks for a bounding box 10%
+below A0's at the same speed and function. Its registers and behaviour are
+D1's (Revision D1, Registers and APB), with ``CTRL.ALT_DISABLE`` written into
+a copy of the RTL rather than wired from spares: make copies D1's patched
+RTL and bench (``eco/eco1.patch``, ``eco/eco2.patch`` and ``eco/eco3.patch``
+on the RTL, ``eco/region_search.patch`` on the bench) and adds no register or
+behaviour. E0 is built from synthesis under its own flow variant at speed
+grade C0's clock and port budgets, with D0's spare-cell plan, clock gate
+drive and thinned zone grid, at 4 threads. The testbench is D1's, with
+``region_multi`` as an extra bench.
+
+Outline
+-------
+
+The outline follows from the bounding box goal, 23,680 um2, and from the
+macro rows, which fix both widths.
+
+- The left arm takes two table pairs and the S1 space:
+  2 x 35.14 + 15 = 85.28 um, 85.536 um on the 0.432 um site grid.
+- The core is as wide as the lower row: three table pairs, the metadata pair
+  and its two pin channels, 3 x 35.14 + 2 x 6.08 + 2 x 17.28 = 152.14 um,
+  152.496 um on the grid. The die is 156.816 um wide with the 2.16 um margin.
+- The height is the tallest on the 2.16 um row grid whose box stays within
+  the goal: 23,680 / 156.816 - 4.32 = 146.7 um, so 144.72 um of core and
+  149.04 um of die.
+- The notch is the smallest on the row grid that reaches 22% of the box,
+  which leaves the lower arm as tall as it can be: 66.96 x 77.76 um, 22.3%.
+
+``flow/outline.tcl`` derives these from ``L_BOX_AREA``, ``NOTCH_SHARE`` and
+the macro masters, and stops if the starting utilization that follows is not
+E0's figure of 51% (``L_UTILIZATION``) within a point. A0 to D1 keep 46%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 to D1
+     - E0
+   * - Bounding box (um)
+     - 162.43 x 162.00
+     - 156.82 x 149.04
+   * - Bounding box area (um2)
+     - 26,314
+     - 23,372
+   * - Notch (um), share of the box
+     - x 91.15 to 162.43, y 75.60 to 162.00, 23.4%
+     - x 89.86 to 156.82, y 71.28 to 149.04, 22.3%
+   * - Left arm width, lower arm height (um, die)
+     - 91.15, 75.60
+     - 89.86, 71.28
+   * - Core area of the L (um2)
+     - 18,773
+     - 16,862
+   * - Starting utilization
+     - 46%
+     - 51% (51.2%: 4,683 um2 of cells with scan, 3,955 um2 of macros)
+
+The floorplan check holds E0 to these fixed figures rather than to E0's
+settings: an L with its notch at the top right, a box of at most 23,680 um2,
+a notch of 22% to 28% of the box, every interface on its A0 edge in A0's
+order along the edge, and a starting utilization of 51%.
+
+Macros
+------
+
+Lower left corners in um, on the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x, y
+     - Orientation
+   * - ``u_table_t0_w0``, ``u_table_t0_w1``
+     - 2.160, 104.880 and 28.370, 104.880
+     - MY, R0
+   * - ``u_table_t1_w0``, ``u_table_t1_w1``
+     - 37.300, 104.880 and 63.510, 104.880
+     - MY, R0
+   * - ``u_table_t2_w0``, ``u_table_t2_w1``
+     - 49.236, 2.160 and 75.446, 2.160
+     - MY, R0
+   * - ``u_table_t3_w0``, ``u_table_t3_w1``
+     - 84.376, 2.160 and 110.586, 2.160
+     - MY, R0
+   * - ``u_table_t4_w0``, ``u_table_t4_w1``
+     - 119.516, 2.160 and 145.726, 2.160
+     - MY, R0
+   * - ``u_meta.u_ram_lo``, ``u_meta.u_ram_hi``
+     - 19.440, 19.440 and 25.520, 19.440
+     - R0, MY
+
+The rows follow the data flow, as in A0.
+
+- T0 and T1 stand along the top of the left arm, against its left edge. The
+  lookup pins are on the notch's vertical edge beside them, and the 15.26 um
+  between T1 and that edge holds the S1 hash, so the address path to every
+  upper macro is short. Their channels open downward, towards the corner.
+- T2 to T4 stand along the bottom of the lower arm against its right edge,
+  with their channels open upward towards the corner, so that their read
+  data reaches the select logic and the region table beside the corner.
+- The metadata pair stands back to back midway between the left edge and T2,
+  17.28 um above the bottom row, beside the update pins and the update
+  engine that writes and reads it.
+
+Region table zone
+-----------------
+
+The zone is the fence of D0's plan, placed 4.32 um from the table rows
+(``ZONE_GAP``) so that it takes all of the strip between them: x 2.16 to
+154.66 um and y 48.60 to 69.12 um below the corner, and x 2.16 to 87.70 um
+and y 69.12 to 100.44 um above it, 5,808 um2 with 3,012 um2 of cells
+(51.9%). No table channel opens into it, and the floorplan check holds that.
+D0's zone is 6,862 um2 at 43.9%. With the notch at 22% the lower arm is as
+tall as E0's box allows, and the strip between the rows is the largest the
+zone can have. The routing margin that D0 found in a sparser zone comes in
+E0 from the corner measures and the stack spacing below, judged at global
+routing.
+
+Notch corner
+------------
+
+With A0's densities D0's only edges over the router's reserve lay at the
+notch's inside corner. In E0 the corner is also the centre of the zone, so
+the cells that serve both of its arms gather there, and every wire from the
+block above the corner to the lower arm or to the prediction pins turns it.
+E0 takes these measures at the corner.
+
+- The lookup and prediction pins keep 10 um clear of the inside corner
+  (``NOTCH_CORNER_CLEARANCE``), and take two layers in turn, M4 and M6 on
+  the vertical edge and M5 and M7 on the horizontal one.
+- The prediction output buffers stand just inside the core under their pins
+  (``flow/port_places.tcl``), so that the wires from the region AND-OR turn
+  anywhere along the arm rather than in the margin under the notch's edge.
+- During global placement a partial blockage holds the density to 50%
+  within 8 um of the corner (``flow/corner.tcl``). It is made after the taps
+  and removed before detailed placement, so that taps and fill cover every
+  row.
+
+Global routing then leaves no edge over the reserve at 4 threads, and again
+at 8.
+
+Grid
+----
+
+E0's grid is D0's with two changes. The M7 straps under the M9 straps stay:
+the rails run on M1 and M2 and the M8 straps run the same way, so the M7
+straps are the only layer between them that crosses the rails, and every
+rail stack lands on one. Dropping them would need straps on M3 or M5 for
+the stacks, which cost the lower layers more than M7 loses. Within 10 um of
+the inside corner they take 1,460 of 8,133 M7 tracks (18%), and no corner
+gcell is used beyond its capacity (``make zone-gcells``).
+
+Inside the zone each M7 strap keeps the V2 to V6 stacks of every third rail
+of its net (``ZONE_STACK_EVERY``), alternating between straps, so each rail
+is fed every 21.6 um. The zone's last edge over the reserve lay in a stack
+column. E0's bumps are A0's checkerboard moved 4 um down, so that the top
+row and the row under the notch fit its die (``signoff/btb_e0_bumps.toml``,
+written by ``scripts/bump_plan.py``). The static drop is 1.68% on VDD and
+2.06% on VSS.
+
+Spares and clock
+----------------
+
+D0's spare plan and rules apply, with groups inserted to cover every cell
+within 18 um at global placement, so that legalization and repair leave each
+cell within about 20 um of a group. E0 has 694 spare cells in 49 groups
+(97.0 um2, 1.8% of the standard-cell area), and the spare check holds the
+reach at 22 um on the placed and final layouts (worst 17.5 and 17.6 um). The
+clock tree hook sizes the clock gates as in D0, and the port-register skew
+is 27.3 ps at SS with no routed upsizing stage.

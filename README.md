@@ -19,12 +19,20 @@ Timing budget, Speed grade C0). Revision D0 is C0 rebuilt with 540 spare
 cells in its base layers, and revision D1 adds `CTRL.ALT_DISABLE`, which
 turns off ECO 1's alternate delivery, to D0 as a metal-only ECO made from
 D0's spare cells alone (`doc/spec.rst`, Spare cells and Metal-only ECO).
+Revision E0 is D1's function, written into a copy of the RTL, rebuilt from
+synthesis with spare cells at C0's clock in an L whose bounding box is 11%
+smaller than A0's (`doc/spec.rst`, Revision E0).
 
 ![Routed layout of btb, revision D1](runs/btb_d1_routed.png)
 
 The routed L outline of D1 (162.4 x 162.0 um, notch at the top right). Every
-revision shares this outline and these pins, and all keep A0's macro places,
-from the same floorplan script.
+revision up to D1 shares this outline and these pins, and all keep A0's macro
+places, from the same floorplan script.
+
+![Routed layout of btb, revision E0](runs/btb_e0_routed.png)
+
+The routed L outline of E0 (156.8 x 149.0 um, 23,372 um2, notch at the top
+right), with its own pin places on A0's edges in A0's order.
 
 Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`). Release 1.1 is
 A0, B0 and C0 at 50da853 (`runs/release_1.1.rst`). Release 1.2 is A0, B0,
@@ -48,30 +56,32 @@ changes a layout.
 Every figure comes from the one clean `make signoff` of release 1.2, which
 rebuilt A0, ECO 1, B0, C0, D0 and D1 from an empty build folder
 (`runs/signoff_7e095fb.txt`). The utilization at the floorplan comes
-from `make place` on 69b9343. The limits of C0, D0 and D1 differ from A0's
-and B0's where the table gives two values.
+from `make place` on 69b9343. The limits of C0, D0, D1 and E0 differ from
+A0's and B0's where the table gives two values. E0's column comes from its
+whole sign-off of the layout that 319fa49 builds (`runs/e0.rst`), ahead of
+release 1.3.
 
-| Target | Limit, A0 and B0 / C0, D0, D1 | A0 | B0 | C0 | D0 | D1 |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps |
-| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps |
-| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met |
-| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% |
-| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% |
-| Utilization of the L | 46% at the start | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed |
-| Outline (`die_area_um2`) | one L, at most 26,320 um2 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same |
-| Edges over the router's reserve before detailed routing | none for C0 and D0 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted |
-| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | | | | 540 in 38 groups, 1.4% | 13 used, 527 left |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW |
-| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 |
-| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | | | 0 and 0, base layers unchanged |
-| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off |
-| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 |
+| Target | Limit, A0 and B0 / C0, D0, D1, E0 | A0 | B0 | C0 | D0 | D1 | E0 |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +40.7 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.9 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 27.3 ps, 29.7 ps |
+| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met |
+| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% |
+| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 3.8% |
+| Utilization of the L | 46% at the start; E0's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.0% routed |
+| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) |
+| Edges over the router's reserve before detailed routing | none for C0, D0 and E0 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 and at 8 threads |
+| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 17.6 um |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.06% at 82.5 mW, E0's bumps |
+| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,644 |
+| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
+| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
 typical-only views and stated macro power, so they are estimates there.
@@ -158,6 +168,23 @@ Closed:
   with coverage and mutants.
 - Release 1.2: the release bars pass on A0, ECO 1, B0, C0, D0 and D1 with
   nothing open (`runs/release_1.2.rst`).
+- Revision E0 (`make e0-final`): D1's function in a copy of the RTL, rebuilt
+  from synthesis with D0's spare plan in an L sized from the 23,680 um2 goal
+  and the macro rows (23,372 um2, notch 22.3%, 51% at the start). Three
+  recorded floorplans took the notch corner to no edge over the router's
+  reserve at 4 and 8 threads: notch pins clear of the corner on two layers,
+  prediction buffers under their pins, and a partial blockage at the corner
+  during global placement (`runs/e0.rst`). SIGNOFF PASS with the record
+  check; the project's checks on the final layout (the floorplan check on
+  E0's fixed figures with its failing cases, SLVT, four-state reset, scan
+  shift, bench and port figures, spare rules with the reach on the placed
+  and final layouts); the equivalence checker on its synthesized, placed and
+  final netlists; its hand-off views and spare list, read back within
+  0.1 ps. The corner's track budget, M7 straps and stacks counted, is in
+  `make zone-gcells`. CI runs E0's flow through placement, its early
+  sign-off, placed equivalence, floorplan check and failing cases, placed
+  spare check, bump plan check and bench with coverage and mutants, its
+  groups side by side.
 
 Open:
 - The LEF abstract draws the L as obstructions only, since the kit has no
@@ -204,6 +231,18 @@ Open:
 - D1's crossing runs 111 um from the APB group's buffer to the synchronizer
   beside the use-alternate counter, under the crossing's one-period bound
   (+694.7 ps at SS).
+- E0's region table zone is 5,808 um2 at 51.9%, 15% smaller than D0's: at a
+  22% notch the strip between the table rows is all the fence can take, so
+  not all of E0's area came out of the arms and channels. Its routing room
+  comes from the corner measures and every third rail stack in the zone.
+- E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
+  E0's die. A top with another bump grid must check the drop again.
+- D0's and D1's final layouts have cells up to 28.5 um from a spare group
+  (two clock buffers and 13 hold buffers that the tree and hold repair put
+  in after the groups), found by the spare check's reach rule, which D0's
+  plan applied only at insertion. The rule is held on D0's placed layout
+  and on E0's placed and final layouts, not on D0's and D1's final ones,
+  which stay as released.
 
 ## Running
 
@@ -236,16 +275,22 @@ step.
 | `make d0-place d0-final` | D0's flow under its own variant, spare cells in, from synthesis to GDS |
 | `make d0-synth-equivalence d0-place-equivalence d0-equivalence` | D0's synthesized, placed and final netlists against its RTL |
 | `make d0-spares d0-spares-placed d0-spares-bad` | D0's spare list and rules on its final and placed layouts, and their failing cases |
-| `make zone-gcells ODB=...` | open horizontal tracks and router use in the region table zone of a global-routed database |
+| `make zone-gcells ODB=...` | open horizontal tracks and router use in the region table zone of a global-routed database, and the track budget at the notch's inside corner |
 | `make d1-bench d1-function` | the same on D1's patched RTL and bench |
 | `make d1-eco d1-final` | D1's metal-only ECO on D0's final database, then the final report and GDS |
 | `make d1-equivalence d1-spares d1-masks` | D1's final netlist against its RTL, its spare list, and the masks it changes |
-| `make signoff` | A0, ECO 1, B0, C0, D0 and D1 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1}`, and the project's own checks on each final layout |
+| `make e0-bench e0-function` | the bench, with `region_multi`, coverage and mutants on E0's RTL through `signoff` |
+| `make e0-place e0-final` | E0's flow under its own variant in its smaller L, spare cells in, from synthesis to GDS |
+| `make e0-synth-equivalence e0-place-equivalence e0-equivalence` | E0's synthesized, placed and final netlists against its RTL |
+| `make e0-check-floorplan e0-check-floorplan-bad` | the floorplan check on E0's fixed figures, and its failing cases |
+| `make e0-spares e0-spares-placed e0-bumps` | E0's spare list and rules with the reach, and its bump plan against the generator |
+| `make stage-slack-d1 stage-slack-e0` | S3a's worst slack on the hand-off views |
+| `make signoff` | A0, ECO 1, B0, C0, D0, D1 and E0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
-| `make release` | `signoff run --release` on the six layouts that `make signoff` left |
-| `make handoff` | the hand-off views of A0, B0, C0 and D1 from their routed databases, read back and timed against sign-off, with D1's spare list, in `build/handoff` |
+| `make release` | `signoff run --release` on the seven layouts that `make signoff` left |
+| `make handoff` | the hand-off views of A0, B0, C0, D1 and E0 from their routed databases, read back and timed against sign-off, with D1's and E0's spare lists, in `build/handoff` |
 | `make handoff-check-bad` | the comparison of hand-off timing with sign-off, on inputs on which it must fail |
-| `make routed-picture d1-picture` | the routed layout pictures in `runs/` |
+| `make routed-picture d1-picture e0-picture` | the routed layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
 
@@ -256,7 +301,7 @@ step.
 | `rtl/` | the frozen A0 design, one module per file |
 | `eco/` | the ECO patches, their design descriptions and make rules |
 | `c0/` | speed grade C0's design description and make rules |
-| `d0/`, `d1/` | revisions D0's and D1's design descriptions and make rules |
+| `d0/`, `d1/`, `e0/` | revisions D0's, D1's and E0's design descriptions and make rules |
 | `macros/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and testbench |
 | `flow/` | constraints and the layout scripts and settings |

@@ -26,9 +26,9 @@ the box. They differ at the notch corner and in the region table zone.
      - A0's pin scheme (notch pins 4 um from the corner on M4 and M5), zone
        5.4 um from the table rows (5,552 um2, 54% of it cells)
      - 5 edges over the reserve: 3 in the zone's lower band at supply stack
-       columns (x 112 to 128, y 58 to 65, capacity 12 to 18), 2 in the
-       margin just right of the inside corner (x 90.6 to 91.8, y 69.5 to
-       70.1)
+       columns (x 119.7 to 127.7, y 58.7 to 65.0, capacity 12 to 18), 2 in
+       the margin just right of the inside corner (x 90.6 to 91.8, y 69.5
+       to 70.1)
    * - 2
      - Notch pins 10 um from the corner, on two layers each edge; prediction
        output buffers under their pins; zone 4.32 um from the rows (5,808
@@ -41,7 +41,21 @@ the box. They differ at the notch corner and in the region table zone.
      - 0 edges. A variant that also kept every third stack in the zone gave
        0 as well, with more rerouting after repair.
 
-The congestion reports (``congestion.rpt``) named the nets at the corner. In
+The congestion reports (``congestion.rpt``) gave each edge over the reserve
+with its nets. Run 1, then run 2::
+
+  capacity:18 usage:19  bbox = (119.7000, 58.7100) - (120.2700, 59.2800)
+  capacity:12 usage:13  bbox = (127.1100, 59.8500) - (127.6800, 60.4200)
+  capacity:15 usage:16  bbox = (119.7000, 64.4100) - (120.2700, 64.9800)
+  capacity:28 usage:28  bbox = (90.6300, 69.5400) - (91.2000, 70.1100)
+  capacity:28 usage:29  bbox = (91.2000, 69.5400) - (91.7700, 70.1100)
+
+  capacity:21 usage:22  bbox = (119.7000, 60.4200) - (120.2700, 60.9900)
+  capacity:21 usage:22  bbox = (112.8600, 62.1300) - (113.4300, 62.7000)
+  capacity:28 usage:29  bbox = (89.4900, 70.1100) - (90.0600, 70.6800)
+  capacity:27 usage:28  bbox = (89.4900, 70.6800) - (90.0600, 71.2500)
+
+The nets at the corner were these. In
 run 1 they were ``pred_target`` bits and their drivers: the prediction output
 buffers and the last AND-OR gates stood in the zone's block above the corner
 (``output270`` at 62.7, 85.3 um for ``pred_target[25]``), so every wire to

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is at 8 threads, the ECO stages, C0, D0 and D1 at 4. WNS, TNS and hold are the flow's own figures at
+Every run is at 8 threads, the ECO stages, C0, D0, D1 and E0 at 4. WNS, TNS and hold are the flow's own figures at
 the stage reached (slow corner for setup, worst corner for hold), except in
 the sign-off rows, which give sign-off's (SS and FF, extracted). Overflow is
 in tracks over the router's reserve, and DRC counts the router's markers,
@@ -402,6 +402,57 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461
      - ``release_1.2.rst``
+
+   * - E0 floorplan 1, A0's pin scheme, zone 5.4 um from the rows
+     - before 6598bd2
+     - global route
+     - +20.1 (tree)
+     - 0
+     - +6.3 (tree)
+     - 5
+     -
+     -
+     - ``e0.rst``
+   * - E0 floorplan 2, notch pins and prediction buffers, zone 4.32 um
+     - before 6598bd2
+     - global route
+     -
+     -
+     -
+     - 4
+     -
+     -
+     - ``e0.rst``
+   * - E0 floorplan 3, partial blockage at the corner
+     - before 6598bd2
+     - GDS, whole sign-off
+     - +46.2
+     - 0
+     - +1.1
+     - 0
+     - 224 router; lvs (wells) and ir (bump points) failed
+     -
+     - ``e0.rst``
+   * - E0 after the blockage, bump and pin fixes
+     - before eaf29d0
+     - SIGNOFF PASS; spare reach 23.6 um on the placed layout
+     - +49.4
+     - 0
+     - +8.2
+     - 0
+     - 224 router, 0 deck
+     -
+     - ``e0.rst``
+   * - E0 layout of record, groups to 18 um, every third stack
+     - eaf29d0
+     - SIGNOFF PASS with --record
+     - +40.7
+     - 0
+     - +8.9
+     - 0 (also at 8 threads)
+     - 224 router, 0 deck
+     - 9,060
+     - ``e0.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

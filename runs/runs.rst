@@ -454,6 +454,26 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,060
      - ``e0.rst``
 
+   * - Whole sign-off of A0, ECO 1, B0, C0, D0, D1 and E0 from a clean clone
+     - 61790e8
+     - SIGNOFF PASS on all seven, record checked
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5, +40.7
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2, +8.9
+     - 53, 98, 89, 0, 0, D0's, 0
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060
+     - ``signoff_61790e8.txt``
+   * - Release runs and hand-off views, same clone
+     - 61790e8
+     - SIGNOFF PASS with --release on all seven, views of A0, B0, C0, D1 and E0 equal to sign-off to the 0.1 ps
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5, +40.7
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2, +8.9
+     - 53, 98, 89, 0, 0, D0's, 0
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060
+     - ``release_1.3.rst``
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check
 finds none. Sign-off reported 72.2 mW at TT on the workload and a drop of

@@ -34,32 +34,27 @@ places, from the same floorplan script.
 The routed L outline of E0 (156.8 x 149.0 um, 23,372 um2, notch at the top
 right), with its own pin places on A0's edges in A0's order.
 
-Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`). Release 1.1 is
-A0, B0 and C0 at 50da853 (`runs/release_1.1.rst`). Release 1.2 is A0, B0,
-C0, D0 and D1 at 7e095fb: a clean clone's `make signoff` gave SIGNOFF PASS
-on A0, ECO 1, B0, C0, D0 and D1 with the record check, `signoff run
---release` passed on all six (`make release`), and `make handoff` built the
-views of A0, B0, C0 and D1, with D1's spare list, read them back and found
-their timing within 0.1 ps of sign-off's (`runs/release_1.2.rst`). A0, B0
-and C0 rebuild there to the sign-off figures of release 1.1. Later commits
-change documents, run records, D1's layout picture with its make rule, a
-comment in D1's ECO script, and code that two or more scripts shared: the
-zone test of the spare and grid hooks (now in the floorplan's geometry
-procedures), the routed start of C0's and D1's ECO stages, the layout
-reading of three project scripts, and one make function for every revision's
-equivalence run. A0, C0, D0 and D1 rebuild after them to the DEFs of the
-release bit for bit, and the equivalence commands are the same, so none
-changes a layout.
+Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
+adds C0 at 50da853 (`runs/release_1.1.rst`), and release 1.2 adds D0 and D1 at
+7e095fb (`runs/release_1.2.rst`). Release 1.3 is A0, B0, C0, D0, D1 and E0 at
+61790e8: a clean clone's `make signoff` gave SIGNOFF PASS on A0, ECO 1, B0,
+C0, D0, D1 and E0 with the record check and passed all 66 checks,
+`signoff run --release` passed on all seven (`make release`), and
+`make handoff` built the views of A0, B0, C0, D1 and E0, with D1's and E0's
+spare lists, read them back and found their timing equal to sign-off's to
+the 0.1 ps (`runs/release_1.3.rst`). A0 to D1 rebuild there to the final
+DEFs of release 1.2 bit for bit. Later commits change run records, the
+release record and this README, and no layout.
 
 ## Targets and results
 
-Every figure comes from the one clean `make signoff` of release 1.2, which
-rebuilt A0, ECO 1, B0, C0, D0 and D1 from an empty build folder
-(`runs/signoff_7e095fb.txt`). The utilization at the floorplan comes
-from `make place` on 69b9343. The limits of C0, D0, D1 and E0 differ from
-A0's and B0's where the table gives two values. E0's column comes from its
-whole sign-off of the layout that 319fa49 builds (`runs/e0.rst`), ahead of
-release 1.3.
+Every figure comes from the one clean `make signoff` of release 1.3, which
+rebuilt A0, ECO 1, B0, C0, D0, D1 and E0 from an empty build folder at
+61790e8 (`runs/signoff_61790e8.txt`), and from E0's run record
+(`runs/e0.rst`) for its zone and routing. The utilization at the floorplan
+comes from `make place` on 69b9343 for A0 and from the flow's log for E0.
+The limits of C0, D0, D1 and E0 differ from A0's and B0's where the table
+gives two values.
 
 | Target | Limit, A0 and B0 / C0, D0, D1, E0 | A0 | B0 | C0 | D0 | D1 | E0 |
 |---|---|---|---|---|---|---|---|
@@ -134,9 +129,10 @@ Closed:
   lies on the die's edge against the notch, which the router takes for an
   obstruction, no shape lies in the notch, and sign-off's DRC and routing
   checks are clean (`runs/c0.rst`, Router markers at the notch).
-- The hand-off views of A0, B0, C0 and D1 (`make handoff`), written, read
-  back and timed within 2 ps of sign-off at every corner and mode
-  (`runs/handoff_timing.rst`, `runs/release_1.2.rst`), with D1's spare list.
+- The hand-off views of A0, B0, C0, D1 and E0 (`make handoff`), written,
+  read back and timed within 2 ps of sign-off at every corner and mode
+  (`runs/handoff_timing.rst`, `runs/release_1.3.rst`), with D1's and E0's
+  spare lists.
 - Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
   (`make release`, `runs/release_1.0.rst`).
 - Release 1.1: the release bars pass on A0, ECO 1, B0 and C0 with nothing
@@ -185,6 +181,8 @@ Closed:
   sign-off, placed equivalence, floorplan check and failing cases, placed
   spare check, bump plan check and bench with coverage and mutants, its
   groups side by side.
+- Release 1.3: the release bars pass on A0, ECO 1, B0, C0, D0, D1 and E0
+  with nothing open (`runs/release_1.3.rst`).
 
 Open:
 - The LEF abstract draws the L as obstructions only, since the kit has no

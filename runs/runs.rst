@@ -474,6 +474,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060
      - ``release_1.3.rst``
+
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check
 finds none. Sign-off reported 72.2 mW at TT on the workload and a drop of

@@ -222,8 +222,9 @@ Open:
   where the count moved by tens of edges between placements that differ
   little. D0 keeps them: with D0's grid and A0's densities, global routing
   left 44 edges, all at the notch's corner rather than at the supply stacks
-  (`runs/d0.rst`). The zero holds at 4 threads and may not at another
-  count.
+  (`runs/d0.rst`). D0's flow at 8 threads gives its 4-thread global routing
+  bit for bit (`runs/e0.rst`), but other settings were not tried at other
+  thread counts.
 - D1's ECO script finds the D0 nets it taps by name and checks the kind of
   cell that drives each, so it serves D0 as built and stops on any other.
 - D1's crossing runs 111 um from the APB group's buffer to the synchronizer

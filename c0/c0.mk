@@ -10,9 +10,13 @@ C0_REPORTS = $(FLOW_WORK)/reports/asap7/btb/c0
 C0_ECO_REPORTS = $(FLOW_WORK)/reports/asap7/btb/c0_eco
 C0_CORES ?= 4
 
-C0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=c0 \
-  LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_c0.mk SYNTH_DIR=$(C0_DIR)/synth \
-  RTL_FILES='$(C0_RTL_FILES)' NUM_CORES=$(C0_CORES) speed_grade=c0
+# A revision built afresh at speed grade C0: its flow variant, settings file,
+# folder and thread count
+grade_c0_flow = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=$(1) \
+  LAYOUT_CONFIG=$(BTB_ROOT)/flow/$(2) SYNTH_DIR=$(3)/synth \
+  RTL_FILES='$(addprefix $(3)/,$(RTL_FILES))' NUM_CORES=$(4) speed_grade=c0
+
+C0_FLOW = $(call grade_c0_flow,c0,config_c0.mk,$(C0_DIR),$(C0_CORES))
 
 .PHONY: c0-rtl c0-lint c0-bench c0-function c0-synth c0-floorplan c0-place c0-cts c0-grt c0-route c0-eco c0-final \
   c0-equivalence c0-synth-equivalence c0-picture

@@ -47,9 +47,7 @@ D0_ROUTED = $(FLOW_WORK)/results/asap7/btb/d0
 D0_REPORTS = $(FLOW_WORK)/reports/asap7/btb/d0
 D0_PLACED_DEF = $(D0_ROUTED)/3_place.def
 
-D0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=d0 \
-  LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_d0.mk SYNTH_DIR=$(D0_DIR)/synth \
-  RTL_FILES='$(D0_RTL_FILES)' NUM_CORES=$(D0_CORES) speed_grade=c0
+D0_FLOW = $(call grade_c0_flow,d0,config_d0.mk,$(D0_DIR),$(D0_CORES))
 
 .PHONY: d0-synth d0-floorplan d0-place d0-cts d0-grt d0-route d0-final d0-picture
 

@@ -40,9 +40,7 @@ E0_RESULTS = $(FLOW_WORK)/results/asap7/btb/e0
 E0_REPORTS = $(FLOW_WORK)/reports/asap7/btb/e0
 E0_PLACED_DEF = $(E0_RESULTS)/3_place.def
 
-E0_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=e0 \
-  LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_e0.mk SYNTH_DIR=$(E0_DIR)/synth \
-  RTL_FILES='$(E0_RTL_FILES)' NUM_CORES=$(E0_CORES) speed_grade=c0
+E0_FLOW = $(call grade_c0_flow,e0,config_e0.mk,$(E0_DIR),$(E0_CORES))
 
 .PHONY: e0-synth e0-floorplan e0-place e0-cts e0-grt e0-route e0-final e0-picture
 

@@ -54,16 +54,13 @@ if {[info exists ::env(L_CORE_BOX)]} {
 # reaches NOTCH_SHARE of the box. The starting utilization that follows must
 # be the one that the settings give.
 if {[info exists ::env(L_BOX_AREA)]} {
-  proc master_width {name} {
-    set master [[ord::get_db] findMaster $name]
-    expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
-  }
+  source [file join [file dirname [info script]] geometry.tcl]
   proc snap_up {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
   }
-  set pair [expr {2 * [master_width fakeram7_256x34] + $::env(PIN_CHANNEL)}]
+  set pair [expr {2 * [lindex [master_size fakeram7_256x34] 0] + $::env(PIN_CHANNEL)}]
   set arm_width [snap_up [expr {2 * $pair + $::env(S1_SPACE)}] 0.432]
-  set width [snap_up [expr {3 * $pair + 2 * [master_width fakeregfile_32x46] + 2 * $::env(PIN_CHANNEL)}] 0.432]
+  set width [snap_up [expr {3 * $pair + 2 * [lindex [master_size fakeregfile_32x46] 0] + 2 * $::env(PIN_CHANNEL)}] 0.432]
   set die_width [expr {$width + 2 * $margin}]
   set height [expr {floor(($::env(L_BOX_AREA) / $die_width - 2 * $margin) / 2.16 + 1e-9) * 2.16}]
   set box_area [expr {$die_width * ($height + 2 * $margin)}]

@@ -4,7 +4,8 @@
 # tracks to 13 to 20. Inside the zone, a strap keeps the stacks of every
 # other rail of its net, alternating from one strap of the net to the next,
 # so that each rail is still fed every 14.4 um and each strap column blocks
-# half the tracks it did. The landing pads on M3 to M6 go with their vias.
+# half the tracks it did. ZONE_STACK_EVERY keeps every third or more instead.
+# The landing pads on M3 to M6 go with their vias.
 source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,16 +1,8 @@
-# OUTPUT BUFFERS UNDER THEIR PINS
-# The prediction's drivers sit at the centre of the region table zone, which
-# lies around the inside corner, so their wires all turned the corner in the
-# strip under the notch's edge. Each output buffer of PORT_BUFFERS_UNDER_PINS
-# goes just inside the core under its pin, and the wire from the table turns
-# anywhere along the arm. The region table zone's hook follows.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set moved 0
-
 # INSIDE CORNER
 # The corner's partial blockages served global placement alone. The notch's
 # own blockage has no density and stays.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 if {[info exists ::env(CORNER_BLOCKAGE)]} {
   set removed 0
   foreach blockage [$block getBlockages] {
@@ -24,6 +16,14 @@ if {[info exists ::env(CORNER_BLOCKAGE)]} {
   }
   utl::report "Inside corner: the partial blockages taken away"
 }
+
+# OUTPUT BUFFERS UNDER THEIR PINS
+# The prediction's drivers sit at the centre of the region table zone, which
+# lies around the inside corner, so their wires all turned the corner in the
+# strip under the notch's edge. Each output buffer of PORT_BUFFERS_UNDER_PINS
+# goes just inside the core under its pin, and the wire from the table turns
+# anywhere along the arm.
+set moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set name [$bterm getName]
@@ -50,4 +50,5 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "Output buffers placed under their pins: $moved"
 
+# REGION TABLE ZONE
 source [file join [file dirname [info script]] zone.tcl]

@@ -18,20 +18,16 @@ zone-gcells:
 
 # The bad inputs are C0's global-routed database with the zone taken out, and
 # the same with its die set to its bounding box. The script must stop on each
-# with its own message.
+# with its own message. A case is its name, the edit and the message.
+zone_gcells_case = printf '%s\n' 'read_db $(ZONE_GCELLS_SOURCE)' 'set block [ord::get_db_block]' $(2) \
+  'write_db $(ZONE_GCELLS_DIR)/$(1).odb' > $(ZONE_GCELLS_DIR)/$(1).tcl && \
+  $(ROUTER_EXE) -threads 1 -no_init -exit $(ZONE_GCELLS_DIR)/$(1).tcl > $(ZONE_GCELLS_DIR)/$(1)_write.log 2>&1 && \
+  ! ODB=$(ZONE_GCELLS_DIR)/$(1).odb $(zone_gcells) > $(ZONE_GCELLS_DIR)/$(1).log 2>&1 && \
+  grep '$(3)' $(ZONE_GCELLS_DIR)/$(1).log
+
 zone-gcells-bad:
 	test -n "$(ROUTER_EXE)"
 	test -f $(ZONE_GCELLS_SOURCE)
 	mkdir -p $(ZONE_GCELLS_DIR)
-	printf '%s\n' 'read_db $(ZONE_GCELLS_SOURCE)' 'set block [ord::get_db_block]' \
-	  'odb::dbRegion_destroy [$$block findRegion region_table]' 'write_db $(ZONE_GCELLS_DIR)/no_zone.odb' \
-	  > $(ZONE_GCELLS_DIR)/no_zone.tcl
-	$(ROUTER_EXE) -threads 1 -no_init -exit $(ZONE_GCELLS_DIR)/no_zone.tcl > $(ZONE_GCELLS_DIR)/no_zone_write.log 2>&1
-	! ODB=$(ZONE_GCELLS_DIR)/no_zone.odb $(zone_gcells) > $(ZONE_GCELLS_DIR)/no_zone.log 2>&1
-	grep 'has no region table zone' $(ZONE_GCELLS_DIR)/no_zone.log
-	printf '%s\n' 'read_db $(ZONE_GCELLS_SOURCE)' 'set block [ord::get_db_block]' \
-	  '$$block setDieArea [$$block getDieArea]' 'write_db $(ZONE_GCELLS_DIR)/rectangle.odb' \
-	  > $(ZONE_GCELLS_DIR)/rectangle.tcl
-	$(ROUTER_EXE) -threads 1 -no_init -exit $(ZONE_GCELLS_DIR)/rectangle.tcl > $(ZONE_GCELLS_DIR)/rectangle_write.log 2>&1
-	! ODB=$(ZONE_GCELLS_DIR)/rectangle.odb $(zone_gcells) > $(ZONE_GCELLS_DIR)/rectangle.log 2>&1
-	grep 'is not an L' $(ZONE_GCELLS_DIR)/rectangle.log
+	$(call zone_gcells_case,no_zone,'odb::dbRegion_destroy [$$block findRegion region_table]',has no region table zone)
+	$(call zone_gcells_case,rectangle,'$$block setDieArea [$$block getDieArea]',is not an L)

@@ -44,7 +44,12 @@ C0, D0, D1 and E0 with the record check and passed all 66 checks,
 spare lists, read them back and found their timing equal to sign-off's to
 the 0.1 ps (`runs/release_1.3.rst`). A0 to D1 rebuild there to the final
 DEFs of release 1.2 bit for bit. Later commits change run records, the
-release record and this README, and no layout.
+release record and this README, and share code that scripts repeated (one
+make function for the flow calls of C0, D0 and E0 and one for the zone gcell
+report's failing cases, and E0's outline takes the macro widths from the
+floorplan's geometry procedures). make gives the same flow commands after
+them, and E0's placed and final DEFs rebuild bit for bit, so no layout
+changes.
 
 ## Targets and results
 
@@ -234,6 +239,11 @@ Open:
   22% notch the strip between the table rows is all the fence can take, so
   not all of E0's area came out of the arms and channels. Its routing room
   comes from the corner measures and every third rail stack in the zone.
+- Left of the repeated-code review: E0's layout targets in `e0/e0.mk` have
+  the shape of D0's (small make rules); the DEF's die corners are read by
+  two small inline scripts (the floorplan failing cases and the bump plan
+  check); the zone gcell report's corner section sweeps tracks over six
+  layers with code of its own beside the zone section's three-layer sweep.
 - E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
   E0's die. A top with another bump grid must check the drop again.
 - D0's and D1's final layouts have cells up to 28.5 um from a spare group

@@ -14,7 +14,7 @@ foreach vt {LVT SLVT} {
     read_liberty [glob $lib/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $lib/fakeram7_256x34.lib
+read_liberty $lib/$::env(TABLE_MACRO).lib
 read_liberty $lib/fakeregfile_32x46.lib
 
 # DFFHQx4 has no scan twin, and scan cells and clock gates come only from the
@@ -24,7 +24,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x34.lef
+read_lef $platform/lef/$::env(TABLE_MACRO).lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 flow_source $platform/setRC.tcl
 

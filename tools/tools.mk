@@ -21,7 +21,7 @@ unmatched_in_router = ! grep -HE '\[WARNING STA-[0-9]+\] .*not found' $(1)
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	env DESIGN_NAME=btb PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
-	  DONT_USE_CELLS='$(DONT_USE)' RTL_FILES='$(RTL_FILES)' SDC_FILE=$(SDC) \
+	  TABLE_MACRO=$(TABLE_MACRO) DONT_USE_CELLS='$(DONT_USE)' RTL_FILES='$(RTL_FILES)' SDC_FILE=$(SDC) \
 	  $(GATESYN) $(BTB_TOOLS)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'FLOW-04[0-2]|OUT-012' $(SYNTH_DIR)/synth.log || true
@@ -42,7 +42,7 @@ EQUIV_DIR ?= build/equiv
 EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 EQUIV_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+  $(PLATFORM_DIR)/lib/NLDM/$(TABLE_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
 .PHONY: equivalence
 equivalence: $(PLACED_DEF)

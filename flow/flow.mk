@@ -9,6 +9,7 @@ RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(filter %_pkg.sv,$(RTL_LIST)) \
   $(filter-out %_pkg.sv,$(RTL_LIST)))
 SDC ?= flow/btb.sdc
+TABLE_MACRO ?= fakeram7_256x34
 
 # Cells that neither synthesis nor repair may take: the platform's own list,
 # and DFFHQx4, which has no scan twin.

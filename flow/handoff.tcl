@@ -15,6 +15,7 @@ proc read_corner {tag} {
   }
   read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
   read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
 # LAYOUT
@@ -23,7 +24,7 @@ proc read_corner {tag} {
 proc read_layout {} {
   global platform
   foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef
-               fakeram7_256x34.lef fakeregfile_32x46.lef} {
+               fakeram7_256x34.lef fakeregfile_32x46.lef fakeregfile_128x64.lef} {
     read_lef $platform/lef/$lef
   }
   read_def $::env(HANDOFF_DEF)

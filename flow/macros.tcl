@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outline [l_outline]
 dict with outline {}
-lassign [master_size fakeram7_256x34] table_width table_height
+lassign [master_size $::env(TABLE_MACRO)] table_width table_height
 
 set members {}
 set area 0.0

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # its tracks, and global routing overflowed over the lower row. The V6 cuts
 # stand 0.34 by 0.08 um apart because pdngen's own arrays break the 45 nm of
 # V6.S.1-2-3.
-define_pdn_grid -name macros -macro -cells fakeram7_256x34 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name macros -macro -cells $::env(TABLE_MACRO) -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.792 -pitch 6.48 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -21,6 +21,7 @@ proc read_corner {tag {corner ""}} {
   }
   read_liberty {*}$option $platform/lib/NLDM/fakeram7_256x34.lib
   read_liberty {*}$option $platform/lib/NLDM/fakeregfile_32x46.lib
+  read_liberty {*}$option $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 
 switch $part {
@@ -209,6 +210,7 @@ switch $part {
     read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     read_lef $platform/lef/fakeram7_256x34.lef
     read_lef $platform/lef/fakeregfile_32x46.lef
+    read_lef $platform/lef/fakeregfile_128x64.lef
     read_verilog $views/btb_physical.v
     link_design btb
     set block [ord::get_db_block]

@@ -12,6 +12,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x34.lib
 read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_verilog $views/btb.v
 link_design btb
 read_spef $views/btb_ss.spef

@@ -62,8 +62,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # SRAM views are typical only
-set_timing_derate -cell_delay -early 0.90 [found lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
-set_timing_derate -cell_delay -late 1.10 [found lib_cells {*/fakeram7_256x34 */fakeregfile_32x46}]
+# Only the views of the revision's own macros are loaded, so the table
+# macro that is missing is passed over.
+set typical_macros [get_lib_cells -quiet {*/fakeram7_256x34 */fakeregfile_128x64 */fakeregfile_32x46}]
+if {[llength $typical_macros] < 2} {
+  error "btb.sdc: the table and metadata macros have no views"
+}
+set_timing_derate -cell_delay -early 0.90 $typical_macros
+set_timing_derate -cell_delay -late 1.10 $typical_macros
 
 # TEST MODES
 # In functional sign-off scan_en is held low. In shift it stays free, so that

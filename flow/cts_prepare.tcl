@@ -6,14 +6,15 @@ set_wire_rc -clock -layer M5
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # before the registers. Their clock pins leave the clock net here and are hung
-# on the register tree once it is built (cts_repair.tcl).
+# on the register tree once it is built (cts_repair.tcl). A pin behind a clock
+# gate stays, because its gate is a sink of the register tree.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isClocked]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getName] ne "clk"} continue
     lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
     $iterm disconnect
   }

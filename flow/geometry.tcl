@@ -73,6 +73,9 @@ proc master_size {name} {
 # rest along the bottom of the lower arm, the last against the right edge.
 # Both rows open their channels towards the inside corner.
 proc macro_plan {} {
+  if {$::env(TABLE_MACRO) eq "fakeregfile_128x64"} {
+    return [register_file_plan]
+  }
   set outline [l_outline]
   dict with outline {}
   lassign [master_size fakeram7_256x34] table_width table_height
@@ -104,4 +107,59 @@ proc macro_plan {} {
   lappend plan [list u_meta.u_ram_lo $x $y R0]
   lappend plan [list u_meta.u_ram_hi [expr {$x + $meta_width}] $y MY]
   return $plan
+}
+
+# Revision F0 holds each table in one register file with its pins on the
+# left edge. T0 and T1 face each other across PIN_CHANNEL along the top of the
+# left arm, T0 mirrored. The lower row stands against the right edge: T2 and
+# T3 face each other the same way, and T4, mirrored, faces the two metadata
+# halves, which are stacked to a table's height against the right edge with
+# their pins on the left. Every channel opens towards the inside corner.
+proc register_file_plan {} {
+  set outline [l_outline]
+  dict with outline {}
+  lassign [master_size fakeregfile_128x64] table_width table_height
+  lassign [master_size fakeregfile_32x46] meta_width meta_height
+  set channel $::env(PIN_CHANNEL)
+  set left [expr {0.0}]
+  set right [expr {$table_width - 0.024}]
+  set upper [expr {$y1 - $table_height}]
+  set plan [list [list u_table_t0.u_ram [pins_clear $x0 [list $right]] $upper MY] \
+    [list u_table_t1.u_ram [pins_clear [expr {$x0 + $table_width + $channel}] [list $left]] $upper R0]]
+
+  # T3 and T4 stand back to back and move together.
+  set meta [expr {$x1 - $meta_width}]
+  if {[pins_clear $meta [list $left]] - $meta > 0.001} {
+    error "the metadata pins at x = $meta um stand on M5 tracks"
+  }
+  set t3 [pins_clear [expr {$meta - $channel - 2 * $table_width}] [list $left [expr {$table_width + $right}]]]
+  set t4 [expr {$t3 + $table_width}]
+  set t2 [pins_clear [expr {$t3 - $channel - $table_width}] [list $right]]
+  lappend plan [list u_table_t2.u_ram $t2 $y0 MY] [list u_table_t3.u_ram $t3 $y0 R0] \
+    [list u_table_t4.u_ram $t4 $y0 MY] [list u_meta.u_ram_lo $meta [expr {$y0 + $meta_height}] R0] \
+    [list u_meta.u_ram_hi $meta $y0 R0]
+  return $plan
+}
+
+# The register file's pins are 24 nm squares every 0.144 um on its edge, with
+# its M4 supply stripes 24 nm inside. Where an M5 track crosses a pin, the
+# router drops its via onto the pin and the via's M4 enclosure comes too close
+# to the stripes, so each macro moves right by less than an M5 pitch until
+# every pin column lies between two tracks, at least 4 nm from each (M5:
+# offset 0.012, pitch 0.048 um). Columns are the left sides of the pins,
+# relative to x.
+proc pins_clear {x columns} {
+  for {set shift 0.0} {$shift < 0.048} {set shift [expr {$shift + 0.002}]} {
+    set clear 1
+    foreach column $columns {
+      set phase [expr {fmod($x + $shift + $column - 0.012 + 1e-6, 0.048)}]
+      if {$phase < 0.0035 || $phase > 0.0205} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return [expr {round(($x + $shift) * 1000) / 1000.0}]
+    }
+  }
+  error "no place within an M5 pitch of x = $x um leaves the pins between tracks"
 }

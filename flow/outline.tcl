@@ -53,11 +53,11 @@ if {[info exists ::env(L_CORE_BOX)]} {
 # stays within the goal, and the notch is the smallest on the grids that
 # reaches NOTCH_SHARE of the box. The starting utilization that follows must
 # be the one that the settings give.
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
 if {[info exists ::env(L_BOX_AREA)]} {
   source [file join [file dirname [info script]] geometry.tcl]
-  proc snap_up {value step} {
-    expr {ceil($value / $step - 1e-9) * $step}
-  }
   set pair [expr {2 * [lindex [master_size fakeram7_256x34] 0] + $::env(PIN_CHANNEL)}]
   set arm_width [snap_up [expr {2 * $pair + $::env(S1_SPACE)}] 0.432]
   set width [snap_up [expr {3 * $pair + 2 * [lindex [master_size fakeregfile_32x46] 0] + 2 * $::env(PIN_CHANNEL)}] 0.432]
@@ -70,6 +70,56 @@ if {[info exists ::env(L_BOX_AREA)]} {
   set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   utl::report [format "L outline: bounding box %.1f um2 of %.1f, notch %.1f%% of it" $box_area \
     $::env(L_BOX_AREA) [expr {100.0 * ($width - $arm_width) * $notch_height / $box_area}]]
+  if {abs($start - $::env(L_UTILIZATION)) > 1.0} {
+    error [format "the L's starting utilization is %.1f%%, not the %s%% of L_UTILIZATION" $start $::env(L_UTILIZATION)]
+  }
+}
+
+# Revision F0 sizes its L from its starting utilization and its macro rows.
+# The left arm takes a table pair and the S1 space. Of the L's whose notch is
+# the smallest on the grids that reaches NOTCH_SHARE of the box, and which
+# hold the cells and macros at L_UTILIZATION or up to half a point less, it
+# takes the one with the squarest box. The lower row must
+# leave the update pins a stretch of the bottom edge at least UPDATE_SPAN
+# long.
+if {[info exists ::env(L_SQUARE_BOX)]} {
+  source [file join [file dirname [info script]] geometry.tcl]
+  lassign [master_size $::env(TABLE_MACRO)] table_width
+  set meta_width [lindex [master_size fakeregfile_32x46] 0]
+  set channel $::env(PIN_CHANNEL)
+  set arm_width [snap_up [expr {2 * $table_width + $channel + $::env(S1_SPACE)}] 0.432]
+  set needed [expr {($cell_area + $macro_area) / $utilization}]
+  set side [expr {sqrt($needed / (1.0 - $::env(NOTCH_SHARE)))}]
+  set best {}
+  for {set rows [expr {int(0.8 * $side / 2.16)}]} {$rows * 2.16 < 1.2 * $side} {incr rows} {
+    set height [expr {$rows * 2.16}]
+    for {set sites [expr {int(0.8 * $side / 0.432)}]} {$sites * 0.432 < 1.2 * $side} {incr sites} {
+      set width [expr {$sites * 0.432}]
+      set box_area [expr {($width + 2 * $margin) * ($height + 2 * $margin)}]
+      set notch_height [snap_up [expr {$::env(NOTCH_SHARE) * $box_area / ($width - $arm_width)}] 2.16]
+      set core_area [expr {$width * $height - ($width - $arm_width) * $notch_height}]
+      set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+      if {$start > $::env(L_UTILIZATION) || $start < $::env(L_UTILIZATION) - 0.5} continue
+      if {$notch_height > $height - 2.16} continue
+      set skew [expr {abs($width - $height)}]
+      if {![llength $best] || $skew < [lindex $best 0]} {
+        set best [list $skew $width $height $notch_height $box_area]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no L on the grids holds the cells at L_UTILIZATION"
+  }
+  lassign $best skew width height notch_height box_area
+  set arm_height [expr {$height - $notch_height}]
+  set core_area [expr {$width * $height - ($width - $arm_width) * $notch_height}]
+  set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set lower_row [expr {3 * $table_width + $meta_width + 2 * $channel}]
+  utl::report [format "L outline: bounding box %.1f um2, notch %.1f%% of it, lower row %.2f um" $box_area \
+    [expr {100.0 * ($width - $arm_width) * $notch_height / $box_area}] $lower_row]
+  if {$width - $lower_row < $::env(UPDATE_SPAN)} {
+    error [format "the lower row leaves %.2f um of the bottom edge, less than UPDATE_SPAN" [expr {$width - $lower_row}]]
+  }
   if {abs($start - $::env(L_UTILIZATION)) > 1.0} {
     error [format "the L's starting utilization is %.1f%%, not the %s%% of L_UTILIZATION" $start $::env(L_UTILIZATION)]
   }

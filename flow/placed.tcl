@@ -46,8 +46,9 @@ foreach inst [$block getInsts] {
   }
   lappend macros [list $name $left $bottom $right $top]
 }
-if {[llength $macros] != 12} {
-  lappend faults "[llength $macros] macros, not 12"
+set planned [llength [macro_plan]]
+if {[llength $macros] != $planned} {
+  lappend faults "[llength $macros] macros, not $planned"
 }
 
 # SUPPLIES

@@ -13,12 +13,14 @@ proc finish {} {
 }
 
 # FIGURES BY REVISION
-# a0 holds for A0, ECO 1, B0, C0, D0 and D1, which share one L, and e0 for
-# E0's smaller L. The notch is a share of the bounding box in percent, and
-# an empty box limit leaves the outline to the pin reference.
+# a0 holds for A0, ECO 1, B0, C0, D0 and D1, which share one L, e0 for E0's
+# smaller L, and f0 for F0's L with one register file per table. The notch
+# is a share of the bounding box in percent, and an empty box limit leaves
+# the outline to the pin reference or, for F0, to the starting utilization.
 set revision_figures {
-  a0 {start_utilization 46 box_limit {} notch_range {20 30} utilization_range {45 56}}
-  e0 {start_utilization 51 box_limit 23680 notch_range {22 28} utilization_range {50 62}}
+  a0 {start_utilization 46 box_limit {} notch_range {20 30} utilization_range {45 56} table_macro fakeram7_256x34}
+  e0 {start_utilization 51 box_limit 23680 notch_range {22 28} utilization_range {50 62} table_macro fakeram7_256x34}
+  f0 {start_utilization 51 box_limit {} notch_range {22 28} utilization_range {50 62} table_macro fakeregfile_128x64}
 }
 set figures a0
 if {[info exists ::env(FIGURES)]} {
@@ -277,12 +279,34 @@ proc macro_box {name} {
   set box [$inst getBBox]
   list [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
+
+# Each macro with the side its pins face, and the pairs that face each other
+# across a channel, with the macros on the left and on the right of it
+if {$table_macro eq "fakeregfile_128x64"} {
+  set macro_faces {
+    u_table_t0.u_ram right u_table_t1.u_ram left u_table_t2.u_ram right u_table_t3.u_ram left
+    u_table_t4.u_ram right u_meta.u_ram_lo left u_meta.u_ram_hi left
+  }
+  set facing_pairs {
+    {tables 0 and 1} {the channel of tables 0 and 1} u_table_t0.u_ram u_table_t1.u_ram
+    {tables 2 and 3} {the channel of tables 2 and 3} u_table_t2.u_ram u_table_t3.u_ram
+    {table 4 and the metadata stack} {the channel of table 4 and the metadata stack}
+    u_table_t4.u_ram {u_meta.u_ram_lo u_meta.u_ram_hi}
+  }
+} else {
+  set macro_faces {
+    u_table_t0_w0.u_ram right u_table_t0_w1.u_ram left u_table_t1_w0.u_ram right u_table_t1_w1.u_ram left
+    u_table_t2_w0.u_ram right u_table_t2_w1.u_ram left u_table_t3_w0.u_ram right u_table_t3_w1.u_ram left
+    u_table_t4_w0.u_ram right u_table_t4_w1.u_ram left u_meta.u_ram_lo left u_meta.u_ram_hi right
+  }
+  set facing_pairs {}
+  foreach table {0 1 2 3 4} {
+    lappend facing_pairs "table $table's ways" "table $table's channel" u_table_t${table}_w0.u_ram u_table_t${table}_w1.u_ram
+  }
+}
+
 set macros {}
-foreach {name pins_face} {
-  u_table_t0_w0.u_ram right u_table_t0_w1.u_ram left u_table_t1_w0.u_ram right u_table_t1_w1.u_ram left
-  u_table_t2_w0.u_ram right u_table_t2_w1.u_ram left u_table_t3_w0.u_ram right u_table_t3_w1.u_ram left
-  u_table_t4_w0.u_ram right u_table_t4_w1.u_ram left u_meta.u_ram_lo left u_meta.u_ram_hi right
-} {
+foreach {name pins_face} $macro_faces {
   set macro [macro_box $name]
   if {$macro eq ""} continue
   lassign $macro orient left bottom right top
@@ -297,13 +321,68 @@ foreach {name pins_face} {
   }
   dict set macros $name [list $pins_face $left $bottom $right $top]
 }
-foreach table {0 1 2 3 4} {
-  if {![dict exists $macros u_table_t${table}_w0.u_ram] || ![dict exists $macros u_table_t${table}_w1.u_ram]} continue
-  lassign [dict get $macros u_table_t${table}_w0.u_ram] face left0 bottom0 right0
-  lassign [dict get $macros u_table_t${table}_w1.u_ram] face left1 bottom1
+
+# FACING PAIRS
+# Bounding box of a side of a pair, empty where one of its macros is missing
+proc group_box {names} {
+  set boxes {}
+  foreach name $names {
+    if {![dict exists $::macros $name]} {
+      return {}
+    }
+    lappend boxes [lrange [dict get $::macros $name] 1 end]
+  }
+  list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+}
+
+# Signal pin edges of a placed macro, taken from its pin shapes rather than
+# its orientation, so that a view with its pins elsewhere is caught too
+proc pin_edges {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set box [$inst getBBox]
+  set edges {left bottom right top}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set shape [$iterm getBBox]
+    set touched {}
+    foreach edge {left bottom right top} pin [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+        side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$pin == $side} {
+        lappend touched $edge
+      }
+    }
+    set edges [lmap edge $edges {expr {$edge in $touched ? $edge : [continue]}}]
+  }
+  return $edges
+}
+
+set placed_pairs {}
+foreach {subject channel_name lefts rights} $facing_pairs {
+  set left_box [group_box $lefts]
+  set right_box [group_box $rights]
+  if {![llength $left_box] || ![llength $right_box]} continue
+  lappend placed_pairs $channel_name $left_box $right_box
+  lassign $left_box left0 bottom0 right0 top0
+  lassign $right_box left1 bottom1 right1 top1
   set channel [expr {$left1 - $right0}]
-  if {abs($bottom0 - $bottom1) > 0.001 || $channel < 14} {
-    fault [format "table %d's ways do not face each other across 14 um (%.2f um)" $table $channel]
+  if {abs($bottom0 - $bottom1) > 0.001 || abs($top0 - $top1) > 0.001 || $channel < 14} {
+    fault [format "%s do not face each other across 14 um (%.2f um)" $subject $channel]
+  }
+
+  # Pins towards the other side
+  foreach {names other} [list $lefts $right_box $rights $left_box] {
+    set other_middle [expr {([lindex $other 0] + [lindex $other 2]) / 2.0}]
+    foreach name $names {
+      lassign [dict get $macros $name] face macro_left macro_bottom macro_right
+      set towards [expr {$other_middle > ($macro_left + $macro_right) / 2.0 ? "right" : "left"}]
+      set edges [pin_edges $name]
+      if {[llength $edges] != 1} {
+        fault "macro $name has no one edge that holds all its signal pins"
+      } elseif {$edges ne $towards} {
+        fault "macro $name has its pins on its $edges edge, away from $channel_name"
+      }
+    }
   }
 }
 
@@ -334,10 +413,9 @@ if {![llength $zone_boxes]} {
 }
 set mouth_depth 2.16
 set mouths_clear 0
-foreach table {0 1 2 3 4} {
-  if {![dict exists $macros u_table_t${table}_w0.u_ram] || ![dict exists $macros u_table_t${table}_w1.u_ram]} continue
-  lassign [dict get $macros u_table_t${table}_w0.u_ram] face left0 bottom0 right0 top0
-  lassign [dict get $macros u_table_t${table}_w1.u_ram] face left1 bottom1 right1 top1
+foreach {channel_name left_box right_box} $placed_pairs {
+  lassign $left_box left0 bottom0 right0 top0
+  lassign $right_box left1 bottom1 right1 top1
   set bottom [expr {min($bottom0, $bottom1)}]
   set top [expr {max($top0, $top1)}]
   set core_top [expr {$right1 > $xi + 0.001 ? $yi : $die_y1 - $margin}]
@@ -351,7 +429,7 @@ foreach table {0 1 2 3 4} {
   set expected [expr {$top > $yi + 0.001 ? "downward" : "upward"}]
   if {$mouths ne [list $expected]} {
     set opening [expr {[llength $mouths] == 1 ? $mouths : [llength $mouths] == 2 ? "both ways" : "neither way"}]
-    fault "table $table's channel opens $opening, not $expected towards the inside corner"
+    fault "$channel_name opens $opening, not $expected towards the inside corner"
   }
   foreach mouth $mouths {
     if {$mouth eq "downward"} {
@@ -362,8 +440,8 @@ foreach table {0 1 2 3 4} {
     set clear 1
     foreach box $zone_boxes {
       if {[overlaps $strip $box]} {
-        fault [format "table %d's channel opens %s into the region table zone at (%.3f %.3f) (%.3f %.3f)" \
-          $table $mouth {*}$box]
+        fault [format "%s opens %s into the region table zone at (%.3f %.3f) (%.3f %.3f)" \
+          $channel_name $mouth {*}$box]
         set clear 0
         break
       }

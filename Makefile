@@ -12,6 +12,8 @@ include d1/d1.mk
 include d1/masks.mk
 include e0/e0.mk
 include e0/checks.mk
+include f0/f0.mk
+include f0/checks.mk
 include signoff/signoff.mk
 include flow/handoff.mk
 include flow/zone_gcells.mk

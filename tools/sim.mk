@@ -6,7 +6,8 @@ POPPY ?= poppy
 XCHECK_DIR ?= build/tb/xcheck
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_RTL ?= $(RTL_FILES)
-XCHECK_FILES = $(XCHECK_RTL) macros/fakeram7_256x34.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv
+MACRO_MODELS ?= macros/fakeram7_256x34.v macros/fakeregfile_32x46.v
+XCHECK_FILES = $(XCHECK_RTL) $(MACRO_MODELS) tb/ICGx1_ASAP7_75t_L.sv
 
 .PHONY: sim-xcheck sim-xcheck-bad
 
@@ -87,7 +88,7 @@ SCAN_DIR ?= build/sim/scan
 SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS = $(FLOW_REPORTS)/4_scan_chains.rpt
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
-SCAN_FILES = $(SCAN_DIR)/cells.v macros/fakeram7_256x34.v macros/fakeregfile_32x46.v
+SCAN_FILES = $(SCAN_DIR)/cells.v $(MACRO_MODELS)
 scan_lengths = $(shell awk '{ printf "+length%d=%d ", $$1, $$2 }' $(SCAN_CHAINS))
 
 .PHONY: sim-scan sim-scan-bad

@@ -2,15 +2,17 @@
 # A0 is rebuilt to GDS, then ECO 1 on its routed database and ECO 2 on
 # ECO 1's, which gives B0. Speed grade C0 and revision D0 are built afresh
 # from their own synthesis, and D1 is the metal-only ECO on D0's final
-# database. E0 is built afresh in a smaller L of its own. Each revision gets
+# database. E0 is built afresh in a smaller L of its own, and F0, E0's
+# derivative with register-file tables, in an L of its own too. Each revision gets
 # the whole sign-off and the project's own checks on its final layout. Every
 # check runs even where an earlier one failed, and the target fails if any
 # did.
-REVISIONS = a0 eco1 b0 c0 d0 d1 e0
+REVISIONS = a0 eco1 b0 c0 d0 d1 e0 f0
 SIGNOFF_CHECKS = $(foreach revision,$(REVISIONS),signoff-$(revision) $(addsuffix -$(revision), \
   check-floorplan check-vt sim-xcheck sim-scan bench-figures port-figures)) eco1-equivalence b0-equivalence \
   c0-equivalence d0-equivalence d1-equivalence e0-equivalence sim-scan-bad d0-spares d0-spares-placed \
-  d0-spares-bad d1-spares d1-masks d1-masks-bad e0-spares e0-spares-placed e0-check-floorplan-bad e0-bumps
+  d0-spares-bad d1-spares d1-masks d1-masks-bad e0-spares e0-spares-placed e0-check-floorplan-bad e0-bumps \
+  f0-equivalence f0-spares f0-spares-placed f0-check-floorplan-bad f0-bumps
 
 CONFIG_a0 = signoff/btb.toml
 CONFIG_eco1 = signoff/btb_eco1.toml
@@ -19,6 +21,7 @@ CONFIG_c0 = signoff/btb_c0.toml
 CONFIG_d0 = signoff/btb_d0.toml
 CONFIG_d1 = signoff/btb_d1.toml
 CONFIG_e0 = signoff/btb_e0.toml
+CONFIG_f0 = signoff/btb_f0.toml
 RESULTS_a0 = $(FLOW_RESULTS)
 RESULTS_eco1 = $(ECO1_RESULTS)
 RESULTS_b0 = $(B0_RESULTS)
@@ -26,6 +29,7 @@ RESULTS_c0 = $(C0_RESULTS)
 RESULTS_d0 = $(D0_ROUTED)
 RESULTS_d1 = $(D1_RESULTS)
 RESULTS_e0 = $(E0_RESULTS)
+RESULTS_f0 = $(F0_RESULTS)
 REPORTS_a0 = $(FLOW_REPORTS)
 REPORTS_eco1 = $(FLOW_WORK)/reports/asap7/btb/eco1
 REPORTS_b0 = $(FLOW_WORK)/reports/asap7/btb/b0
@@ -33,6 +37,7 @@ REPORTS_c0 = $(C0_REPORTS)
 REPORTS_d0 = $(D0_REPORTS)
 REPORTS_d1 = $(D0_REPORTS)
 REPORTS_e0 = $(E0_REPORTS)
+REPORTS_f0 = $(F0_REPORTS)
 RTL_a0 = $(RTL_FILES)
 RTL_eco1 = $(ECO1_RTL_FILES)
 RTL_b0 = $(B0_RTL_FILES)
@@ -40,15 +45,19 @@ RTL_c0 = $(C0_RTL_FILES)
 RTL_d0 = $(D0_RTL_FILES)
 RTL_d1 = $(D1_RTL_FILES)
 RTL_e0 = $(E0_RTL_FILES)
+RTL_f0 = $(F0_RTL_FILES)
 SETTINGS_c0 = flow/config.mk flow/config_c0.mk
 SETTINGS_d0 = flow/config.mk flow/config_c0.mk flow/config_d0.mk
 SETTINGS_d1 = $(SETTINGS_d0)
 SETTINGS_e0 = $(SETTINGS_d0) flow/config_e0.mk
+SETTINGS_f0 = $(SETTINGS_e0) flow/config_f0.mk
+MODELS_f0 = macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v
 
 # Macros are held to the revision before for an ECO, and pins and outline
 # to A0's for every later revision up to D1. C0's and D0's macros may move.
 # D1's scan chains are D0's. E0 has an outline and pin places of its own,
-# and is held to E0's fixed figures and to A0's edges and pin order.
+# and is held to E0's fixed figures and to A0's edges and pin order, and F0
+# likewise to its own.
 REFERENCE_eco1 = $(RESULTS_a0)/6_final.def
 REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
 REFERENCE_d1 = $(RESULTS_d0)/6_final.def
@@ -59,6 +68,8 @@ PINS_d0 = $(RESULTS_a0)/6_final.def
 PINS_d1 = $(RESULTS_a0)/6_final.def
 FIGURES_e0 = e0
 ORDER_e0 = $(RESULTS_a0)/6_final.def
+FIGURES_f0 = f0
+ORDER_f0 = $(RESULTS_a0)/6_final.def
 
 # After a change that moves the recorded figures, give SIGNOFF_RECORD=--record
 # and commit runs/signoff.csv.
@@ -99,11 +110,13 @@ check-vt-$(1): $$(RESULTS_$(1))/6_final.gds
 	python3 scripts/check_vt.py $$(RESULTS_$(1))/6_final.def
 
 sim-xcheck-$(1): $(if $(filter-out a0,$(1)),$(1)-rtl)
-	$$(MAKE) --no-print-directory sim-xcheck XCHECK_RTL='$$(RTL_$(1))' XCHECK_DIR=build/tb/xcheck-$(1)
+	$$(MAKE) --no-print-directory sim-xcheck XCHECK_RTL='$$(RTL_$(1))' XCHECK_DIR=build/tb/xcheck-$(1) \
+	  $$(if $$(MODELS_$(1)),MACRO_MODELS='$$(MODELS_$(1))')
 
 sim-scan-$(1): $$(RESULTS_$(1))/6_final.gds
 	$$(MAKE) --no-print-directory sim-scan SCAN_NETLIST=$$(RESULTS_$(1))/6_final.v \
-	  SCAN_CHAINS=$$(REPORTS_$(1))/4_scan_chains.rpt SCAN_DIR=build/sim/scan-$(1)
+	  SCAN_CHAINS=$$(REPORTS_$(1))/4_scan_chains.rpt SCAN_DIR=build/sim/scan-$(1) \
+	  $$(if $$(MODELS_$(1)),MACRO_MODELS='$$(MODELS_$(1))')
 
 # The throughput and latency that the testbench measured in the whole run
 bench-figures-$(1):

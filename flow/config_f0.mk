@@ -16,3 +16,7 @@ export UPDATE_SPAN = 24
 
 # MACRO ROWS
 export PIN_CHANNEL = 17.28
+
+# PLACEMENT
+# Global placement fills the table channels to 30% at most.
+export CHANNEL_DENSITY = 30

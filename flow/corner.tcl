@@ -16,3 +16,18 @@ foreach box [list [list [expr {$xi - $reach}] [expr {$yi - $reach}] $xi [expr {$
   $blockage setMaxDensity $density
 }
 utl::report "Inside corner: global placement density held to $density% within $reach um"
+
+# TABLE CHANNELS
+# The register files' channels carry their pin escape and hold buffers. Logic
+# that the placer spread into them put its wires across the macro beside,
+# where M6 is the only horizontal layer, so their density is held down too.
+if {[info exists ::env(CHANNEL_DENSITY)]} {
+  set channels 0
+  foreach box [channel_boxes] {
+    lassign $box left bottom right top
+    set blockage [odb::dbBlockage_create $block [microns $left] [microns $bottom] [microns $right] [microns $top]]
+    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+    incr channels
+  }
+  utl::report "Table channels: global placement density held to $::env(CHANNEL_DENSITY)% in $channels channel boxes"
+}

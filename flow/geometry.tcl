@@ -163,3 +163,32 @@ proc pins_clear {x columns} {
   }
   error "no place within an M5 pitch of x = $x um leaves the pins between tracks"
 }
+
+# The channel between each mirrored macro and the upright one that faces it
+# in the same row, one box for each upright macro: {left bottom right top}
+proc channel_boxes {} {
+  set plan [macro_plan]
+  set boxes {}
+  foreach facing $plan {
+    lassign $facing name x y orientation
+    if {$orientation ne "R0"} continue
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    lassign [master_size [$master getName]] width height
+    set left {}
+    foreach other $plan {
+      lassign $other other_name other_x other_y other_orientation
+      set other_master [[[ord::get_db_block] findInst $other_name] getMaster]
+      lassign [master_size [$other_master getName]] other_width other_height
+      if {$other_orientation ne "MY" || $other_x >= $x} continue
+      if {$other_y >= $y + $height || $y >= $other_y + $other_height} continue
+      set right_edge [expr {$other_x + $other_width}]
+      if {$left eq "" || $right_edge > $left} {
+        set left $right_edge
+      }
+    }
+    if {$left ne ""} {
+      lappend boxes [list $left $y $x [expr {$y + $height}]]
+    }
+  }
+  return $boxes
+}

@@ -16,6 +16,20 @@ if {[info exists ::env(CORNER_BLOCKAGE)]} {
   }
   utl::report "Inside corner: the partial blockages taken away"
 }
+if {[info exists ::env(CHANNEL_DENSITY)]} {
+  source [file join [file dirname [info script]] geometry.tcl]
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == $::env(CHANNEL_DENSITY)} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  if {$removed != [llength [channel_boxes]]} {
+    error "found $removed of the [llength [channel_boxes]] table channels' partial blockages"
+  }
+  utl::report "Table channels: the partial blockages taken away"
+}
 
 # OUTPUT BUFFERS UNDER THEIR PINS
 # The prediction's drivers sit at the centre of the region table zone, which

@@ -115,12 +115,16 @@ e0-bumps: $(E0_PLACED_DEF)
 	python3 scripts/bump_plan.py --die $(e0_die) --origin 17 17 > $(E0_DIR)/bumps_other.toml
 	! diff -q $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps_other.toml
 
-# S3A ON THE HAND-OFF VIEWS
-# The zone lies farther from the prediction pins in E0, so S3a is timed
-# alone on the views of E0 and of D1 (D0's layout), which make handoff
-# writes and reads back against sign-off.
-.PHONY: stage-slack-d1 stage-slack-e0
+# WORST PATHS ON THE HAND-OFF VIEWS
+# The worst setup and hold paths of each mode, and at SS those of S3a and of
+# the table write enables, are timed on the views of D1 (D0's layout), E0
+# and F0, which make handoff writes and reads back against sign-off, one
+# mode and corner a session.
+.PHONY: stage-slack-d1 stage-slack-e0 stage-slack-f0
 
-stage-slack-d1 stage-slack-e0: stage-slack-%:
+stage-slack-d1 stage-slack-e0 stage-slack-f0: stage-slack-%:
 	test -f $(HANDOFF_DIR)/$*/btb_ss.spef
-	VIEWS=$(HANDOFF_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -no_splash -exit scripts/stage_slack.tcl
+	for run in func:SS func:FF shift:SS shift:FF; do \
+	  MODE=$${run%:*} CORNER=$${run#*:} VIEWS=$(HANDOFF_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_init -no_splash -exit scripts/stage_slack.tcl || exit 1; \
+	done

@@ -20,3 +20,11 @@ export PIN_CHANNEL = 17.28
 # PLACEMENT
 # Global placement fills the table channels to 30% at most.
 export CHANNEL_DENSITY = 30
+
+# GRID
+# The metadata halves stand at the die's lower right corner, 30 um and more
+# from the nearest VDD bumps. Their grid brings M7 straps every 1.8 um down to
+# its M6 straps, and the M9 straps are 1.98 um wide (2 um at most, M9.W.5)
+# rather than 1.2, which took the worst VDD drop from 3.59% to 2.72%.
+export METADATA_M7_PITCH = 1.8
+export PDN_M9_WIDTH = 1.98

@@ -14,7 +14,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.056 -pitch 7.2 -offset 3.028
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.7
+# A revision may widen the M9 straps about the same centres.
+if {[info exists ::env(PDN_M9_WIDTH)]} {
+  set width $::env(PDN_M9_WIDTH)
+  add_pdn_stripe -grid core -layer M9 -width $width -spacing [format %.3f [expr {3.6 - $width}]] -pitch 7.2 \
+    -offset [format %.3f [expr {3.3 - $width / 2.0}]]
+} else {
+  add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.7
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.114 -max_columns 2 -max_rows 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
@@ -46,3 +53,13 @@ add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# METADATA M7 STRAPS
+# Where METADATA_M7_PITCH is set, the metadata grid takes M7 straps of its
+# own down to its M6 straps in place of the core grid's one pair across a
+# half, for a metadata pair far from its bumps.
+if {[info exists ::env(METADATA_M7_PITCH)]} {
+  add_pdn_stripe -grid regfiles -layer M7 -width 0.288 -spacing [expr {$::env(METADATA_M7_PITCH) / 2.0 - 0.288}] \
+    -pitch $::env(METADATA_M7_PITCH) -offset 1.0
+  add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch 0.114
+}

@@ -57,7 +57,7 @@
       "+test=taken_chains",
       "+test=restarts",
       "+test=queue_full,restart_credit",
-      "+test=write_pressure,same_word,way_mask,consecutive_merge",
+      "+test=write_pressure,same_word,way_mask,consecutive_merge,deep_merge",
       "+test=regions,region_block,region_wrap",
       "+test=phase_change,use_alternate,alt_disable",
       "+test=core_reset,reset_restart,reset_held_address",

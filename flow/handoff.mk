@@ -1,7 +1,7 @@
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= a0 b0 c0 d1 e0
+HANDOFF_REVISIONS ?= a0 b0 c0 d1 e0 f0
 HANDOFF_A0_RESULTS ?= $(FLOW_WORK)/results/asap7/btb/base
 HANDOFF_B0_RESULTS ?= $(FLOW_WORK)/results/asap7/btb/b0
 HANDOFF_C0_RESULTS ?= $(C0_RESULTS)
@@ -12,21 +12,24 @@ HANDOFF_D1_RESULTS ?= $(D1_RESULTS)
 HANDOFF_D1_SIGNOFF ?= $(SIGNOFF_OUT)/d1
 HANDOFF_E0_RESULTS ?= $(E0_RESULTS)
 HANDOFF_E0_SIGNOFF ?= $(SIGNOFF_OUT)/e0
+HANDOFF_F0_RESULTS ?= $(F0_RESULTS)
+HANDOFF_F0_SIGNOFF ?= $(SIGNOFF_OUT)/f0
 HANDOFF_CORES ?= 4
 HANDOFF_SDC = $(HANDOFF_DIR)/btb_views.sdc
 HANDOFF_SCENES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-spares handoff-check-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-spares handoff-check-bad
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(filter d1 e0,$(HANDOFF_REVISIONS)),handoff-spares)
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(filter d1 e0 f0,$(HANDOFF_REVISIONS)),handoff-spares)
 
 # SPARE CELLS
-# D1's list of spare cells, the used ones with their new nets, and E0's go
-# with their views.
-handoff-spares: $(addprefix handoff-,$(filter d1 e0,$(HANDOFF_REVISIONS))) \
-  $(addsuffix -spares,$(filter d1 e0,$(HANDOFF_REVISIONS)))
+# D1's list of spare cells, the used ones with their new nets, and E0's and
+# F0's go with their views.
+handoff-spares: $(addprefix handoff-,$(filter d1 e0 f0,$(HANDOFF_REVISIONS))) \
+  $(addsuffix -spares,$(filter d1 e0 f0,$(HANDOFF_REVISIONS)))
 	$(if $(filter d1,$(HANDOFF_REVISIONS)),cp $(D1_DIR)/spares.csv $(HANDOFF_DIR)/d1/spares.csv)
 	$(if $(filter e0,$(HANDOFF_REVISIONS)),cp $(E0_DIR)/spares.csv $(HANDOFF_DIR)/e0/spares.csv)
+	$(if $(filter f0,$(HANDOFF_REVISIONS)),cp $(F0_DIR)/spares.csv $(HANDOFF_DIR)/f0/spares.csv)
 
 # REVISIONS
 handoff-a0: HANDOFF_RESULTS = $(HANDOFF_A0_RESULTS)
@@ -54,6 +57,11 @@ handoff-e0: HANDOFF_SIGNOFF = $(HANDOFF_E0_SIGNOFF)
 handoff-e0: HANDOFF_ECO1_IN = 1
 handoff-e0: HANDOFF_GRADE = c0
 
+handoff-f0: HANDOFF_RESULTS = $(HANDOFF_F0_RESULTS)
+handoff-f0: HANDOFF_SIGNOFF = $(HANDOFF_F0_SIGNOFF)
+handoff-f0: HANDOFF_ECO1_IN = 1
+handoff-f0: HANDOFF_GRADE = c0
+
 # CONSTRAINTS OF THE TIMING VIEWS
 # The timing model would count the port driving cell into every arc, so the
 # views are written from a copy of the constraints without it.
@@ -69,7 +77,7 @@ $(HANDOFF_SDC): $(SDC)
 # and the constraints of each mode and corner are written by OpenROAD from
 # the DEF, as sign-off reads the layout, and the parasitics come first
 # because every later view uses them.
-handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0: handoff-%: $(HANDOFF_SDC) flow/handoff.tcl scripts/check_handoff.tcl
+handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0: handoff-%: $(HANDOFF_SDC) flow/handoff.tcl scripts/check_handoff.tcl
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*/logs
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$*/btb.gds

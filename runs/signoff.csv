@@ -104,3 +104,18 @@ btb_eco1,setup_slack_ns,0.045492
 btb_eco1,synth_cells,27099
 btb_eco1,timed_endpoints,34839
 btb_eco1,wire_length_um,386834
+btb_f0,bench_latency_cycles,2
+btb_f0,bench_lookup_rate_pct,100
+btb_f0,cell_area_um2,3514.35
+btb_f0,core_area_um2,12135.2
+btb_f0,die_area_um2,13105.7
+btb_f0,excepted_endpoints,392
+btb_f0,exceptions,7
+btb_f0,hold_slack_ns,0.004643
+btb_f0,max_delays_ns,10.9375
+btb_f0,period_ns,0.9375
+btb_f0,power_mw,54.217
+btb_f0,setup_slack_ns,0.048153
+btb_f0,synth_cells,18125
+btb_f0,timed_endpoints,23622
+btb_f0,wire_length_um,216342

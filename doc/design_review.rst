@@ -8,7 +8,8 @@ is already part of the design specification. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
 GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
-(5) revisions D0 and D1 and release 1.2, (6) revision E0 and release 1.3.
+(5) revisions D0 and D1 and release 1.2, (6) revision E0 and release 1.3,
+(7) revision F0 and release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -436,12 +437,88 @@ GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
        and say that it is taken as 470. C0's released limits stay.
      - none needed (6)
 
+   * - 47
+     - A restart offered in a target cycle drops the target. In E0 that slot
+       went to a queued write, which the lookup-rate figure subtracts. In F0
+       writes have their own port and nothing is subtracted, so with about
+       200 restarts in the window the figure reads near 99.94 against the
+       required 100.
+     - serious
+     - The target starts whenever its credit check passes, and the restart,
+       accepted in the next cycle, cancels it. A target starts on the port
+       check only, so the 31st credit stays with the restart.
+     - ``workload`` on F0: lookup rate exactly 100 with nothing subtracted,
+       target drops in the window at zero, restarts offered in target
+       cycles counted (7)
+   * - 48
+     - With the read port enabled every cycle on S1's indices, the sweep
+       collides with the read or waits for it. A fetch unit holding
+       ``lkp_addr`` through reset keeps the indices fixed, so the sweep
+       waits forever.
+     - serious
+     - The read port is enabled only in cycles that start a lookup or an
+       array read, and the same-word wait applies only then.
+     - ``reset_held_address`` on F0 (7)
+   * - 49
+     - The same-word compare (S1 index against the head write's index and
+       table) behind the hash feeds the write enables and the write queue's
+       drain, about 100 ps more on paths that had +72 ps in C0.
+     - serious
+     - The head's index is combined with its table's history fold from
+       registers, so the compare runs on pc bits beside the hash, and the
+       queue's next count is formed with and without the drain.
+     - Per-stage placed timing of F0 at SS (``scripts/stage_budget.tcl``;
+       specification, Revision F0, Timing budget) and F0's sign-off (7)
+   * - 50
+     - Write data staged a cycle ahead: a decision merges into the head in
+       the cycle the staging register takes it, and the merge is lost when
+       the head pops.
+     - serious
+     - F0 stages no write: the write pins are driven from the head's
+       registers and the entry leaves at the edge that writes it, so a
+       merge into a draining head is appended.
+     - ``consecutive_merge`` on F0, read back through the array read (7)
+   * - 51
+     - F0 held E0's 51% start while the requirements fix 46% and F0's
+       limits carry no area goal, so the figure had no stated reason.
+     - serious as found; a missing reason
+     - F0 is built for the cost-down die, which takes E0's proven density;
+       the specification gives the reason and 46% stays A0's to D1's.
+     - ``make f0-check-floorplan`` (51% start) (7)
+   * - 52
+     - The write port adds 136 inputs per macro, 680 in all; the block has
+       928 macro inputs against 648. The register file's pins are 3.7 times
+       as dense as the 256x34 SRAM's.
+     - minor
+     - Numbers corrected, and the channel derived from the pin escape and
+       the hold buffers.
+     - F0's hold at FF in sign-off, its hold buffers on macro inputs and
+       global routing at the pin edges (``runs/f0.rst``) (7)
+   * - 53
+     - The kit's Verilog for the 128x64 register file is a single-port
+       model that matches neither its LEF nor its Liberty.
+     - minor
+     - The project's own model from the Liberty pins, with an active-high
+       write mask and an error on a read and a write of one word in one
+       cycle.
+     - F0's bench on its RTL and netlists in sign-off (7)
+   * - 54
+     - The Liberty charges energy on every edge of both clocks, about
+       5.9 mW per register file with both clocks free-running, and sign-off
+       adds the stated 3.41 mW to it.
+     - minor
+     - Each table's write clock is gated to its write cycles and its read
+       clock by its read enable; the power record splits macro and cell
+       power.
+     - F0's sign-off power (``runs/f0.rst``) (7)
+
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
 row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, rows 27
 to 31 in a review of the frozen A0, row 32 from C0's timing budget, rows
 33 to 35 in a review of release 1.0, rows 36 to 39 in a review of
-release 1.1, and rows 40 to 46 in a review of the area-recovery plan. The
+release 1.1, rows 40 to 46 in a review of the area-recovery plan, and
+rows 47 to 54 in a review of the derivative with register-file tables. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

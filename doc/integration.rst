@@ -449,12 +449,113 @@ Taking E0 into a top built for A0 to D1
   patterns of D1 apply unchanged, though the scan chains are E0's own
   (chains 0 to 6 of 919 flops on ``clk`` and chain 7 of 70 on ``pclk``).
 
+Revision F0
+===========
+
+F0 is a derivative of E0 for a cost-down die, with half the table capacity
+in five 128x64 register files and 64 region entries, at speed grade C0's
+937.5 ps and port budgets. Its ports, their directions, timing budgets and
+reset behaviour are E0's, and so is the scan architecture. It has spare
+cells as E0 has (428 in 30 groups), and its spare list goes with its views.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - E0
+     - F0
+   * - Bounding box (um)
+     - 156.816 x 149.040
+     - 114.480 x 114.480
+   * - Notch, lower left corner (um)
+     - 89.856, 71.280
+     - 53.568, 66.960
+   * - ``lkp_*`` on the notch's vertical edge, pin centres (um)
+     - y 81.276 to 145.020, M4 and M6 in turn
+     - y 76.956 to 110.460, M4 and M6 in turn
+   * - ``pred_*`` on the notch's horizontal edge, pin centres (um)
+     - x 99.852 to 152.796, M5 and M7 in turn
+     - x 63.564 to 110.460, M5 and M7 in turn
+   * - ``upd_*``, ``clk``, ``rst_n`` on the bottom edge (um)
+     - x 6.156 to 45.228, M5
+     - x 6.156 to 42.636, M5
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_*`` on the left edge (um)
+     - y 6.156 to 100.860, M4
+     - y 6.156 to 74.700, M4
+
+Every interface stays on its A0 edge in A0's order along the edge, and the
+notch is at the top right. The exact pin shapes are in F0's LEF, whose M9
+supply pins are 1.98 um wide.
+
+Clocks and power
+----------------
+
+Mean insertion delays at the registers, on the extracted F0 layout, from
+F0's whole sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - 265.3
+     - 193.3
+     - 152.6
+   * - ``apb_clk``
+     - 81.2
+     - 59.4
+     - 47.0
+
+The port-register skew of ``core_clk`` is 26.0 ps at SS. F0 draws 54.2 mW at
+TT on the workload, 47.0 mW of it in the macros (the Liberty's energy with
+gated clocks plus the stated 3.41 mW a register file and 1.37 mW a metadata
+half) and 7.2 mW in the cells. Its static drop is 2.72% on VDD and 1.94% on
+VSS with F0's bumps: E0's checkerboard at E0's origin, keeping each pad that
+lies wholly inside F0's L (36 points on VDD and 39 on VSS,
+``signoff/btb_f0_bumps.toml``).
+
+Taking F0 into a top built for E0
+---------------------------------
+
+- Place the block by its own abstract. The bounding box is 42.3 um narrower
+  and 34.6 um lower, and the notch's corner moves 36.3 um left and 4.3 um
+  down.
+- Move the channels to every interface. The lookup, prediction, update and
+  APB spans are all shorter and lie elsewhere along their edges (table
+  above); the layers per edge are E0's.
+- Move the bumps or supply connections to F0's plan. F0's worst drop is in
+  its lower right corner under the metadata macros, 30 um and more from the
+  nearest VDD pads, with 0.28 points of margin, so a top with other bumps
+  must check the drop there first.
+- Rebalance the clock to the block's port: F0's insertion at SS is 50.2 ps
+  longer than E0's on ``core_clk`` and 19.3 ps shorter on ``apb_clk``.
+- Software sees F0's array read format: ``ARRAY_SEL[6:0]`` is the set,
+  bit 7 is ignored, a region entry is ``ARRAY_SEL[5:0]`` and entries 64 to
+  127 read zero, ``ARRAY_DATA0`` holds the 32-bit entry and
+  ``ARRAY_DATA1`` reads zero. There are 64 region entries and 128 sets, and
+  a table entry has a 6-bit tag and a 6-bit pointer (interface
+  specification, Registers).
+- ``WRITES`` counts writes on the register files' write ports, not write
+  slots, and the sweep after a core reset takes 128 cycles, so both ports
+  are ready 128 cycles sooner.
+- Budget the power for the register files: 3.41 mW each as stated, and the
+  block's total of 54.2 mW at TT against E0's 82.5 mW.
+- Use F0's own views, spare list and scan chains (chains 0 to 6 of 592
+  flops on ``clk`` and chain 7 of 70 on ``pclk``).
+
 Hand-off views
 ==============
 
 Every view of a revision is written from its routed database by
 ``make handoff``, into ``build/handoff/a0``, ``build/handoff/b0``,
-``build/handoff/c0``, ``build/handoff/d1`` and ``build/handoff/e0``
+``build/handoff/c0``, ``build/handoff/d1``, ``build/handoff/e0`` and
+``build/handoff/f0``
 (``make handoff-a0`` and so on for one of them). The variables
 ``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
 and default to the flow's own builds of A0 and B0, and ``HANDOFF_A0_SIGNOFF``
@@ -471,8 +572,10 @@ same for D1 (``build/flow/results/asap7/btb/d1``, ``build/signoff/d1``), and
 D0 has no views of its own, since D1 is built on it. ``make handoff-e0``
 reads E0's final layout (``build/flow/results/asap7/btb/e0``) and compares
 with ``build/signoff/e0``, and ``make handoff`` adds E0's spare list as
-``build/handoff/e0/spares.csv``. ``make handoff`` builds the revisions named
-in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1 e0`` by default.
+``build/handoff/e0/spares.csv``. ``make handoff-f0`` does the same for F0
+(``build/flow/results/asap7/btb/f0``, ``build/signoff/f0``,
+``build/handoff/f0/spares.csv``). ``make handoff`` builds the revisions named
+in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1 e0 f0`` by default.
 
 .. list-table::
    :header-rows: 1

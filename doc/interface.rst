@@ -368,6 +368,48 @@ Revision E0 has D1's registers, reset values and behaviour, ports and
 timing at speed grade C0, in a smaller outline (design specification,
 Revision E0).
 
+Revision F0 has E0's ports, timing, registers and reset values, with half the
+table capacity (design specification, Revision F0). What software and the
+fetch unit see change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - E0
+     - F0
+   * - Table sets, entry width
+     - 256, 34 bits
+     - 128, 32 bits (valid 31, tag 30:25, confidence 24:23, useful 22,
+       offset 21:6, pointer 5:0)
+   * - Region entries
+     - 128
+     - 64
+   * - ``ARRAY_SEL`` for a table
+     - [7:0] index, [8] way, [11:9] table
+     - [6:0] index, [7] ignored, [8] way, [11:9] table
+   * - ``ARRAY_SEL`` for a region entry
+     - [6:0] entry
+     - [5:0] entry; entries 64 to 127 read as zero
+   * - ``ARRAY_DATA0``, ``ARRAY_DATA1``
+     - entry bits 31:0, entry bits 33:32
+     - the 32-bit entry, 0
+   * - ``WRITES``
+     - table write slots
+     - table writes on the write ports, one a cycle at most
+   * - ``lkp_ready`` low
+     - sweep, target, forced write, forced array read, credit
+     - sweep, target, forced array read, credit
+   * - Sweep after core reset
+     - 256 cycles
+     - 128 cycles
+
+In F0 a table write never takes a lookup cycle, and a target lookup starts
+whenever ``lkp_valid`` is high and a credit below the restart's is free,
+whatever ``lkp_restart`` is. A restart offered in that cycle is accepted in
+the next one and cancels the target lookup, which is never delivered, so the
+ports see what they saw in E0.
+
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
 
@@ -452,7 +494,8 @@ Resets
        counters and error flags are cleared. ``CTRL`` is kept. Core-domain
        APB accesses complete with ``apb_pslverr`` high.
    * - ``rst_n`` released
-     - Two ``clk`` edges later the sweep starts. After 256 cycles
+     - Two ``clk`` edges later the sweep starts. After 256 cycles (128 in
+       revision F0)
        ``STATUS.INIT_DONE`` rises (on the APB side a few ``pclk`` cycles
        later) and ``lkp_ready`` and ``upd_ready`` rise. A lookup or update
        offered in that first ready cycle is accepted. The fetch and branch

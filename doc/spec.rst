@@ -9,14 +9,16 @@ are stored compressed: a table entry holds the low 16 bits of the target's word
 address (address bits 17:2) and a 7-bit pointer into a table of region bases
 (address bits 47:18). The block is one flat ASAP7 design, ``btb``, clocked at
 937.5 MHz (1,067 ps) in revisions A0 and B0 and at 1,066.7 MHz (937.5 ps) in
-speed grade C0 and in revisions D0 and D1, which are built on it.
+speed grade C0 and in revisions D0, D1, E0 and F0, which are built on it.
+Revision F0, a derivative for a cost-down die, holds half the table capacity
+in register files with a 6-bit pointer (Revision F0).
 
 This document is the plan of record. Ports, registers and the outcome of
 colliding requests are in the interface specification (``doc/interface.rst``).
 
 The RTL of revision A0 is frozen at commit 69b9343. From there on an RTL change
-needs a reason from a report, a review or a failing test, and ECO 1, ECO 2
-and D1's change come as patches on the frozen design.
+needs a reason from a report, a review or a failing test, and ECO 1, ECO 2,
+D1's change and F0's derivative come as patches on the frozen design.
 
 Design parameters
 =================
@@ -1486,3 +1488,383 @@ cell within about 20 um of a group. E0 has 694 spare cells in 49 groups
 reach at 22 um on the placed and final layouts (worst 17.5 and 17.6 um). The
 clock tree hook sizes the clock gates as in D0, and the port-register skew
 is 27.3 ps at SS with no routed upsizing stage.
+
+Revision F0
+===========
+
+F0 is a derivative for a cost-down die that asks for a smaller predictor at
+the same clock and interface. It takes E0's function and flow and moves the
+tables into other memories at half the capacity. Each table is one
+``fakeregfile_128x64`` two-port register file (8.36 x 33.6 um) of 128 sets,
+with both ways of a set side by side in one 64-bit word, way 0 in bits 31:0
+and way 1 in bits 63:32. ``REGION_ENTRIES`` is 64, the low end of the
+accepted range, so the region pointer is 6 bits wide. The metadata queue
+keeps its two ``fakeregfile_32x46``. F0 runs at speed grade C0's 937.5 ps
+with C0's port budgets, and its ports, names and widths are E0's. The
+configuration is ``btb_f0``.
+
+F0's RTL is E0's with one patch, ``f0/f0.patch``, which make applies to a
+copy of E0's RTL and testbench. ``rtl/`` and A0 to E0 are unchanged. The
+macro model ``macros/fakeregfile_128x64.v`` is the project's own, written
+from the Liberty pins: the kit's Verilog for this macro is a single-port
+model whose pins match neither its LEF nor its Liberty.
+
+Entry, hash and metadata
+------------------------
+
+The entry is 32 bits in every table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:25
+     - tag
+   * - 24:23
+     - confidence
+   * - 22
+     - useful
+   * - 21:6
+     - target offset (target address bits 17:2)
+   * - 5:0
+     - region pointer
+
+The hash is E0's construction with a 7-bit index and a 6-bit tag.
+``fold7(h, L)`` is the XOR of the 7-bit slices of ``h[L-1:0]`` and
+``fold6(h, L)`` that of its 6-bit slices, the last slice zero-extended, with
+``L`` = 4, 8, 16 and 30 for T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Index (7 bits)
+     - Tag (6 bits)
+   * - T0
+     - ``pc[6:0]``
+     - ``pc[12:7]``
+   * - T1 to T4
+     - ``pc[6:0] ^ pc[13:7] ^ fold7(h, L)``
+     - ``pc[12:7] ^ fold6(h, L)``
+
+The metadata word keeps E0's field positions. The delivered region pointer
+takes bits 74:69, and bit 75 is reserved and written 0. Bit 91 compares the
+offsets and the 6-bit pointers.
+
+Table ports
+-----------
+
+A table's read port is enabled only in a cycle that starts a lookup (port,
+restart or target), when all five tables read at their own indices, or in an
+array read of that table, when that one table reads. The read data is used
+only in the next cycle. Every write goes through the write port, one way at a
+time: the head of the write queue drives the write address, the 32-bit word
+on both halves of the data and a write mask of ones on the head way's half.
+A write never takes a lookup cycle, so there is no write slot, no forced write
+and no drain timeout. The sweep writes zero into all five tables at once
+through the write ports, at indices 0 to 127 in cycles 0 to 127, with every
+read port off, so it never waits and initialization is done at the end of
+cycle 127. The metadata entries are cleared by the same sweep, at the low five bits of
+its index.
+
+The write queue keeps its 16 entries and its merge rule, and drains its head
+in every cycle that the same-word rule allows. ``WRITES`` counts the writes
+made on the write port, one in each cycle that drains an entry.
+
+Same-word rule
+~~~~~~~~~~~~~~
+
+No cycle reads and writes one word of one macro, because the macro's view
+does not define the result. In a cycle in which the head's table reads at the
+head's index, the head's write waits and is tried again in the next cycle. The
+sweep never waits, because no read port is enabled while it runs, so a fetch
+unit that holds ``lkp_addr`` through reset cannot stall it.
+
+The compare must not sit behind the index hash, where it would feed the
+macros' write enables and the queue's drain. The head's index is combined
+with its table's history fold, both from registers, and compared with
+``pc[6:0] ^ pc[13:7]`` (``pc[6:0]`` for T0), so it runs beside the hash. In an
+array read cycle the head is compared with ``ARRAY_SEL``, all from registers.
+The queue's next pointers and count are formed both with and without the
+drain, and the drain only selects.
+
+A write can wait more than one cycle if every lookup reads the head's word,
+as in a tight loop whose fetch block and target both index that set. Merges
+keep the queue from growing, so nothing deadlocks, but the entry is not
+written until another set is read.
+
+Write staging
+~~~~~~~~~~~~~
+
+F0 stages no write. The write pins are driven from the head's registers, and
+the entry leaves the queue at the edge that writes it. A write that matches
+the head in a cycle in which the head drains is appended as a new entry,
+because the head does not remain after the drain. A write that matches a head
+held by the same-word rule replaces its word, which the next cycle writes. So
+a decision on the same entry in the cycle of its write is never lost.
+
+Target lookup and lookup rate
+-----------------------------
+
+In E0 a target lookup was dropped in a cycle with ``lkp_valid`` and
+``lkp_restart`` both high, and that slot went to a queued write. In F0 no
+write needs the slot, so the target starts whenever ``lkp_valid`` is high and
+its credit check passes, whatever ``lkp_restart`` is. The restart, accepted
+in the next cycle, cancels it in S2 under the existing rule, and nothing
+differs at the ports. A target starts only on the port check (29 or less),
+and the 31st credit stays with an offered restart, because a target on the
+31st credit would leave the restart waiting for updates of younger
+predictions. A target that cannot start for its credit while a restart is
+offered is dropped as in E0, so that the next cycle is planned Port and the
+restart is accepted. The slot plan is Sweep, Target, forced array read and
+Port, in that order.
+
+``lookup_rate_pct`` counts lookups over the window's cycles with nothing
+subtracted, and must be exactly 100. The sustained workload offers restarts
+in target cycles and counts target drops in the window, which must be zero.
+
+Registers
+---------
+
+``ARRAY_SEL`` keeps its 13 bits. For a table, bits 6:0 select the set, bit 7
+is ignored, bit 8 the way and bits 11:9 the table. For a region entry (bit 12
+set), bits 5:0 select one of the 64 entries, and an index of 64 to 127 reads
+as zero, like tables 5 to 7. ``ARRAY_DATA0`` returns the 32-bit entry of the
+selected way, or the region entry as in E0 (base in 29:0, referenced in 30,
+valid in 31). ``ARRAY_DATA1`` reads 0.
+
+Clocks of the macros
+--------------------
+
+Each table's write clock is gated by an enable from registers: the head is
+valid and belongs to the table, or the sweep runs. The write enable pin also
+carries the same-word wait. Each table's read clock is gated by the table's
+read enable, which S1's timing allows (below). Both gates are ICG cells with
+``scan_en`` as their test enable, in the table's wrapper, and hang on the
+register tree. Unlike the region table's gates they are not forced on in
+reset, because the macros hold nothing that the reset loads. The metadata
+macros stay on the core clock, hung on the register tree as in E0.
+
+Size
+----
+
+F0's trial synthesis gives 18,132 cells and 4,156 flip-flops (``make
+f0-synth``), against the plan's 19,000, within a fifth of it. E0's gives
+26,644. The region table halves with 64 entries (7,745 cells in its zone,
+against 15,450 in E0), and the entry, the write queue and the read data
+narrow a little. The locked bound of 38,000 cells is twice the plan.
+
+Timing budget
+-------------
+
+The budget is E0's (speed grade C0), redone from F0's placed wires at SS with
+ideal clocks, before the tree and its repair (``scripts/stage_budget.tcl`` on
+each placed DEF). The register file's clock-to-output is the 256x34 SRAM's
+218 ps, so S2 keeps its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, worst setup slack at placement
+     - E0
+     - F0
+   * - S1: ``lkp_*`` pins, hash, macro read pins
+     - +58.9 ps
+     - +170.2 ps
+   * - S2: macro read to the S2/S3 registers
+     - +16.4 ps
+     - +67.3 ps
+   * - S3a: S3 registers to ``pred_*`` and ``lkp_ready``
+     - -76.1 ps
+     - -9.8 ps
+   * - S3b: S3 registers, hash, macro read pins
+     - +124.1 ps
+     - +342.8 ps
+   * - Update search: match vector to the U3 registers
+     - +59.5 ps
+     - +2.3 ps
+   * - Write enable: to the macros' write enables
+     - +126.2 ps
+     - +68.8 ps
+   * - Write drain: to the write queue's registers
+     - +20.6 ps
+     - +16.7 ps
+
+The same-word compare runs beside the hash, so the write enable and the
+drain end on the lookup pins' late select rather than on the index, and
+both keep a margin at placement. The taken loop fans the hash out to five
+read addresses of 7 bits, and the region AND-OR is 64-way, so S1, S2, S3a
+and S3b get shorter. The update search came out tighter than in E0, on the
+path from the U2 target register through the 64-way compare to
+``u_update.u3_right_q``, which the hook after the tree repairs. At sign-off
+the worst setup path of the design is +48.2 ps and S3a keeps +73.5 ps (run
+record "Revision F0 in its own L", Worst paths).
+
+Outline
+-------
+
+F0 is built for the cost-down die, which takes E0's proven density, so its
+starting utilization is E0's 51%, within a point, written here as F0's
+figure. The requirements' 46% stays A0's to D1's. F0's limits fix no
+bounding box: the outline follows from the macro rows and that utilization.
+
+- The left arm takes one table pair and the S1 space:
+  2 x 8.36 + 17.28 + 15 = 49.0 um, 49.248 um on the 0.432 um site grid.
+- The cells with their scan twins (3,077.7 um2) and the seven macros
+  (1,608.8 um2) at 51% need 9,188 um2 of L core.
+- Of the L's on the grids whose notch is the smallest reaching 22% of the
+  box and which start between 50.5% and 51%, the squarest is taken: a core
+  box of 110.16 x 110.16 um (114.48 um square with the 2.16 um margin), a
+  notch of 60.91 x 47.52 um (22.1% of the box) and a lower arm 62.64 um
+  high. The L core is 9,240.7 um2 and the start 50.7%.
+- The lower row, 3 x 8.36 + 6.08 + 2 x 17.28 = 65.72 um, leaves 44.48 um of
+  the bottom edge for the update pins (at least ``UPDATE_SPAN``, 24 um).
+
+``flow/outline.tcl`` derives these under ``L_SQUARE_BOX`` and stops if the
+start differs from ``L_UTILIZATION`` by more than a point. The floorplan
+check holds F0's fixed figures: an L with the notch at the top right, the
+notch between 22% and 28% of the box, every interface on its A0 edge in
+A0's order, and the 51% start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - E0
+     - F0
+   * - Bounding box (um)
+     - 156.82 x 149.04
+     - 114.48 x 114.48
+   * - Bounding box area (um2)
+     - 23,372
+     - 13,106
+   * - Notch (um), share of the box
+     - x 89.86 to 156.82, y 71.28 to 149.04, 22.3%
+     - x 53.57 to 114.48, y 66.96 to 114.48, 22.1%
+   * - Core area of the L (um2)
+     - 16,862
+     - 9,241
+   * - Starting utilization
+     - 51.2%
+     - 50.7% (3,078 um2 of cells with scan, 1,609 um2 of macros)
+
+Macros and channels
+-------------------
+
+Each register file has 210 signal pins on its left edge in M4, 24 nm squares
+every 0.144 um, 3.7 times as dense as the 256x34 SRAM's, and its M4 supply
+stripes start 24 nm inside that edge. A pin edge faces a channel, and two
+tables face each other across one. The channel is derived from the pin
+escape and the hold buffers.
+
+- Pin escape. A channel between two register files takes 420 pin wires over
+  30.2 um of each edge. They leave on M4 and turn onto M5 and M7 (vertical)
+  to reach the mouth, and M5 alone gives 360 tracks in a 17.28 um channel.
+- Hold buffers. The write port adds 136 inputs per macro (7 address, 64
+  data, 64 mask and the enable) that need hold buffers at FF, 680 in all,
+  and with the read ports and the metadata macros the block has 928 macro
+  inputs against 648 in E0. At 2 to 3 buffers an input, a channel between
+  two tables holds about 750 buffers, 65 um2 at 0.087 um2 each.
+- Rows. A row piece under 14 um beside a macro has no tap and is removed,
+  so a channel must leave 14 um of rows between the 1.08 um halos. At
+  12.96 um the first floorplan had no rows in its channels (run record
+  "Revision F0 in its own L"). At 17.28 um, E0's channel, each channel has
+  15.12 um of rows, 508 um2 over a table's height, so the hold buffers fill
+  it to about 13%, and global placement holds the rest of it to 30%
+  (``CHANNEL_DENSITY``) so that the logic stays clear of the wires.
+
+Lower left corners in um, on the die. Each macro is moved right by less than
+an M5 pitch, until its pin column lies between two M5 tracks at least 4 nm
+from each. Where an M5 track crossed the pins, the router dropped its vias
+onto them and their M4 enclosures broke the spacing to the supply stripes
+(408 markers at the pin edges of T1, T3 and T4 in the fourth floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x, y
+     - Orientation
+   * - ``u_table_t0.u_ram``, ``u_table_t1.u_ram``
+     - 2.160, 78.720 and 27.808, 78.720
+     - MY, R0
+   * - ``u_table_t2.u_ram``, ``u_table_t3.u_ram``
+     - 46.640, 2.160 and 72.264, 2.160
+     - MY, R0
+   * - ``u_table_t4.u_ram``
+     - 80.624, 2.160
+     - MY
+   * - ``u_meta.u_ram_hi``, ``u_meta.u_ram_lo``
+     - 106.240, 2.160 and 106.240, 18.960
+     - R0, R0
+
+The rows follow the data flow, as in E0.
+
+- T0 and T1 stand along the top of the left arm against its left edge, with
+  their channel open downward. The lookup pins are on the notch's vertical
+  edge beside them, and the 15.24 um between T1 and that edge hold the S1
+  hash.
+- T2 and T3 face each other, and T4 faces the metadata halves, along the
+  bottom of the lower arm against its right edge, with their channels open
+  upward to the select logic and the region table at the corner. T3 and T4
+  stand back to back.
+- The metadata halves are stacked to a table's height against the right
+  edge, with their pins facing T4. In the third floorplan they stood
+  between T4 and T2, and the metadata grid's M6 straps every 2.16 um left
+  one M6 track a gcell over them for the wires that crossed, which ran 6
+  edges over the reserve.
+
+Region table zone
+-----------------
+
+The zone is E0's fence at the inside corner, 4.32 um from the table rows:
+x 2.16 to 112.32 um and y 39.96 to 64.80 um below the corner, and x 2.16 to
+51.41 um and y 64.80 to 74.52 um above it, 3,215 um2 with 1,509 um2 of
+cells (46.9%). No channel opens into it, and the floorplan check holds that.
+E0's corner measures carry over: the notch pins 10 um clear of the corner
+on two layers each, the prediction output buffers under their pins, and the
+50% partial blockage within 8 um of the corner during global placement.
+
+Grid
+----
+
+F0 takes E0's grid plan: M1 and M2 rails under M7 straps and an M8 and M9
+mesh, the zone's stacks thinned to every third rail, and every macro's M4
+supply stripes tapped by M5 and M6 straps that drop to the M7 straps. The
+register files take the table grid, the metadata halves the denser metadata
+grid. The drop is held within 3% a rail at the stated macro power, 3.41 mW a
+register file and 1.37 mW a metadata half.
+
+F0's bump plan is E0's checkerboard of 16 um pads at E0's origin, clipped to
+F0's L (``signoff/btb_f0_bumps.toml``, written by ``scripts/bump_plan.py``;
+36 points on VDD and 39 on VSS). On F0's 114.48 um die only four columns of
+pads fit, and the metadata halves in the lower right corner stand 30 um and
+more from the nearest VDD pads. With E0's grid the drop was 3.59% on VDD at
+``u_meta.u_ram_hi`` (run record "Revision F0 in its own L", runs 7 and 8). Other origins of the checkerboard
+moved the worst point to T0 in the opposite corner, since the two corners are
+98 um apart and the columns span 75 um. Two changes to the grid closed it:
+
+- The metadata grid takes M7 straps of its own every 1.8 um down to its M6
+  straps (``METADATA_M7_PITCH``), in place of the core grid's one pair
+  across a half. Alone, that gave 3.23%.
+- The M9 straps are 1.98 um wide instead of 1.2 about the same centres
+  (``PDN_M9_WIDTH``), below the deck's 2 um maximum (M9.W.5). M8 and M9 carry
+  no signals, so nothing else pays for it.
+
+F0's drop is then 2.72% on VDD, at ``u_meta.u_ram_hi``, and 1.94% on VSS,
+with the stated macro power.
+
+Spares and clock
+----------------
+
+D0's spare plan and rules apply at F0's density, with groups inserted to
+cover every cell within 18 um at global placement. F0 has 428 spare cells
+in 30 groups (59.9 um2, 1.7% of the standard-cell area), and the spare check
+holds the reach at 22 um on the placed and final layouts (worst 17.9 um on
+both). The tree hook sizes the clock gates (36 drive steps, worst output
+edge 50.0 ps at SS), and the register files' read and write gates are
+sinks of the register tree like the region table's. The port-register skew
+is 26.0 ps at SS, with no routed upsizing stage.

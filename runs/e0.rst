@@ -214,6 +214,51 @@ buffer under ``pred_target[42]``. The tree hook's repair sizes that driver,
 and the routed stage keeps +81.9 ps against its 500.5 ps budget, where D1 on
 D0's layout keeps +64.5 ps.
 
+Worst paths at sign-off
+=======================
+
+``make stage-slack-e0`` times the hand-off views of the layout of record,
+whose slacks equal sign-off's to 0.1 ps, one mode and corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Slack
+     - Start
+     - End
+     - Stage
+   * - func, setup at SS
+     - +40.7 ps
+     - ``lkp_restart_qtag[0]``
+     - ``u_lookup_ctrl.tail_q[0]``
+     - S1, restart tag to the queue tail
+   * - func, hold at FF
+     - +8.9 ps
+     - ``spare_g07_flop_1/QN``
+     - ``u_write_queue.word_q[10][6]`` (SI)
+     - scan link into the write queue
+   * - shift, setup at SS
+     - +5,020.9 ps
+     - ``apb_psel``
+     - ``u_apb.request_wdata[5]``
+     - APB input on the 10 ns shift clock
+   * - shift, hold at FF
+     - +8.9 ps
+     - ``spare_g07_flop_1/QN``
+     - ``u_write_queue.word_q[10][6]`` (SI)
+     - scan link into the write queue
+   * - S3a, setup at SS
+     - +81.9 ps
+     - ``u_select.s3_pointer_select_q[32]``
+     - ``pred_target[21]``
+     - S3a
+   * - Table write enable, setup at SS
+     - +146.8 ps
+     - ``lkp_valid``
+     - ``u_table_t0_w0.u_ram/we_in``
+     - S1, write slot select
+
 Checks
 ======
 

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is at 8 threads, the ECO stages, C0, D0, D1 and E0 at 4. WNS, TNS and hold are the flow's own figures at
+Every run is at 8 threads, the ECO stages, C0, D0, D1, E0 and F0 at 4. WNS, TNS and hold are the flow's own figures at
 the stage reached (slow corner for setup, worst corner for hold), except in
 the sign-off rows, which give sign-off's (SS and FF, extracted). Overflow is
 in tracks over the router's reserve, and DRC counts the router's markers,
@@ -453,6 +453,57 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 router, 0 deck
      - 9,060
      - ``e0.rst``
+
+   * - F0 floorplans 1 to 3: square box on the row grid, 12.96 um channels; least core area; square box at 50.7%
+     - 819384e
+     - global route
+     -
+     -
+     -
+     - 1 (run 2), 6 (run 3)
+     -
+     -
+     - ``f0.rst``
+   * - F0 floorplans 4 and 5: metadata stack at the right edge; pins between M5 tracks
+     - 819384e
+     - GDS
+     -
+     -
+     -
+     - 0, 0
+     - 408 and 3 router markers besides the notch's 224
+     -
+     - ``f0.rst``
+   * - F0 floorplan 6, T3 and T4 moved together
+     - 819384e
+     - whole sign-off
+     - +42.7
+     - 0
+     - +5.9
+     - 1
+     - 224 router; ir failed (3.63% on VDD)
+     - 4,959
+     - ``f0.rst``
+   * - F0 floorplan 7, channels held to 30% in global placement
+     - a8de2de
+     - GDS, sign-off's drop alone
+     - +24.9 (final report)
+     - 0
+     -
+     - 0 (also at 8 threads)
+     - 224 router; drop 3.59% on VDD
+     - 4,946
+     - ``f0.rst``
+   * - F0 layout of record, metadata M7 straps and 1.98 um M9 straps
+     - 91ca4ea
+     - SIGNOFF PASS with --record
+     - +48.2
+     - 0
+     - +4.6
+     - 0 (also at 8 threads)
+     - 224 router, 0 deck
+     - 4,948
+     - ``f0.rst``
 
    * - Whole sign-off of A0, ECO 1, B0, C0, D0, D1 and E0 from a clean clone
      - 61790e8

@@ -21,7 +21,11 @@ turns off ECO 1's alternate delivery, to D0 as a metal-only ECO made from
 D0's spare cells alone (`doc/spec.rst`, Spare cells and Metal-only ECO).
 Revision E0 is D1's function, written into a copy of the RTL, rebuilt from
 synthesis with spare cells at C0's clock in an L whose bounding box is 11%
-smaller than A0's (`doc/spec.rst`, Revision E0).
+smaller than A0's (`doc/spec.rst`, Revision E0). Revision F0 is a
+derivative of E0 for a cost-down die: the same clock, ports and registers
+with half the table capacity, each table in one `fakeregfile_128x64`
+two-port register file of 128 sets (both ways in one word) and 64 region
+entries, in its own L at E0's 51% start (`doc/spec.rst`, Revision F0).
 
 ![Routed layout of btb, revision D1](runs/btb_d1_routed.png)
 
@@ -33,6 +37,12 @@ places, from the same floorplan script.
 
 The routed L outline of E0 (156.8 x 149.0 um, 23,372 um2, notch at the top
 right), with its own pin places on A0's edges in A0's order.
+
+![Routed layout of btb, revision F0](runs/btb_f0_routed.png)
+
+The routed L outline of F0 (114.5 x 114.5 um, 13,106 um2, notch at the top
+right): T0 and T1 on top, T2 and T3 and then T4 facing the stacked metadata
+halves along the bottom, the region table zone between the rows.
 
 Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
 adds C0 at 50da853 (`runs/release_1.1.rst`), and release 1.2 adds D0 and D1 at
@@ -58,30 +68,32 @@ rebuilt A0, ECO 1, B0, C0, D0, D1 and E0 from an empty build folder at
 61790e8 (`runs/signoff_61790e8.txt`), and from E0's run record
 (`runs/e0.rst`) for its zone and routing. The utilization at the floorplan
 comes from `make place` on 69b9343 for A0 and from the flow's log for E0.
-The limits of C0, D0, D1 and E0 differ from A0's and B0's where the table
-gives two values.
+The limits of C0, D0, D1, E0 and F0 differ from A0's and B0's where the
+table gives two values. F0's figures come from its whole sign-off with the
+record written, on the build of 91ca4ea, and from its run record
+(`runs/f0.rst`); F0 is not yet part of a release.
 
-| Target | Limit, A0 and B0 / C0, D0, D1, E0 | A0 | B0 | C0 | D0 | D1 | E0 |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +40.7 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.9 ps |
-| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 27.3 ps, 29.7 ps |
-| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met |
-| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% |
-| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 3.8% |
-| Utilization of the L | 46% at the start; E0's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.0% routed |
-| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) |
-| Edges over the router's reserve before detailed routing | none for C0, D0 and E0 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 and at 8 threads |
-| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 17.6 um |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.06% at 82.5 mW, E0's bumps |
-| Size, synthesized | at most 1.5 x 54,000 cells | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,644 |
-| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |
-| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
-| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
+| Target | Limit, A0 and B0 / C0, D0, D1, E0, F0 | A0 | B0 | C0 | D0 | D1 | E0 | F0 |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +40.7 ps | +48.2 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.9 ps | +4.6 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 27.3 ps, 29.7 ps | 26.0 ps, 29.4 ps |
+| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met | met |
+| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% | 100%, nothing subtracted |
+| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 3.8% | 2.5% |
+| Utilization of the L | 46% at the start; E0's and F0's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.0% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed |
+| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0; none for F0 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) | 13,106 um2, its own L (no box goal) |
+| Edges over the router's reserve before detailed routing | none for C0, D0, E0 and F0 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 and at 8 threads | 0 at 4 and at 8 threads |
+| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 17.6 um | 428 in 30 groups, 1.7%, every cell within 17.9 um |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.06% at 82.5 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps |
+| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,644 | 18,125 |
+| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |  |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
+| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
 typical-only views and stated macro power, so they are estimates there.
@@ -188,6 +200,29 @@ Closed:
   groups side by side.
 - Release 1.3: the release bars pass on A0, ECO 1, B0, C0, D0, D1 and E0
   with nothing open (`runs/release_1.3.rst`).
+- Revision F0 (`make f0-final`): E0's function with one patch,
+  `f0/f0.patch`, on a copy of E0's RTL and bench: five 128x64 two-port
+  register files with both ways of a set in one word, 32-bit entries, a
+  7-bit index and 6-bit tag, 64 region entries, writes on the write ports
+  held one cycle by the same-word rule (compared beside the hash), no write
+  slot, and a target that starts on its credit whatever `lkp_restart` is.
+  The project's own register-file model flags a read and a write of one
+  word in one cycle. The bench, patched for F0 with its model at F0's sizes,
+  adds `same_word`, `way_mask`, `consecutive_merge`, `deep_merge`,
+  `reset_held_address` and `region_wrap`, and shows the lookup rate at 100
+  with nothing subtracted and no target dropped. Outline from the 51% start
+  and the macro rows (13,106 um2, notch 22.1%, 50.7% at the start), eight
+  recorded floorplans to no edge over the reserve at 4 and 8 threads and
+  routing clean, and a grid that holds the metadata corner at 2.72%
+  (`runs/f0.rst`). SIGNOFF PASS with the record written; the project's
+  checks on the final layout (the floorplan check on F0's figures with its
+  failing cases, SLVT, four-state reset, scan shift, bench and port
+  figures, spare rules with the reach on the placed and final layouts, bump
+  plan); the equivalence checker on its synthesized, placed and final
+  netlists; its hand-off views and spare list, read back within 0.1 ps.
+  CI runs F0's flow through placement, its early sign-off, placed
+  equivalence, floorplan check and failing cases, placed spare check, bump
+  plan check and bench with coverage and mutants.
 
 Open:
 - The LEF abstract draws the L as obstructions only, since the kit has no
@@ -246,6 +281,25 @@ Open:
   layers with code of its own beside the zone section's three-layer sweep.
 - E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
   E0's die. A top with another bump grid must check the drop again.
+- Release 1.4, with F0, is not declared yet: it needs one clean
+  `make signoff` and `make release` on all eight configurations.
+- F0's drop margin is 0.28 points on VDD, at the metadata halves in the
+  die's lower right corner, 30 um and more from the nearest VDD pads of an
+  assumed bump plan (E0's checkerboard at E0's origin). Only four columns
+  of pads fit F0's die, so no origin serves both that corner and T0's; the
+  fix was the metadata grid's own M7 straps and 1.98 um M9 straps.
+- One of F0's 30 mutants survives: it moves the reset of
+  `u_write_queue.word_q[0]`, which no output can show, but sign-off's proof
+  did not finish on it and a bounded search of a miter reached 7 cycles
+  only, so it rests on reasoning (`runs/f0.rst`).
+- F0's bench lowered some coverage goals that its at-once write drain no
+  longer reaches (write merges in `taken_chains`, queue depth in
+  `write_pressure`), `phase_change` saw one ageing draw after its phase
+  change, the same-word hold was not seen on T4, and the hold of an array
+  read against the queue's head was not reached.
+- In F0 a fetch side that looks up one set in every cycle holds a queued
+  write to that set's word for as long; merges keep the queue from growing,
+  so nothing deadlocks.
 - D0's and D1's final layouts have cells up to 28.5 um from a spare group
   (two clock buffers and 13 hold buffers that the tree and hold repair put
   in after the groups), found by the spare check's reach rule, which D0's
@@ -293,13 +347,18 @@ step.
 | `make e0-synth-equivalence e0-place-equivalence e0-equivalence` | E0's synthesized, placed and final netlists against its RTL |
 | `make e0-check-floorplan e0-check-floorplan-bad` | the floorplan check on E0's fixed figures, and its failing cases |
 | `make e0-spares e0-spares-placed e0-bumps` | E0's spare list and rules with the reach, and its bump plan against the generator |
-| `make stage-slack-d1 stage-slack-e0` | S3a's worst slack on the hand-off views |
-| `make signoff` | A0, ECO 1, B0, C0, D0, D1 and E0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0}`, and the project's own checks on each final layout |
+| `make stage-slack-d1 stage-slack-e0 stage-slack-f0` | the worst setup and hold paths of each mode, S3a's and the table write enables' on the hand-off views |
+| `make f0-bench f0-function` | the bench, coverage and mutants on F0's patched RTL and bench through `signoff` |
+| `make f0-place f0-final` | F0's flow under its own variant in its own L, spare cells in, from synthesis to GDS |
+| `make f0-synth-equivalence f0-place-equivalence f0-equivalence` | F0's synthesized, placed and final netlists against its RTL |
+| `make f0-check-floorplan f0-check-floorplan-bad` | the floorplan check on F0's fixed figures, and its failing cases |
+| `make f0-spares f0-spares-placed f0-bumps` | F0's spare list and rules with the reach, and its bump plan against the generator |
+| `make signoff` | A0, ECO 1, B0, C0, D0, D1, E0 and F0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0,f0}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
-| `make release` | `signoff run --release` on the seven layouts that `make signoff` left |
-| `make handoff` | the hand-off views of A0, B0, C0, D1 and E0 from their routed databases, read back and timed against sign-off, with D1's and E0's spare lists, in `build/handoff` |
+| `make release` | `signoff run --release` on the eight layouts that `make signoff` left |
+| `make handoff` | the hand-off views of A0, B0, C0, D1, E0 and F0 from their routed databases, read back and timed against sign-off, with D1's, E0's and F0's spare lists, in `build/handoff` |
 | `make handoff-check-bad` | the comparison of hand-off timing with sign-off, on inputs on which it must fail |
-| `make routed-picture d1-picture e0-picture` | the routed layout pictures in `runs/` |
+| `make routed-picture d1-picture e0-picture f0-picture` | the routed layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
 
@@ -310,8 +369,8 @@ step.
 | `rtl/` | the frozen A0 design, one module per file |
 | `eco/` | the ECO patches, their design descriptions and make rules |
 | `c0/` | speed grade C0's design description and make rules |
-| `d0/`, `d1/`, `e0/` | revisions D0's, D1's and E0's design descriptions and make rules |
-| `macros/` | simulation models of the two SRAM macros |
+| `d0/`, `d1/`, `e0/`, `f0/` | revisions D0's, D1's, E0's and F0's design descriptions and make rules, and F0's patch |
+| `macros/` | simulation models of the SRAM and register-file macros |
 | `tb/` | reference model and testbench |
 | `flow/` | constraints and the layout scripts and settings |
 | `tools/` | make include and scripts that call the tools |

@@ -84,8 +84,10 @@ that did not.
 
 Runs 2 to 8 used the same channels, 17.28 um wide, E0's width: 15.12 um of
 rows between the halos, 508 um2 along a table. Run 8's layout was built
-twice from a clean flow folder and by ``make f0-final``, and the two final
-DEFs are identical.
+twice, in a scratch flow folder and by ``make f0-final``, and the two final
+DEFs are identical. The same flow at 8 threads (``NUM_CORES=8`` in a scratch
+flow folder) gives the 4-thread run's global placement and global routing
+databases bit for bit, with no edge over the reserve.
 
 F0 against E0
 =============

@@ -83,37 +83,46 @@ e0-early: e0-place
 
 # SPARE CELLS
 # D0's rules on E0's placed and final layouts, with the reach held on both.
-# The failing cases stay D0's.
+# The failing cases stay D0's. The same rules serve F0: a revision's layout
+# (1), its folder (2), the setting that says which layout (3) and the log's
+# name (4).
+define revision_spares
+mkdir -p $(2)
+DEF=$(1) $(3) SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(2)/$(4).log 2>&1; \
+  status=$$?; grep -v '^\[INFO' $(2)/$(4).log; exit $$status
+endef
+
 .PHONY: e0-spares e0-spares-placed
 
 e0-spares: $(E0_RESULTS)/6_final.gds
-	mkdir -p $(E0_DIR)
-	DEF=$(E0_RESULTS)/6_final.def SPARES_CSV=$(E0_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(E0_DIR)/spares.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(E0_DIR)/spares.log; exit $$status
+	$(call revision_spares,$(E0_RESULTS)/6_final.def,$(E0_DIR),SPARES_CSV=$(E0_DIR)/spares.csv,spares)
 
 e0-spares-placed: $(E0_PLACED_DEF)
-	mkdir -p $(E0_DIR)
-	DEF=$< CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(E0_DIR)/spares_placed.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(E0_DIR)/spares_placed.log; exit $$status
+	$(call revision_spares,$<,$(E0_DIR),CLOCK_ROOT=1,spares_placed)
 
 # BUMP PLAN
-# The committed plan must be what scripts/bump_plan.py gives for E0's die as
-# placed, and the comparison must fail on the plan of another origin.
-e0_die = $(shell python3 -c 'import re, sys; \
+# The committed plan (1) must be what scripts/bump_plan.py gives for the die
+# of the placed layout (3), and the comparison must fail on the plan of
+# another origin. The files go to the revision's folder (2).
+die_corners = $(shell python3 -c 'import re, sys; \
   area = re.search(r"^DIEAREA ([^;]*);", open(sys.argv[1]).read(), re.M).group(1); \
   numbers = [int(word) / 1000 for word in area.replace("(", " ").replace(")", " ").split()]; \
   xs, ys = sorted(set(numbers[0::2])), sorted(set(numbers[1::2])); \
-  print(xs[2], ys[2], xs[1], ys[1])' $(E0_PLACED_DEF))
+  print(xs[2], ys[2], xs[1], ys[1])' $(1))
+
+define revision_bumps
+mkdir -p $(2)
+tail -n +5 $(1) > $(2)/bumps_committed.toml
+python3 scripts/bump_plan.py --die $(call die_corners,$(3)) --origin 17 13 > $(2)/bumps.toml
+diff $(2)/bumps_committed.toml $(2)/bumps.toml
+python3 scripts/bump_plan.py --die $(call die_corners,$(3)) --origin 17 17 > $(2)/bumps_other.toml
+! diff -q $(2)/bumps_committed.toml $(2)/bumps_other.toml
+endef
 
 .PHONY: e0-bumps
 
 e0-bumps: $(E0_PLACED_DEF)
-	mkdir -p $(E0_DIR)
-	tail -n +5 signoff/btb_e0_bumps.toml > $(E0_DIR)/bumps_committed.toml
-	python3 scripts/bump_plan.py --die $(e0_die) --origin 17 13 > $(E0_DIR)/bumps.toml
-	diff $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps.toml
-	python3 scripts/bump_plan.py --die $(e0_die) --origin 17 17 > $(E0_DIR)/bumps_other.toml
-	! diff -q $(E0_DIR)/bumps_committed.toml $(E0_DIR)/bumps_other.toml
+	$(call revision_bumps,signoff/btb_e0_bumps.toml,$(E0_DIR),$(E0_PLACED_DEF))
 
 # WORST PATHS ON THE HAND-OFF VIEWS
 # The worst setup and hold paths of each mode, and at SS those of S3a and of

@@ -82,33 +82,14 @@ f0-early: f0-place
 
 # SPARE CELLS
 # D0's rules on F0's placed and final layouts, with the reach held on both.
-.PHONY: f0-spares f0-spares-placed
+.PHONY: f0-spares f0-spares-placed f0-bumps
 
 f0-spares: $(F0_RESULTS)/6_final.gds
-	mkdir -p $(F0_DIR)
-	DEF=$(F0_RESULTS)/6_final.def SPARES_CSV=$(F0_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(F0_DIR)/spares.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(F0_DIR)/spares.log; exit $$status
+	$(call revision_spares,$(F0_RESULTS)/6_final.def,$(F0_DIR),SPARES_CSV=$(F0_DIR)/spares.csv,spares)
 
 f0-spares-placed: $(F0_PLACED_DEF)
-	mkdir -p $(F0_DIR)
-	DEF=$< CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(F0_DIR)/spares_placed.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(F0_DIR)/spares_placed.log; exit $$status
+	$(call revision_spares,$<,$(F0_DIR),CLOCK_ROOT=1,spares_placed)
 
 # BUMP PLAN
-# The committed plan must be what scripts/bump_plan.py gives for F0's die as
-# placed, and the comparison must fail on the plan of another origin.
-f0_die = $(shell python3 -c 'import re, sys; \
-  area = re.search(r"^DIEAREA ([^;]*);", open(sys.argv[1]).read(), re.M).group(1); \
-  numbers = [int(word) / 1000 for word in area.replace("(", " ").replace(")", " ").split()]; \
-  xs, ys = sorted(set(numbers[0::2])), sorted(set(numbers[1::2])); \
-  print(xs[2], ys[2], xs[1], ys[1])' $(F0_PLACED_DEF))
-
-.PHONY: f0-bumps
-
 f0-bumps: $(F0_PLACED_DEF)
-	mkdir -p $(F0_DIR)
-	tail -n +5 signoff/btb_f0_bumps.toml > $(F0_DIR)/bumps_committed.toml
-	python3 scripts/bump_plan.py --die $(f0_die) --origin 17 13 > $(F0_DIR)/bumps.toml
-	diff $(F0_DIR)/bumps_committed.toml $(F0_DIR)/bumps.toml
-	python3 scripts/bump_plan.py --die $(f0_die) --origin 17 17 > $(F0_DIR)/bumps_other.toml
-	! diff -q $(F0_DIR)/bumps_committed.toml $(F0_DIR)/bumps_other.toml
+	$(call revision_bumps,signoff/btb_f0_bumps.toml,$(F0_DIR),$(F0_PLACED_DEF))

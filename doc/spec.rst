@@ -1504,7 +1504,10 @@ with C0's port budgets, and its ports, names and widths are E0's. The
 configuration is ``btb_f0``.
 
 F0's RTL is E0's with one patch, ``f0/f0.patch``, which make applies to a
-copy of E0's RTL and testbench. ``rtl/`` and A0 to E0 are unchanged. The
+copy of E0's RTL and testbench. ``rtl/`` and A0 to E0 are unchanged. F0 is
+built from synthesis at 937.5 ps under its own flow variant, ``f0``
+(``flow/config_f0.mk``, on top of E0's settings), at 4 threads
+(``F0_CORES``). The
 macro model ``macros/fakeregfile_128x64.v`` is the project's own, written
 from the Liberty pins: the kit's Verilog for this macro is a single-port
 model whose pins match neither its LEF nor its Liberty.

@@ -45,33 +45,29 @@ right): T0 and T1 on top, T2 and T3 and then T4 facing the stacked metadata
 halves along the bottom, the region table zone between the rows.
 
 Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
-adds C0 at 50da853 (`runs/release_1.1.rst`), and release 1.2 adds D0 and D1 at
-7e095fb (`runs/release_1.2.rst`). Release 1.3 is A0, B0, C0, D0, D1 and E0 at
-61790e8: a clean clone's `make signoff` gave SIGNOFF PASS on A0, ECO 1, B0,
-C0, D0, D1 and E0 with the record check and passed all 66 checks,
-`signoff run --release` passed on all seven (`make release`), and
-`make handoff` built the views of A0, B0, C0, D1 and E0, with D1's and E0's
-spare lists, read them back and found their timing equal to sign-off's to
-the 0.1 ps (`runs/release_1.3.rst`). A0 to D1 rebuild there to the final
-DEFs of release 1.2 bit for bit. Later commits change run records, the
-release record and this README, and share code that scripts repeated (one
-make function for the flow calls of C0, D0 and E0 and one for the zone gcell
-report's failing cases, and E0's outline takes the macro widths from the
-floorplan's geometry procedures). make gives the same flow commands after
-them, and E0's placed and final DEFs rebuild bit for bit, so no layout
-changes.
+adds C0 at 50da853 (`runs/release_1.1.rst`), release 1.2 adds D0 and D1 at
+7e095fb (`runs/release_1.2.rst`), and release 1.3 adds E0 at 61790e8
+(`runs/release_1.3.rst`). Release 1.4 is A0, B0, C0, D0, D1, E0 and F0 at
+e0ddd24: a clean clone's `make signoff` gave SIGNOFF PASS on A0, ECO 1, B0,
+C0, D0, D1, E0 and F0 with the record check and passed all 78 checks,
+`signoff run --release` passed on all eight (`make release`), and
+`make handoff` built the views of A0, B0, C0, D1, E0 and F0, with D1's, E0's
+and F0's spare lists, read them back and found their timing equal to
+sign-off's to the 0.1 ps (`runs/release_1.4.rst`). A0 to E0 rebuild there to
+the final DEFs of release 1.3 bit for bit, and F0 to its layout of record.
+Later commits change run records, the documents and this README, and share
+the spare and bump plan make rules of E0 and F0 (c9c9240, the same commands
+but for one joined shell line), so no layout changes.
 
 ## Targets and results
 
-Every figure comes from the one clean `make signoff` of release 1.3, which
-rebuilt A0, ECO 1, B0, C0, D0, D1 and E0 from an empty build folder at
-61790e8 (`runs/signoff_61790e8.txt`), and from E0's run record
-(`runs/e0.rst`) for its zone and routing. The utilization at the floorplan
-comes from `make place` on 69b9343 for A0 and from the flow's log for E0.
+Every figure comes from the one clean `make signoff` of release 1.4, which
+rebuilt A0, ECO 1, B0, C0, D0, D1, E0 and F0 from an empty build folder at
+e0ddd24 (`runs/signoff_e0ddd24.txt`), and from E0's and F0's run records
+(`runs/e0.rst`, `runs/f0.rst`) for their zones and routing. The utilization at the floorplan
+comes from `make place` on 69b9343 for A0 and from the flow's logs for E0 and F0.
 The limits of C0, D0, D1, E0 and F0 differ from A0's and B0's where the
-table gives two values. F0's figures come from its whole sign-off with the
-record written, on the build of 91ca4ea, and from its run record
-(`runs/f0.rst`); F0 is not yet part of a release.
+table gives two values.
 
 | Target | Limit, A0 and B0 / C0, D0, D1, E0, F0 | A0 | B0 | C0 | D0 | D1 | E0 | F0 |
 |---|---|---|---|---|---|---|---|---|
@@ -146,10 +142,10 @@ Closed:
   lies on the die's edge against the notch, which the router takes for an
   obstruction, no shape lies in the notch, and sign-off's DRC and routing
   checks are clean (`runs/c0.rst`, Router markers at the notch).
-- The hand-off views of A0, B0, C0, D1 and E0 (`make handoff`), written,
-  read back and timed within 2 ps of sign-off at every corner and mode
-  (`runs/handoff_timing.rst`, `runs/release_1.3.rst`), with D1's and E0's
-  spare lists.
+- The hand-off views of A0, B0, C0, D1, E0 and F0 (`make handoff`),
+  written, read back and timed within 2 ps of sign-off at every corner and
+  mode (`runs/handoff_timing.rst`, `runs/release_1.4.rst`), with D1's, E0's
+  and F0's spare lists.
 - Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
   (`make release`, `runs/release_1.0.rst`).
 - Release 1.1: the release bars pass on A0, ECO 1, B0 and C0 with nothing
@@ -200,6 +196,8 @@ Closed:
   groups side by side.
 - Release 1.3: the release bars pass on A0, ECO 1, B0, C0, D0, D1 and E0
   with nothing open (`runs/release_1.3.rst`).
+- Release 1.4: the release bars pass on A0, ECO 1, B0, C0, D0, D1, E0 and
+  F0 with nothing open (`runs/release_1.4.rst`).
 - Revision F0 (`make f0-final`): E0's function with one patch,
   `f0/f0.patch`, on a copy of E0's RTL and bench: five 128x64 two-port
   register files with both ways of a set in one word, 32-bit entries, a
@@ -281,8 +279,6 @@ Open:
   layers with code of its own beside the zone section's three-layer sweep.
 - E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
   E0's die. A top with another bump grid must check the drop again.
-- Release 1.4, with F0, is not declared yet: it needs one clean
-  `make signoff` and `make release` on all eight configurations.
 - F0's drop margin is 0.28 points on VDD, at the metadata halves in the
   die's lower right corner, 30 um and more from the nearest VDD pads of an
   assumed bump plan (E0's checkerboard at E0's origin). Only four columns

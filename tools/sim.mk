@@ -114,3 +114,23 @@ sim-scan-bad: $(SCAN_DIR)/cells.v $(FINAL_DEF) tb/btb_scan_tb.sv
 	! $(POPPY) sim -nospecify $(SCAN_FILES) $(SCAN_DIR)/cut.v tb/btb_scan_tb.sv --top btb_scan_tb --seed 1 \
 	  $(scan_lengths) > $(SCAN_DIR)/scan_bad.log 2>&1
 	grep -m 1 'SCAN FAIL' $(SCAN_DIR)/scan_bad.log
+
+# REGISTER-FILE MODEL
+# The 128x64 model must pass its own bench, and must flag a read and a write
+# of one word in one cycle: sim-register-file-bad makes the bench do that,
+# and poppy must fail on the model's error.
+REGFILE_DIR ?= build/tb/register-file
+REGFILE_FILES = macros/fakeregfile_128x64.v tests/register_file_tb.sv
+
+.PHONY: sim-register-file sim-register-file-bad
+
+sim-register-file:
+	mkdir -p $(REGFILE_DIR)
+	$(POPPY) sim $(REGFILE_FILES) --top register_file_tb --seed 1 > $(REGFILE_DIR)/good.log 2>&1 \
+	  || { tail -20 $(REGFILE_DIR)/good.log; exit 1; }
+	grep 'register file bench done' $(REGFILE_DIR)/good.log
+
+sim-register-file-bad:
+	mkdir -p $(REGFILE_DIR)
+	! $(POPPY) sim $(REGFILE_FILES) --top register_file_tb --seed 1 +collide=1 > $(REGFILE_DIR)/bad.log 2>&1
+	grep -m 1 'read and write of word 9 in one cycle' $(REGFILE_DIR)/bad.log

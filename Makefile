@@ -40,7 +40,8 @@ CI_GROUPS = \
   "equivalence early check-floorplan check-vt check-scripts c0-place c0-early c0-place-equivalence c0-check-floorplan" \
   "d0-place d0-early d0-place-equivalence d0-check-floorplan d0-spares-placed d0-spares-bad d0-function" \
   "e0-place e0-early e0-place-equivalence e0-check-floorplan e0-check-floorplan-bad e0-spares-placed e0-bumps" \
-  "f0-place f0-early f0-place-equivalence f0-check-floorplan f0-check-floorplan-bad f0-spares-placed f0-bumps" \
+  "f0-place f0-early f0-place-equivalence f0-check-floorplan f0-check-floorplan-bad f0-spares-placed f0-bumps \
+    sim-register-file sim-register-file-bad" \
   "d1-function e0-function" \
   "f0-function"
 

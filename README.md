@@ -344,6 +344,7 @@ step.
 | `make e0-check-floorplan e0-check-floorplan-bad` | the floorplan check on E0's fixed figures, and its failing cases |
 | `make e0-spares e0-spares-placed e0-bumps` | E0's spare list and rules with the reach, and its bump plan against the generator |
 | `make stage-slack-d1 stage-slack-e0 stage-slack-f0` | the worst setup and hold paths of each mode, S3a's and the table write enables' on the hand-off views |
+| `make sim-register-file sim-register-file-bad` | the register-file model's own bench, and its same-word error on a bench that must fail |
 | `make f0-bench f0-function` | the bench, coverage and mutants on F0's patched RTL and bench through `signoff` |
 | `make f0-place f0-final` | F0's flow under its own variant in its own L, spare cells in, from synthesis to GDS |
 | `make f0-synth-equivalence f0-place-equivalence f0-equivalence` | F0's synthesized, placed and final netlists against its RTL |

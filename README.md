@@ -311,7 +311,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks (`make ci`), their groups side by side, about 12 minutes |
+| `bash .ci/run` | the CI checks (`make ci`), their groups side by side, about 9 minutes |
 | `make bench` | the testbench on the A0 RTL through `signoff` |
 | `make function` | the testbench, coverage and the mutants on A0 |
 | `make place` | synthesis, floorplan and placement into `build/flow` |

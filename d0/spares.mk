@@ -2,13 +2,19 @@
 SPARES_BAD = $(D0_DIR)/spares-bad
 spare_cells = PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 1 -no_init -no_splash -exit scripts/spare_cells.tcl
 
+# The check on a revision's layout (1), in its folder (2), with the settings
+# that say which layout and rules (3), logged under a name (4)
+define revision_spares
+mkdir -p $(2)
+DEF=$(1) $(3) $(spare_cells) > $(2)/$(4).log 2>&1; \
+  status=$$?; grep -v '^\[INFO' $(2)/$(4).log; exit $$status
+endef
+
 .PHONY: d0-spares d0-spares-placed d0-spares-bad
 
 # LIST AND RULES
 d0-spares: $(D0_ROUTED)/6_final.gds
-	mkdir -p $(D0_DIR)
-	DEF=$(D0_ROUTED)/6_final.def SPARES_CSV=$(D0_DIR)/spares.csv $(spare_cells) > $(D0_DIR)/spares.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(D0_DIR)/spares.log; exit $$status
+	$(call revision_spares,$(D0_ROUTED)/6_final.def,$(D0_DIR),SPARES_CSV=$(D0_DIR)/spares.csv,spares)
 
 # Before the clock trees, every spare flop must sit on the root net itself,
 # and every cell within the plan's reach of a group. The reach is not held on
@@ -16,9 +22,7 @@ d0-spares: $(D0_ROUTED)/6_final.gds
 SPARE_REACH = 20
 
 d0-spares-placed: $(D0_ROUTED)/3_place.def
-	mkdir -p $(D0_DIR)
-	DEF=$< CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(D0_DIR)/spares_placed.log 2>&1; \
-	  status=$$?; grep -v '^\[INFO' $(D0_DIR)/spares_placed.log; exit $$status
+	$(call revision_spares,$<,$(D0_DIR),CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH),spares_placed)
 
 # FAILING CASES
 # A copy of D0's placed layout changed by tests/cases/spare_NAME.sed must

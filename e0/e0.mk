@@ -83,22 +83,15 @@ e0-early: e0-place
 
 # SPARE CELLS
 # D0's rules on E0's placed and final layouts, with the reach held on both.
-# The failing cases stay D0's. The same rules serve F0: a revision's layout
-# (1), its folder (2), the setting that says which layout (3) and the log's
-# name (4).
-define revision_spares
-mkdir -p $(2)
-DEF=$(1) $(3) SPARE_REACH=$(SPARE_REACH) $(spare_cells) > $(2)/$(4).log 2>&1; \
-  status=$$?; grep -v '^\[INFO' $(2)/$(4).log; exit $$status
-endef
+# The failing cases stay D0's.
 
 .PHONY: e0-spares e0-spares-placed
 
 e0-spares: $(E0_RESULTS)/6_final.gds
-	$(call revision_spares,$(E0_RESULTS)/6_final.def,$(E0_DIR),SPARES_CSV=$(E0_DIR)/spares.csv,spares)
+	$(call revision_spares,$(E0_RESULTS)/6_final.def,$(E0_DIR),SPARES_CSV=$(E0_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH),spares)
 
 e0-spares-placed: $(E0_PLACED_DEF)
-	$(call revision_spares,$<,$(E0_DIR),CLOCK_ROOT=1,spares_placed)
+	$(call revision_spares,$<,$(E0_DIR),CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH),spares_placed)
 
 # BUMP PLAN
 # The committed plan (1) must be what scripts/bump_plan.py gives for the die

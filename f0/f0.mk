@@ -85,10 +85,10 @@ f0-early: f0-place
 .PHONY: f0-spares f0-spares-placed f0-bumps
 
 f0-spares: $(F0_RESULTS)/6_final.gds
-	$(call revision_spares,$(F0_RESULTS)/6_final.def,$(F0_DIR),SPARES_CSV=$(F0_DIR)/spares.csv,spares)
+	$(call revision_spares,$(F0_RESULTS)/6_final.def,$(F0_DIR),SPARES_CSV=$(F0_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH),spares)
 
 f0-spares-placed: $(F0_PLACED_DEF)
-	$(call revision_spares,$<,$(F0_DIR),CLOCK_ROOT=1,spares_placed)
+	$(call revision_spares,$<,$(F0_DIR),CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH),spares_placed)
 
 # BUMP PLAN
 f0-bumps: $(F0_PLACED_DEF)

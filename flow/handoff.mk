@@ -15,21 +15,19 @@ HANDOFF_E0_SIGNOFF ?= $(SIGNOFF_OUT)/e0
 HANDOFF_F0_RESULTS ?= $(F0_RESULTS)
 HANDOFF_F0_SIGNOFF ?= $(SIGNOFF_OUT)/f0
 HANDOFF_CORES ?= 4
+HANDOFF_SPARES = $(filter d1 e0 f0,$(HANDOFF_REVISIONS))
 HANDOFF_SDC = $(HANDOFF_DIR)/btb_views.sdc
 HANDOFF_SCENES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
 .PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-spares handoff-check-bad
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(filter d1 e0 f0,$(HANDOFF_REVISIONS)),handoff-spares)
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(HANDOFF_SPARES),handoff-spares)
 
 # SPARE CELLS
 # D1's list of spare cells, the used ones with their new nets, and E0's and
-# F0's go with their views.
-handoff-spares: $(addprefix handoff-,$(filter d1 e0 f0,$(HANDOFF_REVISIONS))) \
-  $(addsuffix -spares,$(filter d1 e0 f0,$(HANDOFF_REVISIONS)))
-	$(if $(filter d1,$(HANDOFF_REVISIONS)),cp $(D1_DIR)/spares.csv $(HANDOFF_DIR)/d1/spares.csv)
-	$(if $(filter e0,$(HANDOFF_REVISIONS)),cp $(E0_DIR)/spares.csv $(HANDOFF_DIR)/e0/spares.csv)
-	$(if $(filter f0,$(HANDOFF_REVISIONS)),cp $(F0_DIR)/spares.csv $(HANDOFF_DIR)/f0/spares.csv)
+# F0's go with their views. Each list stands in its revision's folder.
+handoff-spares: $(addprefix handoff-,$(HANDOFF_SPARES)) $(addsuffix -spares,$(HANDOFF_SPARES))
+	$(foreach revision,$(HANDOFF_SPARES),cp build/$(revision)/spares.csv $(HANDOFF_DIR)/$(revision)/spares.csv &&) true
 
 # REVISIONS
 handoff-a0: HANDOFF_RESULTS = $(HANDOFF_A0_RESULTS)

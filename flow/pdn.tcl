@@ -14,14 +14,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.056 -pitch 7.2 -offset 3.028
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-# A revision may widen the M9 straps about the same centres.
+# A revision may widen the M9 straps about the same centres (PDN_M9_WIDTH).
+set width 1.2
 if {[info exists ::env(PDN_M9_WIDTH)]} {
   set width $::env(PDN_M9_WIDTH)
-  add_pdn_stripe -grid core -layer M9 -width $width -spacing [format %.3f [expr {3.6 - $width}]] -pitch 7.2 \
-    -offset [format %.3f [expr {3.3 - $width / 2.0}]]
-} else {
-  add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.4 -pitch 7.2 -offset 2.7
 }
+add_pdn_stripe -grid core -layer M9 -width $width -spacing [format %.3f [expr {3.6 - $width}]] -pitch 7.2 \
+  -offset [format %.3f [expr {3.3 - $width / 2.0}]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.114 -max_columns 2 -max_rows 2
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114

@@ -56,8 +56,11 @@ and F0's spare lists, read them back and found their timing equal to
 sign-off's to the 0.1 ps (`runs/release_1.4.rst`). A0 to E0 rebuild there to
 the final DEFs of release 1.3 bit for bit, and F0 to its layout of record.
 Later commits change run records, the documents and this README, and share
-the spare and bump plan make rules of E0 and F0 (c9c9240, the same commands
-but for one joined shell line), so no layout changes.
+make rules that several revisions repeated (c9c9240 and b26e702: the spare
+checks of D0, E0 and F0, the bump plan checks, the hand-off's spare lists and
+the M9 strap line, with the same commands but for joined shell lines; E0's
+floorplan and placed databases and F0's floorplan rebuild bit for bit), so no
+layout changes.
 
 ## Targets and results
 
@@ -272,11 +275,15 @@ Open:
   22% notch the strip between the table rows is all the fence can take, so
   not all of E0's area came out of the arms and channels. Its routing room
   comes from the corner measures and every third rail stack in the zone.
-- Left of the repeated-code review: E0's layout targets in `e0/e0.mk` have
-  the shape of D0's (small make rules); the DEF's die corners are read by
-  two small inline scripts (the floorplan failing cases and the bump plan
-  check); the zone gcell report's corner section sweeps tracks over six
-  layers with code of its own beside the zone section's three-layer sweep.
+- Left of the repeated-code review: E0's and F0's layout targets in
+  `e0/e0.mk` and `f0/f0.mk` have the shape of D0's (small make rules); the
+  DEF's die corners are read by two small inline scripts (the floorplan
+  failing cases, in database units, and the bump plan checks, in microns);
+  the zone gcell report's corner section sweeps tracks over six layers with
+  code of its own beside the zone section's three-layer sweep; the
+  register-file model's read and write stamp blocks mirror each other; and
+  F0's `deep_merge` test works out ECO 1's alternate delivery itself for its
+  last lookups rather than asking the model.
 - E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
   E0's die. A top with another bump grid must check the drop again.
 - F0's drop margin is 0.28 points on VDD, at the metadata halves in the

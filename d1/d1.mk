@@ -47,7 +47,7 @@ D1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 
 d1-eco: $(D1_RESULTS)/6_1_fill.odb
 
-$(D1_RESULTS)/6_1_fill.odb: $(D0_ROUTED)/6_final.gds flow/d1_eco.tcl flow/routed_start.tcl $(SDC) | $(D1_DIR)/synth/btb.v
+$(D1_RESULTS)/6_1_fill.odb: $(D0_ROUTED)/6_final.gds flow/d1_eco.tcl flow/eco_spares.tcl flow/routed_start.tcl $(SDC) | $(D1_DIR)/synth/btb.v
 	rm -f $@
 	$(D1_ORFS) ECO_START_ODB=$(abspath $(D0_ROUTED)/6_final.odb) RUN_SCRIPT=$(BTB_ROOT)/flow/d1_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco run > /dev/null

@@ -1,11 +1,9 @@
 # D0's final database, fill included. No cell is added, moved or resized:
 # spare cells are rewired and the touched nets routed again.
 source [file join [file dirname [info script]] routed_start.tcl]
+source [file join [file dirname [info script]] eco_spares.tcl]
 
 # D0 NETS THAT THE CHANGE TAPS
-# Each is found by name in D0's routed netlist and checked by the kind of
-# cell and the pin that drive it, so that a rebuilt D0 stops the script
-# rather than wiring the spares to the wrong logic.
 set taps {
   apb_reset        _04628_ INV  Y
   ctrl_write       _04680_ AND3 Y
@@ -20,80 +18,7 @@ set taps {
   counter_bit3_n   _01892_ SDFH QN
   counter_bit3     _05932_ INV  Y
 }
-foreach {tap name master pin} $taps {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "D0 has no net $name ($tap)"
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![regexp "^${master}x" [[[$driver getInst] getMaster] getName]] || [[$driver getMTerm] getName] ne $pin} {
-    error "net $name ($tap) is not driven by an $master cell's $pin in D0"
-  }
-  set tap_net($tap) $net
-}
-
-# SPARE CHOICE
-# Each cell of the change is the free spare of its kind nearest to the
-# logic it joins, and its dont_touch falls before it is rewired. Only the
-# APB group's flops are on apb_clk.
-set used {}
-proc take_spare {role near {group *}} {
-  global used
-  set block [ord::get_db_block]
-  lassign [[$block findInst $near] getLocation] near_x near_y
-  set best ""
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match spare_${group}_${role}_* $name] || $name in $used} continue
-    if {$role eq "flop" && $group ne "apb" && [string match spare_apb_* $name]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no free spare $role is left"
-  }
-  lappend used [$best getName]
-  $best setDoNotTouch 0
-  return [$best getName]
-}
-
-proc new_net {name} {
-  odb::dbNet_create [ord::get_db_block] $name
-}
-
-set touched {}
-proc connect {inst_name pin net} {
-  global touched
-  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    lappend touched [$iterm getNet]
-    $iterm disconnect
-  }
-  $iterm connect $net
-  lappend touched $net
-}
-
-proc move_load {inst_name pin net} {
-  global touched
-  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
-  lappend touched [$iterm getNet] $net
-  $iterm disconnect
-  $iterm connect $net
-}
-
-proc output_net {inst_name} {
-  [[[ord::get_db_block] findInst $inst_name] findITerm QN] getNet
-}
+find_taps D0 $taps
 
 set register {u_apb.region_block_q$_SDFFE_PP0P_}
 set read_flop {u_apb.apb_prdata[3]$_SDFF_PP0_}
@@ -148,19 +73,8 @@ proc select_loads {net counter} {
 }
 
 # BUDGET ON D0
-# Slack at the slow corner on the counter's select branch, and hold at the
-# fast corner from the APB write data into CTRL, before any edit.
-proc path_slacks {file stage label arguments {checks {slow max fast min}}} {
-  foreach {corner kind} $checks {
-    set paths [find_timing_paths {*}$arguments -path_delay $kind -corner $corner]
-    if {[llength $paths] == 0} {
-      error "no $kind path for $label"
-    }
-    puts $file [format "%-5s %-28s %-4s %-3s slack %7.1f ps" $stage $label $corner $kind \
-      [get_property [lindex $paths 0] slack]]
-  }
-}
-
+# Slack on the counter's select branch, and hold from the APB write data into
+# CTRL, before any edit.
 set file [open $reports/d1_eco_paths.rpt w]
 extract $rules $results/d1_eco_start.spef
 set select_pins [lmap iterm [select_loads $tap_net(counter_bit3) $counter] {
@@ -250,15 +164,7 @@ foreach iterm [select_loads $tap_net(counter_bit3) $counter] {
 }
 
 # ROUTING
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $reports/d1_eco_route_drc.rpt -verbose 1
-global_connect
+route_touched $reports/d1_eco_route_drc.rpt
 
 # NEW PATHS
 set file [open $reports/d1_eco_paths.rpt a]
@@ -276,31 +182,7 @@ path_slacks $file ECO "crossing to first stage" [list -from [get_pins $alt_flop/
   {slow max}
 puts $file [format "ECO   worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $file
-set file [open $reports/d1_eco_changes.rpt w]
-set dbu [$block getDbUnitsPerMicron]
-foreach name $used {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  set far 0
-  set far_name ""
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_low [$net getName]]} continue
-    if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst || [[$other getMTerm] getName] eq "SI"} continue
-      lassign [[$other getInst] getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance > $far} {
-        set far $distance
-        set far_name [[$other getInst] getName]
-      }
-    }
-  }
-  puts $file [format "%-24s %-20s at %7.2f %7.2f um, farthest joined cell %6.1f um (%s)" $name \
-    [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($far) / $dbu}] $far_name]
-}
-close $file
+report_spares $reports/d1_eco_changes.rpt
 
 # RESULTS
 write_db $results/6_1_fill.odb

@@ -14,6 +14,7 @@ include e0/e0.mk
 include e0/checks.mk
 include f0/f0.mk
 include f0/checks.mk
+include f1/f1.mk
 include signoff/signoff.mk
 include flow/handoff.mk
 include flow/zone_gcells.mk

@@ -1871,3 +1871,206 @@ both). The tree hook sizes the clock gates (36 drive steps, worst output
 edge 50.0 ps at SS), and the register files' read and write gates are
 sinks of the register tree like the region table's. The port-register skew
 is 26.0 ps at SS, with no routed upsizing stage.
+
+Revision F1
+===========
+
+F1 bounds the write queue's wait under F0's same-word rule. In F0 the head
+waits while its table reads the head's word, and nothing bounds that wait. A
+lookup stream that reads the head's word in every cycle keeps the head for
+as long as it lasts: one fetch address repeated in the Port slots while its
+taken chain takes the Target slots, or two addresses whose folds give one set
+in the head's table. The writes behind the head queue up, and once the queue
+is full ``upd_ready`` stays low, so the fetch side could hold the update port
+for an unbounded time.
+
+F1 is a metal-only ECO on F0's final database, as D1 was on D0's, because a
+derivative's base layers ship first. Its ports, registers, clocks, modes and
+macros are F0's, and its configuration is ``btb_f1``, with F0's limits and
+bump plan. The RTL and testbench change is ``f1/f1.patch``, which make
+applies to a copy of F0's patched RTL and testbench (``make f1-rtl``). The
+layout change is a scripted stage on F0's final database that uses F0's spare
+cells alone (``flow/f1_eco.tcl``, ``make f1-eco f1-final``).
+
+Forced write slot
+-----------------
+
+When the head has waited long enough, the next slot that is not a Target
+slot is a forced write slot, as A0's forced write was. In that slot
+``lkp_ready`` is low and no lookup starts, so the read port serves only a
+pending array read, and the head's write goes. The slot plan keeps its four
+slots and its order (Sweep, Target, forced array read, Port). A forced write
+slot is a Port slot with ``lkp_ready`` and the lookup-allowed flop held low,
+so the plan register keeps its encoding and an open Port slot's rules apply:
+a pending array read takes the read port, and the head waits only if that
+read is of the head's word in the head's table. In that case the head is held
+for one more cycle, its age stays, and the next slot is forced again. A forced
+array read slot (the array read's 16-cycle timeout) serves a forced write in
+the same way.
+
+Targets come first. A taken chain that hits every time alternates Target and
+Port slots, so a forced write never holds a target and waits for at most one
+Target slot.
+
+No table is skipped and no hit is masked. Every prediction, the metadata
+and every update are F0's, and the sweep, restarts, array reads, ECO 1,
+``CTRL.REGION_BLOCK`` and ``CTRL.ALT_DISABLE`` are unchanged. The latency and
+the port timing are F0's.
+
+Wait bound
+----------
+
+The head's age is counted from registers, never from the same-word compare
+or the drain, which end late in the cycle and feed the write enables and the
+queue's registers. A copy of bit 0 of the head pointer shows a pop one cycle
+late. ``head_kept`` is true in a cycle whose head is valid and whose pointer
+equals the copy, that is, the head did not drain in the cycle before. Two
+age flops hold ``head_kept`` of the last cycle and of the last two, and the
+force is decided in a cycle whose ``head_kept`` and both age bits are true.
+
+We set the bound at W = 4 cycles. F0's sustained workload holds a head for
+one cycle at most (the longest wait that the F1 bench reports for the
+workload run, in which nothing is forced), so the bound leaves three cycles
+above the longest hold, and a forced slot costs the workload nothing. The
+count's threshold is one lower than W because the copy sees a pop one cycle
+late. For a head that reached the head by a pop in cycle *s*-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Waits of the head
+     - What follows
+   * - 2 or fewer
+     - Nothing is forced.
+   * - 3 (writes in *s*\ +3)
+     - The force is decided in *s*\ +3, before the write of that cycle is
+       known, so slot *s*\ +4 is forced and the next head, if any, writes in
+       it.
+   * - 4 or more
+     - Slot *s*\ +4 is forced and the head writes in it, or in *s*\ +5 if
+       *s*\ +4 is a Target slot. The head waits at most W = 4 cycles, or 5
+       with a Target slot.
+
+A head pushed into an empty queue has ``head_kept`` true from its first
+cycle, since no pop came before it, so it is forced one wait earlier. The
+queue is empty from reset's first edge, which clears the age at the second,
+and the copy follows the pointer, so the three flops need no reset term.
+
+With the queue full, ``upd_ready`` is back within the time that the queue
+takes to drain behind a head that is forced out at every step, which the
+bench holds (``bounded_wait``).
+
+Lookup rate
+-----------
+
+``lookup_rate_pct`` keeps F0's count in a window without forced write slots
+and must be exactly 100. The requirements allow cycles given to queued table
+writes, so a window with forced slots subtracts them, as A0 to E0 subtracted
+their write slots, and the bench reports their number. The sustained
+workload gives no forced slot.
+
+Timing budget
+-------------
+
+The force enters only the D inputs of ``lkp_ready`` and of the
+lookup-allowed flop, which start at registers and the early pins. The last
+gate before each D input is an AND of its inputs (an AND3 for ``lkp_ready``,
+an OA331 for lookup-allowed), so the force is ANDed into the early input of
+each, away from the late credit count. Nothing is added behind the same-word
+compare, the write enables, the drain or S2. The pointer flop takes one more
+load, a spare buffer that drives the copy and the compare.
+
+The budget below was written from F0's routed wires (``make f1-budget``,
+which stops the ECO script before its first edit) and the chosen spares,
+with 40 ps at SS for each spare gate and its wire. The changed endpoints'
+worst paths, through the credit count, do not pass the new gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed path
+     - F0 routed slack at SS
+     - Added
+     - Budget
+   * - Early term of ``lkp_ready`` (AND3 input C)
+     - +185.4 ps
+     - AO22, 3.7 um back
+     - +140 ps
+   * - Early term of lookup-allowed (OA331 input C1)
+     - +95.5 ps
+     - AO22, 7.6 um back
+     - +50 ps
+   * - ``lkp_ready`` D, worst path (credit count)
+     - +80.0 ps
+     - none
+     - +80.0 ps
+   * - Lookup-allowed D, worst path (credit count)
+     - +47.8 ps
+     - none
+     - +47.8 ps
+   * - Head pointer bit 0, all its loads
+     - +88.1 ps
+     - a buffer 13.6 um away
+     - +75 ps
+   * - Head pointer to ``lkp_ready`` (new)
+     - pointer QN 65 ps after its clock
+     - buffer, XOR2, NAND2, INV, NAND2, AO22, AND3
+     - +520 ps
+   * - Queue count to ``lkp_ready`` (new)
+     - queue-valid OR3 305 ps after its clock, 17.3 um away
+     - NAND2, INV, NAND2, AO22, AND3
+     - +340 ps
+   * - Head pointer to the copy flop, hold at FF
+     - copy flop's clock 14 ps after the pointer's
+     - buffer and 13.6 um
+     - +10 ps
+
+Spare cells
+-----------
+
+The change takes 12 of F0's 428 spare cells, from the two groups beside the
+slot plan's flops (``lookup0`` and ``lookup1``). Every cell is the free spare
+of its kind nearest to the logic that it joins, and each tapped net is found
+by name in F0's routed netlist and checked by its driver and by the pin that
+the change reads or rewires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cell
+   * - Buffer of the head pointer's QN
+     - ``spare_lookup0_buf_0`` (BUFx2)
+   * - Copy of head pointer bit 0
+     - ``spare_lookup0_flop_0`` (SDFHx1)
+   * - Pointer unchanged (XOR of QN and the copy)
+     - ``spare_lookup0_xor2_0`` (XOR2x1)
+   * - ``head_kept`` inverted (queue valid, pointer unchanged)
+     - ``spare_lookup0_nand2_0`` (NAND2x1)
+   * - ``head_kept``
+     - ``spare_lookup1_inv_1`` (INVx2)
+   * - Age bit 0
+     - ``spare_lookup1_flop_0`` (SDFHx1)
+   * - Age bit 1's next value, inverted
+     - ``spare_lookup0_aoi22_0`` (AOI22x1 as a NAND2)
+   * - Age bit 1
+     - ``spare_lookup1_flop_1`` (SDFHx1)
+   * - Force, inverted
+     - ``spare_lookup0_oai22_0`` (OAI22x1 as a NAND2)
+   * - ``lkp_ready`` early term AND force
+     - ``spare_lookup0_ao22_0`` (AO22x1 as an AND2)
+   * - Plan bit 1's next value, inverted
+     - ``spare_lookup0_inv_1`` (INVx2)
+   * - Lookup-allowed early term AND (force inverted OR not Port)
+     - ``spare_lookup1_ao22_0`` (AO22x1)
+
+SDFH has only QN, so each flop takes the complement of its next value on D,
+and its QN is the bit. The AOI22 and OAI22 serve as NAND2s with their other
+inputs left on the group's tie-low net, and the first AO22 as an AND2. The
+flops were on the core clock tree's leaves and in the scan chains from F0's
+tree on, so the clock tree and the chains are F0's. Only the touched nets are
+routed again, on M2 to M7, and the final report and GDS follow under the
+``f1`` flow variant. ``lookup0`` keeps a flop, an inverter, a NOR2 and an
+XNOR2, and ``lookup1`` keeps all but its flops, an inverter and its AO22.
+Every group keeps free cells, so the spare reach of 17.9 um holds for what is
+left.

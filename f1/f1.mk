@@ -98,3 +98,19 @@ $(F1_DIR)/mask_changes.csv: $(F0_RESULTS)/6_final.gds $(F1_RESULTS)/6_final.gds 
 f1-picture: $(F1_RESULTS)/6_final.gds scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(F1_RESULTS)/6_final.def PICTURE=runs/btb_f1_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RESOLUTION=0.2 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# BUMP PLAN
+# F1 keeps F0's die, so F0's plan must still come from the generator.
+.PHONY: f1-bumps
+
+f1-bumps: $(F1_RESULTS)/6_final.gds
+	$(call revision_bumps,signoff/btb_f0_bumps.toml,$(F1_DIR),$(F1_RESULTS)/6_final.def)
+
+# CLOCK TREE BY LEVEL, GATE AND WIRE
+# A report with no verdict of its own, on E0's and F0's final layouts.
+.PHONY: clock-split-e0 clock-split-f0
+
+clock-split-e0 clock-split-f0: clock-split-%:
+	PLATFORM_DIR=$(PLATFORM_DIR) LABEL=$* NETLIST=$(FLOW_WORK)/results/asap7/btb/$*/6_final.v \
+	  SPEF=$(FLOW_WORK)/results/asap7/btb/$*/6_final.spef SDC=$(FLOW_WORK)/results/asap7/btb/$*/6_final.sdc \
+	  sta -no_init -no_splash -exit scripts/clock_split.tcl | grep '^$*:'

@@ -1,7 +1,7 @@
 include tools/handoff.mk
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_REVISIONS ?= a0 b0 c0 d1 e0 f0
+HANDOFF_REVISIONS ?= a0 b0 c0 d1 e0 f0 f1
 HANDOFF_A0_RESULTS ?= $(FLOW_WORK)/results/asap7/btb/base
 HANDOFF_B0_RESULTS ?= $(FLOW_WORK)/results/asap7/btb/b0
 HANDOFF_C0_RESULTS ?= $(C0_RESULTS)
@@ -14,18 +14,21 @@ HANDOFF_E0_RESULTS ?= $(E0_RESULTS)
 HANDOFF_E0_SIGNOFF ?= $(SIGNOFF_OUT)/e0
 HANDOFF_F0_RESULTS ?= $(F0_RESULTS)
 HANDOFF_F0_SIGNOFF ?= $(SIGNOFF_OUT)/f0
+HANDOFF_F1_RESULTS ?= $(F1_RESULTS)
+HANDOFF_F1_SIGNOFF ?= $(SIGNOFF_OUT)/f1
 HANDOFF_CORES ?= 4
-HANDOFF_SPARES = $(filter d1 e0 f0,$(HANDOFF_REVISIONS))
+HANDOFF_SPARES = $(filter d1 e0 f0 f1,$(HANDOFF_REVISIONS))
 HANDOFF_SDC = $(HANDOFF_DIR)/btb_views.sdc
 HANDOFF_SCENES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-spares handoff-check-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-f1 handoff-spares \
+  handoff-check-bad
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(HANDOFF_SPARES),handoff-spares)
 
 # SPARE CELLS
-# D1's list of spare cells, the used ones with their new nets, and E0's and
-# F0's go with their views. Each list stands in its revision's folder.
+# The lists of spare cells of D1 and F1, with the used ones and their new
+# nets, and those of E0 and F0 go with their views. Each list stands in its revision's folder.
 handoff-spares: $(addprefix handoff-,$(HANDOFF_SPARES)) $(addsuffix -spares,$(HANDOFF_SPARES))
 	$(foreach revision,$(HANDOFF_SPARES),cp build/$(revision)/spares.csv $(HANDOFF_DIR)/$(revision)/spares.csv &&) true
 
@@ -60,6 +63,11 @@ handoff-f0: HANDOFF_SIGNOFF = $(HANDOFF_F0_SIGNOFF)
 handoff-f0: HANDOFF_ECO1_IN = 1
 handoff-f0: HANDOFF_GRADE = c0
 
+handoff-f1: HANDOFF_RESULTS = $(HANDOFF_F1_RESULTS)
+handoff-f1: HANDOFF_SIGNOFF = $(HANDOFF_F1_SIGNOFF)
+handoff-f1: HANDOFF_ECO1_IN = 1
+handoff-f1: HANDOFF_GRADE = c0
+
 # CONSTRAINTS OF THE TIMING VIEWS
 # The timing model would count the port driving cell into every arc, so the
 # views are written from a copy of the constraints without it.
@@ -75,7 +83,7 @@ $(HANDOFF_SDC): $(SDC)
 # and the constraints of each mode and corner are written by OpenROAD from
 # the DEF, as sign-off reads the layout, and the parasitics come first
 # because every later view uses them.
-handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0: handoff-%: $(HANDOFF_SDC) flow/handoff.tcl scripts/check_handoff.tcl
+handoff-a0 handoff-b0 handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-f1: handoff-%: $(HANDOFF_SDC) flow/handoff.tcl scripts/check_handoff.tcl
 	rm -rf $(HANDOFF_DIR)/$*
 	mkdir -p $(HANDOFF_DIR)/$*/logs
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$*/btb.gds

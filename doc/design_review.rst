@@ -9,7 +9,7 @@ testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
 GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
 (5) revisions D0 and D1 and release 1.2, (6) revision E0 and release 1.3,
-(7) revision F0 and release 1.4.
+(7) revision F0 and release 1.4, (8) revision F1 and release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -511,14 +511,80 @@ GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
        clock by its read enable; the power record splits macro and cell
        power.
      - F0's sign-off power (``runs/f0.rst``) (7)
+   * - 55
+     - A forced cycle that skips the head's table and masks its hit breaks
+       the select. A skipped T2, whose read clock is gated, still shows the
+       head's word from the cycle before. With ``table_hit[2]`` masked, T2
+       way 0 and T0 way 1 both select, and ``pred_target`` is the OR of two
+       offsets and up to four region bases. Masking ``way_hit`` instead
+       loads a 28-load S2 net with an x1 spare.
+     - serious
+     - No table is skipped and no hit is masked. The forced cycle is a
+       write slot in which no lookup starts, so S2 is untouched.
+     - ``bounded_wait`` on F1, every prediction checked against the model (8)
+   * - 56
+     - The write enable's margin is not the drain's. The drain to the
+       queue's registers had +16.7 ps at placement, and a counter and force
+       bit fed from ``write_pop`` put two or three spare gates behind the
+       same-word compare, which can take the drain negative.
+     - serious
+     - The wait is counted from registers (a copy of the head pointer's
+       bit 0 and two age flops), and the force enters only the D inputs of
+       ``lkp_ready`` and the lookup-allowed flop. Nothing is added behind
+       the compare, the write enables or the drain.
+     - F1's sign-off timing, and the changed paths' routed slack in the run
+       record (``runs/f1.rst``) (8)
+   * - 57
+     - A single skip flop with the head's table masks the wrong table: the
+       head pops at the end of the forced cycle, so in S2
+       ``write_head_table`` names the next entry (T4 set 3 instead of T2
+       set 9). T4's real hit is dropped and T2's stale word still provides.
+     - serious
+     - No skip bit. The case does not arise with a forced write slot.
+     - ``bounded_wait`` on F1 (8)
+   * - 58
+     - A skipped table's useful bits go into the metadata from the macro's
+       held output, the previous cycle's set. A lookup of T2 set 40 in the
+       forced cycle stores set 9's useful bits, and its mispredicted update
+       overwrites a useful way that the model keeps.
+     - serious
+     - No table is skipped, so every metadata field is read from the
+       lookup's own set.
+     - ``bounded_wait`` on F1, with the updates of the streams' branches
+       checked against the model (8)
+   * - 59
+     - Gating the whole read enable in the forced cycle also stops a forced
+       array read that falls in that cycle, and ``ARRAY_DATA0`` returns the
+       head's word for another set.
+     - serious
+     - The forced write slot starts no lookup and leaves the read port to a
+       pending array read. An array read of the head's word holds the head
+       one more cycle, and the next slot is forced again.
+     - ``forced_write_array`` on F1 (8)
+   * - 60
+     - The reference model held the head only for an array read in a
+       forced array slot, while F0's RTL also holds it for an array read of
+       the head's word in an open Port slot. No F0 test reached either
+       case.
+     - minor
+     - The bench adds both, and the model follows the RTL.
+     - ``held_array`` on F1 (8)
+   * - 61
+     - The spare flops have only an inverted output, so a counter needs
+       inverters beside its logic.
+     - minor
+     - Counted in the spare budget: each flop takes the complement of its
+       next value on D, and the logic uses QN directly.
+     - F1's spare list (``make f1-spares``, ``runs/f1.rst``) (8)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
 row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, rows 27
 to 31 in a review of the frozen A0, row 32 from C0's timing budget, rows
 33 to 35 in a review of release 1.0, rows 36 to 39 in a review of
-release 1.1, rows 40 to 46 in a review of the area-recovery plan, and
-rows 47 to 54 in a review of the derivative with register-file tables. The
+release 1.1, rows 40 to 46 in a review of the area-recovery plan,
+rows 47 to 54 in a review of the derivative with register-file tables, and
+rows 55 to 61 in a review of the plan for the metal-only ECO on it. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

@@ -549,14 +549,50 @@ Taking F0 into a top built for E0
 - Use F0's own views, spare list and scan chains (chains 0 to 6 of 592
   flops on ``clk`` and chain 7 of 70 on ``pclk``).
 
+Revision F1
+===========
+
+F1 is a metal-only ECO on F0 that bounds the write queue's wait under the
+same-word rule. Its base layers, outline, pins, pin order, clock tree, grid,
+scan chains and bumps are F0's, so a top built for F0 places it in the same
+spot with the same abstract, bumps and clock balance. Its registers, reset
+values and predictions are F0's.
+
+What a top built for F0 sees in F1
+----------------------------------
+
+- ``lkp_ready`` can be low in a forced write slot. When the write queue's head
+  has waited for the same-word rule in three cycles in a row, ``lkp_ready`` is
+  low in the second cycle after them, or in the first later cycle that a
+  target lookup does not take (interface specification, Lookup and
+  prediction). A fetch unit that honours ``lkp_ready`` needs no change, and
+  the sustained workload gives no such slot.
+- ``upd_ready`` comes back within the queue's drain even while the fetch
+  side reads the head's word in every cycle, which in F0 could hold the
+  update port for as long as the stream lasted.
+- The timing views are F1's own. The paths that the change touches are
+  inside the block (``lkp_ready`` starts at a flop as before), and the port
+  budgets, the insertion delays and the worst slacks are F0's within the
+  figures of F1's run record (``runs/f1.rst``).
+- F1's spare list replaces F0's: 12 spares are used, in the groups
+  ``lookup0`` and ``lookup1``, and the list gives their new nets.
+
+Masks that F1 changes
+---------------------
+
+``make f1-masks`` compares F0's and F1's GDS layer by layer. F1 changes 12
+masks: M2 to M7 and V1 to V6. M1, V0, the base layers, and V7, M8, V8 and M9
+are F0's. The frozen check of F1's sign-off holds the base layers, ports,
+pins, pin order, outline and clock tree to F0's.
+
 Hand-off views
 ==============
 
 Every view of a revision is written from its routed database by
 ``make handoff``, into ``build/handoff/a0``, ``build/handoff/b0``,
-``build/handoff/c0``, ``build/handoff/d1``, ``build/handoff/e0`` and
-``build/handoff/f0``
-(``make handoff-a0`` and so on for one of them). The variables
+``build/handoff/c0``, ``build/handoff/d1``, ``build/handoff/e0``,
+``build/handoff/f0`` and ``build/handoff/f1`` (``make handoff-a0`` and so on
+for one of them). The variables
 ``HANDOFF_A0_RESULTS`` and ``HANDOFF_B0_RESULTS`` name the results folders
 and default to the flow's own builds of A0 and B0, and ``HANDOFF_A0_SIGNOFF``
 and ``HANDOFF_B0_SIGNOFF`` name the sign-off runs that the read-back is
@@ -574,8 +610,10 @@ reads E0's final layout (``build/flow/results/asap7/btb/e0``) and compares
 with ``build/signoff/e0``, and ``make handoff`` adds E0's spare list as
 ``build/handoff/e0/spares.csv``. ``make handoff-f0`` does the same for F0
 (``build/flow/results/asap7/btb/f0``, ``build/signoff/f0``,
-``build/handoff/f0/spares.csv``). ``make handoff`` builds the revisions named
-in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1 e0 f0`` by default.
+``build/handoff/f0/spares.csv``), and ``make handoff-f1`` for F1
+(``build/flow/results/asap7/btb/f1``, ``build/signoff/f1``,
+``build/handoff/f1/spares.csv``). ``make handoff`` builds the revisions named
+in ``HANDOFF_REVISIONS``, which is ``a0 b0 c0 d1 e0 f0 f1`` by default.
 
 .. list-table::
    :header-rows: 1

@@ -410,6 +410,18 @@ whatever ``lkp_restart`` is. A restart offered in that cycle is accepted in
 the next one and cancels the target lookup, which is never delivered, so the
 ports see what they saw in E0.
 
+Revision F1 has F0's ports, timing, registers, reset values and predictions
+(design specification, Revision F1). The one change at the ports is that
+``lkp_ready`` can be low in a forced write slot. When the write queue's head
+has waited for the same-word rule in three cycles in a row, ``lkp_ready`` is
+low in the second cycle after them, or in the first later cycle that a target
+lookup does not take, and the head is written then if it was not before. A
+lookup stream that reads the head's word in every cycle therefore holds a
+queued write for four cycles at most, or five if a target lookup falls in the
+fifth, and ``upd_ready`` comes back within the queue's drain. A fetch unit
+that honours ``lkp_ready`` needs no change. ``WRITES`` counts the write in the
+forced slot like any other.
+
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
 

@@ -119,12 +119,12 @@ e0-bumps: $(E0_PLACED_DEF)
 
 # WORST PATHS ON THE HAND-OFF VIEWS
 # The worst setup and hold paths of each mode, and at SS those of S3a and of
-# the table write enables, are timed on the views of D1 (D0's layout), E0
-# and F0, which make handoff writes and reads back against sign-off, one
+# the table write enables, are timed on the views of D1 (D0's layout), E0,
+# F0 and F1, which make handoff writes and reads back against sign-off, one
 # mode and corner a session.
-.PHONY: stage-slack-d1 stage-slack-e0 stage-slack-f0
+.PHONY: stage-slack-d1 stage-slack-e0 stage-slack-f0 stage-slack-f1
 
-stage-slack-d1 stage-slack-e0 stage-slack-f0: stage-slack-%:
+stage-slack-d1 stage-slack-e0 stage-slack-f0 stage-slack-f1: stage-slack-%:
 	test -f $(HANDOFF_DIR)/$*/btb_ss.spef
 	for run in func:SS func:FF shift:SS shift:FF; do \
 	  MODE=$${run%:*} CORNER=$${run#*:} VIEWS=$(HANDOFF_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -114,3 +114,16 @@ clock-split-e0 clock-split-f0: clock-split-%:
 	PLATFORM_DIR=$(PLATFORM_DIR) LABEL=$* NETLIST=$(FLOW_WORK)/results/asap7/btb/$*/6_final.v \
 	  SPEF=$(FLOW_WORK)/results/asap7/btb/$*/6_final.spef SDC=$(FLOW_WORK)/results/asap7/btb/$*/6_final.sdc \
 	  sta -no_init -no_splash -exit scripts/clock_split.tcl | grep '^$*:'
+
+# PATHS THAT THE ECO MUST LEAVE ALONE
+# The drain, the write enables and S2 on F0's and F1's final layouts, both
+# timed under F0's written constraints: F1's copy names other reference
+# registers for the port budgets, which moves paths from the ports alone.
+.PHONY: f1-drain-slack
+
+f1-drain-slack: $(F1_RESULTS)/6_final.gds
+	for revision in f0 f1; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LABEL=$$revision NETLIST=$(FLOW_WORK)/results/asap7/btb/$$revision/6_final.v \
+	    SPEF=$(FLOW_WORK)/results/asap7/btb/$$revision/6_final.spef SDC=$(F0_RESULTS)/6_final.sdc \
+	    sta -no_init -no_splash -exit scripts/drain_slack.tcl | grep "^$$revision:" || exit 1; \
+	done

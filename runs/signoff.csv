@@ -119,3 +119,18 @@ btb_f0,setup_slack_ns,0.048153
 btb_f0,synth_cells,18125
 btb_f0,timed_endpoints,23622
 btb_f0,wire_length_um,216342
+btb_f1,bench_latency_cycles,2
+btb_f1,bench_lookup_rate_pct,100
+btb_f1,cell_area_um2,3514.35
+btb_f1,core_area_um2,12135.2
+btb_f1,die_area_um2,13105.7
+btb_f1,excepted_endpoints,392
+btb_f1,exceptions,7
+btb_f1,hold_slack_ns,0.004643
+btb_f1,max_delays_ns,10.9375
+btb_f1,period_ns,0.9375
+btb_f1,power_mw,54.2197
+btb_f1,setup_slack_ns,0.048144
+btb_f1,synth_cells,18122
+btb_f1,timed_endpoints,23628
+btb_f1,wire_length_um,216437

@@ -58,12 +58,11 @@
       "+test=restarts",
       "+test=queue_full,restart_credit",
       "+test=write_pressure,same_word,way_mask,consecutive_merge,deep_merge",
-      "+test=bounded_wait,bounded_wait_short,forced_write_array,held_array",
       "+test=regions,region_block,region_wrap",
       "+test=phase_change,use_alternate,alt_disable",
       "+test=core_reset,reset_restart,reset_held_address",
       "+test=apb_reset,region_block_resets,alt_disable_resets",
-      "+test=stale_tag",
+      "+test=stale_tag,bounded_wait,bounded_wait_short,forced_write_array,held_array",
       "+test=apb_regs",
       "+test=random +seed=11"
     ]

@@ -77,6 +77,25 @@ sim-region-bad:
 	  > $(REGION_DIR)/bad.log 2>&1
 	grep -m 1 'BENCH FAIL' $(REGION_DIR)/bad.log | grep 'allocated with base'
 
+# BOUNDED WRITE WAIT ON F0
+# F0's RTL has no forced write slot, so under F1's bench the lookup stream
+# that holds one head of the write queue holds it for ever, the queue fills
+# and upd_ready falls. sim-f1-bound-bad runs bounded_wait on a copy of F0's
+# RTL with F1's bench and must fail on the wait bound.
+F1_BAD_DIR ?= build/f1/bad
+
+.PHONY: sim-f1-bound-bad
+
+sim-f1-bound-bad: build/f1/rtl/patched
+	rm -rf $(F1_BAD_DIR)
+	mkdir -p $(F1_BAD_DIR)
+	cp $(F0_RTL_FILES) build/f1/tb/btb_model.sv build/f1/tb/btb_tb.sv $(F1_BAD_DIR)/
+	! $(POPPY) sim $(addprefix $(F1_BAD_DIR)/,$(notdir $(F0_RTL_FILES))) macros/fakeregfile_128x64.v \
+	  macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv $(F1_BAD_DIR)/btb_model.sv $(F1_BAD_DIR)/btb_tb.sv \
+	  --top btb_tb --seed 1 +test=bounded_wait > $(F1_BAD_DIR)/bad.log 2>&1
+	grep -q 'BENCH FAIL' $(F1_BAD_DIR)/bad.log
+	grep -m 1 'upd_ready low for more than .* the wait bound' $(F1_BAD_DIR)/bad.log
+
 # SCAN SHIFT SIMULATION
 # The routed netlist shifts a random pattern through all eight chains in
 # poppy, with the kit's cell models and no delays. Those models name the RVT

@@ -35,7 +35,7 @@ early: $(PLACED_DEF)
 # CONTINUOUS INTEGRATION
 # The RTL copies and A0's placement, which later groups read, are made first.
 # The groups then run side by side, each in turn within itself.
-CI_FIRST = place c0-rtl d0-rtl d1-rtl e0-rtl f0-rtl
+CI_FIRST = place c0-rtl d0-rtl d1-rtl e0-rtl f0-rtl f1-rtl
 CI_GROUPS = \
   "function sim-xcheck sim-xcheck-bad sim-meta sim-meta-bad sim-region-bad" \
   "equivalence early check-floorplan check-vt check-scripts c0-place c0-early c0-place-equivalence c0-check-floorplan" \
@@ -44,11 +44,12 @@ CI_GROUPS = \
   "f0-place f0-early f0-place-equivalence f0-check-floorplan f0-check-floorplan-bad f0-spares-placed f0-bumps \
     sim-register-file sim-register-file-bad" \
   "d1-function e0-function" \
-  "f0-function"
+  "f0-function" \
+  "f1-lint f1-function sim-f1-bound-bad"
 
 ci:
 	scripts/run_checks.sh $(CI_FIRST)
 	scripts/run_groups.sh $(CI_GROUPS)
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/sim build/handoff build/eco1 build/b0 build/c0 build/d0 build/d1 build/e0 build/f0
+	rm -rf build/synth build/flow build/signoff build/sim build/handoff build/eco1 build/b0 build/c0 build/d0 build/d1 build/e0 build/f0 build/f1

@@ -565,8 +565,9 @@ What a top built for F0 sees in F1
   has waited for the same-word rule in three cycles in a row, ``lkp_ready`` is
   low in the second cycle after them, or in the first later cycle that a
   target lookup does not take (interface specification, Lookup and
-  prediction). A fetch unit that honours ``lkp_ready`` needs no change, and
-  the sustained workload gives no such slot.
+  prediction), and in the slot after it as well. A fetch unit that honours
+  ``lkp_ready`` needs no change, and the sustained workload gives no such
+  slot.
 - ``upd_ready`` comes back within the queue's drain even while the fetch
   side reads the head's word in every cycle, which in F0 could hold the
   update port for as long as the stream lasted.

@@ -415,8 +415,10 @@ Revision F1 has F0's ports, timing, registers, reset values and predictions
 ``lkp_ready`` can be low in a forced write slot. When the write queue's head
 has waited for the same-word rule in three cycles in a row, ``lkp_ready`` is
 low in the second cycle after them, or in the first later cycle that a target
-lookup does not take, and the head is written then if it was not before. A
-lookup stream that reads the head's word in every cycle therefore holds a
+lookup does not take, and the head is written then if it was not before. The
+block sees that write one cycle late, so the next such cycle has
+``lkp_ready`` low as well and writes the next queued write, if any. A lookup
+stream that reads the head's word in every cycle therefore holds a
 queued write for four cycles at most, or five if a target lookup falls in the
 fifth, and ``upd_ready`` comes back within the queue's drain. A fetch unit
 that honours ``lkp_ready`` needs no change. ``WRITES`` counts the write in the

@@ -1898,10 +1898,12 @@ Forced write slot
 When the head has waited long enough, the next slot that is not a Target
 slot is a forced write slot, as A0's forced write was. In that slot
 ``lkp_ready`` is low and no lookup starts, so the read port serves only a
-pending array read, and the head's write goes. The slot plan keeps its four
-slots and its order (Sweep, Target, forced array read, Port). A forced write
-slot is a Port slot with ``lkp_ready`` and the lookup-allowed flop held low,
-so the plan register keeps its encoding and an open Port slot's rules apply:
+pending array read, and the head's write goes. In the slot plan it comes
+below Target and the forced array read and takes the place of a Port slot,
+so the order is Sweep, Target, forced array read, forced write and Port. A
+forced write slot is a Port slot with ``lkp_ready`` and the lookup-allowed
+flop held low, so the plan register keeps its encoding and an open Port
+slot's rules apply:
 a pending array read takes the read port, and the head waits only if that
 read is of the head's word in the head's table. In that case the head is held
 for one more cycle, its age stays, and the next slot is forced again. A forced
@@ -1949,16 +1951,26 @@ late. For a head that reached the head by a pop in cycle *s*-1:
    * - 4 or more
      - Slot *s*\ +4 is forced and the head writes in it, or in *s*\ +5 if
        *s*\ +4 is a Target slot. The head waits at most W = 4 cycles, or 5
-       with a Target slot.
+       with a Target slot. The copy sees that write one cycle late, so the
+       slot after it is forced as well and writes the next head, or nothing
+       if the queue is empty.
 
 A head pushed into an empty queue has ``head_kept`` true from its first
 cycle, since no pop came before it, so it is forced one wait earlier. The
+same one-cycle lag serves an array read of the head's word in a forced slot:
+the head stays, and the next slot is forced again. A held head therefore
+costs two lookup slots, and a head that leaves after three waits one, which
+the bench counts (``bounded_wait``, ``bounded_wait_short``). The
 queue is empty from reset's first edge, which clears the age at the second,
 and the copy follows the pointer, so the three flops need no reset term.
 
-With the queue full, ``upd_ready`` is back within the time that the queue
-takes to drain behind a head that is forced out at every step, which the
-bench holds (``bounded_wait``).
+Each head leaves within W + 2 = 6 cycles (four waits, a Target slot and
+the forced slot), and a decision stalled on a full queue needs two free
+entries, so ``upd_ready`` is back within 2 x 6 + 2 = 14 cycles, one to decide
+and one to issue after the second entry frees. The bench holds that limit
+with the queue filled behind held heads (``bounded_wait``), and a lone held
+head never lets ``upd_ready`` fall, since at most W + 2 writes queue behind
+it.
 
 Lookup rate
 -----------

@@ -26,6 +26,12 @@ derivative of E0 for a cost-down die: the same clock, ports and registers
 with half the table capacity, each table in one `fakeregfile_128x64`
 two-port register file of 128 sets (both ways in one word) and 64 region
 entries, in its own L at E0's 51% start (`doc/spec.rst`, Revision F0).
+Revision F1 is a metal-only ECO on F0's final database, made from F0's spare
+cells alone, that bounds the write queue's wait under F0's same-word rule
+with a forced write slot: once the queue's head has waited three cycles in a
+row, a slot soon after that is not a target lookup's has `lkp_ready` low and
+writes the head, so a head waits four cycles at most (`doc/spec.rst`,
+Revision F1).
 
 ![Routed layout of btb, revision D1](runs/btb_d1_routed.png)
 
@@ -42,7 +48,9 @@ right), with its own pin places on A0's edges in A0's order.
 
 The routed L outline of F0 (114.5 x 114.5 um, 13,106 um2, notch at the top
 right): T0 and T1 on top, T2 and T3 and then T4 facing the stacked metadata
-halves along the bottom, the region table zone between the rows.
+halves along the bottom, the region table zone between the rows. F1's
+layout is F0's with 12 spare cells rewired and 19 nets rerouted on M2 to M7
+(`runs/btb_f1_routed.png`, `runs/f1.rst`).
 
 Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
 adds C0 at 50da853 (`runs/release_1.1.rst`), release 1.2 adds D0 and D1 at
@@ -72,27 +80,27 @@ comes from `make place` on 69b9343 for A0 and from the flow's logs for E0 and F0
 The limits of C0, D0, D1, E0 and F0 differ from A0's and B0's where the
 table gives two values.
 
-| Target | Limit, A0 and B0 / C0, D0, D1, E0, F0 | A0 | B0 | C0 | D0 | D1 | E0 | F0 |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +40.7 ps | +48.2 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.9 ps | +4.6 ps |
-| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 27.3 ps, 29.7 ps | 26.0 ps, 29.4 ps |
-| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met | met |
-| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% | 100%, nothing subtracted |
-| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 3.8% | 2.5% |
-| Utilization of the L | 46% at the start; E0's and F0's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.0% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed |
-| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0; none for F0 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) | 13,106 um2, its own L (no box goal) |
-| Edges over the router's reserve before detailed routing | none for C0, D0, E0 and F0 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 and at 8 threads | 0 at 4 and at 8 threads |
-| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 17.6 um | 428 in 30 groups, 1.7%, every cell within 17.9 um |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.06% at 82.5 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps |
-| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,644 | 18,125 |
-| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |  |
-| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
-| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
+| Target | Limit, A0 and B0 / C0, D0, D1, E0, F0, F1 | A0 | B0 | C0 | D0 | D1 | E0 | F0 | F1 |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +40.7 ps | +48.2 ps | +48.1 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.9 ps | +4.6 ps | +4.6 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 27.3 ps, 29.7 ps | 26.0 ps, 29.4 ps | 26.0 ps, 29.4 ps |
+| Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met | met | met |
+| Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% | 100%, nothing subtracted | 100%, no forced write slot in the window |
+| Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 3.8% | 2.5% | 2.5% |
+| Utilization of the L | 46% at the start; E0's, F0's and F1's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.0% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed | F0's |
+| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0; none for F0 and F1 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) | 13,106 um2, its own L (no box goal) | 13,106 um2, F0's |
+| Edges over the router's reserve before detailed routing | none for C0, D0, E0, F0 and F1 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 and at 8 threads | 0 at 4 and at 8 threads | F0's routing, 19 nets rerouted |
+| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 17.6 um | 428 in 30 groups, 1.7%, every cell within 17.9 um | 12 used, 416 left, every cell within 17.9 um |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.06% at 82.5 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps | 2.72% at 54.2 mW, F0's bumps |
+| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 and F1 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,644 | 18,125 | 18,122 |
+| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 and F1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |  | 0 and 0, base layers unchanged |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off |
+| Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
 typical-only views and stated macro power, so they are estimates there.
@@ -224,6 +232,28 @@ Closed:
   CI runs F0's flow through placement, its early sign-off, placed
   equivalence, floorplan check and failing cases, placed spare check, bump
   plan check and bench with coverage and mutants.
+- Revision F1 (`make f1-eco f1-final`): the forced write slot as a
+  metal-only ECO on F0's final database from 12 of F0's spare cells (a copy
+  of the head pointer's bit 0, two age flops and nine gates), no cell added,
+  moved or resized, with sign-off's frozen check holding F0's base layers,
+  pins, outline and clock tree. The budget of every changed path was read on
+  F0's routed wires before the edit (`make f1-budget`), and the force goes
+  into the early inputs of the last gates before `lkp_ready` and the
+  lookup-allowed flop, so the drain, the write enables and S2 keep F0's
+  routed slack to the picosecond (`make f1-drain-slack`). The equivalence
+  checker proves the final netlist equal to F1's RTL, `make f1-masks` lists
+  the 12 masks it changes, `make f1-spares` the spares used and left, and
+  the bench adds `bounded_wait`, `bounded_wait_short`, `forced_write_array`
+  and `held_array`, with `upd_ready` back within 14 cycles and F0's unreached
+  cases (the T4 hold, array reads held against the head) reached
+  (`runs/f1.rst`). SIGNOFF PASS with the record written; its hand-off views
+  read back within 0.1 ps. CI runs F1's RTL copy and bench with coverage and
+  mutants, and the bounded-wait test on F0's RTL, which must fail.
+- The question left open in F0's record is answered: F0's mean insertion is
+  50 ps above E0's because its register tree has about three more buffer
+  levels, a serial trunk of small buffers near the root, while its clock
+  gates and wires cost less than E0's (`make clock-split-e0 clock-split-f0`,
+  `runs/f1.rst`).
 
 Open:
 - The LEF abstract draws the L as obstructions only, since the kit has no
@@ -276,7 +306,11 @@ Open:
   not all of E0's area came out of the arms and channels. Its routing room
   comes from the corner measures and every third rail stack in the zone.
 - Left of the repeated-code review: E0's and F0's layout targets in
-  `e0/e0.mk` and `f0/f0.mk` have the shape of D0's (small make rules); the
+  `e0/e0.mk` and `f0/f0.mk` have the shape of D0's, and F1's RTL, lint and
+  bench targets in `f1/f1.mk` that of F0's (small make rules); F1's spare
+  wiring in `flow/f1_eco.tcl` has the shape of D1's, each a list of
+  different nets over the procedures that both now take from
+  `flow/eco_spares.tcl`; the
   DEF's die corners are read by two small inline scripts (the floorplan
   failing cases, in database units, and the bump plan checks, in microns);
   the zone gcell report's corner section sweeps tracks over six layers with
@@ -299,10 +333,29 @@ Open:
   longer reaches (write merges in `taken_chains`, queue depth in
   `write_pressure`), `phase_change` saw one ageing draw after its phase
   change, the same-word hold was not seen on T4, and the hold of an array
-  read against the queue's head was not reached.
+  read against the queue's head was not reached. F0 keeps its bench as
+  released; F1's bench reaches the last two and brings back the forced-write
+  and full-queue goals.
 - In F0 a fetch side that looks up one set in every cycle holds a queued
   write to that set's word for as long; merges keep the queue from growing,
-  so nothing deadlocks.
+  so nothing deadlocks. F0 stays as released; F1 bounds the wait.
+- F1's force is decided from registers, which see a write one cycle late,
+  so a held head costs two lookup slots (the second writes the next head or
+  nothing), and a head that leaves after three waits still forces a slot
+  behind it: nothing is forced only up to two waits, one fewer than W-1.
+  The sustained workload has no forced slot. F1's three new flops clear from
+  the write queue's reset rather than from a reset term of their own.
+- F1's bench folds its four tests into the `stale_tag` run, since sign-off
+  takes twelve runs at most. `deep_merge`'s goal for provider-write merges
+  behind the head came down from 6 to 5, because every head now leaves at
+  its forced slot, and write merges in `taken_chains` and the queue depth in
+  `write_pressure` stay at F0's lowered goals (they are reached in
+  `deep_merge` and `bounded_wait`). The model's array-read timing assumes a
+  settled APB side, and the writer streams run with zero history.
+- One of F1's 30 mutants survives: it moves a reset write of
+  `u_write_queue.word_q` to another entry, which no port can show, since a
+  word is written before its entry is valid; sign-off's proof did not
+  finish on it, so it rests on reasoning.
 - D0's and D1's final layouts have cells up to 28.5 um from a spare group
   (two clock buffers and 13 hold buffers that the tree and hold repair put
   in after the groups), found by the spare check's reach rule, which D0's
@@ -350,19 +403,26 @@ step.
 | `make e0-synth-equivalence e0-place-equivalence e0-equivalence` | E0's synthesized, placed and final netlists against its RTL |
 | `make e0-check-floorplan e0-check-floorplan-bad` | the floorplan check on E0's fixed figures, and its failing cases |
 | `make e0-spares e0-spares-placed e0-bumps` | E0's spare list and rules with the reach, and its bump plan against the generator |
-| `make stage-slack-d1 stage-slack-e0 stage-slack-f0` | the worst setup and hold paths of each mode, S3a's and the table write enables' on the hand-off views |
+| `make stage-slack-d1 stage-slack-e0 stage-slack-f0 stage-slack-f1` | the worst setup and hold paths of each mode, S3a's and the table write enables' on the hand-off views |
 | `make sim-register-file sim-register-file-bad` | the register-file model's own bench, and its same-word error on a bench that must fail |
 | `make f0-bench f0-function` | the bench, coverage and mutants on F0's patched RTL and bench through `signoff` |
 | `make f0-place f0-final` | F0's flow under its own variant in its own L, spare cells in, from synthesis to GDS |
 | `make f0-synth-equivalence f0-place-equivalence f0-equivalence` | F0's synthesized, placed and final netlists against its RTL |
 | `make f0-check-floorplan f0-check-floorplan-bad` | the floorplan check on F0's fixed figures, and its failing cases |
 | `make f0-spares f0-spares-placed f0-bumps` | F0's spare list and rules with the reach, and its bump plan against the generator |
-| `make signoff` | A0, ECO 1, B0, C0, D0, D1, E0 and F0 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0,f0}`, and the project's own checks on each final layout |
+| `make f1-bench f1-function` | the bench, coverage and mutants on F1's patched RTL and bench through `signoff` |
+| `make sim-f1-bound-bad` | F1's bounded-wait test on F0's RTL, which has no forced write slot and must fail |
+| `make f1-budget` | the ECO script on F0's final database up to its first edit: routed slack of the paths it will change, clocks and spare distances |
+| `make f1-eco f1-final` | F1's metal-only ECO on F0's final database, then the final report and GDS |
+| `make f1-equivalence f1-spares f1-masks f1-bumps` | F1's final netlist against its RTL, its spare list, the masks it changes, and F0's bump plan on F1's die |
+| `make f1-drain-slack` | the drain, table write enables and S2 on F0's and F1's final layouts under one set of constraints |
+| `make clock-split-e0 clock-split-f0` | each register's `core_clk` insertion split into buffer levels, clock gates and wire, by depth from the root |
+| `make signoff` | A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0,f0,f1}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |
-| `make release` | `signoff run --release` on the eight layouts that `make signoff` left |
-| `make handoff` | the hand-off views of A0, B0, C0, D1, E0 and F0 from their routed databases, read back and timed against sign-off, with D1's, E0's and F0's spare lists, in `build/handoff` |
+| `make release` | `signoff run --release` on the nine layouts that `make signoff` left |
+| `make handoff` | the hand-off views of A0, B0, C0, D1, E0, F0 and F1 from their routed databases, read back and timed against sign-off, with D1's, E0's, F0's and F1's spare lists, in `build/handoff` |
 | `make handoff-check-bad` | the comparison of hand-off timing with sign-off, on inputs on which it must fail |
-| `make routed-picture d1-picture e0-picture f0-picture` | the routed layout pictures in `runs/` |
+| `make routed-picture d1-picture e0-picture f0-picture f1-picture` | the routed layout pictures in `runs/` |
 
 `build/` holds every result and is never committed.
 
@@ -373,7 +433,7 @@ step.
 | `rtl/` | the frozen A0 design, one module per file |
 | `eco/` | the ECO patches, their design descriptions and make rules |
 | `c0/` | speed grade C0's design description and make rules |
-| `d0/`, `d1/`, `e0/`, `f0/` | revisions D0's, D1's, E0's and F0's design descriptions and make rules, and F0's patch |
+| `d0/`, `d1/`, `e0/`, `f0/`, `f1/` | revisions D0's, D1's, E0's, F0's and F1's design descriptions and make rules, and F0's and F1's patches |
 | `macros/` | simulation models of the SRAM and register-file macros |
 | `tb/` | reference model and testbench |
 | `flow/` | constraints and the layout scripts and settings |

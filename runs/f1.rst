@@ -266,6 +266,53 @@ Twelve masks change, M2 to M7 and V1 to V6. M1, V0, every base layer, V7,
 M8, V8 and M9, and every label and pin layer are F0's. The ECO stage rerouted
 19 nets.
 
+F1 against F0
+=============
+
+Every figure of the two whole sign-offs is in ``f1_figures.rst``, written by
+``scripts/compare_figures.py`` from the runs' reports. The figures that
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F0
+     - F1
+   * - Setup at SS, func (ps)
+     - +48.2
+     - +48.1
+   * - Setup at TT, func (ps)
+     - +170.7
+     - +170.4
+   * - Hold at FF (ps)
+     - +4.6
+     - +4.6
+   * - Port-register skew, mean insertion at SS (ps)
+     - 26.0, 265.3
+     - 26.0, 265.1
+   * - Power at TT on the workload (mW)
+     - 54.217
+     - 54.220
+   * - Registers
+     - 4,156
+     - 4,159, the three spare flops now in use
+   * - Synthesized cells (each revision's own synthesis)
+     - 18,125
+     - 18,122
+   * - Wire length (um), vias
+     - 216,342, 262,734
+     - 216,437, 262,822
+   * - Timed endpoints
+     - 23,622
+     - 23,628
+   * - Cells added, moved, removed, resized; nets rerouted
+     - not measured
+     - 0, 0, 0, 0; 19
+
+Area, outline, utilization, drop (2.72% on VDD), the exceptions, the
+crossings and the bench figures are equal.
+
 Insertion delay of F0 against E0
 ================================
 

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run is at 8 threads, the ECO stages, C0, D0, D1, E0 and F0 at 4. WNS, TNS and hold are the flow's own figures at
+Every run is at 8 threads, the ECO stages, C0, D0, D1, E0, F0 and F1 at 4. WNS, TNS and hold are the flow's own figures at
 the stage reached (slow corner for setup, worst corner for hold), except in
 the sign-off rows, which give sign-off's (SS and FF, extracted). Overflow is
 in tracks over the router's reserve, and DRC counts the router's markers,
@@ -504,6 +504,26 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 router, 0 deck
      - 4,948
      - ``f0.rst``
+   * - F1 ECO attempt 1, the copy's D on the pointer flop's QN
+     - 2bc39d3
+     - routed, ECO stage
+     - +29.1
+     - 0
+     - +0.7
+     - F0's routing, 19 nets rerouted
+     - 224 router
+     - 4,948
+     - ``f1.rst``
+   * - F1 ECO attempt 2, a spare buffer on the pointer's QN, whole sign-off with --record
+     - 2bc39d3
+     - SIGNOFF PASS with --record
+     - +48.1
+     - 0
+     - +4.6
+     - F0's routing, 19 nets rerouted
+     - 224 router, 0 deck
+     - 4,948
+     - ``f1.rst``
 
    * - Whole sign-off of A0, ECO 1, B0, C0, D0, D1 and E0 from a clean clone
      - 61790e8

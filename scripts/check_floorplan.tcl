@@ -503,8 +503,9 @@ if {[info exists ::env(MACRO_REFERENCE)]} {
     }
     incr held
   }
-  if {$held != 12} {
-    fault "the reference layout names $held macros, not 12"
+  set planned [expr {[llength $macro_faces] / 2}]
+  if {$held != $planned} {
+    fault "the reference layout names $held macros, not $planned"
   }
   puts "macros in the places of the reference layout: $held"
 }

@@ -269,9 +269,10 @@ M8, V8 and M9, and every label and pin layer are F0's. The ECO stage rerouted
 F1 against F0
 =============
 
-Every figure of the two whole sign-offs is in ``f1_figures.rst``, written by
-``scripts/compare_figures.py`` from the runs' reports. The figures that
-differ:
+Every figure of F0's and F1's whole sign-offs in the clean ``make signoff``
+of release 1.5 (a clean clone of 9bb3e4f) is in ``f1_figures.rst``, written
+by ``scripts/compare_figures.py`` from the two runs' reports. The figures
+that differ, apart from the simulators' run times:
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +451,11 @@ bump plan against the generator on F1's die, the spare rules with the reach,
 and the equivalence checker on the final netlist against F1's RTL
 (``Verdict: EQUIVALENT (exit 0)``). The floorplan check with F0's figures
 and A0's pin order, and the bench and port figures, run in ``make signoff``
-(``runs/release_1.5.rst``). The hand-off views read back with every setup
-and hold figure equal to sign-off's to 0.1 ps at all twelve modes and
-corners.
+(``signoff_9bb3e4f.txt``). There the floorplan check failed on its fixed
+count of 12 reference macros, since F0, F1's reference, has 7; 38e4fc0 takes
+the count from the plan, and the check then passed on F1 and on A0 to F0 in
+the same clone. The hand-off views read back with every setup and hold
+figure equal to sign-off's to 0.1 ps at all twelve modes and corners.
 
 Weaknesses and what was not run
 ===============================

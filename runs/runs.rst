@@ -565,6 +565,26 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948
      - ``release_1.4.rst``
+   * - Whole sign-off of A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 from a clean clone
+     - 9bb3e4f
+     - SIGNOFF PASS on all nine, record checked; 88 of 89 project checks (F1's floorplan check failed on its macro count, passed at 38e4fc0)
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5, +40.7, +48.2, +48.1
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2, +8.9, +4.6, +4.6
+     - 53, 98, 89, 0, 0, D0's, 0, 0, F0's
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948, 4,948
+     - ``signoff_9bb3e4f.txt``
+   * - Release runs and hand-off views, same clone
+     - 38e4fc0
+     - SIGNOFF PASS with --release on A0, ECO 1, B0 and C0, the rest not finished; views of A0, B0, C0, D1, E0, F0 and F1 equal to sign-off to the 0.1 ps
+     - +22.5, +45.5, +27.0, +68.9
+     - 0
+     - +6.1, +6.1, +5.9, +8.4
+     - 53, 98, 89, 0
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236
+     - ``release_1.5.rst``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -56,28 +56,29 @@ Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
 adds C0 at 50da853 (`runs/release_1.1.rst`), release 1.2 adds D0 and D1 at
 7e095fb (`runs/release_1.2.rst`), and release 1.3 adds E0 at 61790e8
 (`runs/release_1.3.rst`). Release 1.4 is A0, B0, C0, D0, D1, E0 and F0 at
-e0ddd24: a clean clone's `make signoff` gave SIGNOFF PASS on A0, ECO 1, B0,
-C0, D0, D1, E0 and F0 with the record check and passed all 78 checks,
-`signoff run --release` passed on all eight (`make release`), and
-`make handoff` built the views of A0, B0, C0, D1, E0 and F0, with D1's, E0's
-and F0's spare lists, read them back and found their timing equal to
-sign-off's to the 0.1 ps (`runs/release_1.4.rst`). A0 to E0 rebuild there to
-the final DEFs of release 1.3 bit for bit, and F0 to its layout of record.
-Later commits change run records, the documents and this README, and share
-make rules that several revisions repeated (c9c9240 and b26e702: the spare
-checks of D0, E0 and F0, the bump plan checks, the hand-off's spare lists and
-the M9 strap line, with the same commands but for joined shell lines; E0's
-floorplan and placed databases and F0's floorplan rebuild bit for bit), so no
-layout changes.
+e0ddd24 (`runs/release_1.4.rst`). Release 1.5, which adds F1, is not
+declared yet. A clean clone of 9bb3e4f with an empty build folder ran `make
+signoff`: SIGNOFF PASS on A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 with the
+record check, A0 to F0 at release 1.4's setup and hold, and 88 of its 89
+project checks passed (`runs/signoff_9bb3e4f.txt`). F1's floorplan check
+failed on the script's fixed count of 12 reference macros (F1's reference,
+F0, has 7); 38e4fc0 takes that count from the plan and changes nothing else
+that a check or a sign-off run reads, and in the same clone at 38e4fc0 every
+floorplan check and failing case passed. `make handoff-a0 handoff-b0
+handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-f1` built and read back
+the views of all seven with their timing equal to sign-off's to the 0.1 ps.
+`make release` passed on A0, ECO 1, B0 and C0 before the runs were stopped,
+and the other release runs did not finish (`runs/release_1.5.rst`).
 
 ## Targets and results
 
-Every figure comes from the one clean `make signoff` of release 1.4, which
-rebuilt A0, ECO 1, B0, C0, D0, D1, E0 and F0 from an empty build folder at
-e0ddd24 (`runs/signoff_e0ddd24.txt`), and from E0's and F0's run records
-(`runs/e0.rst`, `runs/f0.rst`) for their zones and routing. The utilization at the floorplan
+Every figure comes from the one clean `make signoff` of a clean clone of
+9bb3e4f, which rebuilt A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 from an empty
+build folder (`runs/signoff_9bb3e4f.txt`), and from E0's, F0's and F1's run
+records (`runs/e0.rst`, `runs/f0.rst`, `runs/f1.rst`) for their zones,
+routing and ECO. The utilization at the floorplan
 comes from `make place` on 69b9343 for A0 and from the flow's logs for E0 and F0.
-The limits of C0, D0, D1, E0 and F0 differ from A0's and B0's where the
+The limits of C0, D0, D1, E0, F0 and F1 differ from A0's and B0's where the
 table gives two values.
 
 | Target | Limit, A0 and B0 / C0, D0, D1, E0, F0, F1 | A0 | B0 | C0 | D0 | D1 | E0 | F0 | F1 |
@@ -153,10 +154,12 @@ Closed:
   lies on the die's edge against the notch, which the router takes for an
   obstruction, no shape lies in the notch, and sign-off's DRC and routing
   checks are clean (`runs/c0.rst`, Router markers at the notch).
-- The hand-off views of A0, B0, C0, D1, E0 and F0 (`make handoff`),
-  written, read back and timed within 2 ps of sign-off at every corner and
-  mode (`runs/handoff_timing.rst`, `runs/release_1.4.rst`), with D1's, E0's
-  and F0's spare lists.
+- The hand-off views of A0, B0, C0, D1, E0, F0 and F1 (`make handoff-a0`
+  to `handoff-f1`), written, read back and timed within 2 ps of sign-off at
+  every corner and mode (`runs/handoff_timing.rst`, `runs/release_1.4.rst`,
+  `runs/release_1.5.rst`), with D1's, E0's and F0's spare lists as hand-off
+  items and F1's from `make f1-spares` (`make handoff-spares` has not yet run
+  with F1 in it).
 - Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
   (`make release`, `runs/release_1.0.rst`).
 - Release 1.1: the release bars pass on A0, ECO 1, B0 and C0 with nothing
@@ -256,6 +259,11 @@ Closed:
   `runs/f1.rst`).
 
 Open:
+- Release 1.5 is not declared. `make release` was stopped after it passed
+  on A0, ECO 1, B0 and C0, so the release bars have not run on the rest, and
+  the clean `make signoff` ran at 9bb3e4f, one check fix before 38e4fc0. The
+  next release needs a clean `make signoff` and `make release` at one
+  commit.
 - The LEF abstract draws the L as obstructions only, since the kit has no
   overlap layer, so a placer at the top still sees the notch as the block's
   (Appenzell-BTB integration notes, Hand-off views).
@@ -371,7 +379,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI checks (`make ci`), their groups side by side, about 9 minutes |
+| `bash .ci/run` | the CI checks (`make ci`), their groups side by side, about 20 minutes beside a whole sign-off |
 | `make bench` | the testbench on the A0 RTL through `signoff` |
 | `make function` | the testbench, coverage and the mutants on A0 |
 | `make place` | synthesis, floorplan and placement into `build/flow` |

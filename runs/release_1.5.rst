@@ -18,7 +18,9 @@ layouts of E0, F0 and F1 were built by a second make in the same clone while
 the earlier revisions were signed off, from the same commit at the same
 thread counts, and the sign-off found them up to date.
 
-``make release`` then ran ``signoff run --release`` in turn. It passed on
+``make release`` then ran ``signoff run --release`` in turn, in the same
+clone, which was moved to 38e4fc0 while A0's release run was in progress.
+None of the files that a release run reads differs between the two commits. It passed on
 A0, ECO 1, B0 and C0, and the runs were stopped before D0, D1, E0, F0 and
 F1 had finished.
 

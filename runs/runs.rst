@@ -576,7 +576,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948, 4,948
      - ``signoff_9bb3e4f.txt``
    * - Release runs and hand-off views, same clone
-     - 38e4fc0
+     - 9bb3e4f, from the second release run on 38e4fc0
      - SIGNOFF PASS with --release on A0, ECO 1, B0 and C0, the rest not finished; views of A0, B0, C0, D1, E0, F0 and F1 equal to sign-off to the 0.1 ps
      - +22.5, +45.5, +27.0, +68.9
      - 0

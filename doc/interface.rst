@@ -230,7 +230,8 @@ restart dropped, in the order of delivery. An update is accepted in a cycle in
 which ``upd_valid`` and ``upd_ready`` are both high. ``upd_ready`` comes from a
 flip-flop. ``upd_taken`` says whether the fetch block had a taken branch and
 ``upd_target`` is its target. The branch unit never holds an update back to
-wait for a restart.
+wait for a restart. The branch unit may change or withdraw an update that
+has not been accepted.
 
 An update acts only when the queue is not empty and ``upd_qtag`` equals the
 oldest outstanding prediction. Any other update is accepted, writes nothing and
@@ -345,8 +346,9 @@ cycle. Core-domain registers complete once the core has acknowledged, several
      - 0
      - table word bits 33:32 in [1:0]
 
-``CTRL`` reaches the core through a two-flop synchronizer a bit. In revision
-A0, bit 2 reads as zero and ignores writes.
+``CTRL`` reaches the core through a two-flop synchronizer a bit. Each lookup
+takes ``PREDICT_EN`` as the core sees it in its S2 cycle, with the latency of
+``REGION_BLOCK``. In revision A0, bit 2 reads as zero and ignores writes.
 
 In revision B0, bit 2 is ``REGION_BLOCK``, read and written like the other
 two and reset to 0 by ``presetn``. While the core sees it set, an update whose
@@ -390,7 +392,8 @@ fetch unit see change as follows.
      - [6:0] index, [7] ignored, [8] way, [11:9] table
    * - ``ARRAY_SEL`` for a region entry
      - [6:0] entry
-     - [5:0] entry; entries 64 to 127 read as zero
+     - [5:0] entry; entries 64 to 127 read as zero and take a slot like any
+       array read
    * - ``ARRAY_DATA0``, ``ARRAY_DATA1``
      - entry bits 31:0, entry bits 33:32
      - the 32-bit entry, 0
@@ -407,8 +410,9 @@ fetch unit see change as follows.
 In F0 a table write never takes a lookup cycle, and a target lookup starts
 whenever ``lkp_valid`` is high and a credit below the restart's is free,
 whatever ``lkp_restart`` is. A restart offered in that cycle is accepted in
-the next one and cancels the target lookup, which is never delivered, so the
-ports see what they saw in E0.
+the next Port slot and cancels the target lookup. If a forced slot comes
+first, the target's prediction is delivered and the restart drops it, so it
+gets no update.
 
 Revision F1 has F0's ports, timing, registers, reset values and predictions
 (design specification, Revision F1). The one change at the ports is that
@@ -422,7 +426,8 @@ stream that reads the head's word in every cycle therefore holds a
 queued write for four cycles at most, or five if a target lookup falls in the
 fifth, and ``upd_ready`` comes back within the queue's drain. A fetch unit
 that honours ``lkp_ready`` needs no change. ``WRITES`` counts the write in the
-forced slot like any other.
+forced slot like any other. A forced write slot is a forced slot for a
+restart offered in a target lookup's cycle (above).
 
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
@@ -437,12 +442,14 @@ release. The read registers keep their values until the next snapshot.
 A write to ``ARRAY_SEL`` starts an array read and completes when the data has
 been captured into ``ARRAY_DATA0`` and ``ARRAY_DATA1``. With bit 12 set,
 ``ARRAY_SEL[6:0]`` selects a region entry. A table and way that do not exist
-(table 5 to 7) read as zero.
+(table 5 to 7) read as zero and take a slot like any array read.
 
-While the core domain is in reset or initializing, a core-domain access
-completes at once with ``apb_pslverr`` high, a read returns zero and a write has
-no effect. An access that is waiting on the core when the core enters reset
-completes with ``apb_pslverr`` high.
+While the APB side's synchronized copies (``STATUS``) show the core in reset
+or initializing, a core-domain access completes at once with ``apb_pslverr``
+high, a read returns zero and a write has no effect. An access that they let
+through while the core is in reset or initializing waits for the core and
+completes with ``apb_pslverr`` high. An access that is waiting on the core
+when the core enters reset completes with ``apb_pslverr`` high.
 
 Colliding requests
 ==================
@@ -505,8 +512,9 @@ Resets
      - ``lkp_ready``, ``upd_ready`` and ``pred_valid`` fall at once. No
        transfer completes at that edge or later. Every outstanding prediction
        is forgotten, and the queue, write queue, history, region table,
-       counters and error flags are cleared. ``CTRL`` is kept. Core-domain
-       APB accesses complete with ``apb_pslverr`` high.
+       counters and error flags are cleared. ``CTRL`` is kept. ``pred_hit``
+       and ``pred_target`` clear at the first ``clk`` edge of the reset.
+       Core-domain APB accesses complete with ``apb_pslverr`` high.
    * - ``rst_n`` released
      - Two ``clk`` edges later the sweep starts. After 256 cycles (128 in
        revision F0)

@@ -125,7 +125,8 @@ these that applies.
    10 or more, or the queue has gone 32 cycles without a drain. Occupancy and
    reservations are taken at the start of the cycle, less this cycle's drain.
    The drain count is cleared at the end of a cycle with a drain or with an
-   empty queue at its start, and otherwise counts up to 32.
+   empty queue at its start, and otherwise counts up to 32, so the forced
+   write takes the 33rd cycle.
 #. Forced array read, when an array read has waited 16 cycles. Every cycle
    in which a request is pending and not served counts, so the forced read
    takes the 17th cycle. A region read takes a slot too, with the macros
@@ -226,10 +227,13 @@ table. The provider is the hit in the highest-numbered table, with way 0 taken
 on a double hit. The alternate is the hit in the highest table strictly below
 the provider's, chosen the same way, so the provider's other way is never the
 alternate. The prediction hits when a provider exists and prediction is enabled
-(``CTRL.PREDICT_EN``). With prediction disabled, lookups still run and are
-queued with the provider's fields, so training goes on, but every prediction
+(``CTRL.PREDICT_EN``). Each lookup takes ``PREDICT_EN`` as the core sees it in
+its S2 cycle, with the latency of ``REGION_BLOCK``. With prediction disabled,
+lookups still run and are queued as if delivered (the delivered select's
+offset and pointer, and bit 90), so training goes on, but every prediction
 misses. ``pred_hit`` is low and ``pred_target`` is zero in every cycle without
-a delivered hit, and ``pred_qtag`` shows the tail in every cycle.
+a delivered hit (after an assertion of ``rst_n``, from its first ``clk``
+edge), and ``pred_qtag`` shows the tail in every cycle.
 
 The delivered target is
 ``{region_base[pointer], offset, 2'b00}`` of the provider. ``pred_target`` is
@@ -342,6 +346,7 @@ free when it is invalid or unreferenced. An allocation needs a free hand entry,
 and otherwise the update engine's decision stalls for that cycle while the
 hand moves on. When an update sets the referenced bit of the entry that the
 hand is clearing in the same cycle, the bit ends set and the hand still moves.
+A core reset puts the hand at entry 0.
 
 Replacing a region leaves the tables' pointers to it in place. Their targets
 are rebuilt with the new base until an update corrects them.
@@ -455,8 +460,8 @@ U3, decision
   ``ERR.REGION_MULTI``, for taken and not-taken updates alike.
 
 The decision stalls when the write-queue occupancy at the start of the cycle
-plus the writes it makes would exceed 16, or when it needs a region allocation
-and the hand entry is not free.
+plus the writes it makes, merged or not, would exceed 16, or when it needs a
+region allocation and the hand entry is not free.
 
 Decision rules
 --------------
@@ -1615,14 +1620,15 @@ Target lookup and lookup rate
 In E0 a target lookup was dropped in a cycle with ``lkp_valid`` and
 ``lkp_restart`` both high, and that slot went to a queued write. In F0 no
 write needs the slot, so the target starts whenever ``lkp_valid`` is high and
-its credit check passes, whatever ``lkp_restart`` is. The restart, accepted
-in the next cycle, cancels it in S2 under the existing rule, and nothing
-differs at the ports. A target starts only on the port check (29 or less),
-and the 31st credit stays with an offered restart, because a target on the
-31st credit would leave the restart waiting for updates of younger
-predictions. A target that cannot start for its credit while a restart is
-offered is dropped as in E0, so that the next cycle is planned Port and the
-restart is accepted. The slot plan is Sweep, Target, forced array read and
+its credit check passes, whatever ``lkp_restart`` is. A restart offered in
+that cycle is accepted in the next Port slot and cancels the target lookup.
+If a forced slot comes first, the target's prediction is delivered and the
+restart drops it, so it gets no update. A target starts only on the port
+check (29 or less), and the 31st credit stays with an offered restart,
+because a target on the 31st credit would leave the restart waiting for
+updates of younger predictions. A target that cannot start for its credit
+while a restart is offered is dropped as in E0, and the restart is accepted
+in the next Port slot. The slot plan is Sweep, Target, forced array read and
 Port, in that order.
 
 ``lookup_rate_pct`` counts lookups over the window's cycles with nothing

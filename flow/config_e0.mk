@@ -28,6 +28,12 @@ export ZONE_GAP = 4.32
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BTB_FLOW)/corner.tcl
 export CORNER_BLOCKAGE = 8 50
 
+# The entry clock gates are held at the zone's left edge in global
+# placement, so that the entries' valid, referenced and hand select bits stay
+# where the zone spans both arms rather than at the lower band's far end.
+export ENTRY_GATES = u_region.g_entry*.u_gate.u_icg
+export ENTRY_GATE_INSET = 4.32
+
 # GRID
 # Inside the zone each M7 strap keeps the stacks of every third rail of its
 # net rather than every other, so that each rail is fed every 21.6 um. The

@@ -17,6 +17,11 @@ export UPDATE_SPAN = 24
 # MACRO ROWS
 export PIN_CHANNEL = 17.28
 
+# REGION TABLE ZONE
+# F0 leaves its entry clock gates to the placer, as its layout was built.
+undefine ENTRY_GATES
+undefine ENTRY_GATE_INSET
+
 # PLACEMENT
 # Global placement fills the table channels to 30% at most.
 export CHANNEL_DENSITY = 30

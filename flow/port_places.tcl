@@ -16,6 +16,24 @@ if {[info exists ::env(CORNER_BLOCKAGE)]} {
   }
   utl::report "Inside corner: the partial blockages taken away"
 }
+
+# ENTRY CLOCK GATES
+# The gates held at the zone's left edge in global placement (corner.tcl)
+# are placed like any other cell from here on.
+if {[info exists ::env(ENTRY_GATES)]} {
+  set released 0
+  foreach inst [$block getInsts] {
+    if {[string match $::env(ENTRY_GATES) [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  if {$released == 0} {
+    error "no entry clock gate held by ENTRY_GATES ($::env(ENTRY_GATES)) was found"
+  }
+  utl::report "Entry clock gates: $released released"
+}
+
 if {[info exists ::env(CHANNEL_DENSITY)]} {
   source [file join [file dirname [info script]] geometry.tcl]
   set removed 0

@@ -22,11 +22,11 @@ export PREDICTION_PIN_LAYERS = M5 M7
 # REGION TABLE ZONE
 # The fence takes all that the arms leave between the table rows, so it comes
 # 4.32 um from them rather than 5.4. Cells that serve both of its arms
-# gathered at the inside corner, so placement density is held to 50% within
-# 8 um of it.
+# gather at the inside corner, and the wires between the arms cross there,
+# so placement density is held to 50% within 16 um of it.
 export ZONE_GAP = 4.32
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BTB_FLOW)/corner.tcl
-export CORNER_BLOCKAGE = 8 50
+export CORNER_BLOCKAGE = 16 50
 
 # The entry clock gates are held at the zone's left edge in global
 # placement, so that the entries' valid, referenced and hand select bits stay
@@ -47,6 +47,10 @@ export ZONE_STACK_EVERY = 3
 export SPARE_REACH = 18
 
 # PLACEMENT
+# Global placement fills the table channels to 30% at most, as in F0. Logic
+# split between the T2 and T3 channels ran its wires across T3's first way,
+# where M6 is the only horizontal layer.
+export CHANNEL_DENSITY = 30
 export PRE_DETAIL_PLACE_TCL = $(BTB_FLOW)/port_places.tcl
 export PORT_BUFFERS_UNDER_PINS = pred_*
 export PORT_BUFFER_DEPTH = 1.08

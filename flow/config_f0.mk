@@ -18,7 +18,9 @@ export UPDATE_SPAN = 24
 export PIN_CHANNEL = 17.28
 
 # REGION TABLE ZONE
-# F0 leaves its entry clock gates to the placer, as its layout was built.
+# F0 keeps the 8 um hold at the inside corner that its layout was built
+# with, and leaves its entry clock gates to the placer.
+export CORNER_BLOCKAGE = 8 50
 undefine ENTRY_GATES
 undefine ENTRY_GATE_INSET
 

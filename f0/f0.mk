@@ -1,7 +1,8 @@
 # REVISION F0
 # F0 is a derivative of E0 for a cost-down die: each table in one 128x64
 # register file, 64 region entries, at speed grade C0's clock and port
-# budgets. f0/f0.patch changes a copy of E0's RTL and bench.
+# budgets. f0/f0.patch changes a copy of D1's patched RTL and bench, which
+# is E0's copy without its port fixes.
 F0_DIR = build/f0
 F0_RTL_LIST = $(shell python3 -c 'import json; print(" ".join(json.load(open("f0/design.json"))["files"]))')
 F0_RTL_FILES = $(F0_RTL_LIST)
@@ -15,11 +16,11 @@ F0_RTL = $(F0_DIR)/rtl/patched
 
 f0-rtl: $(F0_RTL)
 
-$(F0_RTL): $(E0_RTL) f0/f0.patch
+$(F0_RTL): $(D1_DIR)/rtl/patched f0/f0.patch
 	rm -rf $(F0_DIR)/rtl $(F0_DIR)/tb
 	mkdir -p $(F0_DIR)
-	cp -r $(E0_DIR)/rtl $(E0_DIR)/tb $(F0_DIR)/
-	rm $(F0_DIR)/rtl/copied
+	cp -r $(D1_DIR)/rtl $(D1_DIR)/tb $(F0_DIR)/
+	rm $(F0_DIR)/rtl/copied $(F0_DIR)/rtl/patched
 	patch -s -p1 -d $(F0_DIR) < f0/f0.patch
 	touch $@
 

@@ -56,11 +56,11 @@
       "+test=workload",
       "+test=taken_chains",
       "+test=restarts",
-      "+test=queue_full,restart_credit",
-      "+test=write_pressure",
-      "+test=regions,region_block",
+      "+test=queue_full,restart_credit,restart_last",
+      "+test=write_pressure,array_under_writes",
+      "+test=regions,region_block,region_churn",
       "+test=phase_change,use_alternate,alt_disable",
-      "+test=core_reset,reset_restart",
+      "+test=core_reset,reset_restart,core_reset_late",
       "+test=apb_reset,region_block_resets,alt_disable_resets",
       "+test=stale_tag",
       "+test=apb_regs",

@@ -2,7 +2,9 @@
 # E0 is the area-recovery base: D1's function, with CTRL.ALT_DISABLE written
 # into a copy of the RTL rather than wired from spares, rebuilt from
 # synthesis with D0's spare cells at speed grade C0's clock and port budgets,
-# in an L whose bounding box is at most 23,680 um2.
+# in an L whose bounding box is at most 23,680 um2. It also carries fixes to
+# the restart credit, the slot plan order, the APB response across a core
+# reset and region replacement.
 E0_DIR = build/e0
 E0_RTL_FILES = $(addprefix $(E0_DIR)/,$(RTL_FILES))
 E0_CORES ?= 4
@@ -10,19 +12,20 @@ E0_CORES ?= 4
 .PHONY: e0-rtl e0-lint e0-bench e0-function
 
 # RTL AND BENCH
-# D1's patched RTL and bench (eco/eco3.patch on D0's copy, with
-# eco/region_search.patch in the bench), copied unchanged.
-E0_RTL = $(E0_DIR)/rtl/copied
+# e0/port_fixes.patch changes a copy of D1's patched RTL and bench
+# (eco/eco3.patch on D0's copy, with eco/region_search.patch in the bench).
+# The patch is `diff -ru a b` of that copy (a) and the changed one (b), run
+# beside both, with the dates cut from its --- and +++ lines.
+E0_RTL = $(E0_DIR)/rtl/patched
 
 e0-rtl: $(E0_RTL)
 
-$(E0_RTL): $(D1_DIR)/rtl/patched
+$(E0_RTL): $(D1_DIR)/rtl/patched e0/port_fixes.patch
 	rm -rf $(E0_DIR)/rtl $(E0_DIR)/tb
 	mkdir -p $(E0_DIR)
 	cp -r $(D1_DIR)/rtl $(D1_DIR)/tb $(E0_DIR)/
-	rm $(E0_DIR)/rtl/patched
-	diff -r $(D1_DIR)/rtl $(E0_DIR)/rtl -x patched
-	diff -r $(D1_DIR)/tb $(E0_DIR)/tb
+	rm $(E0_DIR)/rtl/copied $(E0_DIR)/rtl/patched
+	patch -s -p1 -d $(E0_DIR) < e0/port_fixes.patch
 	touch $@
 
 e0-lint: $(E0_RTL)

@@ -153,3 +153,27 @@ sim-register-file-bad:
 	mkdir -p $(REGFILE_DIR)
 	! $(POPPY) sim $(REGFILE_FILES) --top register_file_tb --seed 1 +collide=1 > $(REGFILE_DIR)/bad.log 2>&1
 	grep -m 1 'read and write of word 9 in one cycle' $(REGFILE_DIR)/bad.log
+
+# PORT FAULTS ON E0'S OLD RTL
+# E0's RTL before its port fixes is D1's patched RTL. sim-e0-port-faults-bad
+# runs each of the four port-fault tests of E0's bench on a copy of it, and
+# each must fail on its own check.
+E0_BAD_DIR ?= build/e0/bad
+E0_BAD_FILES = $(addprefix $(E0_BAD_DIR)/,$(notdir $(D1_RTL_FILES))) macros/fakeram7_256x34.v \
+  macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv $(E0_BAD_DIR)/btb_model.sv $(E0_BAD_DIR)/btb_tb.sv
+
+.PHONY: sim-e0-port-faults-bad
+
+sim-e0-port-faults-bad: build/e0/rtl/patched
+	rm -rf $(E0_BAD_DIR)
+	mkdir -p $(E0_BAD_DIR)
+	cp $(D1_RTL_FILES) build/e0/tb/btb_model.sv build/e0/tb/btb_tb.sv $(E0_BAD_DIR)/
+	for test in restart_last array_under_writes core_reset_late region_churn; do \
+	  ! $(POPPY) sim $(E0_BAD_FILES) --top btb_tb --seed 1 +test=$$test +period_ns=0.9375 \
+	    > $(E0_BAD_DIR)/$$test.log 2>&1 || { echo "$$test passed on the old RTL"; exit 1; }; \
+	  grep -q 'BENCH FAIL' $(E0_BAD_DIR)/$$test.log || exit 1; \
+	done
+	grep -m 1 'restart of tag [0-9]*, updated last, not accepted in [0-9]* cycles' $(E0_BAD_DIR)/restart_last.log
+	grep -m 1 'array under writes: ARRAY_SEL write took [0-9]* wait cycles' $(E0_BAD_DIR)/array_under_writes.log
+	grep -m 1 'core reset late: .* CYCLES read 00000000 with OKAY' $(E0_BAD_DIR)/core_reset_late.log
+	grep -m 1 'region churn: lkp_ready low in [0-9]* cycles' $(E0_BAD_DIR)/region_churn.log

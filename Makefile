@@ -43,7 +43,7 @@ CI_GROUPS = \
   "e0-place e0-early e0-place-equivalence e0-check-floorplan e0-check-floorplan-bad e0-spares-placed e0-bumps" \
   "f0-place f0-early f0-place-equivalence f0-check-floorplan f0-check-floorplan-bad f0-spares-placed f0-bumps \
     sim-register-file sim-register-file-bad" \
-  "d1-function e0-function" \
+  "d1-function e0-function sim-e0-port-faults-bad" \
   "f0-function" \
   "f1-lint f1-function sim-f1-bound-bad"
 

@@ -1,7 +1,11 @@
 # REVISION F1
 # F1 is a metal-only ECO on F0's final database that bounds the write
 # queue's wait under the same-word rule, built from F0's spare cells alone.
-# f1/f1.patch changes a copy of F0's RTL and bench.
+# f1/f1.patch changes a copy of F0's RTL and bench, and f1/port_fixes.patch
+# then mends the restart credit, the core access response and the region
+# replacement, with a test of each. Both are diffs of two copies of rtl/ and
+# tb/ (diff -ru a b, the dates cut from the file lines), the second taken
+# from the copy after f1/f1.patch.
 F1_DIR = build/f1
 F1_RTL_FILES = $(subst build/f0/,$(F1_DIR)/,$(F0_RTL_FILES))
 F1_RTL = $(F1_DIR)/rtl/patched
@@ -11,12 +15,13 @@ F1_RTL = $(F1_DIR)/rtl/patched
 # RTL AND BENCH
 f1-rtl: $(F1_RTL)
 
-$(F1_RTL): $(F0_RTL) f1/f1.patch
+$(F1_RTL): $(F0_RTL) f1/f1.patch f1/port_fixes.patch
 	rm -rf $(F1_DIR)/rtl $(F1_DIR)/tb
 	mkdir -p $(F1_DIR)
 	cp -r $(F0_DIR)/rtl $(F0_DIR)/tb $(F1_DIR)/
 	rm $(F1_DIR)/rtl/patched $(F1_DIR)/tb/patched
 	patch -s -p1 -d $(F1_DIR) < f1/f1.patch
+	patch -s -p1 -d $(F1_DIR) < f1/port_fixes.patch
 	touch $@
 
 f1-lint: $(F1_RTL)

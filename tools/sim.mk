@@ -96,6 +96,34 @@ sim-f1-bound-bad: build/f1/rtl/patched
 	grep -q 'BENCH FAIL' $(F1_BAD_DIR)/bad.log
 	grep -m 1 'upd_ready low for more than .* the wait bound' $(F1_BAD_DIR)/bad.log
 
+# PORT FAULTS ON F1
+# F1's copy without f1/port_fixes.patch (F0's copy with f1/f1.patch) runs
+# restart_last_full, reset_late_answer and region_churn under F1's bench,
+# each alone, and each must fail on its own check: the restart of the last
+# updated prediction at 31 outstanding is never accepted, a CYCLES read cut
+# by a core reset ends OKAY with zero data, and the churn loses port cycles
+# to the credit limit.
+F1_PORT_BAD_DIR ?= build/f1/port-bad
+F1_PORT_BAD_RTL = $(subst build/f0/,$(F1_PORT_BAD_DIR)/,$(F0_RTL_FILES))
+
+.PHONY: sim-f1-port-bad
+
+sim-f1-port-bad: build/f1/rtl/patched
+	rm -rf $(F1_PORT_BAD_DIR)
+	mkdir -p $(F1_PORT_BAD_DIR)
+	cp -r build/f0/rtl build/f0/tb $(F1_PORT_BAD_DIR)/
+	rm $(F1_PORT_BAD_DIR)/rtl/patched $(F1_PORT_BAD_DIR)/tb/patched
+	patch -s -p1 -d $(F1_PORT_BAD_DIR) < f1/f1.patch
+	for test in restart_last_full reset_late_answer region_churn; do \
+	  ! $(POPPY) sim $(F1_PORT_BAD_RTL) macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v \
+	    tb/ICGx1_ASAP7_75t_L.sv build/f1/tb/btb_model.sv build/f1/tb/btb_tb.sv --top btb_tb --seed 1 \
+	    +test=$$test > $(F1_PORT_BAD_DIR)/$$test.log 2>&1 || exit 1; \
+	  grep -q 'BENCH FAIL' $(F1_PORT_BAD_DIR)/$$test.log || exit 1; \
+	done
+	grep -m 1 'at 31 outstanding: .* not accepted within' $(F1_PORT_BAD_DIR)/restart_last_full.log
+	grep -m 1 'late reset step .* OKAY with 00000000' $(F1_PORT_BAD_DIR)/reset_late_answer.log
+	grep -m 1 'region churn: .* lost to the credit limit' $(F1_PORT_BAD_DIR)/region_churn.log
+
 # SCAN SHIFT SIMULATION
 # The routed netlist shifts a random pattern through all eight chains in
 # poppy, with the kit's cell models and no delays. Those models name the RVT

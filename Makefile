@@ -45,7 +45,7 @@ CI_GROUPS = \
     sim-register-file sim-register-file-bad" \
   "d1-function e0-function sim-e0-port-faults-bad" \
   "f0-function" \
-  "f1-lint f1-function sim-f1-bound-bad"
+  "f1-lint f1-function sim-f1-bound-bad sim-f1-port-bad"
 
 ci:
 	scripts/run_checks.sh $(CI_FIRST)

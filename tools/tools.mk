@@ -74,3 +74,38 @@ equivalence: $(PLACED_DEF)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -3 eqcheck.log; exit 1; }
 	grep -o 'Verdict: [A-Z]* (exit [0-9])' $(EQUIV_DIR)/eqcheck.log
+
+# NETLIST AGAINST NETLIST
+# eqcheck proves EQUIV_NETLIST against EQUIV_GOLDEN, another netlist of the
+# same design, with the folds and the functional mode above and no stages.
+# A metal-only ECO's final netlist is held this way to the synthesized
+# netlist of its patched RTL, which the rule above proves against the RTL.
+# A failing case must end in a difference found, never in a run without an
+# answer.
+equivalence_differs = grep -H 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
+
+.PHONY: netlist-equivalence
+netlist-equivalence:
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	  $(EQUIV_GOLDEN) > $(EQUIV_DIR)/in/golden.v
+	sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/unfolded.v
+	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/unfolded.v $(EQUIV_DIR)/in/net.v
+	{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
+	  echo "verilog_design1_top: 'btb'"; \
+	  echo "verilog_design2_top: 'btb'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, presetn: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 900"; } > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -3 eqcheck.log; exit 1; }
+	grep -o 'Verdict: [A-Z]* (exit [0-9])' $(EQUIV_DIR)/eqcheck.log

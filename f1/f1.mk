@@ -79,8 +79,25 @@ $(F1_RESULTS)/6_final.gds: $(F1_RESULTS)/6_1_fill.odb flow/final_report.tcl
 	$(F1_ORFS) do-6_report do-gds
 
 # EQUIVALENCE
-f1-equivalence: $(F1_RESULTS)/6_final.gds
-	$(call revision_equivalence,$(F1_RESULTS)/6_final.v,$(F1_DIR),equiv,$(F1_RTL_FILES)) TABLE_MACRO=$(F0_TABLE)
+# Two proofs in turn: F1's synthesized netlist against F1's RTL, then the
+# ECO's final netlist against the synthesized one. The final netlist grew
+# from F0's, and its response registers lost their reset in the ECO, so a
+# single proof from the RTL found no register relation within its budget.
+f1-equivalence: $(F1_RESULTS)/6_final.gds $(F1_DIR)/synth/btb.v
+	$(call revision_equivalence,$(F1_DIR)/synth/btb.v,$(F1_DIR),equiv-synth,$(F1_RTL_FILES)) TABLE_MACRO=$(F0_TABLE)
+	$(MAKE) --no-print-directory -f flow/flow.mk netlist-equivalence EQUIV_GOLDEN=$(F1_DIR)/synth/btb.v \
+	  EQUIV_NETLIST=$(F1_RESULTS)/6_final.v EQUIV_DIR=$(F1_DIR)/equiv NUM_CORES=$(ECO_CORES) TABLE_MACRO=$(F0_TABLE)
+
+# The final netlist with the read data's reset pin taken to the core reset's
+# running level, not held low, must fail the second proof on a difference.
+.PHONY: f1-equivalence-bad
+
+f1-equivalence-bad: $(F1_RESULTS)/6_final.gds $(F1_DIR)/synth/btb.v
+	sed -f tests/cases/f1_response_reset_level.sed $(F1_RESULTS)/6_final.v > $(F1_DIR)/equivalence_bad.v
+	! cmp -s $(F1_RESULTS)/6_final.v $(F1_DIR)/equivalence_bad.v
+	! $(MAKE) --no-print-directory -f flow/flow.mk netlist-equivalence EQUIV_GOLDEN=$(F1_DIR)/synth/btb.v \
+	  EQUIV_NETLIST=$(F1_DIR)/equivalence_bad.v EQUIV_DIR=$(F1_DIR)/equiv-bad NUM_CORES=$(ECO_CORES) TABLE_MACRO=$(F0_TABLE)
+	$(call equivalence_differs,$(F1_DIR)/equiv-bad)
 
 # SPARES AFTER THE ECO
 # The spares that the ECO took are listed with their new nets, and the rest

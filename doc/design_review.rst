@@ -9,7 +9,8 @@ testbench run (``+test=NAME``) or the flow run that covers the row, and the
 stage by which it is due: (1) the placed trial netlist, (2) the first pass to
 GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
 (5) revisions D0 and D1 and release 1.2, (6) revision E0 and release 1.3,
-(7) revision F0 and release 1.4, (8) revision F1 and release 1.5.
+(7) revision F0 and release 1.4, (8) revision F1 and release 1.5, (9) the
+port fixes in E0 and F1.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +577,38 @@ GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
      - Counted in the spare budget: each flop takes the complement of its
        next value on D, and the logic uses QN directly.
      - F1's spare list (``make f1-spares``, ``runs/f1.rst``) (8)
+   * - 62
+     - A restart takes the 31st credit while the branch unit holds its
+       updates, and the fetch unit then restarts at the prediction updated
+       last. The offered restart passes the check only at 30, so it waits for
+       good.
+     - serious
+     - An offered restart that names the entry just before the head passes
+       at any count, because it drops every outstanding prediction.
+     - ``restart_last`` on E0, ``restart_last_full`` on F1 (9)
+   * - 63
+     - Taken chains whose updates each make one provider write keep the
+       write queue at the forced threshold, so forced writes take every slot
+       that a target leaves and an array read never completes.
+     - serious
+     - The forced array read comes before the forced write.
+     - ``array_under_writes`` on E0 (9)
+   * - 64
+     - A core reset after the APB side's synchronizer has caught the
+       acknowledge clears the core's answer, and the access completes with
+       OKAY and zero data.
+     - serious
+     - The answer registers have no reset, so the access completes with the
+       answer as given.
+     - ``core_reset_late`` on E0, ``reset_late_answer`` on F1 (9)
+   * - 65
+     - Each allocation sets a referenced bit, so under region churn the hand
+       finds no free entry for up to ``REGION_ENTRIES`` cycles, the engine
+       stalls, and lookups stop on the credit limit.
+     - serious
+     - An allocation takes the hand entry whatever its referenced bit, and
+       the engine never waits for the hand.
+     - ``region_churn`` on E0 and F1 (9)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
@@ -583,8 +616,9 @@ row 25 in the ECO 1 testbench, row 26 when ECO 2 was designed, rows 27
 to 31 in a review of the frozen A0, row 32 from C0's timing budget, rows
 33 to 35 in a review of release 1.0, rows 36 to 39 in a review of
 release 1.1, rows 40 to 46 in a review of the area-recovery plan,
-rows 47 to 54 in a review of the derivative with register-file tables, and
-rows 55 to 61 in a review of the plan for the metal-only ECO on it. The
+rows 47 to 54 in a review of the derivative with register-file tables,
+rows 55 to 61 in a review of the plan for the metal-only ECO on it, and rows
+62 to 65 from failing cases found at the ports of E0's and F1's RTL. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row

@@ -193,8 +193,10 @@ queue tags that count up by one (modulo 32) from one delivered prediction to
 the next, restarts aside. Port and target lookups start only while at most 30
 predictions would be outstanding, and the last credit is kept for a restart,
 so at most 31 are outstanding. A prediction
-is outstanding from its delivery until its update is accepted by the engine,
-and a restart drops outstanding predictions younger than the one it names.
+is outstanding from its delivery until the engine issues its update, and a
+restart drops outstanding predictions younger than the one it names. An
+accepted update can wait in the engine's two-entry input buffer, so up to two
+predictions whose updates the port has accepted can still hold credits.
 
 Latency, from the cycle in which a lookup is accepted to the cycle in which its
 prediction is delivered, is 2 cycles for every lookup.
@@ -220,7 +222,9 @@ outstanding. N must be outstanding, or be the prediction whose update was
 accepted last. Until the first update after a reset, tag 31, the entry just
 before the head, counts as the one whose update was accepted last. A restart
 that names any other tag drops every outstanding prediction and sets
-``ERR.RESTART``.
+``ERR.RESTART``. A restart that names the prediction whose update was accepted
+last is accepted even with 31 predictions outstanding, because it drops them
+all.
 
 Update
 ======
@@ -429,6 +433,14 @@ that honours ``lkp_ready`` needs no change. ``WRITES`` counts the write in the
 forced slot like any other. A forced write slot is a forced slot for a
 restart offered in a target lookup's cycle (above).
 
+E0 and F1 are built with four port fixes: a restart that names the prediction
+whose update was accepted last is accepted at any count, a forced array read
+comes before a forced write, a core-domain APB access that the core answered
+before a core reset completes with that answer, and an update that needs a
+new region never waits for the region table's hand. Revisions A0, ECO 1, B0,
+C0, D0, D1 and F0, and E0 and F1 as released up to release 1.5, keep the
+earlier rules (design specification, Revisions without the port fixes).
+
 ``STATUS.CORE_RESET`` and ``STATUS.INIT_DONE`` are the APB side's synchronized
 copies, so they can be read while the core is in reset.
 
@@ -449,7 +461,8 @@ or initializing, a core-domain access completes at once with ``apb_pslverr``
 high, a read returns zero and a write has no effect. An access that they let
 through while the core is in reset or initializing waits for the core and
 completes with ``apb_pslverr`` high. An access that is waiting on the core
-when the core enters reset completes with ``apb_pslverr`` high.
+when the core enters reset completes with ``apb_pslverr`` high, unless the
+core had answered it, in which case it completes with that answer.
 
 Colliding requests
 ==================
@@ -477,7 +490,8 @@ Colliding requests
        would otherwise be offered to a port lookup.
    * - An APB array read and lookup traffic
      - The read takes a cycle with no lookup. After waiting 16 cycles it takes
-       a cycle by force, with ``lkp_ready`` low. A region read returns the entry
+       a cycle by force, with ``lkp_ready`` low, ahead of any forced write. A
+       region read returns the entry
        as it stood at the start of that cycle, and a table read returns the
        word as last drained.
    * - Two updates one after the other into one new region
@@ -513,8 +527,10 @@ Resets
        transfer completes at that edge or later. Every outstanding prediction
        is forgotten, and the queue, write queue, history, region table,
        counters and error flags are cleared. ``CTRL`` is kept. ``pred_hit``
-       and ``pred_target`` clear at the first ``clk`` edge of the reset.
-       Core-domain APB accesses complete with ``apb_pslverr`` high.
+       and ``pred_target`` clear at the first ``clk`` edge of the reset. A
+       core-domain APB access that the core has not answered completes with
+       ``apb_pslverr`` high, and one that it answered completes with that
+       answer.
    * - ``rst_n`` released
      - Two ``clk`` edges later the sweep starts. After 256 cycles (128 in
        revision F0)

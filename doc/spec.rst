@@ -18,7 +18,8 @@ colliding requests are in the interface specification (``doc/interface.rst``).
 
 The RTL of revision A0 is frozen at commit 69b9343. From there on an RTL change
 needs a reason from a report, a review or a failing test, and ECO 1, ECO 2,
-D1's change and F0's derivative come as patches on the frozen design.
+D1's change, F0's derivative, F1's change and the port fixes of E0 and F1
+come as patches on the frozen design.
 
 Design parameters
 =================
@@ -120,6 +121,10 @@ these that applies.
 #. Target, when a target lookup is due: the lookup in S2 hits and is not
    cancelled, or a held target lookup did not start in this cycle and was not
    dropped. A restart accepted in this cycle clears any due or held target.
+#. Forced array read, when an array read has waited 16 cycles. Every cycle
+   in which a request is pending and not served counts, so the forced read
+   takes the 17th cycle. A region read takes a slot too, with the macros
+   idle.
 #. Forced write, when the write queue, after this cycle's drain, holds at least
    one entry, and either its occupancy plus the entries reserved by updates is
    10 or more, or the queue has gone 32 cycles without a drain. Occupancy and
@@ -127,10 +132,6 @@ these that applies.
    The drain count is cleared at the end of a cycle with a drain or with an
    empty queue at its start, and otherwise counts up to 32, so the forced
    write takes the 33rd cycle.
-#. Forced array read, when an array read has waited 16 cycles. Every cycle
-   in which a request is pending and not served counts, so the forced read
-   takes the 17th cycle. A region read takes a slot too, with the macros
-   idle.
 #. Port.
 
 ``lkp_ready`` is high in a cycle only when its plan is Port and the credit
@@ -147,7 +148,9 @@ takes its slot whatever ``lkp_valid`` is.
 
 Because targets come before forced writes, a taken chain that hits every time
 alternates target slots and Port slots, and forced writes take the Port slots.
-So no target lookup waits for a write.
+So no target lookup waits for a write. The forced array read comes before the
+forced write, because writes can arrive as fast as forced writes drain them,
+and every slot that a target leaves would then be a forced write.
 
 Credits
 -------
@@ -155,15 +158,19 @@ Credits
 Every start of S1 takes a queue credit. At the end of cycle t the block counts
 the queue entries at the start of cycle t+1, plus one if a lookup started in
 cycle t, plus one if the lookup in S2 in cycle t was not cancelled. The credit
-check for cycle t+1 passes when that count is 29 or less, or when it is 30 and
-a restart was offered in cycle t (``lkp_valid`` and ``lkp_restart`` high) and
-not accepted. Updates that free entries in cycle t+1 are not counted.
+check for cycle t+1 passes when that count is 29 or less, or when a restart
+was offered in cycle t (``lkp_valid`` and ``lkp_restart`` high) and not
+accepted, and either the count is 30 or the restart names the entry just
+before the head. Updates that free entries in cycle t+1 are not counted.
 
 So port and target lookups leave at most 30 predictions outstanding, and the
-31st credit is kept for a restart. A restart that finds the count at 31 waits
-only for updates of predictions older than the one it names, which the branch
-unit never holds back. At most 31 predictions are outstanding, and a queue tag
-is never reused while its entry is outstanding.
+31st credit is kept for a restart. A restart that finds the count at 31 and
+names an outstanding prediction waits only for updates of predictions older
+than the one it names, which the branch unit never holds back. A restart that
+names the prediction whose update was accepted last drops every outstanding
+prediction, and the branch unit sends no update for any of them, so it passes
+the check at any count. At most 31 predictions are outstanding, and a queue
+tag is never reused while its entry is outstanding.
 
 Tables
 ======
@@ -342,10 +349,13 @@ Write port
 Replacement is second chance. In every cycle without an allocation, if the
 entry under the hand is valid and referenced, its referenced bit is cleared and
 the hand moves on by one (wrapping at ``REGION_ENTRIES``). The hand entry is
-free when it is invalid or unreferenced. An allocation needs a free hand entry,
-and otherwise the update engine's decision stalls for that cycle while the
-hand moves on. When an update sets the referenced bit of the entry that the
-hand is clearing in the same cycle, the bit ends set and the hand still moves.
+free when it is invalid or unreferenced. An allocation takes the hand entry
+whatever its referenced bit, so the update engine never waits for the hand.
+Because the hand walks past used entries between allocations, it usually rests
+on a free entry, and only a burst of new regions faster than that walk
+replaces a referenced one. When an update sets the referenced bit of the
+entry that the hand is clearing in the same cycle, the bit ends set and the
+hand still moves.
 A core reset puts the hand at entry 0.
 
 Replacing a region leaves the tables' pointers to it in place. Their targets
@@ -460,8 +470,9 @@ U3, decision
   ``ERR.REGION_MULTI``, for taken and not-taken updates alike.
 
 The decision stalls when the write-queue occupancy at the start of the cycle
-plus the writes it makes, merged or not, would exceed 16, or when it needs a
-region allocation and the hand entry is not free.
+plus the writes it makes, merged or not, would exceed 16. Nothing else holds
+it, so an engine that is not held back by the write queue takes one update a
+cycle and ``upd_ready`` stays high.
 
 Decision rules
 --------------
@@ -612,6 +623,15 @@ APB domain. Counters, error flags, queue levels and array reads live in the
 core domain and are reached by a four-phase request and acknowledge with held
 data. The register map is in the interface specification.
 
+The core's answer (``response_rdata`` and ``response_error``) has no reset and
+changes only when the core answers a request. The APB side completes an access
+on the synchronized acknowledge, which can already hold the answer when a core
+reset clears the acknowledge, and then delivers the answer as it was given.
+An access that the core had not answered completes with ``apb_pslverr`` high
+once the APB side sees the core in reset. The answer is steady from the
+acknowledge until the next request, which is what the crossing of its 33 bits
+rests on.
+
 In revision B0, ``CTRL.REGION_BLOCK`` is a register of its own in the APB
 domain (``u_apb.region_block_q``) and reaches the update engine through a
 two-flop synchronizer (``u_core_regs.u_sync_region_block``), like the other
@@ -646,7 +666,8 @@ Clocks, resets and modes
 The clocks are asynchronous in both modes. ``rst_n`` resets the core domain and
 ``presetn`` the APB domain. Each is asserted asynchronously and released by a
 two-flop synchronizer on its own clock. Every other flip-flop has a synchronous
-reset, because the library has no scan flip-flop with an asynchronous reset.
+reset, because the library has no scan flip-flop with an asynchronous reset,
+except the core's answer to an APB access (below).
 While a synchronizer's output is asserted it also forces ``lkp_ready``,
 ``upd_ready`` and ``pred_valid`` (core) or ``apb_pready`` (APB) low at once,
 so no transfer completes at the edge where the logic resets. Every clock-gate
@@ -1324,11 +1345,14 @@ Revision E0
 
 E0 is the area-recovery base for a core that asks for a bounding box 10%
 below A0's at the same speed and function. Its registers and behaviour are
-D1's (Revision D1, Registers and APB), with ``CTRL.ALT_DISABLE`` written into
+D1's (Revision D1, Registers and APB), but for the port fixes, with
+``CTRL.ALT_DISABLE`` written into
 a copy of the RTL rather than wired from spares: make copies D1's patched
 RTL and bench (``eco/eco1.patch``, ``eco/eco2.patch`` and ``eco/eco3.patch``
-on the RTL, ``eco/region_search.patch`` on the bench) and adds no register or
-behaviour. E0 is built from synthesis under its own flow variant at speed
+on the RTL, ``eco/region_search.patch`` on the bench) and applies
+``e0/port_fixes.patch``, which carries the port fixes to the RTL and their
+tests to the bench (Revisions without the port fixes). E0 adds no register.
+E0 is built from synthesis under its own flow variant at speed
 grade C0's clock and port budgets, with D0's spare-cell plan, clock gate
 drive and thinned zone grid, at 4 threads. The testbench is D1's, with
 ``region_multi`` as an extra bench.
@@ -1457,12 +1481,22 @@ E0 takes these measures at the corner.
   (``flow/port_places.tcl``), so that the wires from the region AND-OR turn
   anywhere along the arm rather than in the margin under the notch's edge.
 - During global placement a partial blockage holds the density to 50%
-  within 8 um of the corner (``flow/corner.tcl``). It is made after the taps
+  within 16 um of the corner (``flow/corner.tcl``). It is made after the taps
   and removed before detailed placement, so that taps and fill cover every
   row.
+- The 128 region entries' clock gates are held in a column 4.32 um inside
+  the zone's left edge during global placement (``ENTRY_GATES``) and
+  released before detailed placement. The valid, referenced and hand select
+  bits follow their gates, so they stay where the zone spans both arms.
+  Left free, the placer set that column at the far end of the lower band,
+  and every entry's enable, match and clock wires then ran through the band
+  right of the corner, the zone's narrowest part.
+- Global placement fills the table channels to 30% at most
+  (``CHANNEL_DENSITY``), as in F0.
 
-Global routing then leaves no edge over the reserve at 4 threads, and again
-at 8.
+With the port fixes' RTL, global routing leaves one gcell edge over the
+reserve, by one track, at the inside corner's own gcell, at 4 threads and
+bit for bit at 8 (``runs/port_fixes.rst``). E0 as released left none.
 
 Grid
 ----
@@ -1508,8 +1542,9 @@ keeps its two ``fakeregfile_32x46``. F0 runs at speed grade C0's 937.5 ps
 with C0's port budgets, and its ports, names and widths are E0's. The
 configuration is ``btb_f0``.
 
-F0's RTL is E0's with one patch, ``f0/f0.patch``, which make applies to a
-copy of E0's RTL and testbench. ``rtl/`` and A0 to E0 are unchanged. F0 is
+F0's RTL is E0's as released with one patch, ``f0/f0.patch``, which make
+applies to a copy of D1's patched RTL and testbench (E0's before the port
+fixes). ``rtl/`` and A0 to D1 are unchanged. F0 is
 built from synthesis at 937.5 ps under its own flow variant, ``f0``
 (``flow/config_f0.mk``, on top of E0's settings), at 4 threads
 (``F0_CORES``). The
@@ -1833,9 +1868,11 @@ The zone is E0's fence at the inside corner, 4.32 um from the table rows:
 x 2.16 to 112.32 um and y 39.96 to 64.80 um below the corner, and x 2.16 to
 51.41 um and y 64.80 to 74.52 um above it, 3,215 um2 with 1,509 um2 of
 cells (46.9%). No channel opens into it, and the floorplan check holds that.
-E0's corner measures carry over: the notch pins 10 um clear of the corner
-on two layers each, the prediction output buffers under their pins, and the
-50% partial blockage within 8 um of the corner during global placement.
+E0's first corner measures carry over: the notch pins 10 um clear of the
+corner on two layers each, the prediction output buffers under their pins,
+and the 50% partial blockage within 8 um of the corner during global
+placement. The entry gate column and the 16 um hold that E0 took with the
+port fixes are not F0's.
 
 Grid
 ----
@@ -2046,8 +2083,9 @@ worst paths, through the credit count, do not pass the new gates.
 Spare cells
 -----------
 
-The change takes 12 of F0's 428 spare cells, from the two groups beside the
-slot plan's flops (``lookup0`` and ``lookup1``). Every cell is the free spare
+The forced write slot takes 12 of F0's 428 spare cells, from the two groups
+beside the slot plan's flops (``lookup0`` and ``lookup1``), and the port
+fixes three more (Port fixes in F1). Every cell is the free spare
 of its kind nearest to the logic that it joins, and each tapped net is found
 by name in F0's routed netlist and checked by its driver and by the pin that
 the change reads or rewires.
@@ -2088,7 +2126,84 @@ inputs left on the group's tie-low net, and the first AO22 as an AND2. The
 flops were on the core clock tree's leaves and in the scan chains from F0's
 tree on, so the clock tree and the chains are F0's. Only the touched nets are
 routed again, on M2 to M7, and the final report and GDS follow under the
-``f1`` flow variant. ``lookup0`` keeps a flop, an inverter, a NOR2 and an
-XNOR2, and ``lookup1`` keeps all but its flops, an inverter and its AO22.
+``f1`` flow variant. After the port fixes ``lookup0`` keeps a flop, an
+inverter, a NOR2 and an XNOR2, and ``lookup1`` keeps all but its flops, an
+inverter, its AO22, its NOR2 and its NAND2.
 Every group keeps free cells, so the spare reach of 17.9 um holds for what is
 left.
+
+Port fixes in F1
+----------------
+
+F1's RTL also takes ``f1/port_fixes.patch`` after ``f1/f1.patch``, and the
+same ECO script makes the three port fixes that apply to F0's logic on F0's
+final database, from three more spares and two tie nets. F0's slot plan
+already puts the forced array read first, so the fourth fix has nothing to
+change in F1.
+
+- Credits. F0's netlist keeps no net for "the restart names the entry before
+  the head", but a restart distance of 31 is the same condition, so it is
+  decoded from the distance adder's bits (``spare_lookup1_nor2_0``,
+  ``spare_lookup1_nand2_0``). ``spare_update2_ao22_0`` then forms "restart
+  offered and not naming that entry", which replaces the offered term at the
+  restart check's gate. That gate feeds only the last gates before the
+  ``lkp_ready`` and lookup-allowed D inputs, beside F1's force.
+- Region replacement. The update engine's decision gate (an OAI21) reads its
+  own valid term in place of ``hand_free``, so the stall term is gone. The
+  region table keeps ``hand_free`` for its hand.
+- APB answer. The core reset enters the 33 response flops' D cones at three
+  shared pins. Two go to the tie-low nets of the ``apb`` and ``apblogic1``
+  groups, and the error flop's AO32 repeats its load term on the third. The
+  script traces the reset tree from the synchronizer and checks that each of
+  these nets reaches the response flops alone. ``acknowledge_q`` keeps its
+  reset.
+
+The spare TIEHI cells are not used: F0's are unconnected, so sign-off's
+frozen check counts a TIEHI that gets a net as a cell added. The restart
+check's paths keep +80.7 ps at SS at the lookup-allowed flop and +113.0 ps
+at ``lkp_ready``. The equivalence checker's proof of the final netlist
+against F1's RTL did not finish in 2,277 s, since the response flops lost
+their reset on a netlist built with it, so ``make f1-equivalence`` proves the
+synthesized netlist of F1's RTL against the RTL and then the final netlist
+against that netlist. ``make f1-equivalence-bad`` returns one response reset
+pin to the running reset level in a copy of the final netlist, and the
+second proof must then fail. Sign-off's own ``rtl`` check proves the final
+netlist against the RTL directly.
+
+Revisions without the port fixes
+================================
+
+The credit rule, the order of the forced array read and the forced write, the
+kept APB answer and the region replacement without a stall, as given above,
+are built into E0 (``e0/port_fixes.patch``) and F1 (``f1/port_fixes.patch``).
+The revisions below were released before them and are not rebuilt, so they
+keep the earlier rules. E0 and F1 as released up to release 1.5 are among
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Earlier rule
+     - What the ports see
+     - Revisions
+   * - An offered restart passes the credit check only at a count of 30 or
+       less.
+     - Once a restart has taken the 31st credit and the branch unit holds its
+       updates, a restart that names the prediction whose update was
+       accepted last is never accepted, and lookups stop for good.
+     - A0, ECO 1, B0, C0, D0, D1, F0, and E0 and F1 as released
+   * - The forced write comes before the forced array read.
+     - In a taken chain whose updates each make one provider write, forced
+       writes take every slot that a target lookup leaves, and an APB array
+       read does not complete while that traffic lasts.
+     - A0, ECO 1, B0, C0, D0, D1, and E0 as released
+   * - A core reset clears the core's answer to an APB access.
+     - A core reset in the last two ``pclk`` cycles of a core-domain access
+       completes it with ``apb_pslverr`` low and zero data.
+     - A0, ECO 1, B0, C0, D0, D1, F0, and E0 and F1 as released
+   * - An allocation waits for a free hand entry.
+     - When new regions come faster than the hand frees entries, the update
+       engine stalls for up to ``REGION_ENTRIES`` cycles, ``upd_ready``
+       falls, and port lookups stop at 30 outstanding predictions.
+     - A0, ECO 1, B0, C0, D0, D1, F0, and E0 and F1 as released

@@ -366,7 +366,7 @@ Revision E0
 
 E0 is D1's function and registers at speed grade C0's 937.5 ps and port
 budgets, rebuilt in a smaller L for a core that needs a bounding box 10%
-below A0's. Its ports, their directions, timing budgets and reset behaviour
+below A0's, with the port fixes (interface specification, Registers). Its ports, their directions, timing budgets and reset behaviour
 are D1's, and so is the scan architecture. It has spare cells as D0 has
 (694 in 49 groups), and its spare list goes with its views.
 
@@ -405,7 +405,7 @@ Clocks and power
 ----------------
 
 The block's own trees give these mean insertion delays at the registers, on
-the extracted E0 layout, from E0's whole sign-off.
+the extracted E0 layout with the port fixes, from E0's whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -415,16 +415,16 @@ the extracted E0 layout, from E0's whole sign-off.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 215.1
-     - 157.1
-     - 124.7
+     - 214.7
+     - 157.6
+     - 125.5
    * - ``apb_clk``
-     - 100.5
-     - 74.4
-     - 59.7
+     - 89.0
+     - 69.0
+     - 57.4
 
-The port-register skew of ``core_clk`` is 27.3 ps at SS. E0 draws 82.5 mW at
-TT on the workload, and its static drop is 1.68% on VDD and 2.06% on VSS with
+The port-register skew of ``core_clk`` is 28.6 ps at SS. E0 draws 82.6 mW at
+TT on the workload, and its static drop is 1.90% on VDD and 2.09% on VSS with
 E0's bumps: A0's 25 um checkerboard of 16 um pads moved 4 um down, keeping
 each pad that lies wholly inside E0's L (84 points on VDD and 96 on VSS,
 ``signoff/btb_e0_bumps.toml``).
@@ -442,8 +442,8 @@ Taking E0 into a top built for A0 to D1
   the APB and scan pins 13.0 um sooner on the left edge.
 - Move the bumps or the supply connections to E0's plan, and check the top's
   drop with the block's currents again.
-- Rebalance the clock to the block's port: E0's insertion at SS is 4.5 ps
-  shorter than D0's on ``core_clk`` and 0.3 ps longer on ``apb_clk``, and
+- Rebalance the clock to the block's port: E0's insertion at SS is 4.9 ps
+  shorter than D0's on ``core_clk`` and 11.2 ps shorter on ``apb_clk``, and
   hold at the ports must be rechecked with E0's timing views.
 - Use E0's own views and spare list. The register map, software and test
   patterns of D1 apply unchanged, though the scan chains are E0's own
@@ -534,7 +534,9 @@ Taking F0 into a top built for E0
   nearest VDD pads, with 0.28 points of margin, so a top with other bumps
   must check the drop there first.
 - Rebalance the clock to the block's port: F0's insertion at SS is 50.2 ps
-  longer than E0's on ``core_clk`` and 19.3 ps shorter on ``apb_clk``.
+  longer than E0's as released on ``core_clk`` and 19.3 ps shorter on
+  ``apb_clk`` (50.6 ps longer and 7.8 ps shorter than E0's with the port
+  fixes).
 - Software sees F0's array read format: ``ARRAY_SEL[6:0]`` is the set,
   bit 7 is ignored, a region entry is ``ARRAY_SEL[5:0]`` and entries 64 to
   127 read zero, ``ARRAY_DATA0`` holds the 32-bit entry and
@@ -545,7 +547,7 @@ Taking F0 into a top built for E0
   slots, and the sweep after a core reset takes 128 cycles, so both ports
   are ready 128 cycles sooner.
 - Budget the power for the register files: 3.41 mW each as stated, and the
-  block's total of 54.2 mW at TT against E0's 82.5 mW.
+  block's total of 54.2 mW at TT against E0's 82.6 mW.
 - Use F0's own views, spare list and scan chains (chains 0 to 6 of 592
   flops on ``clk`` and chain 7 of 70 on ``pclk``).
 
@@ -575,8 +577,15 @@ What a top built for F0 sees in F1
   inside the block (``lkp_ready`` starts at a flop as before), and the port
   budgets, the insertion delays and the worst slacks are F0's within the
   figures of F1's run record (``runs/f1.rst``).
-- F1's spare list replaces F0's: 12 spares are used, in the groups
-  ``lookup0`` and ``lookup1``, and the list gives their new nets.
+- F1 carries the port fixes that apply to F0's logic (interface
+  specification, Registers): a restart that names the prediction updated
+  last is accepted at any credit count, a core-domain APB access that the
+  core answered before a core reset completes with that answer, and an
+  update that needs a new region never waits for the hand.
+- F1's spare list replaces F0's: 15 spare gates and flops are used, in the
+  groups ``lookup0``, ``lookup1`` and ``update2``, and two response reset
+  pins join the tie-low nets of the ``apb`` and ``apblogic1`` groups, whose
+  TIELO cells the list counts as used. The list gives their new nets.
 
 Masks that F1 changes
 ---------------------

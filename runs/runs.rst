@@ -585,6 +585,86 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236
      - ``release_1.5.rst``
+   * - Whole sign-off of A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 from a clean clone
+     - 621483e
+     - SIGNOFF PASS on all nine, record checked; 89 of 89 project checks; final DEFs equal to 9bb3e4f's
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5, +40.7, +48.2, +48.1
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2, +8.9, +4.6, +4.6
+     - 53, 98, 89, 0, 0, D0's, 0, 0, F0's
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948, 4,948
+     - ``signoff_621483e.txt``
+   * - E0 with the port fixes, E0's settings
+     - 433ba1f
+     - global route
+     - +18.5 (tree)
+     - 0
+     - +5.7 (tree)
+     - 19
+     -
+     -
+     - ``port_fixes.rst``
+   * - E0 with the port fixes, entry gates at the zone's left edge
+     - 433ba1f
+     - global route
+     - +13.1 (tree)
+     - 0
+     - +6.3 (tree)
+     - 2
+     -
+     -
+     - ``port_fixes.rst``
+   * - E0 with the port fixes, channels held to 30%
+     - 433ba1f
+     - global route
+     - +10.0 (tree)
+     - 0
+     - +7.0 (tree)
+     - 3
+     -
+     -
+     - ``port_fixes.rst``
+   * - E0 with the port fixes, every fourth zone stack (dropped)
+     - 433ba1f
+     - global route
+     - +10.6 (tree)
+     - 0
+     - +6.8 (tree)
+     - 6
+     -
+     -
+     - ``port_fixes.rst``
+   * - E0 with the port fixes, 16 um corner hold, layout of record
+     - 433ba1f
+     - SIGNOFF PASS with --record
+     - +51.3
+     - 0
+     - +7.9
+     - 1 (also at 8 threads)
+     - 224 router, 0 deck
+     - 9,056
+     - ``signoff_eb0130d.txt``
+   * - F1 ECO with the port fixes, spare TIEHIs for the constants
+     - 1c95d0b
+     - GDS; frozen check counted 2 cells added
+     -
+     -
+     -
+     - F0's routing
+     -
+     -
+     - ``port_fixes.rst``
+   * - F1 ECO with the port fixes, tie-low nets and own inputs, layout of record
+     - 1c95d0b
+     - SIGNOFF PASS with --record
+     - +46.1
+     - 0
+     - +4.6
+     - F0's routing, 36 nets rerouted
+     - 224 router, 0 deck
+     - 4,948
+     - ``signoff_eb0130d.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -33,6 +33,17 @@ row, a slot soon after that is not a target lookup's has `lkp_ready` low and
 writes the head, so a head waits four cycles at most (`doc/spec.rst`,
 Revision F1).
 
+E0 and F1 now carry four fixes of faults found at the ports: a restart that
+names the prediction updated last is accepted at any credit count, a forced
+array read comes before a forced write, a core-domain APB access that the
+core answered before a core reset completes with that answer, and an update
+that needs a new region never waits for the region table's hand. E0 is
+rebuilt from synthesis with them, and F1's ECO makes them from three more
+spare cells and two tie nets (`runs/port_fixes.rst`). Revisions A0, ECO 1,
+B0, C0, D0, D1 and F0 are not rebuilt and carry those faults, and so do E0
+and F1 as released up to release 1.5 (`doc/spec.rst`, Revisions without the
+port fixes).
+
 ![Routed layout of btb, revision D1](runs/btb_d1_routed.png)
 
 The routed L outline of D1 (162.4 x 162.0 um, notch at the top right). Every
@@ -72,35 +83,37 @@ and the other release runs did not finish (`runs/release_1.5.rst`).
 
 ## Targets and results
 
-Every figure comes from the one clean `make signoff` of a clean clone of
-9bb3e4f, which rebuilt A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 from an empty
-build folder (`runs/signoff_9bb3e4f.txt`), and from E0's, F0's and F1's run
-records (`runs/e0.rst`, `runs/f0.rst`, `runs/f1.rst`) for their zones,
-routing and ECO. The utilization at the floorplan
+The figures of A0, ECO 1, B0, C0, D0, D1 and F0 come from the clean `make
+signoff` of a clean clone of 621483e, which rebuilt all nine revisions from
+an empty build folder (`runs/signoff_621483e.txt`). Those of E0 and F1, which
+now carry the port fixes, come from their whole sign-offs at eb0130d
+(`runs/signoff_eb0130d.txt`, `runs/port_fixes.rst`). E0's, F0's and F1's run
+records (`runs/e0.rst`, `runs/f0.rst`, `runs/f1.rst`, `runs/port_fixes.rst`)
+give their zones, routing and ECO. The utilization at the floorplan
 comes from `make place` on 69b9343 for A0 and from the flow's logs for E0 and F0.
 The limits of C0, D0, D1, E0, F0 and F1 differ from A0's and B0's where the
 table gives two values.
 
 | Target | Limit, A0 and B0 / C0, D0, D1, E0, F0, F1 | A0 | B0 | C0 | D0 | D1 | E0 | F0 | F1 |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +40.7 ps | +48.2 ps | +48.1 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.9 ps | +4.6 ps | +4.6 ps |
-| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 27.3 ps, 29.7 ps | 26.0 ps, 29.4 ps | 26.0 ps, 29.4 ps |
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +51.3 ps | +48.2 ps | +46.1 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +7.9 ps | +4.6 ps | +4.6 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 28.6 ps, 29.7 ps | 26.0 ps, 29.4 ps | 26.0 ps, 29.4 ps |
 | Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met | met | met |
 | Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% | 100%, nothing subtracted | 100%, no forced write slot in the window |
 | Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 3.8% | 2.5% | 2.5% |
-| Utilization of the L | 46% at the start; E0's, F0's and F1's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.0% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed | F0's |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 16.7% | 2.5% | 2.5% |
+| Utilization of the L | 46% at the start; E0's, F0's and F1's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.1% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed | F0's |
 | Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0; none for F0 and F1 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) | 13,106 um2, its own L (no box goal) | 13,106 um2, F0's |
-| Edges over the router's reserve before detailed routing | none for C0, D0, E0, F0 and F1 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 and at 8 threads | 0 at 4 and at 8 threads | F0's routing, 19 nets rerouted |
-| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 17.6 um | 428 in 30 groups, 1.7%, every cell within 17.9 um | 12 used, 416 left, every cell within 17.9 um |
+| Edges over the router's reserve before detailed routing | none for C0, D0, E0, F0 and F1 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 1, by one track, at 4 and at 8 threads (0 as released) | 0 at 4 and at 8 threads | F0's routing, 36 nets rerouted |
+| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 19.1 um | 428 in 30 groups, 1.7%, every cell within 17.9 um | 17 used (15 gates and flops, 2 tie cells shared), 411 left, every cell within 17.9 um |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.06% at 82.5 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps | 2.72% at 54.2 mW, F0's bumps |
-| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 and F1 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,644 | 18,125 | 18,122 |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.09% at 82.6 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps | 2.72% at 54.2 mW, F0's bumps |
+| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 and F1 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,692 | 18,125 | 18,176 |
 | ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 and F1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |  | 0 and 0, base layers unchanged |
-| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final, through the synthesized netlist) and sign-off |
 | Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
@@ -118,7 +131,13 @@ Closed:
 - Specification, interface specification, design review record and
   integration notes (`doc/`), with revision B0's ECO 1 behaviour, its
   `CTRL.REGION_BLOCK` bit, the ECO stages, and what an integrator needs of
-  pins, clocks, resets, scan, power and the hand-off views.
+  pins, clocks, resets, scan, power and the hand-off views. They also give
+  the forced write's 33rd cycle, the stage and latency of
+  `CTRL.PREDICT_EN`, the metadata of an undelivered prediction, the stall
+  count, the hand after a core reset, array reads of absent entries,
+  `pred_hit` and `pred_target` at a core reset, withdrawn updates, accesses
+  let through by the APB side's synchronized state, and a restart in a
+  target lookup's cycle that meets a forced slot.
 - Revision A0: RTL frozen at 69b9343, signed off under the locked limits of
   54,000 planned cells and the outline goal (`runs/signoff_a0_a969150.txt`).
 - ECO 1 and ECO 2 as make stages on the routed databases that make rebuilds
@@ -197,7 +216,8 @@ Closed:
   recorded floorplans took the notch corner to no edge over the router's
   reserve at 4 and 8 threads: notch pins clear of the corner on two layers,
   prediction buffers under their pins, and a partial blockage at the corner
-  during global placement (`runs/e0.rst`). SIGNOFF PASS with the record
+  during global placement (`runs/e0.rst`; with the port fixes one edge of
+  one track is left, `runs/port_fixes.rst`). SIGNOFF PASS with the record
   check; the project's checks on the final layout (the floorplan check on
   E0's fixed figures with its failing cases, SLVT, four-state reset, scan
   shift, bench and port figures, spare rules with the reach on the placed
@@ -252,6 +272,21 @@ Closed:
   (`runs/f1.rst`). SIGNOFF PASS with the record written; its hand-off views
   read back within 0.1 ps. CI runs F1's RTL copy and bench with coverage and
   mutants, and the bounded-wait test on F0's RTL, which must fail.
+- Port fixes in E0 and F1 (`runs/port_fixes.rst`): `e0/port_fixes.patch`
+  on D1's copy and `f1/port_fixes.patch` after `f1/f1.patch` change the
+  restart credit rule, the forced array read's place in the slot plan (E0;
+  F1 had it already), the APB answer's reset and the region allocation's
+  stall, and add a test of each fault to the revision's bench. Every test
+  fails without the fixes (`make sim-e0-port-faults-bad sim-f1-port-bad`,
+  both in CI) and passes with them, with coverage at 100% and mutants at
+  30 of 30 (E0) and 29 of 30 (F1). F0's copy is taken from D1's, so F0
+  keeps its RTL, and its final DEF is release 1.5's bit for bit. E0 is laid
+  out again with its entry clock gates held at the zone's left edge, the
+  channels held to 30% and a 16 um corner hold, and the equivalence
+  checker proves its synthesized, placed and final netlists equal to its
+  RTL. F1's ECO takes three more spares and two tie nets, with no cell
+  added, moved or resized, and its final netlist is proved equal to its RTL
+  through its synthesized netlist.
 - The question left open in F0's record is answered: F0's mean insertion is
   50 ps above E0's because its register tree has about three more buffer
   levels, a serial trunk of small buffers near the root, while its clock
@@ -259,6 +294,40 @@ Closed:
   `runs/f1.rst`).
 
 Open:
+- Revisions that are not rebuilt keep the faults that the port fixes remove
+  (`doc/spec.rst`, Revisions without the port fixes):
+
+  | Revision | Restart at the last updated prediction never accepted at 31 outstanding | APB array read held off by forced writes | Core-domain access cut by a core reset ends OKAY with zero data | Lookups lost while the engine waits for the region hand |
+  |---|---|---|---|---|
+  | A0, ECO 1, B0, C0, D0, D1 | yes | yes | yes | yes |
+  | E0 as released in 1.3, 1.4 and 1.5 | yes | yes | yes | yes |
+  | F0 | yes | no | yes | yes |
+  | F1 as released in 1.5 | yes | no | yes | yes |
+  | E0 and F1 from the port fixes on | no | no | no | no |
+
+- E0 with the port fixes reaches detailed routing with one gcell edge over
+  the router's reserve, by one track, at the notch's inside corner (at 4 and
+  at 8 threads), against none for E0 as released. Four runs with a written
+  reason took it from 19 to 1, and no further change with a reason was
+  found. Its slack at placement is worse (-101.0 against -76.1 ps), which
+  the repair after the tree recovers, its SLVT share rose from 3.8% to
+  16.7%, and the entry gate column is found by synthesis's instance names
+  (`runs/port_fixes.rst`).
+- F1's final netlist is proved equal to its RTL through its synthesized
+  netlist: the equivalence checker's single proof gave no answer in
+  2,277 s, since the response flops lost their reset on a netlist built
+  with it. Sign-off's `rtl` check proves it directly.
+- The port-fault tests have narrow margins: the late core reset shows the
+  fault only in the last 6 to 8 ns of a 39 ns access, the region churn
+  tests depend on where blocks fall (F1's runs 15,360 cycles, since one of
+  five seeds of a shorter run passed without the fixes), the ports cannot
+  count the two updates held in the engine's input buffer, fault 1 is
+  tested in one form, and `array_under_writes` fetches along the predicted
+  path while the branch unit reports other targets.
+- F0's spare TIEHI cells have no net, so a metal-only ECO under a goal of no
+  cells added cannot use them, and F1 takes its constants from tie-low nets
+  and the gates' own inputs.
+
 - Release 1.5 is not declared. `make release` was stopped after it passed
   on A0, ECO 1, B0 and C0, so the release bars have not run on the rest, and
   the clean `make signoff` ran at 9bb3e4f, one check fix before 38e4fc0. The
@@ -407,6 +476,7 @@ step.
 | `make d1-eco d1-final` | D1's metal-only ECO on D0's final database, then the final report and GDS |
 | `make d1-equivalence d1-spares d1-masks` | D1's final netlist against its RTL, its spare list, and the masks it changes |
 | `make e0-bench e0-function` | the bench, with `region_multi`, coverage and mutants on E0's RTL through `signoff` |
+| `make sim-e0-port-faults-bad` | E0's four port-fault tests on E0's RTL before the fixes (D1's), each of which must fail |
 | `make e0-place e0-final` | E0's flow under its own variant in its smaller L, spare cells in, from synthesis to GDS |
 | `make e0-synth-equivalence e0-place-equivalence e0-equivalence` | E0's synthesized, placed and final netlists against its RTL |
 | `make e0-check-floorplan e0-check-floorplan-bad` | the floorplan check on E0's fixed figures, and its failing cases |
@@ -420,9 +490,11 @@ step.
 | `make f0-spares f0-spares-placed f0-bumps` | F0's spare list and rules with the reach, and its bump plan against the generator |
 | `make f1-bench f1-function` | the bench, coverage and mutants on F1's patched RTL and bench through `signoff` |
 | `make sim-f1-bound-bad` | F1's bounded-wait test on F0's RTL, which has no forced write slot and must fail |
+| `make sim-f1-port-bad` | F1's three port-fault tests on F1's RTL without `f1/port_fixes.patch`, each of which must fail |
 | `make f1-budget` | the ECO script on F0's final database up to its first edit: routed slack of the paths it will change, clocks and spare distances |
 | `make f1-eco f1-final` | F1's metal-only ECO on F0's final database, then the final report and GDS |
-| `make f1-equivalence f1-spares f1-masks f1-bumps` | F1's final netlist against its RTL, its spare list, the masks it changes, and F0's bump plan on F1's die |
+| `make f1-equivalence f1-spares f1-masks f1-bumps` | F1's final netlist against its RTL (through its synthesized netlist), its spare list, the masks it changes, and F0's bump plan on F1's die |
+| `make f1-equivalence-bad` | the second equivalence proof on a copy of F1's final netlist with one response reset pin put back, which must fail |
 | `make f1-drain-slack` | the drain, table write enables and S2 on F0's and F1's final layouts under one set of constraints |
 | `make clock-split-e0 clock-split-f0` | each register's `core_clk` insertion split into buffer levels, clock gates and wire, by depth from the root |
 | `make signoff` | A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0,f0,f1}`, and the project's own checks on each final layout |
@@ -441,7 +513,7 @@ step.
 | `rtl/` | the frozen A0 design, one module per file |
 | `eco/` | the ECO patches, their design descriptions and make rules |
 | `c0/` | speed grade C0's design description and make rules |
-| `d0/`, `d1/`, `e0/`, `f0/`, `f1/` | revisions D0's, D1's, E0's, F0's and F1's design descriptions and make rules, and F0's and F1's patches |
+| `d0/`, `d1/`, `e0/`, `f0/`, `f1/` | revisions D0's, D1's, E0's, F0's and F1's design descriptions and make rules, and the patches of E0, F0 and F1 |
 | `macros/` | simulation models of the SRAM and register-file macros |
 | `tb/` | reference model and testbench |
 | `flow/` | constraints and the layout scripts and settings |

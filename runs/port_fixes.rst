@@ -229,8 +229,65 @@ Project checks on F1's final layout, all passing: floorplan against F0's,
 SLVT 2.5%, spares (reach 17.93 um), masks, bump plan, four-state reset and
 scan shift.
 
+Sign-off and hand-off
+=====================
+
+``make signoff-e0 signoff-f1 SIGNOFF_RECORD=--record`` at eb0130d gave
+SIGNOFF PASS on both and wrote their rows of ``runs/signoff.csv``
+(``signoff_eb0130d.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E0 as released
+     - E0 with the fixes
+     - F1 as released
+     - F1 with the fixes
+   * - Setup at SS, hold at FF (ps)
+     - +40.7, +8.9
+     - +51.3, +7.9
+     - +48.1, +4.6
+     - +46.1, +4.6
+   * - Port-register skew at SS, clock slew at TT (ps)
+     - 27.3, 29.7
+     - 28.6, 29.7
+     - 26.0, 29.4
+     - 26.0, 29.4
+   * - Power at TT (mW), worst drop
+     - 82.5, 2.06%
+     - 82.6, 2.09%
+     - 54.2, 2.72%
+     - 54.2, 2.72%
+   * - Synthesized cells
+     - 26,644
+     - 26,692
+     - 18,122
+     - 18,176
+   * - Mutants, coverage
+     - 30 of 30, 100%
+     - 30 of 30, 100%
+     - 29 of 30, 100%
+     - 29 of 30, 100%
+
+``make handoff-e0 handoff-f1`` wrote both revisions' views from these
+layouts and read them back: all 24 setup and hold figures equal sign-off's
+to the 0.1 ps, for example::
+
+  E0 btb_func_ss.sdc at ss: setup +51.3 ps (sign-off +51.3 ps), hold +17.3 ps (sign-off +17.3 ps)
+  E0 btb_func_ff.sdc at ff: setup +250.4 ps (sign-off +250.4 ps), hold +7.9 ps (sign-off +7.9 ps)
+  F1 btb_func_ss.sdc at ss: setup +46.1 ps (sign-off +46.1 ps), hold +16.7 ps (sign-off +16.7 ps)
+  F1 btb_func_ff.sdc at ff: setup +228.2 ps (sign-off +228.2 ps), hold +4.6 ps (sign-off +4.6 ps)
+
+CI on a clean clone of 5fb8702 with an empty HOME passed 7 and 46 checks in
+15 min, among them both failing-test targets.
+
 Not run, and weaknesses
 =======================
+
+- No clean ``make signoff`` has yet run at one commit with the port fixes in
+  E0 and F1 beside the other seven revisions, and no release run has been
+  made on them.
 
 - E0 reaches detailed routing with one edge over the reserve, by one track,
   against none for E0 as released. Its placed slack is worse (-101.0 ps

@@ -305,6 +305,11 @@ Open:
   | F1 as released in 1.5 | yes | no | yes | yes |
   | E0 and F1 from the port fixes on | no | no | no | no |
 
+- E0 and F1 with the port fixes have each passed a whole sign-off with the
+  record written (eb0130d), and their hand-off views read back equal to
+  sign-off, but no clean `make signoff` has yet run at one commit with them
+  beside the other seven revisions, and no release run has been made on
+  them.
 - E0 with the port fixes reaches detailed routing with one gcell edge over
   the router's reserve, by one track, at the notch's inside corner (at 4 and
   at 8 threads), against none for E0 as released. Four runs with a written

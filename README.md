@@ -399,7 +399,11 @@ Open:
   code of its own beside the zone section's three-layer sweep; the
   register-file model's read and write stamp blocks mirror each other; and
   F0's `deep_merge` test works out ECO 1's alternate delivery itself for its
-  last lookups rather than asking the model.
+  last lookups rather than asking the model. With the port fixes, F1's
+  search for the nearest tie-low net has the shape of the spare search in
+  `flow/eco_spares.tcl`, its new path list that of its own earlier entries,
+  and the netlist-against-netlist equivalence rule in `tools/` writes most
+  of the RTL rule's job file again.
 - E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
   E0's die. A top with another bump grid must check the drop again.
 - F0's drop margin is 0.28 points on VDD, at the metadata halves in the

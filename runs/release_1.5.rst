@@ -1,28 +1,32 @@
-=======================================
-Release 1.5 runs (release not declared)
-=======================================
+===========
+Release 1.5
+===========
 
-Release 1.5 would add revision F1 to A0, B0, C0, D0, D1, E0 and F0. It is
-not declared, because the release runs did not all finish.
+Release 1.5 is revisions A0, B0, D0, D1, E0, F0 and F1 and speed grade C0 at
+621483e, with the documents and run records of the commits that follow it.
+It adds F1 to release 1.4. E0 and F1 in this release are built without the
+port fixes that later commits make in both (design specification, Revisions
+without the port fixes, and ``port_fixes.rst``).
 
-In a clean clone of 9bb3e4f with an empty build folder, one ``make signoff``
+In a clean clone of 621483e with an empty build folder, one ``make signoff``
 rebuilt A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 and gave SIGNOFF PASS on
-all nine with the record check (``signoff_9bb3e4f.txt``, 189 min). A0 to F0
-gave release 1.4's setup and hold to the 0.1 ps. Of the 89 project checks,
-88 passed and one failed: F1's floorplan check stopped on the script's
-fixed count of 12 reference macros, while F1's reference, F0, has 7.
-38e4fc0 takes that count from the plan and changes nothing else that a
-check or a sign-off run reads. In the same clone at 38e4fc0, every
-floorplan check (A0 to F1) and both failing-case targets passed again. The
-layouts of E0, F0 and F1 were built by a second make in the same clone while
-the earlier revisions were signed off, from the same commit at the same
-thread counts, and the sign-off found them up to date.
+all nine with the record check, and every project check passed
+(``signoff_621483e.txt``, 89 checks, 123 min, with a second make in the same
+clone building E0's, F0's and F1's layouts from the same commit at the same
+thread counts). In the same clone ``make release`` then ran ``signoff run
+--release`` on the nine layouts that run left (91 min), and ``make
+handoff`` wrote the views of A0, B0, C0, D1, E0, F0 and F1, with D1's, E0's,
+F0's and F1's spare lists, read them back and compared their timing with
+sign-off, beside the release runs. signoff/pending is empty, so nothing was
+open.
 
-``make release`` then ran ``signoff run --release`` in turn, in the same
-clone, which was moved to 38e4fc0 while A0's release run was in progress.
-None of the files that a release run reads differs between the two commits. It passed on
-A0, ECO 1, B0 and C0, and the runs were stopped before D0, D1, E0, F0 and
-F1 had finished.
+A0 to F0 rebuilt to release 1.4: the record check passed on all eight, and
+their setup and hold are release 1.4's to the 0.1 ps. The final DEFs of all
+nine equal, bit for bit, those of the clean run of 9bb3e4f, whose checksums
+are below. That run had passed every sign-off, but its floorplan check of F1
+failed on a fixed count of reference macros, which 38e4fc0 mended, and its
+release runs did not all finish, so release 1.5 was not declared there.
+F1's final DEF is that of the layout of record in ``f1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -36,54 +40,65 @@ F1 had finished.
      - SIGNOFF PASS, 28 passed
      - +22.5
      - +6.1
-     - 21 min
+     - 17 min
    * - ``btb_eco1`` (ECO 1)
      - SIGNOFF PASS, 29 passed
      - +45.5
      - +6.1
-     - 18 min
+     - 9 min
    * - ``btb_b0`` (B0)
      - SIGNOFF PASS, 29 passed
      - +27.0
      - +5.9
-     - 21 min
+     - 10 min
    * - ``btb_c0`` (C0)
      - SIGNOFF PASS, 28 passed
      - +68.9
      - +8.4
-     - 20 min
+     - 10 min
    * - ``btb_d0`` (D0)
-     - not finished
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 28 passed
+     - +48.5
+     - +6.1
+     - 10 min
    * - ``btb_d1`` (D1)
-     - not finished
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 29 passed
+     - +48.5
+     - +6.2
+     - 11 min
    * - ``btb_e0`` (E0)
-     - not finished
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 28 passed
+     - +40.7
+     - +8.9
+     - 9 min
    * - ``btb_f0`` (F0)
-     - not finished
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 28 passed
+     - +48.2
+     - +4.6
+     - 7 min
    * - ``btb_f1`` (F1)
-     - not finished
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 29 passed
+     - +48.1
+     - +4.6
+     - 8 min
 
-The hand-off views of A0, B0, C0, D1, E0, F0 and F1 were written in the same
-clone from that run's layouts (``make handoff-a0`` to ``handoff-f1``, 4
-threads, beside the sign-off and release runs) and read back. All 84 setup
-and hold figures equal sign-off's to the 0.1 ps. The spare lists
-(``make handoff-spares``) were not copied into the views there. The
-read-back lines, with each worst slack beside sign-off's::
+Not applicable in every run: lock (the clone has no locked folder beside it;
+``signoff lock`` passes on all nine configurations in the project's
+checkout), antenna (the kit has no antenna rules), rebuilt (no committed
+view is compared), levels (the block is flat) and faults (no project fault
+is listed). The configurations of A0, C0, D0, E0 and F0 freeze nothing.
+Sign-off counts an extra bench only outside a release, so D0's, D1's, E0's,
+F0's and F1's release runs count their mutants without ``region_multi``:
+28 of 30 on D0, D1 and E0, as on ECO 1, B0 and C0 (A0 27 of 30), 29 of 30 on
+F0 and F1, and 20 of 20 in control logic on every revision. The table is
+written by ``scripts/release_table.py`` from the release log and reports.
+
+Lines of the hand-off read-back (at 4 threads, beside the release runs),
+with each worst slack beside sign-off's. All 84 setup and hold figures equal
+sign-off's to the 0.1 ps. ``make handoff-spares`` copied the spare lists of
+D1, E0, F0 and F1 into their views, with F1's spare reach at 17.93 um. The
+unloaded drivers of D1, E0, F0 and F1 are mostly the open outputs of their
+unused spare cells::
 
   A0
   btb.lef: 270 signal pins, supplies on M9, L over 76.6% of the bounding box
@@ -205,8 +220,9 @@ read-back lines, with each worst slack beside sign-off's::
   btb_tt.lib: arcs {Reg Clk to Q} 194 hold 112 setup 114 width 2 period 2 {min clock tree path} 2 {max clock tree path} 2
   btb_tt.spef: 418 unloaded drivers without parasitics
 
-Release 1.4 kept no checksums of its final DEFs. Those of this run, for the
-next release (``build/flow/results/asap7/btb/VARIANT/6_final.def``)::
+Checksums of the final DEFs of this run
+(``build/flow/results/asap7/btb/VARIANT/6_final.def``), equal to those of
+the clean run of 9bb3e4f::
 
   A0     base    e9cba0dbc9040c1c3d24e286050d1ac287b645b9
   ECO 1  eco1    28a926f0ca34ce0516fbd4888f7075289548819b
@@ -217,4 +233,3 @@ next release (``build/flow/results/asap7/btb/VARIANT/6_final.def``)::
   E0     e0      3e20039d38cf3f5e7c1ff7634edc1c9ce225b3ea
   F0     f0      1d3da2ea7b4f68a8990fa8f12755cd563c864b75
   F1     f1      427e5ceb5b49af1f4e84561ae3f2741834d069e7
-

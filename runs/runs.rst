@@ -595,6 +595,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948, 4,948
      - ``signoff_621483e.txt``
+   * - Release runs and hand-off views, same clone
+     - 621483e
+     - SIGNOFF PASS with --release on all nine; views of A0, B0, C0, D1, E0, F0 and F1 equal to sign-off to the 0.1 ps, with the spare lists of D1, E0, F0 and F1
+     - +22.5, +45.5, +27.0, +68.9, +48.5, +48.5, +40.7, +48.2, +48.1
+     - 0
+     - +6.1, +6.1, +5.9, +8.4, +6.1, +6.2, +8.9, +4.6, +4.6
+     - 53, 98, 89, 0, 0, D0's, 0, 0, F0's
+     - 0 router, 0 deck
+     - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948, 4,948
+     - ``release_1.5.rst``
    * - E0 with the port fixes, E0's settings
      - 433ba1f
      - global route

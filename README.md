@@ -67,19 +67,15 @@ Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
 adds C0 at 50da853 (`runs/release_1.1.rst`), release 1.2 adds D0 and D1 at
 7e095fb (`runs/release_1.2.rst`), and release 1.3 adds E0 at 61790e8
 (`runs/release_1.3.rst`). Release 1.4 is A0, B0, C0, D0, D1, E0 and F0 at
-e0ddd24 (`runs/release_1.4.rst`). Release 1.5, which adds F1, is not
-declared yet. A clean clone of 9bb3e4f with an empty build folder ran `make
-signoff`: SIGNOFF PASS on A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 with the
-record check, A0 to F0 at release 1.4's setup and hold, and 88 of its 89
-project checks passed (`runs/signoff_9bb3e4f.txt`). F1's floorplan check
-failed on the script's fixed count of 12 reference macros (F1's reference,
-F0, has 7); 38e4fc0 takes that count from the plan and changes nothing else
-that a check or a sign-off run reads, and in the same clone at 38e4fc0 every
-floorplan check and failing case passed. `make handoff-a0 handoff-b0
-handoff-c0 handoff-d1 handoff-e0 handoff-f0 handoff-f1` built and read back
-the views of all seven with their timing equal to sign-off's to the 0.1 ps.
-`make release` passed on A0, ECO 1, B0 and C0 before the runs were stopped,
-and the other release runs did not finish (`runs/release_1.5.rst`).
+e0ddd24 (`runs/release_1.4.rst`). Release 1.5 adds F1: it is A0, B0, C0,
+D0, D1, E0, F0 and F1 at 621483e (`runs/release_1.5.rst`). A clean clone of
+621483e with an empty build folder passed `make signoff` (SIGNOFF PASS on all
+nine with the record check, and 89 of 89 project checks,
+`runs/signoff_621483e.txt`) and then `make release` on all nine (91
+min), and `make handoff` read back the views of all seven, with the spare
+lists of D1, E0, F0 and F1, their timing equal to sign-off's to the 0.1 ps.
+E0 and F1 as released in 1.5 are without the port fixes that later commits
+make in both.
 
 ## Targets and results
 
@@ -177,8 +173,7 @@ Closed:
   to `handoff-f1`), written, read back and timed within 2 ps of sign-off at
   every corner and mode (`runs/handoff_timing.rst`, `runs/release_1.4.rst`,
   `runs/release_1.5.rst`), with D1's, E0's and F0's spare lists as hand-off
-  items and F1's from `make f1-spares` (`make handoff-spares` has not yet run
-  with F1 in it).
+  items and F1's, all four copied into the views by `make handoff-spares`.
 - Release 1.0: the release bars pass on A0, ECO 1 and B0 with nothing open
   (`make release`, `runs/release_1.0.rst`).
 - Release 1.1: the release bars pass on A0, ECO 1, B0 and C0 with nothing
@@ -232,6 +227,8 @@ Closed:
   with nothing open (`runs/release_1.3.rst`).
 - Release 1.4: the release bars pass on A0, ECO 1, B0, C0, D0, D1, E0 and
   F0 with nothing open (`runs/release_1.4.rst`).
+- Release 1.5: the release bars pass on A0, ECO 1, B0, C0, D0, D1, E0, F0
+  and F1 with nothing open, at 621483e (`runs/release_1.5.rst`).
 - Revision F0 (`make f0-final`): E0's function with one patch,
   `f0/f0.patch`, on a copy of E0's RTL and bench: five 128x64 two-port
   register files with both ways of a set in one word, 32-bit entries, a
@@ -333,11 +330,6 @@ Open:
   cells added cannot use them, and F1 takes its constants from tie-low nets
   and the gates' own inputs.
 
-- Release 1.5 is not declared. `make release` was stopped after it passed
-  on A0, ECO 1, B0 and C0, so the release bars have not run on the rest, and
-  the clean `make signoff` ran at 9bb3e4f, one check fix before 38e4fc0. The
-  next release needs a clean `make signoff` and `make release` at one
-  commit.
 - The LEF abstract draws the L as obstructions only, since the kit has no
   overlap layer, so a placer at the top still sees the notch as the block's
   (Appenzell-BTB integration notes, Hand-off views).

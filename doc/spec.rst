@@ -471,8 +471,7 @@ U3, decision
 
 The decision stalls when the write-queue occupancy at the start of the cycle
 plus the writes it makes, merged or not, would exceed 16. Nothing else holds
-it, so an engine that is not held back by the write queue takes one update a
-cycle and ``upd_ready`` stays high.
+it, and a decision that needs a new region takes the hand entry at once.
 
 Decision rules
 --------------

@@ -60,8 +60,9 @@ right), with its own pin places on A0's edges in A0's order.
 The routed L outline of F0 (114.5 x 114.5 um, 13,106 um2, notch at the top
 right): T0 and T1 on top, T2 and T3 and then T4 facing the stacked metadata
 halves along the bottom, the region table zone between the rows. F1's
-layout is F0's with 12 spare cells rewired and 19 nets rerouted on M2 to M7
-(`runs/btb_f1_routed.png`, `runs/f1.rst`).
+layout is F0's with 15 spare cells and two tie-low nets rewired and 36 nets
+rerouted on M2 to M7 (`runs/btb_f1_routed.png`, `runs/f1.rst`,
+`runs/port_fixes.rst`).
 
 Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
 adds C0 at 50da853 (`runs/release_1.1.rst`), release 1.2 adds D0 and D1 at

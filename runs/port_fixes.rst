@@ -285,9 +285,13 @@ CI on a clean clone of 5fb8702 with an empty HOME passed 7 and 46 checks in
 Not run, and weaknesses
 =======================
 
-- No clean ``make signoff`` has yet run at one commit with the port fixes in
-  E0 and F1 beside the other seven revisions, and no release run has been
-  made on them.
+- In a clean clone of 1b08d42, E0's and F1's whole sign-offs passed again
+  with the record checked, with all their project checks and both
+  failing-test targets (``signoff_1b08d42.txt``, 26 of 26), and the clone
+  rebuilt their final DEFs bit for bit. No whole ``make signoff`` of all
+  nine revisions has run at one commit with the fixes (the one started in
+  that clone was stopped after A0 passed), and no release run has been made
+  on them.
 
 - E0 reaches detailed routing with one edge over the reserve, by one track,
   against none for E0 as released. Its placed slack is worse (-101.0 ps

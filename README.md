@@ -304,10 +304,12 @@ Open:
   | E0 and F1 from the port fixes on | no | no | no | no |
 
 - E0 and F1 with the port fixes have each passed a whole sign-off with the
-  record written (eb0130d), and their hand-off views read back equal to
-  sign-off, but no clean `make signoff` has yet run at one commit with them
-  beside the other seven revisions, and no release run has been made on
-  them.
+  record written (eb0130d), and again with the record checked, with all
+  their project checks and both failing-test targets, in a clean clone of
+  1b08d42 (`runs/signoff_1b08d42.txt`, 26 of 26). Their hand-off views read
+  back equal to sign-off. But no whole `make signoff` of all nine has run
+  at one commit with them (the one started at 1b08d42 was stopped after A0
+  passed), and no release run has been made on them.
 - E0 with the port fixes reaches detailed routing with one gcell edge over
   the router's reserve, by one track, at the notch's inside corner (at 4 and
   at 8 threads), against none for E0 as released. Four runs with a written

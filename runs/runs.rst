@@ -605,16 +605,6 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 0 router, 0 deck
      - 9,300, 9,314, 9,318, 9,236, 9,461, 9,461, 9,060, 4,948, 4,948
      - ``release_1.5.rst``
-   * - E0 and F1 with the port fixes, their make signoff targets in a clean clone
-     - 1b08d42
-     - SIGNOFF PASS on both, record checked; 26 of 26 checks; final DEFs equal to eb0130d's
-     - +51.3, +46.1
-     - 0
-     - +7.9, +4.6
-     - 1, F0's
-     - 224 router, 0 deck
-     - 9,056, 4,948
-     - ``signoff_1b08d42.txt``
    * - E0 with the port fixes, E0's settings
      - 433ba1f
      - global route
@@ -685,6 +675,16 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 router, 0 deck
      - 4,948
      - ``signoff_eb0130d.txt``
+   * - E0 and F1 with the port fixes, their make signoff targets in a clean clone
+     - 1b08d42
+     - SIGNOFF PASS on both, record checked; 26 of 26 checks; final DEFs equal to eb0130d's
+     - +51.3, +46.1
+     - 0
+     - +7.9, +4.6
+     - 1, F0's
+     - 224 router, 0 deck
+     - 9,056, 4,948
+     - ``signoff_1b08d42.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

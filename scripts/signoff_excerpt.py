@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cut a make signoff or make release log down to its verdicts."""
+"""Cut a make signoff or make release log down to its verdicts, one check a line."""
 import re
 import sys
 
@@ -18,7 +18,8 @@ def main():
             if start:
                 print(f"== {start.group(2)}")
             elif KEEP.search(line):
-                print(re.sub(r" in \d+ s$", "", line))
+                check = re.match(r"(PASS|FAIL|N/A|ERROR|OPEN)\s+(\S+)", line)
+                print(f"{check.group(1):<6}{check.group(2)}" if check else re.sub(r" in \d+ s$", "", line))
                 kept += 1
     if kept == 0:
         sys.exit("no verdict line in the log")

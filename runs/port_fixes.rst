@@ -232,9 +232,9 @@ scan shift.
 Sign-off and hand-off
 =====================
 
-``make signoff-e0 signoff-f1 SIGNOFF_RECORD=--record`` at eb0130d gave
+``make signoff-e0 signoff-f1 SIGNOFF_RECORD=--record`` at 5c7ff28 gave
 SIGNOFF PASS on both and wrote their rows of ``runs/signoff.csv``
-(``signoff_eb0130d.txt``).
+(``signoff_5c7ff28.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -279,15 +279,15 @@ to the 0.1 ps, for example::
   F1 btb_func_ss.sdc at ss: setup +46.1 ps (sign-off +46.1 ps), hold +16.7 ps (sign-off +16.7 ps)
   F1 btb_func_ff.sdc at ff: setup +228.2 ps (sign-off +228.2 ps), hold +4.6 ps (sign-off +4.6 ps)
 
-CI on a clean clone of 5fb8702 with an empty HOME passed 7 and 46 checks in
+CI on a clean clone of d79b451 with an empty HOME passed 7 and 46 checks in
 15 min, among them both failing-test targets.
 
 Not run, and weaknesses
 =======================
 
-- In a clean clone of 1b08d42, E0's and F1's whole sign-offs passed again
+- In a clean clone of 485c630, E0's and F1's whole sign-offs passed again
   with the record checked, with all their project checks and both
-  failing-test targets (``signoff_1b08d42.txt``, 26 of 26), and the clone
+  failing-test targets (``signoff_485c630.txt``, 26 of 26), and the clone
   rebuilt their final DEFs bit for bit. No whole ``make signoff`` of all
   nine revisions has run at one commit with the fixes (the one started in
   that clone was stopped after A0 passed), and no release run has been made

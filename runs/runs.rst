@@ -654,7 +654,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 1 (also at 8 threads)
      - 224 router, 0 deck
      - 9,056
-     - ``signoff_eb0130d.txt``
+     - ``signoff_5c7ff28.txt``
    * - F1 ECO with the port fixes, spare TIEHIs for the constants
      - 1c95d0b
      - GDS; frozen check counted 2 cells added
@@ -674,17 +674,17 @@ then the deck's where one ran. Area is the placed cells and macros.
      - F0's routing, 36 nets rerouted
      - 224 router, 0 deck
      - 4,948
-     - ``signoff_eb0130d.txt``
+     - ``signoff_5c7ff28.txt``
    * - E0 and F1 with the port fixes, their make signoff targets in a clean clone
-     - 1b08d42
-     - SIGNOFF PASS on both, record checked; 26 of 26 checks; final DEFs equal to eb0130d's
+     - 485c630
+     - SIGNOFF PASS on both, record checked; 26 of 26 checks; final DEFs equal to 5c7ff28's
      - +51.3, +46.1
      - 0
      - +7.9, +4.6
      - 1, F0's
      - 224 router, 0 deck
      - 9,056, 4,948
-     - ``signoff_1b08d42.txt``
+     - ``signoff_485c630.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -83,8 +83,8 @@ make in both.
 The figures of A0, ECO 1, B0, C0, D0, D1 and F0 come from the clean `make
 signoff` of a clean clone of 621483e, which rebuilt all nine revisions from
 an empty build folder (`runs/signoff_621483e.txt`). Those of E0 and F1, which
-now carry the port fixes, come from their whole sign-offs at eb0130d
-(`runs/signoff_eb0130d.txt`, `runs/port_fixes.rst`). E0's, F0's and F1's run
+now carry the port fixes, come from their whole sign-offs at 5c7ff28
+(`runs/signoff_5c7ff28.txt`, `runs/port_fixes.rst`). E0's, F0's and F1's run
 records (`runs/e0.rst`, `runs/f0.rst`, `runs/f1.rst`, `runs/port_fixes.rst`)
 give their zones, routing and ECO. The utilization at the floorplan
 comes from `make place` on 69b9343 for A0 and from the flow's logs for E0 and F0.
@@ -304,11 +304,11 @@ Open:
   | E0 and F1 from the port fixes on | no | no | no | no |
 
 - E0 and F1 with the port fixes have each passed a whole sign-off with the
-  record written (eb0130d), and again with the record checked, with all
+  record written (5c7ff28), and again with the record checked, with all
   their project checks and both failing-test targets, in a clean clone of
-  1b08d42 (`runs/signoff_1b08d42.txt`, 26 of 26). Their hand-off views read
+  485c630 (`runs/signoff_485c630.txt`, 26 of 26). Their hand-off views read
   back equal to sign-off. But no whole `make signoff` of all nine has run
-  at one commit with them (the one started at 1b08d42 was stopped after A0
+  at one commit with them (the one started at 485c630 was stopped after A0
   passed), and no release run has been made on them.
 - E0 with the port fixes reaches detailed routing with one gcell edge over
   the router's reserve, by one track, at the notch's inside corner (at 4 and

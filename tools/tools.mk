@@ -39,6 +39,26 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 # those are don't-care. eqcheck refuses a path through a link, so it runs in
 # the real folder, with its inputs one folder below.
 EQUIV_DIR ?= build/equiv
+
+# Shared by both rules: scan_out made a wire, the job's common lines, the run
+drop_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/'
+equiv_job_common = echo "verilog_design1_top: 'btb'"; \
+  echo "verilog_design2_top: 'btb'"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: dont_care"; \
+  echo "clock: ['clk', 'pclk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, presetn: 0}"; \
+  echo "reset_cycles: 4"; \
+  echo "threads: $(NUM_CORES)"; \
+  echo "budget_wall_s: 900";
+define run_eqcheck
+cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+  || { tail -3 eqcheck.log; exit 1; }
+grep -o 'Verdict: [A-Z]* (exit [0-9])' $(EQUIV_DIR)/eqcheck.log
+endef
 EQUIV_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 EQUIV_LIBS = $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
@@ -50,30 +70,17 @@ equivalence: $(PLACED_DEF)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top btb $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	$(drop_scan_out) \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/unfolded.v
 	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/unfolded.v $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'btb'"; \
-	  echo "verilog_design2_top: 'btb'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'pclk']"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_n: 0, presetn: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "budget_wall_s: 900"; } > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -3 eqcheck.log; exit 1; }
-	grep -o 'Verdict: [A-Z]* (exit [0-9])' $(EQUIV_DIR)/eqcheck.log
+	  $(equiv_job_common) } > $(EQUIV_DIR)/job.yaml
+	$(run_eqcheck)
 
 # NETLIST AGAINST NETLIST
 # eqcheck proves EQUIV_NETLIST against EQUIV_GOLDEN, another netlist of the
@@ -88,24 +95,11 @@ equivalence_differs = grep -H 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.lo
 netlist-equivalence:
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	$(drop_scan_out) \
 	  $(EQUIV_GOLDEN) > $(EQUIV_DIR)/in/golden.v
-	sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	$(drop_scan_out) \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/unfolded.v
 	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/unfolded.v $(EQUIV_DIR)/in/net.v
 	{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
-	  echo "verilog_design1_top: 'btb'"; \
-	  echo "verilog_design2_top: 'btb'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "clock: ['clk', 'pclk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_n: 0, presetn: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "budget_wall_s: 900"; } > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	  || { tail -3 eqcheck.log; exit 1; }
-	grep -o 'Verdict: [A-Z]* (exit [0-9])' $(EQUIV_DIR)/eqcheck.log
+	  $(equiv_job_common) } > $(EQUIV_DIR)/job.yaml
+	$(run_eqcheck)

@@ -396,9 +396,10 @@ Open:
   F0's `deep_merge` test works out ECO 1's alternate delivery itself for its
   last lookups rather than asking the model. With the port fixes, F1's
   search for the nearest tie-low net has the shape of the spare search in
-  `flow/eco_spares.tcl`, its new path list that of its own earlier entries,
-  and the netlist-against-netlist equivalence rule in `tools/` writes most
-  of the RTL rule's job file again.
+  `flow/eco_spares.tcl` (`take_spare` also marks the cell used, so the two
+  were not merged), its new path list that of its own earlier entries, its
+  net walk through combinational cells that of the floorplan check's scan
+  chain walk, and its spare wiring that of D1's.
 - E0's bumps are an assumed plan, A0's checkerboard moved 4 um down to fit
   E0's die. A top with another bump grid must check the drop again.
 - F0's drop margin is 0.28 points on VDD, at the metadata halves in the

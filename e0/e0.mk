@@ -20,12 +20,13 @@ E0_RTL = $(E0_DIR)/rtl/patched
 
 e0-rtl: $(E0_RTL)
 
-$(E0_RTL): $(D1_DIR)/rtl/patched e0/port_fixes.patch
+$(E0_RTL): $(D1_DIR)/rtl/patched e0/port_fixes.patch e0/port_mends.patch
 	rm -rf $(E0_DIR)/rtl $(E0_DIR)/tb
 	mkdir -p $(E0_DIR)
 	cp -r $(D1_DIR)/rtl $(D1_DIR)/tb $(E0_DIR)/
 	rm $(E0_DIR)/rtl/copied $(E0_DIR)/rtl/patched
 	patch -s -p1 -d $(E0_DIR) < e0/port_fixes.patch
+	patch -s -p1 -d $(E0_DIR) < e0/port_mends.patch
 	touch $@
 
 e0-lint: $(E0_RTL)

@@ -15,13 +15,14 @@ F1_RTL = $(F1_DIR)/rtl/patched
 # RTL AND BENCH
 f1-rtl: $(F1_RTL)
 
-$(F1_RTL): $(F0_RTL) f1/f1.patch f1/port_fixes.patch
+$(F1_RTL): $(F0_RTL) f1/f1.patch f1/port_fixes.patch f1/port_mends.patch
 	rm -rf $(F1_DIR)/rtl $(F1_DIR)/tb
 	mkdir -p $(F1_DIR)
 	cp -r $(F0_DIR)/rtl $(F0_DIR)/tb $(F1_DIR)/
 	rm $(F1_DIR)/rtl/patched $(F1_DIR)/tb/patched
 	patch -s -p1 -d $(F1_DIR) < f1/f1.patch
 	patch -s -p1 -d $(F1_DIR) < f1/port_fixes.patch
+	patch -s -p1 -d $(F1_DIR) < f1/port_mends.patch
 	touch $@
 
 f1-lint: $(F1_RTL)

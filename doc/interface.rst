@@ -435,9 +435,9 @@ restart offered in a target lookup's cycle (above).
 
 E0 and F1 are built with four port fixes: a restart that names the prediction
 whose update was accepted last is accepted at any count, a forced array read
-comes before a forced write, a core-domain APB access that the core answered
-before a core reset completes with that answer, and an update that needs a
-new region never waits for the region table's hand. Revisions A0, ECO 1, B0,
+comes before a forced write, the core's answer to an APB access stays as given
+across a core reset, and an update that needs a new region takes the entry
+that second chance picks without waiting for the region table's hand. Revisions A0, ECO 1, B0,
 C0, D0, D1 and F0, and E0 and F1 as released up to release 1.5, keep the
 earlier rules (design specification, Revisions without the port fixes).
 
@@ -461,8 +461,8 @@ or initializing, a core-domain access completes at once with ``apb_pslverr``
 high, a read returns zero and a write has no effect. An access that they let
 through while the core is in reset or initializing waits for the core and
 completes with ``apb_pslverr`` high. An access that is waiting on the core
-when the core enters reset completes with ``apb_pslverr`` high, unless the
-core had answered it, in which case it completes with that answer.
+when the core enters reset completes with ``apb_pslverr`` high, or with the
+answer that the core gave before its reset.
 
 Colliding requests
 ==================
@@ -528,9 +528,8 @@ Resets
        is forgotten, and the queue, write queue, history, region table,
        counters and error flags are cleared. ``CTRL`` is kept. ``pred_hit``
        and ``pred_target`` clear at the first ``clk`` edge of the reset. A
-       core-domain APB access that the core has not answered completes with
-       ``apb_pslverr`` high, and one that it answered completes with that
-       answer.
+       core-domain APB access in progress completes with ``apb_pslverr``
+       high, or with the answer that the core gave before its reset.
    * - ``rst_n`` released
      - Two ``clk`` edges later the sweep starts. After 256 cycles (128 in
        revision F0)

@@ -343,20 +343,23 @@ Search port
   match vector is registered in the engine.
 
 Write port
-  One allocation a cycle, at the hand: base written, valid and referenced set,
-  hand advanced.
+  One allocation a cycle, at the hand: base written, valid and referenced set.
 
-Replacement is second chance. In every cycle without an allocation, if the
-entry under the hand is valid and referenced, its referenced bit is cleared and
-the hand moves on by one (wrapping at ``REGION_ENTRIES``). The hand entry is
-free when it is invalid or unreferenced. An allocation takes the hand entry
-whatever its referenced bit, so the update engine never waits for the hand.
-Because the hand walks past used entries between allocations, it usually rests
-on a free entry, and only a burst of new regions faster than that walk
-replaces a referenced one. When an update sets the referenced bit of the
-entry that the hand is clearing in the same cycle, the bit ends set and the
-hand still moves.
-A core reset puts the hand at entry 0.
+Replacement is second chance. An entry is free when it is invalid or
+unreferenced. The hand rests on the entry that the next allocation takes, which
+is free unless every entry is referenced. When that entry is taken, by an
+allocation or by an update that sets its referenced bit, the hand moves in the
+same cycle to the first free entry after it (wrapping at ``REGION_ENTRIES``)
+and clears the referenced bits of the entries that it passes. With no other
+entry free, it clears every referenced bit and moves on by one. A set from an
+update wins over the clear. In every other cycle the hand stays where it is.
+
+The next entry is searched for in every cycle from the valid and referenced
+flops and the hand alone, by two prefix-OR trees (one over the entries above
+the hand, one over those below it) and a priority select. The decision only
+chooses whether the hand takes the result, so a burst of new regions, one a
+cycle, takes free entries in second-chance order and the update engine never
+waits for the hand. A core reset puts the hand at entry 0.
 
 Replacing a region leaves the tables' pointers to it in place. Their targets
 are rebuilt with the new base until an update corrects them.
@@ -623,13 +626,19 @@ core domain and are reached by a four-phase request and acknowledge with held
 data. The register map is in the interface specification.
 
 The core's answer (``response_rdata`` and ``response_error``) has no reset and
-changes only when the core answers a request. The APB side completes an access
-on the synchronized acknowledge, which can already hold the answer when a core
-reset clears the acknowledge, and then delivers the answer as it was given.
-An access that the core had not answered completes with ``apb_pslverr`` high
-once the APB side sees the core in reset. The answer is steady from the
-acknowledge until the next request, which is what the crossing of its 33 bits
-rests on.
+changes only when the core answers a request. The APB side holds its request
+until the access completes, even across a core reset, so after a core reset the
+core takes a request only once its settled request synchronizer has shown the
+request low (``request_open_q``). A request that the core answered before the
+reset is therefore never answered a second time, and the answer is steady from
+the acknowledge until the APB side has completed the access, whether or not
+the core is reset in between. The crossing of its 33 bits rests on that.
+
+The APB side completes an access on the synchronized acknowledge. When its
+synchronizer caught the acknowledge before a core reset cleared it, the access
+completes with the answer as the core gave it. Otherwise the access completes
+with ``apb_pslverr`` high once the APB side sees the core in reset or
+initializing.
 
 In revision B0, ``CTRL.REGION_BLOCK`` is a register of its own in the APB
 domain (``u_apb.region_block_q``) and reaches the update engine through a

@@ -35,9 +35,10 @@ Revision F1).
 
 E0 and F1 now carry four fixes of faults found at the ports: a restart that
 names the prediction updated last is accepted at any credit count, a forced
-array read comes before a forced write, a core-domain APB access that the
-core answered before a core reset completes with that answer, and an update
-that needs a new region never waits for the region table's hand. E0 is
+array read comes before a forced write, a core-domain APB access cut short by
+a core reset completes with `apb_pslverr` high, or with the answer that the
+core gave before its reset, and an update that needs a new region never waits
+for the region table's hand. E0 is
 rebuilt from synthesis with them, and F1's ECO makes them from three more
 spare cells and two tie nets (`runs/port_fixes.rst`). Revisions A0, ECO 1,
 B0, C0, D0, D1 and F0 are not rebuilt and carry those faults, and so do E0

@@ -38,7 +38,7 @@ export ENTRY_GATE_INSET = 4.32
 # Inside the zone each M7 strap keeps the stacks of every third rail of its
 # net rather than every other, so that each rail is fed every 21.6 um. The
 # zone's last edges over the router's reserve lay in stack columns.
-export ZONE_STACK_EVERY = 3
+export ZONE_STACK_EVERY = 4
 
 # SPARE CELLS
 # Groups go in to cover every cell within 18 um at global placement, so that

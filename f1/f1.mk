@@ -1,11 +1,10 @@
 # REVISION F1
-# F1 is a metal-only ECO on F0's final database that bounds the write
-# queue's wait under the same-word rule, built from F0's spare cells alone.
-# f1/f1.patch changes a copy of F0's RTL and bench, and f1/port_fixes.patch
-# then mends the restart credit, the core access response and the region
-# replacement, with a test of each. Both are diffs of two copies of rtl/ and
-# tb/ (diff -ru a b, the dates cut from the file lines), the second taken
-# from the copy after f1/f1.patch.
+# F1 bounds the write queue's wait under F0's same-word rule, and carries the
+# fixes of the restart credit, the core access response and the region
+# replacement. f1/f1.patch changes a copy of F0's RTL and bench, then
+# f1/port_fixes.patch and f1/port_mends.patch apply in turn. Each is a diff
+# of two copies of rtl/ and tb/ (diff -ru a b, the dates cut from the file
+# lines), taken from the copy after the patches before it.
 F1_DIR = build/f1
 F1_RTL_FILES = $(subst build/f0/,$(F1_DIR)/,$(F0_RTL_FILES))
 F1_RTL = $(F1_DIR)/rtl/patched
@@ -35,99 +34,82 @@ f1-bench: $(F1_RTL)
 f1-function: $(F1_RTL)
 	$(SIGNOFF) run signoff/btb_f1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/f1-function
 
-# SYNTHESIS
-# F1's own netlist of the patched RTL is the reference that sign-off's
-# equivalence check holds the ECO's final netlist to.
-.PHONY: f1-synth f1-budget f1-eco f1-final f1-equivalence f1-spares f1-picture
-
-f1-synth: $(F1_DIR)/synth/btb.v
-
-$(F1_DIR)/synth/btb.v: $(F1_RTL)
-	$(MAKE) --no-print-directory -f flow/flow.mk synth SYNTH_DIR=$(F1_DIR)/synth \
-	  RTL_FILES='$(F1_RTL_FILES)' NUM_CORES=$(F0_CORES) TABLE_MACRO=$(F0_TABLE) speed_grade=c0
-
-# METAL-ONLY ECO
-# The spares are rewired on F0's final database under the f1 flow variant,
-# and the stock flow's final report and GDS follow. f1-budget stops the
-# same script before its first edit and reports the budget of every changed
-# path from F0's routed wires and the chosen spares.
+# LAYOUT
+# F1 is built from synthesis on F0's die: F0's steps under the f1 flow
+# variant, with F0's core box held (flow/config_f1.mk), so that the outline,
+# pins, bumps and macro places stay F0's. The region replacement mend adds
+# some 700 cells to the region table, far more than F0's spare cells could
+# give a metal-only ECO.
 F1_RESULTS = $(FLOW_WORK)/results/asap7/btb/f1
 F1_REPORTS = $(FLOW_WORK)/reports/asap7/btb/f1
 F1_LOGS = $(FLOW_WORK)/logs/asap7/btb/f1
-F1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BTB_ROOT)/flow/config_f0.mk \
-  WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(F0_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=f1
-F1_ECO_SCRIPTS = flow/f1_eco.tcl flow/eco_spares.tcl flow/routed_start.tcl $(SDC)
+F1_PLACED_DEF = $(F1_RESULTS)/3_place.def
 
-f1-budget: $(F0_RESULTS)/6_final.gds $(F1_ECO_SCRIPTS)
-	mkdir -p $(F1_REPORTS)
-	$(F1_ORFS) ECO_START_ODB=$(abspath $(F0_RESULTS)/6_final.odb) RUN_SCRIPT=$(BTB_ROOT)/flow/f1_eco.tcl \
-	  ECO_BUDGET_ONLY=1 RUN_LOG_NAME_STEM=6_budget run > /dev/null
-	cat $(F1_REPORTS)/f1_eco_budget.rpt
+F1_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=f1 LAYOUT_CONFIG=$(BTB_ROOT)/flow/config_f1.mk \
+  SYNTH_DIR=$(F1_DIR)/synth RTL_FILES='$(F1_RTL_FILES)' NUM_CORES=$(F0_CORES) speed_grade=c0 TABLE_MACRO=$(F0_TABLE)
 
-f1-eco: $(F1_RESULTS)/6_1_fill.odb
+.PHONY: f1-synth f1-floorplan f1-place f1-cts f1-grt f1-route f1-final f1-picture
 
-$(F1_RESULTS)/6_1_fill.odb: $(F0_RESULTS)/6_final.gds $(F1_ECO_SCRIPTS) | $(F1_DIR)/synth/btb.v
-	rm -f $@
-	$(F1_ORFS) ECO_START_ODB=$(abspath $(F0_RESULTS)/6_final.odb) RUN_SCRIPT=$(BTB_ROOT)/flow/f1_eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco run > /dev/null
-	test -f $@ || { tail -20 $(F1_LOGS)/6_eco.log; exit 1; }
-	cat $(F1_REPORTS)/f1_eco_budget.rpt $(F1_REPORTS)/f1_eco_paths.rpt $(F1_REPORTS)/f1_eco_changes.rpt
+f1-synth: $(F1_RTL)
+	$(F1_FLOW) synth
 
-f1-final: $(F1_RESULTS)/6_final.gds
+f1-floorplan f1-place f1-cts f1-grt f1-route f1-final: f1-%: $(F1_RTL)
+	$(F1_FLOW) $*
 
-$(F1_RESULTS)/6_final.gds: $(F1_RESULTS)/6_1_fill.odb flow/final_report.tcl
-	cp $(F1_RESULTS)/6_1_fill.sdc $(F1_RESULTS)/6_final.sdc
-	$(F1_ORFS) do-6_report do-gds
-
-# EQUIVALENCE
-# Two proofs in turn: F1's synthesized netlist against F1's RTL, then the
-# ECO's final netlist against the synthesized one. The final netlist grew
-# from F0's, and its response registers lost their reset in the ECO, so a
-# single proof from the RTL found no register relation within its budget.
-f1-equivalence: $(F1_RESULTS)/6_final.gds $(F1_DIR)/synth/btb.v
-	$(call revision_equivalence,$(F1_DIR)/synth/btb.v,$(F1_DIR),equiv-synth,$(F1_RTL_FILES)) TABLE_MACRO=$(F0_TABLE)
-	$(MAKE) --no-print-directory -f flow/flow.mk netlist-equivalence EQUIV_GOLDEN=$(F1_DIR)/synth/btb.v \
-	  EQUIV_NETLIST=$(F1_RESULTS)/6_final.v EQUIV_DIR=$(F1_DIR)/equiv NUM_CORES=$(ECO_CORES) TABLE_MACRO=$(F0_TABLE)
-
-# The final netlist with the read data's reset pin taken to the core reset's
-# running level, not held low, must fail the second proof on a difference.
-.PHONY: f1-equivalence-bad
-
-f1-equivalence-bad: $(F1_RESULTS)/6_final.gds $(F1_DIR)/synth/btb.v
-	sed -f tests/cases/f1_response_reset_level.sed $(F1_RESULTS)/6_final.v > $(F1_DIR)/equivalence_bad.v
-	! cmp -s $(F1_RESULTS)/6_final.v $(F1_DIR)/equivalence_bad.v
-	! $(MAKE) --no-print-directory -f flow/flow.mk netlist-equivalence EQUIV_GOLDEN=$(F1_DIR)/synth/btb.v \
-	  EQUIV_NETLIST=$(F1_DIR)/equivalence_bad.v EQUIV_DIR=$(F1_DIR)/equiv-bad NUM_CORES=$(ECO_CORES) TABLE_MACRO=$(F0_TABLE)
-	$(call equivalence_differs,$(F1_DIR)/equiv-bad)
-
-# SPARES AFTER THE ECO
-# The spares that the ECO took are listed with their new nets, and the rest
-# must still be tied and open, within the reach of every cell.
-f1-spares: $(F1_RESULTS)/6_final.gds
-	awk '{print $$1}' $(F1_REPORTS)/f1_eco_changes.rpt > $(F1_DIR)/used_spares.txt
-	$(call revision_spares,$(F1_RESULTS)/6_final.def,$(F1_DIR),USED_SPARES=$(F1_DIR)/used_spares.txt \
-	  SPARES_CSV=$(F1_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH),spares)
-
-# MASK CHANGES
-.PHONY: f1-masks
-
-f1-masks: $(F1_DIR)/mask_changes.csv
-
-$(F1_DIR)/mask_changes.csv: $(F0_RESULTS)/6_final.gds $(F1_RESULTS)/6_final.gds scripts/mask_changes.py
-	mkdir -p $(F1_DIR)
-	$(mask_changes) $(F0_RESULTS)/6_final.gds $(F1_RESULTS)/6_final.gds $@
-
-# PICTURE
 f1-picture: $(F1_RESULTS)/6_final.gds scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(F1_RESULTS)/6_final.def PICTURE=runs/btb_f1_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RESOLUTION=0.2 openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
+$(F1_PLACED_DEF): $(F1_RTL)
+	$(F1_FLOW) place
+
+$(F1_RESULTS)/6_final.gds: $(F1_RTL)
+	$(F1_FLOW) final
+
+# EQUIVALENCE
+f1_equivalence = $(call revision_equivalence,$(1),$(F1_DIR),$(2),$(F1_RTL_FILES)) TABLE_MACRO=$(F0_TABLE)
+
+.PHONY: f1-synth-equivalence f1-place-equivalence f1-equivalence f1-early
+
+f1-synth-equivalence: f1-synth
+	$(call f1_equivalence,$(F1_DIR)/synth/btb.v,equiv-synth)
+
+f1-place-equivalence: f1-place
+	$(call f1_equivalence,$(F1_PLACED_DEF:.def=.v),equiv-placed)
+
+f1-equivalence: $(F1_RESULTS)/6_final.gds
+	$(call f1_equivalence,$(F1_RESULTS)/6_final.v,equiv)
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+f1-early: f1-place
+	$(SIGNOFF) run signoff/btb_f1.toml --early $(F1_PLACED_DEF) --out $(SIGNOFF_OUT)/f1-early
+
+# FLOORPLAN CHECK
+# F0's figures and A0's pin order, with the outline, every pin and every
+# macro held to F0's placed layout.
+F1_SETTINGS = $(F0_SETTINGS) flow/config_f1.mk
+
+.PHONY: f1-check-floorplan
+
+f1-check-floorplan: $(F1_PLACED_DEF) $(F0_PLACED_DEF) $(PLACED_DEF)
+	FIGURES=f0 ORDER_REFERENCE=$(PLACED_DEF) PIN_REFERENCE=$(F0_PLACED_DEF) MACRO_REFERENCE=$(F0_PLACED_DEF) \
+	  DEF=$(F1_PLACED_DEF) FLOW_CONFIG='$(F1_SETTINGS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# SPARE CELLS
+# D0's rules on F1's placed and final layouts, with the reach held on both.
+.PHONY: f1-spares f1-spares-placed f1-bumps
+
+f1-spares: $(F1_RESULTS)/6_final.gds
+	$(call revision_spares,$(F1_RESULTS)/6_final.def,$(F1_DIR),SPARES_CSV=$(F1_DIR)/spares.csv SPARE_REACH=$(SPARE_REACH),spares)
+
+f1-spares-placed: $(F1_PLACED_DEF)
+	$(call revision_spares,$<,$(F1_DIR),CLOCK_ROOT=1 SPARE_REACH=$(SPARE_REACH),spares_placed)
+
 # BUMP PLAN
 # F1 keeps F0's die, so F0's plan must still come from the generator.
-.PHONY: f1-bumps
-
-f1-bumps: $(F1_RESULTS)/6_final.gds
-	$(call revision_bumps,signoff/btb_f0_bumps.toml,$(F1_DIR),$(F1_RESULTS)/6_final.def)
+f1-bumps: $(F1_PLACED_DEF)
+	$(call revision_bumps,signoff/btb_f0_bumps.toml,$(F1_DIR),$(F1_PLACED_DEF))
 
 # CLOCK TREE BY LEVEL, GATE AND WIRE
 # A report with no verdict of its own, on E0's and F0's final layouts.
@@ -137,16 +119,3 @@ clock-split-e0 clock-split-f0: clock-split-%:
 	PLATFORM_DIR=$(PLATFORM_DIR) LABEL=$* NETLIST=$(FLOW_WORK)/results/asap7/btb/$*/6_final.v \
 	  SPEF=$(FLOW_WORK)/results/asap7/btb/$*/6_final.spef SDC=$(FLOW_WORK)/results/asap7/btb/$*/6_final.sdc \
 	  sta -no_init -no_splash -exit scripts/clock_split.tcl | grep '^$*:'
-
-# PATHS THAT THE ECO MUST LEAVE ALONE
-# The drain, the write enables and S2 on F0's and F1's final layouts, both
-# timed under F0's written constraints: F1's copy names other reference
-# registers for the port budgets, which moves paths from the ports alone.
-.PHONY: f1-drain-slack
-
-f1-drain-slack: $(F1_RESULTS)/6_final.gds
-	for revision in f0 f1; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LABEL=$$revision NETLIST=$(FLOW_WORK)/results/asap7/btb/$$revision/6_final.v \
-	    SPEF=$(FLOW_WORK)/results/asap7/btb/$$revision/6_final.spef SDC=$(F0_RESULTS)/6_final.sdc \
-	    sta -no_init -no_splash -exit scripts/drain_slack.tcl | grep "^$$revision:" || exit 1; \
-	done

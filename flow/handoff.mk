@@ -27,8 +27,9 @@ HANDOFF_SCENES = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(if $(HANDOFF_SPARES),handoff-spares)
 
 # SPARE CELLS
-# The lists of spare cells of D1 and F1, with the used ones and their new
-# nets, and those of E0 and F0 go with their views. Each list stands in its revision's folder.
+# The lists of spare cells of D1, with the used ones and their new nets, and
+# those of E0, F0 and F1 go with their views. Each list stands in its
+# revision's folder.
 handoff-spares: $(addprefix handoff-,$(HANDOFF_SPARES)) $(addsuffix -spares,$(HANDOFF_SPARES))
 	$(foreach revision,$(HANDOFF_SPARES),cp build/$(revision)/spares.csv $(HANDOFF_DIR)/$(revision)/spares.csv &&) true
 

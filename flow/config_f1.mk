@@ -1,0 +1,10 @@
+# Revision F1 takes revision F0's settings and changes only what follows.
+include $(dir $(lastword $(MAKEFILE_LIST)))config_f0.mk
+
+# FLOORPLAN
+# F1 keeps F0's die, 114.48 um square with the notch's corner at
+# (53.568, 66.96), so the core box and arms are F0's less L_MARGIN on each
+# side rather than sized again from F1's netlist. Pins and macros are placed
+# from the outline and land where F0 has them.
+undefine L_SQUARE_BOX
+export L_CORE_BOX = 110.160 110.160 49.248 62.640

@@ -13,22 +13,6 @@ gds = "$results/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
-# F1 is a metal-only ECO on F0's final database: its new registers and gates
-# are F0's spare cells, rewired. The spare flops have been on the clock tree's
-# leaves and in the scan chains since F0's clock tree was built.
-[frozen]
-start = "build/flow/results/asap7/btb/f0/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "V7", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
 # region_multi plants one base in every region entry through scan_en, which
 # only the RTL turns into a capture, so it runs here rather than among the
 # design's bench runs, which the netlists repeat.

@@ -3,9 +3,9 @@
 # ECO 1's, which gives B0. Speed grade C0 and revision D0 are built afresh
 # from their own synthesis, and D1 is the metal-only ECO on D0's final
 # database. E0 is built afresh in a smaller L of its own, and F0, E0's
-# derivative with register-file tables, in an L of its own too. F1 is the
-# metal-only ECO on F0's final database. Each revision gets
-# the whole sign-off and the project's own checks on its final layout. Every
+# derivative with register-file tables, in an L of its own too. F1 is built
+# afresh from its own synthesis on F0's die. Each revision gets the whole
+# sign-off and the project's own checks on its final layout. Every
 # check runs even where an earlier one failed, and the target fails if any
 # did.
 REVISIONS = a0 eco1 b0 c0 d0 d1 e0 f0 f1
@@ -13,8 +13,8 @@ SIGNOFF_CHECKS = $(foreach revision,$(REVISIONS),signoff-$(revision) $(addsuffix
   check-floorplan check-vt sim-xcheck sim-scan bench-figures port-figures)) eco1-equivalence b0-equivalence \
   c0-equivalence d0-equivalence d1-equivalence e0-equivalence sim-scan-bad d0-spares d0-spares-placed \
   d0-spares-bad d1-spares d1-masks d1-masks-bad e0-spares e0-spares-placed e0-check-floorplan-bad e0-bumps \
-  f0-equivalence f0-spares f0-spares-placed f0-check-floorplan-bad f0-bumps f1-equivalence f1-spares f1-masks \
-  f1-bumps
+  f0-equivalence f0-spares f0-spares-placed f0-check-floorplan-bad f0-bumps f1-equivalence f1-spares \
+  f1-spares-placed f1-bumps
 
 CONFIG_a0 = signoff/btb.toml
 CONFIG_eco1 = signoff/btb_eco1.toml
@@ -42,7 +42,7 @@ REPORTS_d0 = $(D0_REPORTS)
 REPORTS_d1 = $(D0_REPORTS)
 REPORTS_e0 = $(E0_REPORTS)
 REPORTS_f0 = $(F0_REPORTS)
-REPORTS_f1 = $(F0_REPORTS)
+REPORTS_f1 = $(F1_REPORTS)
 RTL_a0 = $(RTL_FILES)
 RTL_eco1 = $(ECO1_RTL_FILES)
 RTL_b0 = $(B0_RTL_FILES)
@@ -57,15 +57,15 @@ SETTINGS_d0 = flow/config.mk flow/config_c0.mk flow/config_d0.mk
 SETTINGS_d1 = $(SETTINGS_d0)
 SETTINGS_e0 = $(SETTINGS_d0) flow/config_e0.mk
 SETTINGS_f0 = $(SETTINGS_e0) flow/config_f0.mk
-SETTINGS_f1 = $(SETTINGS_f0)
+SETTINGS_f1 = $(SETTINGS_f0) flow/config_f1.mk
 MODELS_f0 = macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v
 MODELS_f1 = $(MODELS_f0)
 
 # Macros are held to the revision before for an ECO, and pins and outline
 # to A0's for every later revision up to D1. C0's and D0's macros may move.
-# D1's scan chains are D0's, and F1's F0's. E0 has an outline and pin places
-# of its own, and is held to E0's fixed figures and to A0's edges and pin
-# order, and F0 and F1 likewise to F0's.
+# D1's scan chains are D0's. E0 has an outline and pin places of its own, and
+# is held to E0's fixed figures and to A0's edges and pin order, and F0 and
+# F1 likewise to F0's. F1 also keeps F0's outline, pins and macro places.
 REFERENCE_eco1 = $(RESULTS_a0)/6_final.def
 REFERENCE_b0 = $(RESULTS_eco1)/6_final.def
 REFERENCE_d1 = $(RESULTS_d0)/6_final.def
@@ -75,6 +75,7 @@ PINS_b0 = $(RESULTS_a0)/6_final.def
 PINS_c0 = $(RESULTS_a0)/6_final.def
 PINS_d0 = $(RESULTS_a0)/6_final.def
 PINS_d1 = $(RESULTS_a0)/6_final.def
+PINS_f1 = $(RESULTS_f0)/6_final.def
 FIGURES_e0 = e0
 ORDER_e0 = $(RESULTS_a0)/6_final.def
 FIGURES_f0 = f0

@@ -33,9 +33,9 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-# The RTL copies and A0's placement, which later groups read, are made first.
-# The groups then run side by side, each in turn within itself.
-CI_FIRST = place c0-rtl d0-rtl d1-rtl e0-rtl f0-rtl f1-rtl
+# The RTL copies and the placements of A0 and F0, which later groups read, are
+# made first. The groups then run side by side, each in turn within itself.
+CI_FIRST = place c0-rtl d0-rtl d1-rtl e0-rtl f0-rtl f1-rtl f0-place
 CI_GROUPS = \
   "function sim-xcheck sim-xcheck-bad sim-meta sim-meta-bad sim-region-bad" \
   "equivalence early check-floorplan check-vt check-scripts c0-place c0-early c0-place-equivalence c0-check-floorplan" \
@@ -45,7 +45,8 @@ CI_GROUPS = \
     sim-register-file sim-register-file-bad" \
   "d1-function e0-function sim-e0-port-faults-bad" \
   "f0-function" \
-  "f1-lint f1-function sim-f1-bound-bad sim-f1-port-bad"
+  "f1-lint f1-function sim-f1-bound-bad sim-f1-port-bad" \
+  "f1-place f1-early f1-place-equivalence f1-check-floorplan f1-spares-placed f1-bumps"
 
 ci:
 	scripts/run_checks.sh $(CI_FIRST)

@@ -58,9 +58,9 @@
       "+test=restarts",
       "+test=queue_full,restart_credit,restart_last",
       "+test=write_pressure,array_under_writes",
-      "+test=regions,region_block,region_churn",
+      "+test=regions,region_block,region_churn,second_chance",
       "+test=phase_change,use_alternate,alt_disable",
-      "+test=core_reset,reset_restart,core_reset_late",
+      "+test=core_reset,reset_restart,core_reset_late,reset_answer_hold",
       "+test=apb_reset,region_block_resets,alt_disable_resets",
       "+test=stale_tag",
       "+test=apb_regs",

@@ -205,3 +205,41 @@ sim-e0-port-faults-bad: build/e0/rtl/patched
 	grep -m 1 'array under writes: ARRAY_SEL write took [0-9]* wait cycles' $(E0_BAD_DIR)/array_under_writes.log
 	grep -m 1 'core reset late: .* CYCLES read 00000000 with OKAY' $(E0_BAD_DIR)/core_reset_late.log
 	grep -m 1 'region churn: lkp_ready low in [0-9]* cycles' $(E0_BAD_DIR)/region_churn.log
+
+# PORT MENDS ON E0
+# sim-e0-answer-hold runs reset_answer_hold on E0's RTL with ANSWER_PROBE,
+# which adds a monitor of the core's answer from its acknowledge until
+# apb_pready, and must pass. E0's RTL before its port mends is D1's patched
+# RTL with e0/port_fixes.patch. sim-e0-port-mends-bad runs second_chance,
+# and reset_answer_hold with the probe, on a copy of it under E0's bench,
+# and each must fail on its own check.
+E0_HOLD_DIR ?= build/e0/answer-hold
+E0_UNMENDED_DIR ?= build/e0/unmended
+E0_BENCH_FILES = macros/fakeram7_256x34.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv \
+  build/e0/tb/btb_model.sv build/e0/tb/btb_tb.sv
+E0_UNMENDED_FILES = $(addprefix $(E0_UNMENDED_DIR)/,$(RTL_FILES)) $(E0_BENCH_FILES)
+
+.PHONY: sim-e0-answer-hold sim-e0-port-mends-bad
+
+sim-e0-answer-hold: build/e0/rtl/patched
+	mkdir -p $(E0_HOLD_DIR)
+	$(POPPY) sim $(E0_RTL_FILES) $(E0_BENCH_FILES) --top btb_tb --seed 1 +define+ANSWER_PROBE \
+	  +test=reset_answer_hold +period_ns=0.9375 > $(E0_HOLD_DIR)/hold.log 2>&1 \
+	  || { grep -m 5 'BENCH FAIL' $(E0_HOLD_DIR)/hold.log; exit 1; }
+	grep 'reset answer hold:' $(E0_HOLD_DIR)/hold.log
+	grep 'BENCH PASS' $(E0_HOLD_DIR)/hold.log
+
+sim-e0-port-mends-bad: build/e0/rtl/patched
+	rm -rf $(E0_UNMENDED_DIR)
+	mkdir -p $(E0_UNMENDED_DIR)
+	cp -r $(D1_DIR)/rtl $(D1_DIR)/tb $(E0_UNMENDED_DIR)/
+	rm $(E0_UNMENDED_DIR)/rtl/copied $(E0_UNMENDED_DIR)/rtl/patched
+	patch -s -p1 -d $(E0_UNMENDED_DIR) < e0/port_fixes.patch
+	! $(POPPY) sim $(E0_UNMENDED_FILES) --top btb_tb --seed 1 +test=second_chance +period_ns=0.9375 \
+	  > $(E0_UNMENDED_DIR)/second_chance.log 2>&1 || { echo "second_chance passed on the RTL before the mends"; exit 1; }
+	! $(POPPY) sim $(E0_UNMENDED_FILES) --top btb_tb --seed 1 +define+ANSWER_PROBE +test=reset_answer_hold \
+	  +period_ns=0.9375 > $(E0_UNMENDED_DIR)/reset_answer_hold.log 2>&1 \
+	  || { echo "reset_answer_hold passed on the RTL before the mends"; exit 1; }
+	grep -m 1 'BENCH FAIL.*second chance: entry [0-9]*, referenced before the burst, was replaced' \
+	  $(E0_UNMENDED_DIR)/second_chance.log
+	grep -m 1 "BENCH FAIL.*answer probe: the core's answer changed" $(E0_UNMENDED_DIR)/reset_answer_hold.log

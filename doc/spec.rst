@@ -1358,8 +1358,9 @@ D1's (Revision D1, Registers and APB), but for the port fixes, with
 a copy of the RTL rather than wired from spares: make copies D1's patched
 RTL and bench (``eco/eco1.patch``, ``eco/eco2.patch`` and ``eco/eco3.patch``
 on the RTL, ``eco/region_search.patch`` on the bench) and applies
-``e0/port_fixes.patch``, which carries the port fixes to the RTL and their
-tests to the bench (Revisions without the port fixes). E0 adds no register.
+``e0/port_fixes.patch`` and ``e0/port_mends.patch``, which carry the port
+fixes to the RTL and their tests to the bench (Revisions without the port
+fixes). E0 adds no register.
 E0 is built from synthesis under its own flow variant at speed
 grade C0's clock and port budgets, with D0's spare-cell plan, clock gate
 drive and thinned zone grid, at 4 threads. The testbench is D1's, with
@@ -1935,13 +1936,16 @@ in the head's table. The writes behind the head queue up, and once the queue
 is full ``upd_ready`` stays low, so the fetch side could hold the update port
 for an unbounded time.
 
-F1 is a metal-only ECO on F0's final database, as D1 was on D0's, because a
-derivative's base layers ship first. Its ports, registers, clocks, modes and
-macros are F0's, and its configuration is ``btb_f1``, with F0's limits and
-bump plan. The RTL and testbench change is ``f1/f1.patch``, which make
-applies to a copy of F0's patched RTL and testbench (``make f1-rtl``). The
-layout change is a scripted stage on F0's final database that uses F0's spare
-cells alone (``flow/f1_eco.tcl``, ``make f1-eco f1-final``).
+F1 is built from its own synthesis on F0's die: F0's outline, pins, pin
+order, macro places and bump plan, so a top built for F0 takes F1 in the same
+place. Its ports, registers, clocks, modes and macros are F0's, and its
+configuration is ``btb_f1``, with F0's limits and bump plan. The RTL and
+testbench changes are ``f1/f1.patch``, ``f1/port_fixes.patch`` and
+``f1/port_mends.patch``, which make applies in turn to a copy of F0's patched
+RTL and testbench (``make f1-rtl``). F1 has base layers of its own, because
+the region table's search for the next free entry (Region table) takes some
+550 cells, more than F0's 428 spare cells of mixed kinds could give a
+metal-only change.
 
 Forced write slot
 -----------------
@@ -2032,161 +2036,46 @@ writes, so a window with forced slots subtracts them, as A0 to E0 subtracted
 their write slots, and the bench reports their number. The sustained
 workload gives no forced slot.
 
-Timing budget
--------------
+Timing
+------
 
-The force enters only the D inputs of ``lkp_ready`` and of the
-lookup-allowed flop, which start at registers and the early pins. The last
-gate before each D input is an AND of its inputs (an AND3 for ``lkp_ready``,
-an OA331 for lookup-allowed), so the force is ANDed into the early input of
-each, away from the late credit count. Nothing is added behind the same-word
-compare, the write enables, the drain or S2. The pointer flop takes one more
-load, a spare buffer that drives the copy and the compare.
+The force is counted from registers and enters only the D inputs of
+``lkp_ready`` and of the lookup-allowed flop, where it is ANDed with their
+early terms, away from the late credit count. Nothing is added behind the
+same-word compare, the write enables, the drain or S2.
 
-The budget below was written from F0's routed wires (``make f1-budget``,
-which stops the ECO script before its first edit) and the chosen spares,
-with 40 ps at SS for each spare gate and its wire. The changed endpoints'
-worst paths, through the credit count, do not pass the new gates.
+Layout
+------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Changed path
-     - F0 routed slack at SS
-     - Added
-     - Budget
-   * - Early term of ``lkp_ready`` (AND3 input C)
-     - +185.4 ps
-     - AO22, 3.7 um back
-     - +140 ps
-   * - Early term of lookup-allowed (OA331 input C1)
-     - +95.5 ps
-     - AO22, 7.6 um back
-     - +50 ps
-   * - ``lkp_ready`` D, worst path (credit count)
-     - +80.0 ps
-     - none
-     - +80.0 ps
-   * - Lookup-allowed D, worst path (credit count)
-     - +47.8 ps
-     - none
-     - +47.8 ps
-   * - Head pointer bit 0, all its loads
-     - +88.1 ps
-     - a buffer 13.6 um away
-     - +75 ps
-   * - Head pointer to ``lkp_ready`` (new)
-     - pointer QN 65 ps after its clock
-     - buffer, XOR2, NAND2, INV, NAND2, AO22, AND3
-     - +520 ps
-   * - Queue count to ``lkp_ready`` (new)
-     - queue-valid OR3 305 ps after its clock, 17.3 um away
-     - NAND2, INV, NAND2, AO22, AND3
-     - +340 ps
-   * - Head pointer to the copy flop, hold at FF
-     - copy flop's clock 14 ps after the pointer's
-     - buffer and 13.6 um
-     - +10 ps
-
-Spare cells
------------
-
-The forced write slot takes 12 of F0's 428 spare cells, from the two groups
-beside the slot plan's flops (``lookup0`` and ``lookup1``), and the port
-fixes three more (Port fixes in F1). Every cell is the free spare
-of its kind nearest to the logic that it joins, and each tapped net is found
-by name in F0's routed netlist and checked by its driver and by the pin that
-the change reads or rewires.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spare cell
-   * - Buffer of the head pointer's QN
-     - ``spare_lookup0_buf_0`` (BUFx2)
-   * - Copy of head pointer bit 0
-     - ``spare_lookup0_flop_0`` (SDFHx1)
-   * - Pointer unchanged (XOR of QN and the copy)
-     - ``spare_lookup0_xor2_0`` (XOR2x1)
-   * - ``head_kept`` inverted (queue valid, pointer unchanged)
-     - ``spare_lookup0_nand2_0`` (NAND2x1)
-   * - ``head_kept``
-     - ``spare_lookup1_inv_1`` (INVx2)
-   * - Age bit 0
-     - ``spare_lookup1_flop_0`` (SDFHx1)
-   * - Age bit 1's next value, inverted
-     - ``spare_lookup0_aoi22_0`` (AOI22x1 as a NAND2)
-   * - Age bit 1
-     - ``spare_lookup1_flop_1`` (SDFHx1)
-   * - Force, inverted
-     - ``spare_lookup0_oai22_0`` (OAI22x1 as a NAND2)
-   * - ``lkp_ready`` early term AND force
-     - ``spare_lookup0_ao22_0`` (AO22x1 as an AND2)
-   * - Plan bit 1's next value, inverted
-     - ``spare_lookup0_inv_1`` (INVx2)
-   * - Lookup-allowed early term AND (force inverted OR not Port)
-     - ``spare_lookup1_ao22_0`` (AO22x1)
-
-SDFH has only QN, so each flop takes the complement of its next value on D,
-and its QN is the bit. The AOI22 and OAI22 serve as NAND2s with their other
-inputs left on the group's tie-low net, and the first AO22 as an AND2. The
-flops were on the core clock tree's leaves and in the scan chains from F0's
-tree on, so the clock tree and the chains are F0's. Only the touched nets are
-routed again, on M2 to M7, and the final report and GDS follow under the
-``f1`` flow variant. After the port fixes ``lookup0`` keeps a flop, an
-inverter, a NOR2 and an XNOR2, and ``lookup1`` keeps all but its flops, an
-inverter, its AO22, its NOR2 and its NAND2.
-Every group keeps free cells, so the spare reach of 17.9 um holds for what is
-left.
+F1 takes F0's flow and settings under its own flow variant, with F0's core
+box held (``L_CORE_BOX`` in ``flow/config_f1.mk``: 110.160 um square with
+arms of 49.248 and 62.640 um), so the outline, pin places and macro places
+come out as F0's, which the floorplan check holds against F0's placed layout
+(``make f1-check-floorplan``). The L starts at 51.1%, against F0's 50.7%.
+F0's spare plan places F1's own spare cells, and their list is F1's.
 
 Port fixes in F1
 ----------------
 
-F1's RTL also takes ``f1/port_fixes.patch`` after ``f1/f1.patch``, and the
-same ECO script makes the three port fixes that apply to F0's logic on F0's
-final database, from three more spares and two tie nets. F0's slot plan
-already puts the forced array read first, so the fourth fix has nothing to
-change in F1.
-
-- Credits. F0's netlist keeps no net for "the restart names the entry before
-  the head", but a restart distance of 31 is the same condition, so it is
-  decoded from the distance adder's bits (``spare_lookup1_nor2_0``,
-  ``spare_lookup1_nand2_0``). ``spare_update2_ao22_0`` then forms "restart
-  offered and not naming that entry", which replaces the offered term at the
-  restart check's gate. That gate feeds only the last gates before the
-  ``lkp_ready`` and lookup-allowed D inputs, beside F1's force.
-- Region replacement. The update engine's decision gate (an OAI21) reads its
-  own valid term in place of ``hand_free``, so the stall term is gone. The
-  region table keeps ``hand_free`` for its hand.
-- APB answer. The core reset enters the 33 response flops' D cones at three
-  shared pins. Two go to the tie-low nets of the ``apb`` and ``apblogic1``
-  groups, and the error flop's AO32 repeats its load term on the third. The
-  script traces the reset tree from the synchronizer and checks that each of
-  these nets reaches the response flops alone. ``acknowledge_q`` keeps its
-  reset.
-
-The spare TIEHI cells are not used: F0's are unconnected, so sign-off's
-frozen check counts a TIEHI that gets a net as a cell added. The restart
-check's paths keep +80.7 ps at SS at the lookup-allowed flop and +113.0 ps
-at ``lkp_ready``. The equivalence checker's proof of the final netlist
-against F1's RTL did not finish in 2,277 s, since the response flops lost
-their reset on a netlist built with it, so ``make f1-equivalence`` proves the
-synthesized netlist of F1's RTL against the RTL and then the final netlist
-against that netlist. ``make f1-equivalence-bad`` returns one response reset
-pin to the running reset level in a copy of the final netlist, and the
-second proof must then fail. Sign-off's own ``rtl`` check proves the final
-netlist against the RTL directly.
+F1's RTL takes ``f1/port_fixes.patch`` and ``f1/port_mends.patch`` after
+``f1/f1.patch``: the credit rule, the kept APB answer, the request taken after
+a core reset only once seen low, and second-chance replacement without a stall
+(Credits, Registers and APB, Region table). F0's slot plan already puts the
+forced array read first, so the slot plan order needs no change in F1. The
+equivalence checker proves F1's synthesized, placed and final netlists equal
+to F1's RTL (``make f1-synth-equivalence f1-place-equivalence
+f1-equivalence``).
 
 Revisions without the port fixes
 ================================
 
 The credit rule, the order of the forced array read and the forced write, the
-kept APB answer and the region replacement without a stall, as given above,
-are built into E0 (``e0/port_fixes.patch``) and F1 (``f1/port_fixes.patch``).
-The revisions below were released before them and are not rebuilt, so they
-keep the earlier rules. E0 and F1 as released up to release 1.5 are among
-them.
+kept APB answer, the request taken after a core reset only once seen low, and
+second-chance replacement without a stall, as given above, are built into E0
+(``e0/port_fixes.patch`` and ``e0/port_mends.patch``) and F1
+(``f1/port_fixes.patch`` and ``f1/port_mends.patch``). The revisions below
+were released before them and are not rebuilt, so they keep the earlier rules.
+E0 and F1 as released up to release 1.5 are among them.
 
 .. list-table::
    :header-rows: 1
@@ -2214,4 +2103,11 @@ them.
      - When new regions come faster than the hand frees entries, the update
        engine stalls for up to ``REGION_ENTRIES`` cycles, ``upd_ready``
        falls, and port lookups stop at 30 outstanding predictions.
+     - A0, ECO 1, B0, C0, D0, D1, F0, and E0 and F1 as released
+   * - After a core reset the core takes a request that is still high as a
+       new one.
+     - A core reset late in a core-domain access makes the core answer the
+       same request again about six ``clk`` cycles after ``rst_n`` rises,
+       with an error, so the answer can change while the APB side samples
+       it and the access can complete with a word that mixes the two.
      - A0, ECO 1, B0, C0, D0, D1, F0, and E0 and F1 as released

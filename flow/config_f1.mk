@@ -8,3 +8,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_f0.mk
 # from the outline and land where F0 has them.
 undefine L_SQUARE_BOX
 export L_CORE_BOX = 110.160 110.160 49.248 62.640
+
+# PLACEMENT
+# Logic split between the T2 and T3 channel and the cells left of T2 ran its
+# wires across T2 near the bottom edge, where M6 is the only horizontal layer
+# over the register file, and left one edge there over the router's reserve.
+# The table channels are held to 25% rather than F0's 30%.
+export CHANNEL_DENSITY = 25

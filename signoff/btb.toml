@@ -1,4 +1,4 @@
-include = ["signoff/btb.limits.toml", "signoff/btb_common.toml", "signoff/btb_shift_ports.toml", "signoff/btb_bumps.toml"]
+include = ["signoff/btb.limits.toml", "signoff/btb_common.toml", "signoff/btb_response.toml", "signoff/btb_shift_ports.toml", "signoff/btb_bumps.toml"]
 design = "design.json"
 
 [vars]

@@ -74,8 +74,3 @@ reason = "four-phase request and acknowledge, the two control bits, and the init
 scheme = "qualified"
 from = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
 reason = "held from the request until its acknowledge, and taken by the core only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.response_rdata", "u_core_regs.response_error"]
-reason = "held from the acknowledge until the request falls, and taken by APB only after the synchronized acknowledge"

@@ -1,4 +1,4 @@
-include = ["signoff/btb_c0.limits.toml", "signoff/btb_common.toml", "signoff/btb_grade_c0.toml", "signoff/btb_bumps.toml"]
+include = ["signoff/btb_c0.limits.toml", "signoff/btb_common.toml", "signoff/btb_response.toml", "signoff/btb_grade_c0.toml", "signoff/btb_bumps.toml"]
 design = "d1/design.json"
 
 [vars]

@@ -20,6 +20,11 @@ plusargs = ["+test=region_multi"]
 
 # CROSSINGS
 [[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_rdata", "u_core_regs.response_error"]
+reason = "held from the acknowledge until the APB side has completed the access, since after a core reset the core takes no request until it has seen the request low, and taken by APB only after the synchronized acknowledge"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.alt_disable_q"]
 reason = "CTRL.ALT_DISABLE is a level held in its own APB register and taken into the core through the two-flop synchronizer u_core_regs.u_sync_alt_disable"

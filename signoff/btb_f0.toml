@@ -1,4 +1,4 @@
-include = ["signoff/btb_f0.limits.toml", "signoff/btb_common.toml", "signoff/btb_grade_c0.toml", "signoff/btb_f0_bumps.toml"]
+include = ["signoff/btb_f0.limits.toml", "signoff/btb_common.toml", "signoff/btb_response.toml", "signoff/btb_grade_c0.toml", "signoff/btb_f0_bumps.toml"]
 design = "f0/design.json"
 
 [vars]

@@ -58,9 +58,9 @@
       "+test=restarts",
       "+test=queue_full,restart_credit,restart_last_full",
       "+test=write_pressure,same_word,way_mask,consecutive_merge,deep_merge",
-      "+test=regions,region_block,region_wrap,region_churn",
+      "+test=regions,region_block,region_wrap,region_churn,second_chance",
       "+test=phase_change,use_alternate,alt_disable",
-      "+test=core_reset,reset_restart,reset_held_address,reset_late_answer",
+      "+test=core_reset,reset_restart,reset_held_address,reset_late_answer,reset_answer_hold",
       "+test=apb_reset,region_block_resets,alt_disable_resets",
       "+test=stale_tag,bounded_wait,bounded_wait_short,forced_write_array,held_array",
       "+test=apb_regs",

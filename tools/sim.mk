@@ -124,6 +124,52 @@ sim-f1-port-bad: build/f1/rtl/patched
 	grep -m 1 'late reset step .* OKAY with 00000000' $(F1_PORT_BAD_DIR)/reset_late_answer.log
 	grep -m 1 'region churn: .* lost to the credit limit' $(F1_PORT_BAD_DIR)/region_churn.log
 
+# ANSWER PROBE ON F1
+# Under ANSWER_PROBE the bench watches the core's response registers from
+# its acknowledge until apb_pready and fails if they change in between.
+# sim-f1-answer-hold runs reset_answer_hold with it on F1's RTL and must
+# pass.
+F1_HOLD_DIR ?= build/f1/answer-hold
+F1_SIM_FILES = macros/fakeregfile_128x64.v macros/fakeregfile_32x46.v tb/ICGx1_ASAP7_75t_L.sv \
+  build/f1/tb/btb_model.sv build/f1/tb/btb_tb.sv
+
+.PHONY: sim-f1-answer-hold
+
+sim-f1-answer-hold: build/f1/rtl/patched
+	mkdir -p $(F1_HOLD_DIR)
+	$(POPPY) sim $(F1_RTL_FILES) $(F1_SIM_FILES) +define+ANSWER_PROBE --top btb_tb --seed 1 \
+	  +test=reset_answer_hold +period_ns=0.9375 > $(F1_HOLD_DIR)/hold.log 2>&1 \
+	  || { grep -m 3 'BENCH FAIL' $(F1_HOLD_DIR)/hold.log; exit 1; }
+	grep -q 'BENCH PASS' $(F1_HOLD_DIR)/hold.log
+	grep -m 1 'answer probe: [1-9][0-9]* answers watched' $(F1_HOLD_DIR)/hold.log
+
+# PORT MENDS ON F1
+# F1's copy without f1/port_mends.patch runs second_chance and, with the
+# answer probe, reset_answer_hold under F1's bench. Each must fail on its
+# own check: a burst of new regions replaces a referenced region, and the
+# answer changes after a core reset before apb_pready.
+F1_MENDS_BAD_DIR ?= build/f1/port-mends-bad
+F1_MENDS_BAD_RTL = $(subst build/f0/,$(F1_MENDS_BAD_DIR)/,$(F0_RTL_FILES))
+
+.PHONY: sim-f1-port-mends-bad
+
+sim-f1-port-mends-bad: build/f1/rtl/patched
+	rm -rf $(F1_MENDS_BAD_DIR)
+	mkdir -p $(F1_MENDS_BAD_DIR)
+	cp -r build/f0/rtl build/f0/tb $(F1_MENDS_BAD_DIR)/
+	rm $(F1_MENDS_BAD_DIR)/rtl/patched $(F1_MENDS_BAD_DIR)/tb/patched
+	patch -s -p1 -d $(F1_MENDS_BAD_DIR) < f1/f1.patch
+	patch -s -p1 -d $(F1_MENDS_BAD_DIR) < f1/port_fixes.patch
+	for test in second_chance reset_answer_hold; do \
+	  probe=; case $$test in reset_answer_hold) probe=+define+ANSWER_PROBE;; esac; \
+	  ! $(POPPY) sim $(F1_MENDS_BAD_RTL) $(F1_SIM_FILES) $$probe --top btb_tb --seed 1 +test=$$test \
+	    +period_ns=0.9375 > $(F1_MENDS_BAD_DIR)/$$test.log 2>&1 || { echo "$$test passed on the old RTL"; exit 1; }; \
+	  grep -q 'BENCH FAIL' $(F1_MENDS_BAD_DIR)/$$test.log || exit 1; \
+	done
+	grep -m 1 'second chance: referenced region [0-9]* replaced by the burst' $(F1_MENDS_BAD_DIR)/second_chance.log
+	grep -m 1 'answer probe: the answer .* changed to .* between the acknowledge and apb_pready' \
+	  $(F1_MENDS_BAD_DIR)/reset_answer_hold.log
+
 # SCAN SHIFT SIMULATION
 # The routed netlist shifts a random pattern through all eight chains in
 # poppy, with the kit's cell models and no delays. Those models name the RVT

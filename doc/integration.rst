@@ -405,7 +405,8 @@ Clocks and power
 ----------------
 
 The block's own trees give these mean insertion delays at the registers, on
-the extracted E0 layout with the port fixes, from E0's whole sign-off.
+the extracted E0 layout with the port fixes and mends, from E0's whole
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -415,16 +416,16 @@ the extracted E0 layout with the port fixes, from E0's whole sign-off.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 214.7
-     - 157.6
-     - 125.5
+     - 217.6
+     - 159.8
+     - 127.6
    * - ``apb_clk``
-     - 89.0
-     - 69.0
-     - 57.4
+     - 92.2
+     - 71.1
+     - 59.0
 
-The port-register skew of ``core_clk`` is 28.6 ps at SS. E0 draws 82.6 mW at
-TT on the workload, and its static drop is 1.90% on VDD and 2.09% on VSS with
+The port-register skew of ``core_clk`` is 28.5 ps at SS. E0 draws 82.4 mW at
+TT on the workload, and its static drop is 2.27% on VDD and 2.44% on VSS with
 E0's bumps: A0's 25 um checkerboard of 16 um pads moved 4 um down, keeping
 each pad that lies wholly inside E0's L (84 points on VDD and 96 on VSS,
 ``signoff/btb_e0_bumps.toml``).
@@ -442,12 +443,13 @@ Taking E0 into a top built for A0 to D1
   the APB and scan pins 13.0 um sooner on the left edge.
 - Move the bumps or the supply connections to E0's plan, and check the top's
   drop with the block's currents again.
-- Rebalance the clock to the block's port: E0's insertion at SS is 4.9 ps
-  shorter than D0's on ``core_clk`` and 11.2 ps shorter on ``apb_clk``, and
+- Rebalance the clock to the block's port: E0's insertion at SS is 2.0 ps
+  shorter than D0's on ``core_clk`` and 8.0 ps shorter on ``apb_clk``, and
   hold at the ports must be rechecked with E0's timing views.
 - Use E0's own views and spare list. The register map, software and test
   patterns of D1 apply unchanged, though the scan chains are E0's own
-  (chains 0 to 6 of 919 flops on ``clk`` and chain 7 of 70 on ``pclk``).
+  (chains 0 to 6 of 900 or 901 flops on ``clk`` and chain 7 of 70 on
+  ``pclk``).
 
 Revision F0
 ===========
@@ -535,8 +537,8 @@ Taking F0 into a top built for E0
   must check the drop there first.
 - Rebalance the clock to the block's port: F0's insertion at SS is 50.2 ps
   longer than E0's as released on ``core_clk`` and 19.3 ps shorter on
-  ``apb_clk`` (50.6 ps longer and 7.8 ps shorter than E0's with the port
-  fixes).
+  ``apb_clk`` (47.7 ps longer and 11.0 ps shorter than E0's with the port
+  fixes and mends).
 - Software sees F0's array read format: ``ARRAY_SEL[6:0]`` is the set,
   bit 7 is ignored, a region entry is ``ARRAY_SEL[5:0]`` and entries 64 to
   127 read zero, ``ARRAY_DATA0`` holds the 32-bit entry and
@@ -554,11 +556,12 @@ Taking F0 into a top built for E0
 Revision F1
 ===========
 
-F1 is a metal-only ECO on F0 that bounds the write queue's wait under the
-same-word rule. Its base layers, outline, pins, pin order, clock tree, grid,
-scan chains and bumps are F0's, so a top built for F0 places it in the same
-spot with the same abstract, bumps and clock balance. Its registers, reset
-values and predictions are F0's.
+F1 bounds the write queue's wait under the same-word rule and carries the
+port fixes. It is built from its own synthesis on F0's die: its outline, pins,
+pin order, macro places and bumps are F0's, so a top built for F0 places it in
+the same spot with the same abstract and bumps. Its base layers, clock tree,
+grid, scan chains and spare cells are its own, so every mask is new. Its
+registers, reset values and predictions are F0's.
 
 What a top built for F0 sees in F1
 ----------------------------------
@@ -573,27 +576,18 @@ What a top built for F0 sees in F1
 - ``upd_ready`` comes back within the queue's drain even while the fetch
   side reads the head's word in every cycle, which in F0 could hold the
   update port for as long as the stream lasted.
-- The timing views are F1's own. The paths that the change touches are
-  inside the block (``lkp_ready`` starts at a flop as before), and the port
-  budgets, the insertion delays and the worst slacks are F0's within the
-  figures of F1's run record (``runs/f1.rst``).
 - F1 carries the port fixes that apply to F0's logic (interface
   specification, Registers): a restart that names the prediction updated
-  last is accepted at any credit count, a core-domain APB access that the
-  core answered before a core reset completes with that answer, and an
-  update that needs a new region never waits for the hand.
-- F1's spare list replaces F0's: 15 spare gates and flops are used, in the
-  groups ``lookup0``, ``lookup1`` and ``update2``, and two response reset
-  pins join the tie-low nets of the ``apb`` and ``apblogic1`` groups, whose
-  TIELO cells the list counts as used. The list gives their new nets.
-
-Masks that F1 changes
----------------------
-
-``make f1-masks`` compares F0's and F1's GDS layer by layer. F1 changes 12
-masks: M2 to M7 and V1 to V6. M1, V0, the base layers, and V7, M8, V8 and M9
-are F0's. The frozen check of F1's sign-off holds the base layers, ports,
-pins, pin order, outline and clock tree to F0's.
+  last is accepted at any credit count, a core-domain APB access cut short
+  by a core reset completes with ``apb_pslverr`` high or with the answer
+  that the core gave before its reset, and an update that needs a new region
+  takes the entry that second chance picks without waiting for the hand.
+- Rebalance the clock to the block's port and recheck hold at the ports with
+  F1's own timing views: the trees are F1's, with a mean insertion of
+  256.7 ps on ``core_clk`` at SS and a port-register skew of 22.1 ps.
+- Use F1's own views, spare list and scan chains (chains 0 to 6 of 584 or
+  585 flops on ``clk`` and chain 7 of 70 on ``pclk``). F1 draws 54.1 mW at TT
+  on the workload, and its worst static drop with F0's bumps is 2.72%.
 
 Hand-off views
 ==============

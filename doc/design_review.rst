@@ -10,7 +10,7 @@ stage by which it is due: (1) the placed trial netlist, (2) the first pass to
 GDS and sign-off, (3) revision B0, (4) speed grade C0 and release 1.1,
 (5) revisions D0 and D1 and release 1.2, (6) revision E0 and release 1.3,
 (7) revision F0 and release 1.4, (8) revision F1 and release 1.5, (9) the
-port fixes in E0 and F1.
+port fixes and their mends in E0 and F1.
 
 .. list-table::
    :header-rows: 1
@@ -609,6 +609,25 @@ port fixes in E0 and F1.
      - An allocation takes the hand entry whatever its referenced bit, and
        the engine never waits for the hand.
      - ``region_churn`` on E0 and F1 (9)
+   * - 66
+     - Row 65's fix takes the hand entry whatever its referenced bit, so a
+       burst of new regions replaces referenced entries while invalid or
+       unreferenced ones are left, which is not second chance.
+     - serious
+     - The hand rests on the entry that the next allocation takes. When that
+       entry is taken it moves in the same cycle to the first free entry
+       after it, found from registers, and clears the referenced bits that it
+       passes, so the engine still never waits for it.
+     - ``second_chance`` on E0 and F1 (9)
+   * - 67
+     - After a core reset the core takes the APB side's request, still high,
+       as a new one and answers it again, so the answer kept by row 64's fix
+       can change while the APB side samples it.
+     - serious
+     - After a core reset the core takes a request only once its settled
+       synchronizer has shown the request low.
+     - ``reset_answer_hold`` with the answer probe on E0 and F1
+       (``make sim-e0-answer-hold sim-f1-answer-hold``) (9)
 
 Rows 21 and 22 came up while the reference model was written, row 23 in the
 ECO 1 trial, row 24 in a second reading of the plan after its review,
@@ -618,11 +637,12 @@ to 31 in a review of the frozen A0, row 32 from C0's timing budget, rows
 release 1.1, rows 40 to 46 in a review of the area-recovery plan,
 rows 47 to 54 in a review of the derivative with register-file tables,
 rows 55 to 61 in a review of the plan for the metal-only ECO on it, and rows
-62 to 65 from failing cases found at the ports of E0's and F1's RTL. The
+62 to 67 from failing cases found at the ports of E0's and F1's RTL. The
 fixes of rows 21 to 23 change the architecture and are worked through the
 same way, with the failing case first. The specification's restart rule
 already covered row 24, and only the interface's reset rule was added. Row
-26 replaces the last part of row 16's fix.
+26 replaces the last part of row 16's fix, row 66 the first part of row 65's,
+and row 67 completes row 64's.
 
 Not taken: keeping the 32 history checkpoints in flip-flops (about 2,000
 cells) to repair the history before the restart lookup. The restart lookup and

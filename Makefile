@@ -43,9 +43,9 @@ CI_GROUPS = \
   "e0-place e0-early e0-place-equivalence e0-check-floorplan e0-check-floorplan-bad e0-spares-placed e0-bumps" \
   "f0-place f0-early f0-place-equivalence f0-check-floorplan f0-check-floorplan-bad f0-spares-placed f0-bumps \
     sim-register-file sim-register-file-bad" \
-  "d1-function e0-function sim-e0-port-faults-bad" \
+  "d1-function e0-function sim-e0-port-faults-bad sim-e0-port-mends-bad sim-e0-answer-hold" \
   "f0-function" \
-  "f1-lint f1-function sim-f1-bound-bad sim-f1-port-bad" \
+  "f1-lint f1-function sim-f1-bound-bad sim-f1-port-bad sim-f1-port-mends-bad sim-f1-answer-hold" \
   "f1-place f1-early f1-place-equivalence f1-check-floorplan f1-spares-placed f1-bumps"
 
 ci:

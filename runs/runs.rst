@@ -685,6 +685,66 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 router, 0 deck
      - 9,056, 4,948
      - ``signoff_485c630.txt``
+   * - E0 with the port mends, first form of the hand's search
+     - 97d3abe
+     - floorplan; the L starts at 52.1%, over 51% by more than a point
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_mends.rst``
+   * - E0 with the port mends, Brent-Kung trees and a decoded hand
+     - 18b6088
+     - global route
+     - +30.7 (tree)
+     - 0
+     - +5.8 (tree)
+     - 3
+     -
+     -
+     - ``port_mends.rst``
+   * - E0 with the port mends, every fourth zone stack, layout of record
+     - 6b5a98e
+     - SIGNOFF PASS with --record
+     - +36.8
+     - 0
+     - +8.3
+     - 0
+     - 224 router, 0 deck
+     - 9,512
+     - ``signoff_fa322bb.txt``
+   * - F1 from synthesis on F0's die, first form of the hand's search
+     - 97d3abe
+     - GDS
+     - +31.4
+     - 0
+     - +7.7
+     - 0
+     - 224 router
+     -
+     - ``port_mends.rst``
+   * - F1 from synthesis on F0's die, F0's settings
+     - 18b6088
+     - global route
+     - +25.3 (tree)
+     - 0
+     - +7.2 (tree)
+     - 1
+     -
+     -
+     - ``port_mends.rst``
+   * - F1 from synthesis on F0's die, channels held to 25%, layout of record
+     - fa322bb
+     - SIGNOFF PASS with --record
+     - +39.5
+     - 0
+     - +7.1
+     - 0
+     - 224 router, 0 deck
+     - 5,180
+     - ``signoff_fa322bb.txt``
 
 The router's 224 markers at the notch (a short and an end-of-line marker at
 each pin on the notch's edges) are its own, and sign-off's routing check

@@ -76,19 +76,19 @@ btb_d1,timed_endpoints,35094
 btb_d1,wire_length_um,425781
 btb_e0,bench_latency_cycles,2
 btb_e0,bench_lookup_rate_pct,100
-btb_e0,cell_area_um2,5403.06
+btb_e0,cell_area_um2,5557.41
 btb_e0,core_area_um2,22069.2
 btb_e0,die_area_um2,23371.9
 btb_e0,excepted_endpoints,392
 btb_e0,exceptions,7
-btb_e0,hold_slack_ns,0.007915
+btb_e0,hold_slack_ns,0.008284
 btb_e0,max_delays_ns,10.9375
 btb_e0,period_ns,0.9375
-btb_e0,power_mw,82.6279
-btb_e0,setup_slack_ns,0.051331
-btb_e0,synth_cells,26692
-btb_e0,timed_endpoints,35151
-btb_e0,wire_length_um,412949
+btb_e0,power_mw,82.4455
+btb_e0,setup_slack_ns,0.036778
+btb_e0,synth_cells,27727
+btb_e0,timed_endpoints,34526
+btb_e0,wire_length_um,440921
 btb_eco1,bench_latency_cycles,2
 btb_eco1,bench_lookup_rate_pct,100
 btb_eco1,cell_area_um2,5359.16
@@ -121,16 +121,16 @@ btb_f0,timed_endpoints,23622
 btb_f0,wire_length_um,216342
 btb_f1,bench_latency_cycles,2
 btb_f1,bench_lookup_rate_pct,100
-btb_f1,cell_area_um2,3514.35
+btb_f1,cell_area_um2,3570.85
 btb_f1,core_area_um2,12135.2
 btb_f1,die_area_um2,13105.7
 btb_f1,excepted_endpoints,392
 btb_f1,exceptions,7
-btb_f1,hold_slack_ns,0.004642
+btb_f1,hold_slack_ns,0.007126
 btb_f1,max_delays_ns,10.9375
 btb_f1,period_ns,0.9375
-btb_f1,power_mw,54.2211
-btb_f1,setup_slack_ns,0.046123
-btb_f1,synth_cells,18176
-btb_f1,timed_endpoints,23628
-btb_f1,wire_length_um,216426
+btb_f1,power_mw,54.1077
+btb_f1,setup_slack_ns,0.039548
+btb_f1,synth_cells,18678
+btb_f1,timed_endpoints,23350
+btb_f1,wire_length_um,221415

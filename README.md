@@ -26,24 +26,28 @@ derivative of E0 for a cost-down die: the same clock, ports and registers
 with half the table capacity, each table in one `fakeregfile_128x64`
 two-port register file of 128 sets (both ways in one word) and 64 region
 entries, in its own L at E0's 51% start (`doc/spec.rst`, Revision F0).
-Revision F1 is a metal-only ECO on F0's final database, made from F0's spare
-cells alone, that bounds the write queue's wait under F0's same-word rule
-with a forced write slot: once the queue's head has waited three cycles in a
-row, a slot soon after that is not a target lookup's has `lkp_ready` low and
-writes the head, so a head waits four cycles at most (`doc/spec.rst`,
-Revision F1).
+Revision F1 bounds the write queue's wait under F0's same-word rule with a
+forced write slot: once the queue's head has waited three cycles in a row, a
+slot soon after that is not a target lookup's has `lkp_ready` low and writes
+the head, so a head waits four cycles at most. F1 as released in 1.5 was a
+metal-only ECO on F0's final database. With the port mends it is built from
+its own synthesis on F0's die, with F0's outline, pins, macro places and
+bumps and base layers of its own (`doc/spec.rst`, Revision F1).
 
 E0 and F1 now carry four fixes of faults found at the ports: a restart that
 names the prediction updated last is accepted at any credit count, a forced
 array read comes before a forced write, a core-domain APB access cut short by
 a core reset completes with `apb_pslverr` high, or with the answer that the
 core gave before its reset, and an update that needs a new region never waits
-for the region table's hand. E0 is
-rebuilt from synthesis with them, and F1's ECO makes them from three more
-spare cells and two tie nets (`runs/port_fixes.rst`). Revisions A0, ECO 1,
-B0, C0, D0, D1 and F0 are not rebuilt and carry those faults, and so do E0
-and F1 as released up to release 1.5 (`doc/spec.rst`, Revisions without the
-port fixes).
+for the region table's hand. Two mends complete them: the hand moves in one
+cycle to the first free entry after the one taken, so allocations follow
+second chance, and after a core reset the core takes no request until it
+has seen the request low, so its answer cannot change while the APB side
+samples it (`runs/port_fixes.rst`, `runs/port_mends.rst`). E0 and F1 are
+built from synthesis with all of them. Revisions A0, ECO 1, B0, C0, D0, D1
+and F0 are not rebuilt and carry those faults, and so do E0 and F1 as
+released up to release 1.5 (`doc/spec.rst`, Revisions without the port
+fixes).
 
 ![Routed layout of btb, revision D1](runs/btb_d1_routed.png)
 
@@ -60,10 +64,9 @@ right), with its own pin places on A0's edges in A0's order.
 
 The routed L outline of F0 (114.5 x 114.5 um, 13,106 um2, notch at the top
 right): T0 and T1 on top, T2 and T3 and then T4 facing the stacked metadata
-halves along the bottom, the region table zone between the rows. F1's
-layout is F0's with 15 spare cells and two tie-low nets rewired and 36 nets
-rerouted on M2 to M7 (`runs/btb_f1_routed.png`, `runs/f1.rst`,
-`runs/port_fixes.rst`).
+halves along the bottom, the region table zone between the rows. F1 has
+F0's outline, pins and macro places, with its own cells and routing
+(`runs/btb_f1_routed.png`, `runs/port_mends.rst`).
 
 Release 1.0 is A0 and B0 at b67f304 (`runs/release_1.0.rst`), release 1.1
 adds C0 at 50da853 (`runs/release_1.1.rst`), release 1.2 adds D0 and D1 at
@@ -76,42 +79,43 @@ nine with the record check, and 89 of 89 project checks,
 `runs/signoff_621483e.txt`) and then `make release` on all nine (91
 min), and `make handoff` read back the views of all seven, with the spare
 lists of D1, E0, F0 and F1, their timing equal to sign-off's to the 0.1 ps.
-E0 and F1 as released in 1.5 are without the port fixes that later commits
-make in both.
+E0 and F1 as released in 1.5 are without the port fixes and mends that later
+commits make in both.
 
 ## Targets and results
 
 The figures of A0, ECO 1, B0, C0, D0, D1 and F0 come from the clean `make
 signoff` of a clean clone of 621483e, which rebuilt all nine revisions from
 an empty build folder (`runs/signoff_621483e.txt`). Those of E0 and F1, which
-now carry the port fixes, come from their whole sign-offs at 5c7ff28
-(`runs/signoff_5c7ff28.txt`, `runs/port_fixes.rst`). E0's, F0's and F1's run
-records (`runs/e0.rst`, `runs/f0.rst`, `runs/f1.rst`, `runs/port_fixes.rst`)
-give their zones, routing and ECO. The utilization at the floorplan
+now carry the port fixes and mends, come from their whole sign-offs with the
+record written, E0's at 6b5a98e and F1's at fa322bb
+(`runs/signoff_fa322bb.txt`, `runs/port_mends.rst`). E0's, F0's and F1's run
+records (`runs/e0.rst`, `runs/f0.rst`, `runs/f1.rst`, `runs/port_fixes.rst`,
+`runs/port_mends.rst`) give their zones and routing. The utilization at the floorplan
 comes from `make place` on 69b9343 for A0 and from the flow's logs for E0 and F0.
 The limits of C0, D0, D1, E0, F0 and F1 differ from A0's and B0's where the
 table gives two values.
 
 | Target | Limit, A0 and B0 / C0, D0, D1, E0, F0, F1 | A0 | B0 | C0 | D0 | D1 | E0 | F0 | F1 |
 |---|---|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +51.3 ps | +48.2 ps | +46.1 ps |
-| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +7.9 ps | +4.6 ps | +4.6 ps |
-| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 28.6 ps, 29.7 ps | 26.0 ps, 29.4 ps | 26.0 ps, 29.4 ps |
+| Core clock, setup at SS with 5% OCV, both modes | 1,067 ps / 937.5 ps, slack >= 0 | +22.5 ps, on the 620 ps bound of the ECO 1 provisions | +27.0 ps | +68.9 ps | +48.5 ps | +48.5 ps | +36.8 ps | +48.2 ps | +39.5 ps |
+| Hold at FF, both modes | slack >= 0 | +6.1 ps | +5.9 ps | +8.4 ps | +6.1 ps | +6.2 ps | +8.3 ps | +4.6 ps | +7.1 ps |
+| Skew at port registers, clock slew at TT | 53 ps / 46.9 ps, 60 ps | 47.6 ps, 35.0 ps | 47.6 ps, 35.5 ps | 37.8 ps, 32.7 ps | 27.0 ps, 29.7 ps | 27.0 ps, 29.7 ps | 28.5 ps, 26.9 ps | 26.0 ps, 29.4 ps | 22.1 ps, 28.3 ps |
 | Port budgets, `lkp_*` in, `lkp_*` and `pred_*` out, `upd_*` | 375, 425, 535 ps / 330, 375, 470 ps | met | met | met | met | met | met | met | met |
 | Sustained lookup rate, last half of the workload | 100% | 100% | 100% | 100% | 100% | 100% | 100% | 100%, nothing subtracted | 100%, no forced write slot in the window |
 | Latency, port to port | at most 4 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles | 2 cycles |
-| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 16.7% | 2.5% | 2.5% |
-| Utilization of the L | 46% at the start; E0's, F0's and F1's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.2% at the floorplan (E0's 51%), 56.1% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed | F0's |
-| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0; none for F0 and F1 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) | 13,106 um2, its own L (no box goal) | 13,106 um2, F0's |
-| Edges over the router's reserve before detailed routing | none for C0, D0, E0, F0 and F1 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 1, by one track, at 4 and at 8 threads (0 as released) | 0 at 4 and at 8 threads | F0's routing, 36 nets rerouted |
-| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 694 in 49 groups, 1.8%, every cell within 19.1 um | 428 in 30 groups, 1.7%, every cell within 17.9 um | 17 used (15 gates and flops, 2 tie cells shared), 411 left, every cell within 17.9 um |
+| SLVT share of cells | at most 35% | 9.4% | 9.5% | 16.5% | 7.6% | 7.6% | 5.0% | 2.5% | 3.4% |
+| Utilization of the L | 46% at the start; E0's, F0's and F1's 51% | 46.6% at the floorplan, 50.1% routed | 50.2% routed | 49.8% routed | 50.4% routed, spares in | 50.4% routed | 51.6% at the floorplan (E0's 51%), 57.0% routed | 50.7% at the floorplan (F0's 51%), 56.0% routed | 51.1% at the floorplan in F0's core box, 56.7% routed |
+| Outline (`die_area_um2`) | one L, at most 26,320 um2; at most 23,680 um2 for E0; none for F0 and F1 | 26,314 um2 | 26,314 um2, the same outline | 26,314 um2, the same outline and pins | the same | the same | 23,372 um2, its own L (at most 23,680) | 13,106 um2, its own L (no box goal) | 13,106 um2, F0's outline |
+| Edges over the router's reserve before detailed routing | none for C0, D0, E0, F0 and F1 | 53 | 89 | 0 | 0 | D0's routing, 29 nets rerouted | 0 at 4 threads (1 with the port fixes alone, 0 as released) | 0 at 4 and at 8 threads | 0 at 4 threads |
+| Spare cells | about 1 to 2% of the cell area, a group within about 20 um of every cell | |  | | 540 in 38 groups, 1.4% | 13 used, 527 left | 652 in 46 groups, 1.6%, every cell within 18.3 um | 428 in 30 groups, 1.7%, every cell within 17.9 um | 470 in 33 groups, 1.8%, every cell within 18.5 um |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% each | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Routing, LVS, DRC | clean, no class beyond a stock block's | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 | clean, M2 to M7 |
-| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.09% at 82.6 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps | 2.72% at 54.2 mW, F0's bumps |
-| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 and F1 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 26,692 | 18,125 | 18,176 |
-| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 and F1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |  | 0 and 0, base layers unchanged |
-| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final, through the synthesized netlist) and sign-off |
+| Static IR drop, worst rail | at most 3% | 1.66% at 72.6 mW | 1.66% at 72.7 mW | 1.88% at 82.4 mW | 1.88% at 82.8 mW | 1.88% at 82.8 mW | 2.44% at 82.4 mW, E0's bumps | 2.72% at 54.2 mW, F0's bumps | 2.72% at 54.1 mW, F0's bumps |
+| Size, synthesized | at most 1.5 x 54,000 cells; 1.5 x 38,000 for F0 and F1 | 26,683 | 27,185 | 26,769 | 26,769 | 27,303 | 27,727 | 18,125 | 18,678 |
+| ECO cells added and moved | at most 150 and 400 per ECO; 0 and 0 for D1 | | ECO 1: 113 and 79, ECO 2: 33 and 1 | |  | 0 and 0, base layers unchanged | |  | |
+| Equivalence of the netlists with their RTL | proved | the equivalence checker (placed) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off | the equivalence checker (synthesized, placed, final) and sign-off |
 | Hand-off timing against sign-off, each corner and mode | within 2 ps | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | not built; D1's views stand for it | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 | within 0.1 ps at all 12 |
 
 The figures of SRAM paths and of power and drop rest on the SRAMs'
@@ -214,7 +218,8 @@ Closed:
   reserve at 4 and 8 threads: notch pins clear of the corner on two layers,
   prediction buffers under their pins, and a partial blockage at the corner
   during global placement (`runs/e0.rst`; with the port fixes one edge of
-  one track is left, `runs/port_fixes.rst`). SIGNOFF PASS with the record
+  one track was left, `runs/port_fixes.rst`, and with the mends and every
+  fourth zone stack none, `runs/port_mends.rst`). SIGNOFF PASS with the record
   check; the project's checks on the final layout (the floorplan check on
   E0's fixed figures with its failing cases, SLVT, four-state reset, scan
   shift, bench and port figures, spare rules with the reach on the placed
@@ -254,23 +259,25 @@ Closed:
   CI runs F0's flow through placement, its early sign-off, placed
   equivalence, floorplan check and failing cases, placed spare check, bump
   plan check and bench with coverage and mutants.
-- Revision F1 (`make f1-eco f1-final`): the forced write slot as a
-  metal-only ECO on F0's final database from 12 of F0's spare cells (a copy
-  of the head pointer's bit 0, two age flops and nine gates), no cell added,
-  moved or resized, with sign-off's frozen check holding F0's base layers,
-  pins, outline and clock tree. The budget of every changed path was read on
-  F0's routed wires before the edit (`make f1-budget`), and the force goes
-  into the early inputs of the last gates before `lkp_ready` and the
-  lookup-allowed flop, so the drain, the write enables and S2 keep F0's
-  routed slack to the picosecond (`make f1-drain-slack`). The equivalence
-  checker proves the final netlist equal to F1's RTL, `make f1-masks` lists
-  the 12 masks it changes, `make f1-spares` the spares used and left, and
-  the bench adds `bounded_wait`, `bounded_wait_short`, `forced_write_array`
-  and `held_array`, with `upd_ready` back within 14 cycles and F0's unreached
-  cases (the T4 hold, array reads held against the head) reached
-  (`runs/f1.rst`). SIGNOFF PASS with the record written; its hand-off views
-  read back within 0.1 ps. CI runs F1's RTL copy and bench with coverage and
-  mutants, and the bounded-wait test on F0's RTL, which must fail.
+- Revision F1 (`make f1-final`): the forced write slot bounds the head's
+  wait, and the bench adds `bounded_wait`, `bounded_wait_short`,
+  `forced_write_array` and `held_array`, with `upd_ready` back within 14
+  cycles and F0's unreached cases (the T4 hold, array reads held against the
+  head) reached (`runs/f1.rst`). Released in 1.5 as a metal-only ECO on F0's
+  final database from 12 of F0's spare cells, with the frozen check holding
+  F0's base layers; its ECO scripts run at 5743cc1 (`make f1-budget f1-eco
+  f1-final f1-masks f1-drain-slack f1-equivalence-bad` there) and stay in the
+  tree outside the build and CI (`flow/f1_eco.tcl`,
+  `tests/cases/f1_response_reset_level.sed`). With the port mends F1 is
+  built from its own synthesis on F0's die (`flow/config_f1.mk` holds F0's
+  core box), and the floorplan check holds its outline, pins and macros to
+  F0's placed layout (`make f1-check-floorplan`). SIGNOFF PASS with the
+  record written; the project's checks on the final layout (floorplan,
+  SLVT, four-state reset, scan shift, bench and port figures, spare rules on
+  the placed and final layouts, bump plan); the equivalence checker on its
+  synthesized, placed and final netlists (`runs/port_mends.rst`). CI runs
+  F1's flow through placement with its early sign-off, placed equivalence,
+  floorplan, spare and bump checks, and its bench with coverage and mutants.
 - Port fixes in E0 and F1 (`runs/port_fixes.rst`): `e0/port_fixes.patch`
   on D1's copy and `f1/port_fixes.patch` after `f1/f1.patch` change the
   restart credit rule, the forced array read's place in the slot plan (E0;
@@ -281,11 +288,24 @@ Closed:
   30 of 30 (E0) and 29 of 30 (F1). F0's copy is taken from D1's, so F0
   keeps its RTL, and its final DEF is release 1.5's bit for bit. E0 is laid
   out again with its entry clock gates held at the zone's left edge, the
-  channels held to 30% and a 16 um corner hold, and the equivalence
-  checker proves its synthesized, placed and final netlists equal to its
-  RTL. F1's ECO takes three more spares and two tie nets, with no cell
-  added, moved or resized, and its final netlist is proved equal to its RTL
-  through its synthesized netlist.
+  channels held to 30% and a 16 um corner hold.
+- Port mends in E0 and F1 (`runs/port_mends.rst`): `e0/port_mends.patch`
+  and `f1/port_mends.patch`, after the port fixes, make the region hand move
+  in one cycle to the first free entry after the one taken, searched from
+  registers, so allocations follow second chance and no decision waits for
+  the hand, and keep the core from taking a request after a core reset
+  until it has seen the request low, so the answer stays as given until the
+  APB side has completed the access. `second_chance` and
+  `reset_answer_hold` (with the answer probe, `make sim-e0-answer-hold
+  sim-f1-answer-hold`) fail on the RTL before the mends (`make
+  sim-e0-port-mends-bad sim-f1-port-mends-bad`, all four in CI) and pass
+  after them. The response crossing's reason in E0's and F1's sign-off
+  configurations states the mended rule. E0 is laid out again with every
+  fourth zone stack and reaches detailed routing with no edge over the
+  reserve. F1 is laid out from synthesis with its table channels held to
+  25%, also with none. Both pass their whole sign-offs with the record
+  written and all their project checks, and the equivalence checker proves
+  their synthesized, placed and final netlists equal to their RTL.
 - The question left open in F0's record is answered: F0's mean insertion is
   50 ps above E0's because its register tree has about three more buffer
   levels, a serial trunk of small buffers near the root, while its clock
@@ -293,36 +313,27 @@ Closed:
   `runs/f1.rst`).
 
 Open:
-- Revisions that are not rebuilt keep the faults that the port fixes remove
-  (`doc/spec.rst`, Revisions without the port fixes):
+- Revisions that are not rebuilt keep the faults that the port fixes and
+  mends remove (`doc/spec.rst`, Revisions without the port fixes). E0 and F1
+  with the port fixes alone (5c7ff28 to 5743cc1) were never released:
 
-  | Revision | Restart at the last updated prediction never accepted at 31 outstanding | APB array read held off by forced writes | Core-domain access cut by a core reset ends OKAY with zero data | Lookups lost while the engine waits for the region hand |
-  |---|---|---|---|---|
-  | A0, ECO 1, B0, C0, D0, D1 | yes | yes | yes | yes |
-  | E0 as released in 1.3, 1.4 and 1.5 | yes | yes | yes | yes |
-  | F0 | yes | no | yes | yes |
-  | F1 as released in 1.5 | yes | no | yes | yes |
-  | E0 and F1 from the port fixes on | no | no | no | no |
+  | Revision | Restart at the last updated prediction never accepted at 31 outstanding | APB array read held off by forced writes | Core-domain access cut by a core reset ends OKAY with zero data | Lookups lost while the engine waits for the region hand | Referenced regions replaced while free entries are left | Answer changed by a core reset while the APB side samples it |
+  |---|---|---|---|---|---|---|
+  | A0, ECO 1, B0, C0, D0, D1 | yes | yes | yes | yes | no | yes |
+  | E0 as released in 1.3, 1.4 and 1.5 | yes | yes | yes | yes | no | yes |
+  | F0 | yes | no | yes | yes | no | yes |
+  | F1 as released in 1.5 | yes | no | yes | yes | no | yes |
+  | E0 and F1 with the port fixes alone | no | no | no | no | yes | yes |
+  | E0 and F1 with the port fixes and mends | no | no | no | no | no | no |
 
-- E0 and F1 with the port fixes have each passed a whole sign-off with the
-  record written (5c7ff28), and again with the record checked, with all
-  their project checks and both failing-test targets, in a clean clone of
-  485c630 (`runs/signoff_485c630.txt`, 26 of 26). Their hand-off views read
-  back equal to sign-off. But no whole `make signoff` of all nine has run
-  at one commit with them (the one started at 485c630 was stopped after A0
-  passed), and no release run has been made on them.
-- E0 with the port fixes reaches detailed routing with one gcell edge over
-  the router's reserve, by one track, at the notch's inside corner (at 4 and
-  at 8 threads), against none for E0 as released. Four runs with a written
-  reason took it from 19 to 1, and no further change with a reason was
-  found. Its slack at placement is worse (-101.0 against -76.1 ps), which
-  the repair after the tree recovers, its SLVT share rose from 3.8% to
-  16.7%, and the entry gate column is found by synthesis's instance names
-  (`runs/port_fixes.rst`).
-- F1's final netlist is proved equal to its RTL through its synthesized
-  netlist: the equivalence checker's single proof gave no answer in
-  2,277 s, since the response flops lost their reset on a netlist built
-  with it. Sign-off's `rtl` check proves it directly.
+- E0 and F1 with the port mends have each passed a whole sign-off with the
+  record written (E0 at 6b5a98e, F1 at fa322bb, `runs/signoff_fa322bb.txt`)
+  and all their project checks in the project's checkout. No whole `make
+  signoff` of all nine has run at one commit with them, no clean clone has
+  rebuilt them, and no release run has been made on them.
+- E0's worst static drop rose from 2.09% to 2.44% with every fourth zone
+  stack, and its placed slack is -38.1 ps, which the repair after the tree
+  recovers. F1's region zone is fuller than F0's (about 48% against 46.9%).
 - The port-fault tests have narrow margins: the late core reset shows the
   fault only in the last 6 to 8 ns of a 39 ns access, the region churn
   tests depend on where blocks fall (F1's runs 15,360 cycles, since one of
@@ -330,9 +341,14 @@ Open:
   count the two updates held in the engine's input buffer, fault 1 is
   tested in one form, and `array_under_writes` fetches along the predicted
   path while the branch unit reports other targets.
-- F0's spare TIEHI cells have no net, so a metal-only ECO under a goal of no
-  cells added cannot use them, and F1 takes its constants from tie-low nets
-  and the gates' own inputs.
+- The port-mend tests: the answer's change shows only through the probe,
+  which reads the RTL's signal names, since a two-state run at the ports
+  accepts either answer. Some of their checks were not seen to fail on a
+  bad input, E0's new-region bypass count sits at its minimum, and F1's
+  `regions` and `reset_restart` fail checks that predate the mends at seeds
+  other than the bench's (`runs/port_mends.rst`).
+- F0's spare TIEHI cells have no net, so a metal-only ECO on F0 under a goal
+  of no cells added cannot use them.
 
 - The LEF abstract draws the L as obstructions only, since the kit has no
   overlap layer, so a placer at the top still sees the notch as the block's
@@ -483,6 +499,7 @@ step.
 | `make d1-equivalence d1-spares d1-masks` | D1's final netlist against its RTL, its spare list, and the masks it changes |
 | `make e0-bench e0-function` | the bench, with `region_multi`, coverage and mutants on E0's RTL through `signoff` |
 | `make sim-e0-port-faults-bad` | E0's four port-fault tests on E0's RTL before the fixes (D1's), each of which must fail |
+| `make sim-e0-port-mends-bad sim-e0-answer-hold` | E0's port-mend tests on E0's RTL before the mends, each of which must fail, and the answer test with its probe on E0's RTL, which must pass |
 | `make e0-place e0-final` | E0's flow under its own variant in its smaller L, spare cells in, from synthesis to GDS |
 | `make e0-synth-equivalence e0-place-equivalence e0-equivalence` | E0's synthesized, placed and final netlists against its RTL |
 | `make e0-check-floorplan e0-check-floorplan-bad` | the floorplan check on E0's fixed figures, and its failing cases |
@@ -497,11 +514,11 @@ step.
 | `make f1-bench f1-function` | the bench, coverage and mutants on F1's patched RTL and bench through `signoff` |
 | `make sim-f1-bound-bad` | F1's bounded-wait test on F0's RTL, which has no forced write slot and must fail |
 | `make sim-f1-port-bad` | F1's three port-fault tests on F1's RTL without `f1/port_fixes.patch`, each of which must fail |
-| `make f1-budget` | the ECO script on F0's final database up to its first edit: routed slack of the paths it will change, clocks and spare distances |
-| `make f1-eco f1-final` | F1's metal-only ECO on F0's final database, then the final report and GDS |
-| `make f1-equivalence f1-spares f1-masks f1-bumps` | F1's final netlist against its RTL (through its synthesized netlist), its spare list, the masks it changes, and F0's bump plan on F1's die |
-| `make f1-equivalence-bad` | the second equivalence proof on a copy of F1's final netlist with one response reset pin put back, which must fail |
-| `make f1-drain-slack` | the drain, table write enables and S2 on F0's and F1's final layouts under one set of constraints |
+| `make sim-f1-port-mends-bad sim-f1-answer-hold` | F1's port-mend tests on F1's RTL without `f1/port_mends.patch`, each of which must fail, and the answer test with its probe on F1's RTL, which must pass |
+| `make f1-place f1-final` | F1's flow under its own variant on F0's die, spare cells in, from synthesis to GDS |
+| `make f1-synth-equivalence f1-place-equivalence f1-equivalence` | F1's synthesized, placed and final netlists against its RTL |
+| `make f1-check-floorplan f1-early` | the floorplan check with F0's figures and F0's outline, pins and macros as the reference, and the early sign-off of F1's placed layout |
+| `make f1-spares f1-spares-placed f1-bumps` | F1's spare list and rules with the reach, and F0's bump plan on F1's die |
 | `make clock-split-e0 clock-split-f0` | each register's `core_clk` insertion split into buffer levels, clock gates and wire, by depth from the root |
 | `make signoff` | A0, ECO 1, B0, C0, D0, D1, E0, F0 and F1 to GDS, the whole sign-off of each into `build/signoff/{a0,eco1,b0,c0,d0,d1,e0,f0,f1}`, and the project's own checks on each final layout |
 | `make signoff SIGNOFF_RECORD=--record` | the same, renewing `runs/signoff.csv` after a change that moves its figures |

@@ -395,13 +395,15 @@ Open:
 - D1's crossing runs 111 um from the APB group's buffer to the synchronizer
   beside the use-alternate counter, under the crossing's one-period bound
   (+694.7 ps at SS).
-- E0's region table zone is 5,808 um2 at 51.9%, 15% smaller than D0's: at a
-  22% notch the strip between the table rows is all the fence can take, so
-  not all of E0's area came out of the arms and channels. Its routing room
-  comes from the corner measures and every third rail stack in the zone.
+- E0's region table zone is 5,808 um2, 15% smaller than D0's, and holds 53%
+  cells with the port mends: at a 22% notch the strip between the table rows
+  is all the fence can take, so not all of E0's area came out of the arms
+  and channels. Its routing room comes from the corner measures and every
+  fourth rail stack in the zone.
 - Left of the repeated-code review: E0's and F0's layout targets in
-  `e0/e0.mk` and `f0/f0.mk` have the shape of D0's, and F1's RTL, lint and
-  bench targets in `f1/f1.mk` that of F0's (small make rules); F1's spare
+  `e0/e0.mk` and `f0/f0.mk` have the shape of D0's, and F1's RTL, lint,
+  bench, layout and equivalence targets in `f1/f1.mk` that of F0's (small
+  make rules); F1's spare
   wiring in `flow/f1_eco.tcl` has the shape of D1's, each a list of
   different nets over the procedures that both now take from
   `flow/eco_spares.tcl`; the
@@ -411,8 +413,9 @@ Open:
   code of its own beside the zone section's three-layer sweep; the
   register-file model's read and write stamp blocks mirror each other; and
   F0's `deep_merge` test works out ECO 1's alternate delivery itself for its
-  last lookups rather than asking the model. With the port fixes, F1's
-  search for the nearest tie-low net has the shape of the spare search in
+  last lookups rather than asking the model. In F1's ECO script, which runs
+  at 5743cc1, the search for the nearest tie-low net has the shape of the
+  spare search in
   `flow/eco_spares.tcl` (`take_spare` also marks the cell used, so the two
   were not merged), its new path list that of its own earlier entries, its
   net walk through combinational cells that of the floorplan check's scan

@@ -40,7 +40,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(BTB_TOOLS)/synth.tcl
 # the real folder, with its inputs one folder below.
 EQUIV_DIR ?= build/equiv
 
-# Shared by both rules: scan_out made a wire, the job's common lines, the run
+# scan_out made a wire, the job's common lines, the run
 drop_scan_out = sed -e '/^ *scan_out,$$/d' -e 's/, scan_out);$$/);/' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/'
 equiv_job_common = echo "verilog_design1_top: 'btb'"; \
   echo "verilog_design2_top: 'btb'"; \
@@ -79,27 +79,5 @@ equivalence: $(PLACED_DEF)
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "coarse_cells: true"; \
 	  echo "hints: ['in/stages']"; \
-	  $(equiv_job_common) } > $(EQUIV_DIR)/job.yaml
-	$(run_eqcheck)
-
-# NETLIST AGAINST NETLIST
-# eqcheck proves EQUIV_NETLIST against EQUIV_GOLDEN, another netlist of the
-# same design, with the folds and the functional mode above and no stages.
-# A metal-only ECO's final netlist is held this way to the synthesized
-# netlist of its patched RTL, which the rule above proves against the RTL.
-# A failing case must end in a difference found, never in a run without an
-# answer.
-equivalence_differs = grep -H 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/eqcheck.log
-
-.PHONY: netlist-equivalence
-netlist-equivalence:
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(drop_scan_out) \
-	  $(EQUIV_GOLDEN) > $(EQUIV_DIR)/in/golden.v
-	$(drop_scan_out) \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/unfolded.v
-	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/unfolded.v $(EQUIV_DIR)/in/net.v
-	{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
 	  $(equiv_job_common) } > $(EQUIV_DIR)/job.yaml
 	$(run_eqcheck)

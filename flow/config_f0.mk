@@ -35,3 +35,7 @@ export CHANNEL_DENSITY = 30
 # rather than 1.2, which took the worst VDD drop from 3.59% to 2.72%.
 export METADATA_M7_PITCH = 1.8
 export PDN_M9_WIDTH = 1.98
+
+# F0's zone keeps the stacks of every third rail that its layout was built
+# with.
+export ZONE_STACK_EVERY = 3

@@ -15,3 +15,10 @@ export L_CORE_BOX = 110.160 110.160 49.248 62.640
 # over the register file, and left one edge there over the router's reserve.
 # The table channels are held to 25% rather than F0's 30%.
 export CHANNEL_DENSITY = 25
+
+# GRID
+# The mended region table fills F1's zone to about 48% against F0's 46.9%,
+# so the zone keeps the stacks of every fourth rail, as E0's does, which
+# frees tracks on M4 and M6 in its stack columns. The worst drop stays at
+# F0's 2.72%, in the metadata corner.
+export ZONE_STACK_EVERY = 4

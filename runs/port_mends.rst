@@ -186,7 +186,7 @@ tree, outside the build and CI.
      - +0.2 ps
      - 0
      - +31.1 ps
-   * - 2: F0's settings
+   * - 2: F0's settings, with E0's every fourth zone stack
      - 51.1%
      - -28.3 ps
      - 1, by one track, on M6 over T2
@@ -201,6 +201,12 @@ In run 2 the nets over the edge ran from logic in the T2 and T3 channel to
 cells left of T2, across T2 near the bottom edge, where M6 is the only
 horizontal layer over the register file. Holding the table channels to 25% in
 global placement rather than F0's 30% (``CHANNEL_DENSITY``) clears it.
+
+Runs 2 and 3 took every fourth zone stack from E0's settings, which F0's
+and so F1's include. F1 keeps it in its own settings, since its zone is
+fuller than F0's, and F0 sets every third again, which gives release 1.5's
+final DEF bit for bit (1fb9422). F1's final DEF is the same before and after
+that commit.
 
 Sign-off
 ========
@@ -281,5 +287,6 @@ Weaknesses and what was not run:
 - E0's worst drop rose from 2.09% to 2.44% with the thinner zone grid, and
   F1's region zone holds about 48% cells against F0's 46.9%, so both have less
   margin than before.
-- No whole ``make signoff`` of all nine and no release run were made on
-  these layouts here.
+- A clean ``make signoff`` of 6ccd1fb passed on all nine, with 89 of 89
+  project checks (``runs/signoff_6ccd1fb.txt``), but its F0 carried E0's
+  every fourth zone stack, since fixed. No release run of all nine was made.

@@ -725,7 +725,7 @@ then the deck's where one ran. Area is the placed cells and macros.
      - 224 router
      -
      - ``port_mends.rst``
-   * - F1 from synthesis on F0's die, F0's settings
+   * - F1 from synthesis on F0's die, F0's settings with E0's every fourth zone stack
      - 18b6088
      - global route
      - +25.3 (tree)

@@ -327,10 +327,16 @@ Open:
   | E0 and F1 with the port fixes and mends | no | no | no | no | no | no |
 
 - E0 and F1 with the port mends have each passed a whole sign-off with the
-  record written (E0 at 6b5a98e, F1 at fa322bb, `runs/signoff_fa322bb.txt`)
-  and all their project checks in the project's checkout. No whole `make
-  signoff` of all nine has run at one commit with them, no clean clone has
-  rebuilt them, and no release run has been made on them.
+  record written (E0 at 6b5a98e, F1 at fa322bb, `runs/signoff_fa322bb.txt`).
+  A clean `make signoff` of 6ccd1fb then passed on all nine with the record
+  checked and 89 of 89 project checks, in 111 min, and `make release-e0
+  release-f1` passed in the same clone (`runs/signoff_6ccd1fb.txt`). A0 to
+  D1 kept release 1.5's final DEFs bit for bit, and E0 and F1 gave their
+  sign-offs' DEFs. F0 there carried E0's new zone stack setting through its
+  included settings; 1fb9422 restores F0's, and F0's final DEF is again
+  release 1.5's bit for bit, but no whole sign-off of all nine has run at
+  that commit, and `make release` has not run on A0 to D1 and F0 with these
+  commits. No release is declared with the mends.
 - E0's worst static drop rose from 2.09% to 2.44% with every fourth zone
   stack, and its placed slack is -38.1 ps, which the repair after the tree
   recovers. F1's region zone is fuller than F0's (about 48% against 46.9%).
